@@ -1,0 +1,520 @@
+=================
+Lamballe-AMU plan
+=================
+
+Lamballe-AMU moves atoms between home boxes after every integration step of
+the molecular-dynamics machine. Each node ASIC carries one unit, and each unit
+holds one home box of up to 1,024 atoms in four slices of 256 slots. When a
+step starts, every slice reads its slots once. An atom that has left the box
+is rebased into its new box and sent to that neighbor over the torus, and an
+atom that stays gets a fresh neighbor mask and cell index. Atoms that arrive
+from the six torus ports are steered to the slices and written into free
+slots. Once the last arrival is in, the unit builds the cell lists and raises
+``step_done``, which releases the next step's import.
+
+Ports, registers and bit layouts are specified in Lamballe-AMU interface.
+
+Levels
+======
+
+==================  ================  ===============  ================  =====================================  ========
+Level               Module            Placed           Cells (estimate)  Macros                                 Layers
+==================  ================  ===============  ================  =====================================  ========
+Slice partition     ``amu_slice``     4 times, all R0  21,000            three ``fakeram_256x64``,              M1 to M5
+                                                                         one ``fakeram7_256x32``
+Exchange partition  ``amu_exchange``  once             19,000            six ``fakeram7_64x256``                M1 to M6
+Top                 ``amu``           once             12,000            two ``fakeregfile_128x64``             M1 to M7
+==================  ================  ===============  ================  =====================================  ========
+
+The top contains the steering (``amu_steer``), the cell-list builder
+(``amu_celllist``), the phase sequencer (``amu_seq``) and the register port
+(``amu_regport`` and ``amu_csr``). Every SRAM, clock gate and synchronizer
+sits behind a wrapper in ``rtl/``.
+
+Clocks and modes
+================
+
+Almost everything runs on ``clk_core`` at 1.0 GHz, the torus flit clock. Eight
+lanes at 32.5 Gb/s with 128b/130b coding carry exactly one 256-bit flit per ns,
+so the unit must take a flit per cycle on every port. Only the register port
+handshake runs on ``clk_reg`` at 200 MHz, asynchronous to the core. Timing is
+closed at SS, 0.63 V, 100 C for setup and at SS and FF for hold.
+
+=========  ============  ===========  ============================
+Mode       ``clk_core``  ``clk_reg``  ``scan_en``, ``test_mode``
+=========  ============  ===========  ============================
+``func``   1.0 ns        5.0 ns       0
+``shift``  10 ns         10 ns        1
+=========  ============  ===========  ============================
+
+Each reset (``rst_core_n``, ``rst_reg_n``) is asserted asynchronously and
+released through a two-stage synchronizer in its own domain. Below the
+synchronizers every flip-flop has a synchronous reset or none, because ASAP7
+has no scan flip-flop with an asynchronous reset. The partitions take the
+synchronized core reset as their input ``rst_n``.
+
+Data formats
+============
+
+An atom record is 192 bits. It holds a box-relative position (three 26-bit
+two's complement coordinates), a velocity (three 24-bit values), a 24-bit
+identity, an 8-bit type and ten parity bits. The record is stored as three
+64-bit words at one slot address, and each word carries its own parity, so a
+word read alone can be checked.
+
+The box spans [0, 2^24) on each axis. On one axis, a coordinate in
+[-2^24, 0) belongs to the neighbor on the minus side and is rebased by adding
+2^24, and one in [2^24, 2^25) belongs to the plus side and is rebased by
+subtracting 2^24. A coordinate further out on any axis is a range error. Such
+an atom is not rebased, stays in its slot and is counted. A leaving atom is
+rebased on every axis on which it is out of the box, and its parity is
+recomputed.
+
+The destination offset (dx, dy, dz) has each component in {-1, 0, +1}, so a
+node has 26 neighbors. An atom leaves by the port of its first nonzero axis in
+x, y, z order (0 +x, 1 -x, 2 +y, 3 -y, 4 +z, 5 -z), and the router carries an
+edge or corner atom on to its destination. For example, an atom at
+(2^24 + 5, -3, 100) goes to (+1, -1, 0) by port 0 and arrives at
+(5, 2^24 - 3, 100).
+
+The cell index is the top two bits of each in-box coordinate, {z, y, x}, which
+gives 64 cells in a 4x4x4 grid. The neighbor mask has one bit per neighbor
+offset. The bit for offset d is set when the atom lies within ``HALO`` of the
+face on every axis where d is not zero. An atom kept in its slot with an
+out-of-box coordinate (a range error, or an atom kept by a drain timeout) takes
+the cell and mask of its coordinates clamped to [0, 2^24 - 1]. The mask SRAM
+word of a slot is {mask, cell}.
+
+A torus flit is a 64-bit header and the record. The header holds the kind
+(atom or end marker), both offsets, the sender's coordinates and the step.
+
+The migration step
+==================
+
+Phases
+------
+
+The sequencer steps through idle, close, scan, drain, count, scatter and done.
+Idle follows a reset. ``step_start`` or ``CONTROL.START`` in idle or done
+starts a step.
+
+*Close* stops the slot channels from accepting new requests and waits until
+those already accepted have finished, so that no channel access reaches the
+SRAMs after the scan's snapshot.
+
+*Scan* begins with a one-cycle ``scan_go``. Each slice takes a snapshot of its
+occupied slots, clears its cell counters and reads slots 0 to 255, one per
+cycle. Slots allocated during the scan are not in the snapshot and are never
+read as atoms. A staying atom gets its {mask, cell} written and its cell
+counted. A leaving atom is rebased and put in a four-entry departure buffer
+with its destination, and its slot is freed when the exchange takes it. When
+the buffer is full, the atom stays in its slot, its bit is set in a 256-bit
+pending vector and the scan goes on. A record that fails parity at the scan is
+counted and treated like a range error, so it stays and is never sent.
+
+*Drain* starts when every slice has finished its 256 reads. Arrivals are
+written first, then pending atoms are read again and offered to the exchange,
+then channel reads are served. Once every slice has no departure pending or
+buffered, the sequencer raises ``send_markers`` and the exchange puts one end
+marker for each of the 26 neighbors behind the last departure on that
+neighbor's port (9 on each x port, 3 on each y port, 1 on each z port).
+
+*Count* writes the arrivals still in the FIFOs. After ``count_go`` the four
+slices stream their 64 counters in lock-step, one cell per cycle, and the top
+forms list A from slices 0 and 1 and list B from slices 2 and 3, with the start
+of each cell (a prefix sum) and a cursor per cell.
+
+*Scatter* streams the occupied slots of slices 0 and 2, then of slices 1 and 3,
+one slot per cycle. Each entry is written at its cell's cursor through the
+register file's write mask, and the cursor advances. Within a cell the lower
+slice comes first, and within a slice the slots are in ascending order.
+
+*Done* raises ``step_done``. At the entry to done ``STEP`` is incremented, the
+marker mask is cleared and the atom counters are cleared. The slot channels
+read and write again, and the next ``step_start`` or ``START`` goes to close.
+
+The token rule
+--------------
+
+A scan never waits on the network. Every node sends its end markers on the
+same paths as its atoms, after its last departure, so a marker never overtakes
+the data it closes. A node's drain ends when all of the following hold:
+
+- a marker has been accepted from each of the 26 neighbors,
+- the atoms accepted at the receive ports equal the atoms written into slots
+  plus those dropped as overflow,
+- no slice has an arrival waiting or a departure pending or buffered,
+- all 26 of this node's own markers have been handed to the transmit ports
+  (``markers_sent``).
+
+Markers are kept in a 26-bit mask indexed by the source offset, so a repeated
+marker changes nothing. A marker is accepted only if its step number equals
+``STEP``, and otherwise it is dropped and counted as wrong step. An atom is
+accepted only if its step parity equals ``STEP[0]``. Because ``STEP`` advances
+and the marker mask clears at the entry to done, markers of the next step that
+come while the unit is done or idle are kept. Atoms of the next step that come
+then are checked against the new ``STEP`` and held in the receive buffers,
+because the steering forwards only in scan and drain. They are placed once the
+next scan has started.
+
+The unit relies on two rules of the machine:
+
+- The router delivers the flits from one source to one destination in the
+  order they were sent.
+- No neighbor starts its next migration before this node's ``step_done``,
+  because its integration needs this node's export, which waits on
+  ``step_done``.
+
+With these rules, a flit of the wrong step can only come after an abnormal end
+of a step or from a fault, and the step checks drop it.
+
+Credits
+-------
+
+Each slice gives the steering one credit for each arrival it can both hold in
+its FIFO and place in a slot not yet promised, so an arrival is never steered
+where it can't be placed. Credits exist only in scan and drain. Both sides
+drop their count when the phase leaves drain, and a slice still takes and
+writes every arrival it gave a credit for before it reports ``count_ready``.
+
+Every received flit returns exactly one torus credit on ``rxN_credit``. An atom
+returns it when it leaves the receive buffer (including an atom dropped as
+overflow), and a marker or a dropped flit returns it at once. A port pulses
+``rxN_credit`` at most once per cycle, so credits due in the same cycle go out
+in the following cycles.
+
+Overflow
+--------
+
+An arrival is dropped only when the box truly cannot take it. The steering
+drops and counts a waiting arrival when the phase is drain, every slice reports
+no departure pending or buffered, every slice reports no free slot, and those
+reports have been stable for 8 cycles. While any departure is pending a slot
+can still come free, so overflow is never declared then.
+
+Drain timeout and forced end
+----------------------------
+
+``TIMEOUT`` (off at reset) ends a drain that has lasted that many cycles, and
+``CONTROL.FORCE_END`` ends it at once. Both set an error flag and lead to
+count with ``settle`` set. The slices then discard the copies held in their
+departure buffers. Every atom still in its slot (pending, or buffered and now
+discarded) takes the cell of its clamped coordinates, gets its {mask, cell}
+written and is counted before the lists are built, so it appears exactly once.
+It leaves at the next step's scan. Markers not yet handed to the transmit
+ports are not sent, and a neighbor that misses one ends its step by its own
+timeout.
+
+A step that ends this way is an error step. Atoms that the exchange had
+already queued still go out with the old step number, and a neighbor that has
+moved on drops them as wrong step. Atoms held in the receive path across the
+boundary are placed in the next step, whose atom counts then disagree, so that
+step ends by timeout as well. Software reads ``ERRORS`` and the counters and
+decides whether to go on or reset the machine.
+
+Known deadlock between full boxes
+---------------------------------
+
+Two full boxes A and B that exchange atoms can deadlock even when every atom
+would fit. Each has a queue head bound for the other, and every slot freed by
+a departure is refilled from the other five ports. Overflow never applies
+while departures are pending, and the timeout is off by default. The slot
+storage cannot swap two full boxes, so a real fix needs a change of the
+machine's protocol (slot grants by the destination, or slots freed by
+departures on a port held for that port's arrivals until its markers are in)
+and a model check of it. Until then software must set a nonzero ``TIMEOUT``,
+which is the recovery. ``make model-faults`` shows the deadlock.
+
+Resets
+======
+
+While a reset is asserted, every output that accepts or offers a transfer is
+forced low by the reset pin itself, combinationally, so no port accepts a
+transfer while the logic behind it is in reset. ``rst_core_n`` forces
+``scK_req_ready``, ``scK_rsp_valid``, ``txN_valid``, ``rxN_credit`` and
+``step_done``, and ``rst_reg_n`` forces ``reg_ack``. Every clock-gate enable
+includes the reset, so gated banks are reset too.
+
+A core reset alone abandons any step and returns the unit to idle with every
+core register at its reset value. The free bitmap resets to all free, so the
+box is empty. Flits in the queues and buffers are lost. The core logic is out
+of reset at most 4 cycles after ``rst_core_n`` rises. A register access that
+meets a core reset is performed after the release and acknowledged then.
+
+The router's ports toward the unit share ``rst_core_n``. Both ends clear their
+credits, and each end advertises its own credits no earlier than 8 cycles after
+the release. This keeps a credit from being pulsed while the other end's
+synchronizer still holds it in reset, and keeps the router from holding credits
+for buffers that the reset emptied. A mid-step core reset leaves the neighbors
+in drain until their timeouts flag it, and the machine recovers with a machine
+reset.
+
+A register-domain reset alone returns the register port to idle. An access
+that the core has already seen is completed in the core without an
+acknowledge, and the port forwards no new request until the core has dropped
+its acknowledge of the old one. The core registers are not touched.
+
+Latency and throughput
+======================
+
+The latency bounds hold without contention, which we read as a slice whose
+scan has ended and no other request waiting on the same SRAMs. An arrival is
+visible in the first cycle in which a slot read at the slice's SRAMs returns
+it. An arrival during the local scan waits for the scan to end, and the bench
+measures the bounds in a quiet window after the scan. The pipelines below are
+the plan, and only the bounds are binding.
+
+=====================================================================  =============  ===========
+Path                                                                   Planned        Bound
+=====================================================================  =============  ===========
+Slot read, request taken at the pin to ``scK_rsp_valid`` at the pin    4 cycles       6 cycles
+Arrival, flit at ``rxN_*`` to visible                                  7 cycles       7 cycles
+Cell lists, last flit of the step at the pins to ``step_done``         about 610      700 cycles
+Scan of a full box, first slot read to last                            256 cycles     256 cycles
+Arrivals absorbed after the scan, all six ports offering               4 per cycle    4 per cycle
+=====================================================================  =============  ===========
+
+The slot read loads the request into the pin register, registers the SRAM
+address a cycle later, reads the SRAMs, registers the read data beside them and
+loads the response register at the west edge, four edges in all. List and table
+reads go through the top and take about 6 cycles, and they have no bound.
+
+The arrival path has no spare cycle, so a register added anywhere on it must be
+paid for elsewhere on it.
+
+=====  ===========================================================================
+Cycle  Arrival stage
+=====  ===========================================================================
+0      flit valid at ``rxN_valid`` and ``rxN_data``
+1      flit in the rx pin register of the exchange
+2      header, step and parity checked, record at the exchange output (``arrN_valid``)
+3      record in the steering input register
+4      slice chosen, record at the steering output (``arr_valid``)
+5      record in the slice FIFO with its slot allocated, {mask, cell} computed
+6      record and {mask, cell} written, slot occupied
+7      a slot read at the SRAMs returns the record
+=====  ===========================================================================
+
+==========================================  ==========================
+Cell-list stage                             Cycles
+==========================================  ==========================
+last flit to written (arrival path)         7
+FIFO backlog in the slice                   up to ``ARRIVAL_DEPTH``
+drain end seen, count entered               4
+settle, ``count_ready``                     3
+``count_go`` and 64 counter cycles          65
+prefix and cell table                       4
+scatter of slices 0 and 2, then 1 and 3     514
+last list write, entry to done              3
+==========================================  ==========================
+
+With ``ARRIVAL_DEPTH`` at 10 the sum is 610 cycles, which leaves 90 cycles of
+the 700-cycle bound. The scan count, ``scan_cycles``, counts the 256 reads from
+the first to the last, and a departure buffer keeps two slices that send to one
+queue from stretching it.
+
+The arrival rate is measured after the scan with all six ports offering and
+the bench's router model returning credits with the revision-A loop.
+
+Binding paths
+-------------
+
+Five paths are expected to bind at the slow corner, and each has a register on
+both sides: the allocator's find-first-free, the steering's rotation over six
+inputs, the cell cursor's read, increment and write, the departure arbitration
+over four slices, and the wires from the steering to slices 0 and 3. The
+allocator can't be pipelined, because back-to-back arrivals need distinct
+slots. It picks the lowest slot that is free or freed by this cycle's
+departure, first among 16 groups by a registered summary, then within one.
+
+Buffer depths
+-------------
+
+The slice credit loop is 5 cycles: a FIFO entry is written to the SRAMs, its
+credit pulse is registered, the steering counts it, the steering registers an
+arrival for the slice, and the slice captures it. One arrival per cycle per
+slice therefore needs 5 entries, and ``ARRIVAL_DEPTH`` must be at least the
+loop plus one, which is 6. The requirements accept 4 to 10 and plan 8, so the
+usable range is 6 to 10. ``ARRIVAL_DEPTH`` is set once, after the first
+synthesis, to the value in that range that brings the total nearest 115,000
+placed cells. One step of it moves the total by about 1,100 cells. The
+estimates under Floorplan put the total near 124,000 cells at depth 8, mostly
+because of the receive buffers, so the rule is likely to settle on 6. Each
+slice takes a burst of that many arrivals before its credits stall the router.
+
+Four arrivals per cycle over six ports is two thirds of a flit per cycle per
+port. The torus credit loop, from a credit leaving ``rxN_credit`` to the flit
+it paid for leaving the receive buffer, is about 7 cycles with the revision-A
+router (estimate), so each port needs ceil(7 x 2/3) = 5 receive buffer entries.
+Revision B's router has a shorter loop, and the same 5 entries cover it.
+
+Floorplan
+=========
+
+The outline is 1.6 times as tall as wide. We size the partitions from the
+utilization targets, then check that the exchange's queue column fits beside
+the keep-out. Cell areas are estimated from the storage each level holds,
+with 0.36 um² for a scan flip-flop (SDFHx1) and 0.075 um² for every other
+cell. A slice, for example, holds about 5,400 flip-flops: the free bitmap,
+snapshot and pending vectors (768), the FIFO at depth 8 (1,600), the departure
+buffer (800), the cell counters (576), the channel registers (800) and the
+scanner and control. The outline is derived again from the first synthesis.
+
+==================  ========  ===========  =========  ===========  ==============================  =============
+Region              Cells     Flip-flops   Cell area  Utilization  Macro footprint with halos      Area
+==================  ========  ===========  =========  ===========  ==============================  =============
+Slice               21,000    5,400        3,140 um²  54%          68.5 x 46 um (3,150 um²)        8,960 um²
+Exchange            19,000    8,400        3,860 um²  52%          37.3 x 294.8 um (10,980 um²)    18,400 um²
+Receive buffers     9,300     5,760        2,370 um²  52%                                          4,550 um²
+Top                 12,000    7,000        2,930 um²  about 30%    2 x 12.4 x 37.6 um (930 um²)    what remains
+==================  ========  ===========  =========  ===========  ==============================  =============
+
+Cell and flip-flop counts are estimates, and the receive buffers are part of
+the exchange.
+
+The six 64x256 queues (33.25 x 46.8 um) stand in one column, each level with
+its torus port band, and with 2 um halos and 2 um between them the column is
+294.8 um tall. It sits above the keep-out, which is a fifth of the width on a
+side, with 4 um of clearance and 1.6 um at the north edge. The height is
+therefore at least 294.8 + 5.6 + W/5, and with H = 1.6 W that gives
+W >= 214.9 um. We take W = 216 um, which is 4,000 placement sites, and
+H = 345.6 um, which is 1,280 rows.
+
+===============  =================================================================  ====================
+Region           Place                                                              Size (first cut)
+===============  =================================================================  ====================
+Keep-out         south-east corner, all layers                                      43.2 x 43.2 um
+Slices 0 to 3    a column on the west edge, slice 0 at the south, slice 3 at the    112 x 81 um each,
+                 north-west corner                                                  6 um apart
+Exchange         east edge, from 4 um above the keep-out to 1.6 um below the        78 x 296.8 um
+                 north edge
+Top column       between the slices and the exchange                                26 um wide
+Top south strip  between the top column and the keep-out, below the exchange        34.8 x 47.2 um
+===============  =================================================================  ====================
+
+The slices' column is 4 x 81 + 3 x 6 = 342 um with 1.8 um at each end, and
+112 x 81 um holds the 8,960 um² of a slice. The exchange's 78 x 296.8 um holds
+its 22,950 um² with the receive buffers inside. The 6 um gaps between slices
+are the only plain channels, well inside the specification's 12 um. The top
+keeps the rest, about 9,700 um² of placement area outside its two register
+files, which its cells fill to about 30%. That space carries the repeaters of
+the six 192-bit arrival buses and of the buses from the steering to the slices,
+and it leaves room if the receive buffers have to move next to the steering.
+
+Inside a slice the four SRAMs (42 um tall) stand in one row as two mirrored
+pairs, so that every pin edge faces the scanner and allocator. In the exchange
+the queues are mirrored so their pins face the port logic to the east, and the
+arrival and departure buses cross them on M5 and M6. The top routes over the
+slices on M6 and M7 and over the exchange on M7.
+
+Pins
+----
+
+=====  ===========================================================  ===========================
+Edge   Pins                                                         Layers and pitch
+=====  ===========================================================  ===========================
+East   six torus ports in 49.5 um bands, port 0 at the north and    M4 and M6, about 0.19 um
+       port 5 just above the keep-out, 516 pins per band            (4 M4 or 3 M6 tracks)
+West   slot channel k level with slice k, 398 pins per channel      M4 and M6, 0.384 um
+South  register port, clocks, resets, ``step_start``,               M5 and M7, 0.384 um
+       ``step_done``, ``scan_en``, ``test_mode`` and scan ports
+       (159 pins), west of the keep-out under the top column
+       and strip
+North  free in revision A, channel 3 in revision B across slice 3   M5 and M7, 0.384 um
+=====  ===========================================================  ===========================
+
+Clock
+-----
+
+``clk_core`` enters at the south edge under the top column. A trunk up the
+column feeds each partition's clock pin at its inner edge and the top's own
+registers. ``clk_reg`` feeds only the register port in the south strip. The
+tree is frozen for revision B, so the budgets below must hold for both
+revisions.
+
+=================================================  ===============  ======
+Budget                                             Insertion delay  Skew
+=================================================  ===============  ======
+Top trunk, clock pin to each partition clock pin   250 ps           20 ps
+Partition tree, clock pin to registers             300 ps           60 ps
+Margin                                             40 ps            20 ps
+Total, the specification's limit                   590 ps           100 ps
+=================================================  ===============  ======
+
+The port registers in each partition stay within 30 ps of the mean clock
+arrival, because the port budgets count from that mean. The split rests on
+estimates of a 340 um trunk on M7 and a tree of about 5,000 flip-flops per
+slice.
+
+Power
+-----
+
+The specification's 3% static IR budget per rail is shared between the levels,
+since their drops add. The top, whose M6 and M7 straps and M8 and M9 mesh carry
+the current of the whole unit from the bump points, takes 2% (14 mV at the
+0.7 V typical supply). Each partition takes 1% (7 mV) from its supply pins
+down to its cells, with M1 and M2 rails and straps up to its top layer.
+
+=============  =========  ==========  =====================
+Level          SRAMs      SRAM power  SRAM current at 0.7 V
+=============  =========  ==========  =====================
+Slice (each)   4 x 3 mW   12 mW       17 mA
+Exchange       6 x 5 mW   30 mW       43 mA
+Top            2 x 3 mW   6 mW        9 mA
+Unit           24         84 mW       120 mA
+=============  =========  ==========  =====================
+
+The logic power comes from the workload run's activity and is added to these
+figures when the grid is checked. The exchange has the largest SRAM current in
+one partition, so its straps are the densest.
+
+Test and scan
+=============
+
+The design has full scan with ASAP7 SDFH flip-flops, swapped in after
+synthesis, and 34 chains, each with its own ``scan_in[i]`` and
+``scan_out[i]``. No chain mixes the two clock domains, so no lockup latch is
+needed.
+
+=======================  ====================  ================================
+Chains                   Level                 Flip-flops per chain (estimate)
+=======================  ====================  ================================
+``scan_in[6K+5:6K]``     slice K               900
+``scan_in[31:24]``       exchange              1,800
+``scan_in[32]``          top, ``clk_core``     7,000
+``scan_in[33]``          top, ``clk_reg``      100
+=======================  ====================  ================================
+
+In ``shift`` both clocks run at 100 MHz and ``scan_en`` and ``test_mode`` are
+1. Clock gates are ICG cells behind the ``clock_gate`` wrapper with
+``test_mode`` on their test enable, and they gate register banks (FIFO entries,
+scanner, cursor tables, port buffers), not single flip-flops. The two stages
+of each reset synchronizer have an asynchronous reset, so they stay out of the
+chains, and the tester holds both reset pins high while shifting. The top's
+core chain sets the shift time.
+
+Protocol models
+===============
+
+The migration protocol is model-checked with Murphi (rumur) before the
+exchange, steering and sequencer RTL is written. ``make model`` runs two models
+outside CI. The messages model (``model/messages.m``) has two or three nodes
+with small queues, FIFOs and credits, atoms, markers, step numbers and a core
+reset, and checks for deadlock, for no atom lost or duplicated, and for
+markers after data. The pipeline model (``model/slice_pipeline.m``) follows
+one slice cycle by cycle with the occupancy snapshot, scan reads, departure
+buffer and pending vector, allocation with same-cycle frees, FIFO writes and
+retries. Each counterexample becomes a bench
+run. ``make model-faults`` runs the messages model on two full boxes that
+exchange atoms and shows the open deadlock described above.
+
+Revision B
+==========
+
+Revision B is a script on the routed revision-A database. It moves channel 3's
+pins to the north edge in their own order, reroutes those nets in the top and
+times the torus ports at 550 ps, with the clock tree, macros, outlines and
+other pins unchanged. It may touch at most 3% of each partition's cells (about
+630 in a slice, 570 in the exchange) and 10% of the top's (about 1,200). Slice
+3 at the north-west corner, channels without top-level flip-flops and torus
+paths designed for 550 ps keep it inside those limits.
