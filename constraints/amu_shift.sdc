@@ -1,0 +1,94 @@
+# Lamballe-AMU top, scan shift mode (ps, fF)
+
+# Clocks
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+create_clock -name clk_reg -period 10000 [get_ports clk_reg]
+set_clock_uncertainty -setup 30 [get_clocks {clk_core clk_reg}]
+set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_reg}]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The list SRAMs have a typical view only, so they carry twice the derate of the cells around them.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# Shift mode: every scan flop takes its scan input and every clock gate is held open.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Drivers and loads
+set inputs [get_ports {clk_core clk_reg rst_core_n rst_reg_n step_start
+  sc*_req_valid sc*_req_op* sc*_req_addr* sc*_req_data* sc*_rsp_ready
+  rx*_valid rx*_data* tx*_credit
+  reg_req reg_write reg_addr* reg_wdata*
+  scan_en test_mode scan_in*}]
+set outputs [get_ports {step_done
+  sc*_req_ready sc*_rsp_valid sc*_rsp_data*
+  tx*_valid tx*_data* rx*_credit
+  reg_ack reg_rdata*
+  scan_out*}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $inputs
+set_load 5 $outputs
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk_core]
+set reg_clock [at_mean_arrival clk_reg]
+
+# Core-domain ports, a quarter of the tester period
+set core_in [get_ports {step_start
+  sc*_req_valid sc*_req_op* sc*_req_addr* sc*_req_data* sc*_rsp_ready
+  rx*_valid rx*_data* tx*_credit}]
+set core_out [get_ports {step_done
+  sc*_req_ready sc*_rsp_valid sc*_rsp_data*
+  tx*_valid tx*_data* rx*_credit}]
+set_input_delay {*}$core_clock -max 2500 $core_in
+set_input_delay {*}$core_clock -min 0 $core_in
+set_output_delay {*}$core_clock -max 2500 $core_out
+set_output_delay {*}$core_clock -min 0 $core_out
+
+# Register-domain ports
+set register_in [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set register_out [get_ports {reg_ack reg_rdata*}]
+set_input_delay {*}$reg_clock -max 2500 $register_in
+set_input_delay {*}$reg_clock -min 0 $register_in
+set_output_delay {*}$reg_clock -max 2500 $register_out
+set_output_delay {*}$reg_clock -min 0 $register_out
+
+# Scan chains, each in one clock domain. Chain 33 is the register-domain chain.
+set chain_in {}
+set chain_out {}
+for {set chain 0} {$chain < 33} {incr chain} {
+  lappend chain_in [get_ports "scan_in\[$chain\]"]
+  lappend chain_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core_clock -max 2500 $chain_in
+set_input_delay {*}$core_clock -min 0 $chain_in
+set_output_delay {*}$core_clock -max 2500 $chain_out
+set_output_delay {*}$core_clock -min 0 $chain_out
+set_input_delay {*}$reg_clock -max 2500 [get_ports {scan_in[33]}]
+set_input_delay {*}$reg_clock -min 0 [get_ports {scan_in[33]}]
+set_output_delay {*}$reg_clock -max 2500 [get_ports {scan_out[33]}]
+set_output_delay {*}$reg_clock -min 0 [get_ports {scan_out[33]}]
+
+# Register port crossing
+# The tester runs both clocks at 100 MHz with no promise of phase, and no chain mixes them. The synchronizers and
+# the held address, data and read data still cross, so every path between the clocks keeps the functional bound
+# of one core period, clock latency aside, with hold cut.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+
+# Asynchronous resets
+# The reset synchronizers are no scan flops and keep their asynchronous clears in shift. We bound each reset pin to
+# one core period and cut hold, as in functional mode.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
+
+# The register reset forces reg_ack low straight from its pin, asynchronously to clk_reg, and a bound of one core
+# period can't hold against the port's own budget, so this one pin-to-pin path is left untimed.
+set_false_path -from [get_ports rst_reg_n] -to [get_ports reg_ack]

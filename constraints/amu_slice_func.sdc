@@ -1,0 +1,80 @@
+# Lamballe-AMU slice partition, functional mode (ps, fF)
+
+# Clock
+create_clock -name clk_core -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The record and mask SRAMs have a typical view only, so they carry twice the derate of the cells around them.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+
+# Functional mode holds scan shift and the clock-gate test enable off. The flow reads this file without the case
+# analysis, so that shift paths are timed and get their hold repair there too.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# Drivers and loads
+set channel_in [get_ports {sc_req_valid sc_req_op* sc_req_addr* sc_req_data* sc_rsp_ready}]
+set channel_out [get_ports {sc_req_ready sc_rsp_valid sc_rsp_data*}]
+set boundary_in [get_ports {rst_n scan_in*
+  phase* scan_go count_go scatter_go settle_go settle halo*
+  arr_valid arr_data* dep_ready lrd_rsp_valid lrd_rsp_data*}]
+set boundary_out [get_ports {scan_out*
+  arr_credit dep_valid dep_port* dep_dest* dep_data* lrd_valid lrd_table lrd_addr*
+  chan_idle scan_done dep_empty fifo_empty no_free_slot count_ready arr_written
+  cnt_valid cnt_cell* cnt_value* lst_valid lst_slot* lst_cell*
+  err_write_parity err_write_refused err_range err_parity}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $channel_in
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $boundary_in
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {scan_en test_mode}]
+set_load 5 $channel_out
+set_load 5 $boundary_out
+
+# The clock's driver is left out while the flow writes this partition's timing views, because
+# write_timing_model would count it into every arc and the top would read hold that much better.
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+}
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk_core]
+
+# Partition budgets
+# Every signal between partitions leaves a flip-flop and enters one, so a crossing path has the core period less
+# the 30 ps setup uncertainty, 970 ps, for three parts: the launching partition, the top's wire and the capturing
+# partition. The longest top wire, from slice 3 at the north-west corner to the sequencer in the south strip or
+# the far end of the exchange, is about 300 um. On M6 (12 ohm/um, 0.18 fF/um) with one repeater it takes about
+# 130 ps at the slow corner with the late derate, and we hold 100 ps more for clock skew between the partitions'
+# registers, which is the tree's own limit. That leaves 740 ps, shared equally. An outside delay of 600 ps on
+# each boundary port leaves 1000 - 30 - 600 = 370 ps inside the partition, for clock-to-output and the
+# buffering to the pin on one side, and for the input buffering and setup on the other.
+set_input_delay {*}$core_clock -max 600 $boundary_in
+set_input_delay {*}$core_clock -min 0 $boundary_in
+set_output_delay {*}$core_clock -max 600 $boundary_out
+set_output_delay {*}$core_clock -min 0 $boundary_out
+
+# Slot channel
+# The channel's pins on the die carry a 400 ps budget, and the top joins them to this partition by buffered wires
+# only. Slices 0 to 2 sit against the west edge level with their pins. In revision B the pins of channel 3 move to
+# the north edge, up to about 200 um from slice 3's pins, and we allow 100 ps for that wire, its repeaters and the
+# reset gate on sc_req_ready, so the partition's pins take 500 ps in both revisions.
+set_input_delay {*}$core_clock -max 500 $channel_in
+set_input_delay {*}$core_clock -min 0 $channel_in
+set_output_delay {*}$core_clock -max 500 $channel_out
+set_output_delay {*}$core_clock -min 0 $channel_out
+
+# Test pins
+# Sign-off holds both by case analysis in each mode, and shift runs at 10 ns, so their only timing is in the
+# flow, which leaves them free. We give their buffer trees the whole core period there.
+set test_pins [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_clock -max 0 $test_pins
+set_input_delay {*}$core_clock -min 0 $test_pins

@@ -1,0 +1,93 @@
+{
+  "top": "amu_slice",
+  "files": [
+    "rtl/amu_pkg.sv",
+    "rtl/slice_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/slice_alloc.sv",
+    "rtl/slice_cells.sv",
+    "rtl/slice_depart.sv",
+    "rtl/slice_fifo.sv",
+    "rtl/slice_memory.sv",
+    "rtl/slice_place.sv",
+    "rtl/slice_port.sv",
+    "rtl/slice_scan.sv",
+    "rtl/amu_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "amu_tb",
+    "files": [
+      "rtl/amu.sv",
+      "rtl/amu_celllist.sv",
+      "rtl/amu_csr.sv",
+      "rtl/amu_exchange.sv",
+      "rtl/amu_regport.sv",
+      "rtl/amu_seq.sv",
+      "rtl/amu_steer.sv",
+      "rtl/regfile_128x64.sv",
+      "rtl/reset_sync.sv",
+      "rtl/sram_64x256.sv",
+      "rtl/sync_2ff.sv",
+      "rtl/xchg_depart.sv",
+      "rtl/xchg_rx.sv",
+      "rtl/xchg_tx.sv",
+      "tb/amu_ref.sv",
+      "tb/amu_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.g_slice[0].slice",
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=regs",
+      "+test=errors",
+      "+test=credits",
+      "+test=backpressure",
+      "+test=ordering",
+      "+test=overflow",
+      "+test=timeout",
+      "+test=channel"
+    ]
+  },
+  "spec": null,
+  "model": "tb/amu_ref.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/amu_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,85 @@
+#!/usr/bin/env bash
+# Continuous integration: bench, placement of the slice partition, early sign-off of every level, floorplan check
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+
+# Set to 1 to add the mutant check to the bench run, once the bench passes.
+RUN_MUTANTS=${RUN_MUTANTS:-0}
+
+logs=build/ci
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=()
+
+record() {
+  local name=$1 status=$2 seconds=$3
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "=== $name: passed in $seconds s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAILED in $seconds s (log: $logs/$name.log)"
+    tail -25 "$logs/$name.log"
+  fi
+}
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  "$@" > "$logs/$name.log" 2>&1
+  record "$name" $? $((SECONDS - start))
+}
+
+# The other levels' synthesis runs beside the bench and the slice's placement.
+background() {
+  local name=$1
+  shift
+  echo "=== $name (in the background)"
+  "$@" > "$logs/$name.log" 2>&1 &
+  eval "pid_$name=$!"
+}
+
+finish() {
+  local name=$1 start=$SECONDS
+  local pid_name=pid_$name
+  wait "${!pid_name}"
+  record "$name" $? $((SECONDS - start))
+}
+
+floorplan_check() {
+  LEVEL=$1 DATABASE=$2 openroad -no_init -exit -no_splash scripts/check_floorplan.tcl \
+    && grep -q "^FLOORPLAN PASS" "$logs/floorplan-$1.log"
+}
+
+background synth-amu_exchange make synth-amu_exchange
+background synth-amu make synth-amu
+
+# Function
+bench_checks=lock,design,bench
+if [ "$RUN_MUTANTS" = 1 ]; then
+  bench_checks=$bench_checks,mutants
+fi
+step bench signoff run signoff/amu.toml --only "$bench_checks" --out build/signoff-ci-bench -j 4
+
+# Flow through global placement of the main partition
+step place-amu_slice make place-amu_slice
+finish synth-amu_exchange
+finish synth-amu
+
+# Early sign-off: constraints, exceptions and taps in every mode and corner
+step early-amu_slice signoff run signoff/amu_slice.toml --early build/amu_slice/7_place.odb -j 4
+step early-amu_exchange signoff run signoff/amu_exchange.toml --early build/amu_exchange/1_synth.v -j 4
+step early-amu signoff run signoff/amu.toml --early build/amu/1_synth.v -j 4
+
+# Floorplan and scan targets on the placed partition
+step floorplan-amu_slice floorplan_check amu_slice build/amu_slice/7_place.odb
+
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

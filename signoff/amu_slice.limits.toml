@@ -1,0 +1,26 @@
+# Lamballe-AMU slice partition: limits from the specification
+
+kind = "block"
+kit = "asap7"
+cells = 42000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M5"
+
+[power]
+macro_mw = { fakeram_256x64 = 3.0, fakeram7_256x32 = 3.0 }
+
+[[timing.clock]]
+name = ["clk_core"]
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]

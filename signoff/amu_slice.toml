@@ -1,0 +1,54 @@
+# Lamballe-AMU slice partition
+include = "signoff/amu_slice.limits.toml"
+design = "designs/amu_slice.json"
+
+[files]
+synth = "build/amu_slice/1_synth.v"
+odb = "build/amu_slice/final.odb"
+gds = "build/amu_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/amu_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/amu_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and stitched after global placement"
+
+# Port budgets, derived in the functional SDC
+[[timing.port]]
+name = ["sc_*"]
+modes = ["func"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.60]
+output_ns = [0.0, 0.60]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
