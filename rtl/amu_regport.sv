@@ -1,0 +1,144 @@
+// Four-phase register port on clk_reg, carried into the core domain.
+// The port side raises a request toward the core once the previous acknowledge has fallen, and
+// holds the address and data in its own registers for the whole access. The core side takes them
+// when the synchronized request is seen, runs one access and answers with a level acknowledge
+// that falls after the request falls. An access that the port side dropped through its own reset
+// is completed in the core without an acknowledge.
+module amu_regport (
+  // register domain
+  input  logic clk_reg,
+  input  logic rst_reg_n,
+  input  logic reg_req,
+  input  logic reg_write,
+  input  logic [15:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic reg_ack,
+  output logic [31:0] reg_rdata,
+
+  // core domain
+  input  logic clk_core,
+  input  logic rst_core_n,
+  output logic access_valid,
+  output logic access_write,
+  output logic [15:0] access_addr,
+  output logic [31:0] access_wdata,
+  input  logic access_done,
+  input  logic [31:0] access_rdata
+);
+
+  // port side
+  logic req_q;
+  logic request_q;
+  logic hold_write_q;
+  logic [15:0] hold_addr_q;
+  logic [31:0] hold_wdata_q;
+  logic core_ack_sync;
+  logic core_ack_q;
+  logic [31:0] core_rdata_q;
+  logic start;
+
+  sync_2ff ack_sync (
+    .clk(clk_reg),
+    .d(core_ack_q),
+    .q(core_ack_sync)
+  );
+
+  assign start = req_q && !request_q && !reg_ack && !core_ack_sync;
+
+  always_ff @(posedge clk_reg) begin
+    if (!rst_reg_n) begin
+      req_q <= 1'b0;
+      request_q <= 1'b0;
+      reg_ack <= 1'b0;
+    end else begin
+      req_q <= reg_req;
+      if (start) begin
+        request_q <= 1'b1;
+      end else if (reg_ack && !req_q) begin
+        request_q <= 1'b0;
+      end
+      if (request_q && !reg_ack && core_ack_sync) begin
+        reg_ack <= 1'b1;
+      end else if (!req_q) begin
+        reg_ack <= 1'b0;
+      end
+    end
+  end
+
+  // The master holds address and data while reg_req is high, so they are taken from the pins.
+  always_ff @(posedge clk_reg) begin
+    if (start) begin
+      hold_write_q <= reg_write;
+      hold_addr_q <= reg_addr;
+      hold_wdata_q <= reg_wdata;
+    end
+  end
+
+  always_ff @(posedge clk_reg) begin
+    if (!rst_reg_n) begin
+      reg_rdata <= '0;
+    end else if (request_q && !reg_ack && core_ack_sync) begin
+      reg_rdata <= core_rdata_q;
+    end
+  end
+
+  // core side
+  typedef enum logic [1:0] {
+    CORE_IDLE,
+    CORE_ACCESS,
+    CORE_ACK
+  } core_state_t;
+
+  core_state_t core_state_q;
+  logic request_sync;
+
+  sync_2ff request_sync_2ff (
+    .clk(clk_core),
+    .d(request_q),
+    .q(request_sync)
+  );
+
+  // address and data are stable while the synchronized request is high
+  always_ff @(posedge clk_core) begin
+    if (core_state_q == CORE_IDLE && request_sync) begin
+      access_write <= hold_write_q;
+      access_addr <= hold_addr_q;
+      access_wdata <= hold_wdata_q;
+    end
+    if (core_state_q == CORE_ACCESS && access_done) begin
+      core_rdata_q <= access_rdata;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      core_state_q <= CORE_IDLE;
+      access_valid <= 1'b0;
+      core_ack_q <= 1'b0;
+    end else begin
+      access_valid <= core_state_q == CORE_IDLE && request_sync;
+      case (core_state_q)
+        CORE_IDLE: begin
+          if (request_sync) begin
+            core_state_q <= CORE_ACCESS;
+          end
+        end
+        CORE_ACCESS: begin
+          if (access_done && request_sync) begin
+            core_state_q <= CORE_ACK;
+            core_ack_q <= 1'b1;
+          end else if (access_done) begin
+            core_state_q <= CORE_IDLE;
+          end
+        end
+        default: begin
+          if (!request_sync) begin
+            core_state_q <= CORE_IDLE;
+            core_ack_q <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+endmodule
