@@ -111,9 +111,10 @@ module amu_seq
 
   // drain end
   logic token_complete;
+  logic [10:0] atoms_in_flight;
   logic timed_out;
 
-  assign token_complete = (&marker_mask) && (atoms_accepted == atoms_settled)
+  assign token_complete = (&marker_mask) && (atoms_in_flight == '0)
                        && (&dep_empty_q) && (&fifo_empty_q) && markers_sent_q && guard_passed;
   assign timed_out = (timeout != '0) && (cycles_q >= timeout);
 
@@ -247,6 +248,16 @@ module amu_seq
     settled_increment = 4'(drop_count);
     for (int s = 0; s < SLICES; s++) begin
       settled_increment = settled_increment + 4'(arr_written_q[s]);
+    end
+  end
+
+  // Atoms still in flight when a step ends by timeout are written in the next step, so
+  // the drain count runs across steps and only a reset clears it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      atoms_in_flight <= '0;
+    end else begin
+      atoms_in_flight <= atoms_in_flight + 11'(accepted_increment) - 11'(settled_increment);
     end
   end
 
