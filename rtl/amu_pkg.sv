@@ -2,7 +2,7 @@
 package amu_pkg;
 
   // sizing
-  localparam int ARRIVAL_DEPTH = 8;
+  localparam int ARRIVAL_DEPTH = 6;
   localparam int SLOTS = 256;
   localparam int SLOT_BITS = 8;
   localparam int CELLS = 64;
