@@ -77,7 +77,8 @@
       "+test=ordering",
       "+test=overflow",
       "+test=timeout",
-      "+test=channel"
+      "+test=channel",
+      "+test=model_cases"
     ]
   },
   "spec": null,

@@ -229,6 +229,20 @@ module amu_tb;
     end
   end
 
+  // reset pins
+  // The class only triggers these events and the pins are written here. Verilator 5.046 does
+  // not re-evaluate the design's reset gates after a class method writes a pin, so the gated
+  // outputs would stay stale until the next clock edge.
+  event core_reset_assert;
+  event core_reset_release;
+  event reg_reset_assert;
+  event reg_reset_release;
+
+  always @(core_reset_assert) rst_core_n = 1'b0;
+  always @(core_reset_release) rst_core_n = 1'b1;
+  always @(reg_reset_assert) rst_reg_n = 1'b0;
+  always @(reg_reset_release) rst_reg_n = 1'b1;
+
   // transfer outputs during reset
   task automatic check_core_outputs_low(string when);
     if (sc_req_ready != 0) fail($sformatf("%s: scK_req_ready = %b", when, sc_req_ready));
@@ -379,6 +393,8 @@ module amu_tb;
   int rx_queued_atoms [PORT_COUNT];
   bit rx_hold [PORT_COUNT];
   int unsigned last_atom_edge;
+  int unsigned last_marker_edge;
+  int unsigned rx_previous_credit [PORT_COUNT];
   int unsigned rx_credit_pulses;
 
   flit_t probe_flit;
@@ -403,6 +419,17 @@ module amu_tb;
         if (rx_credit[n]) begin
           if (verbose) $display("cycle %0d rx%0d credit", cycle, n);
           if (core_up < LINK_WAIT) fail($sformatf("rx%0d: credit %0d cycles after reset release", n, core_up));
+
+          // the first advertisement after a reset, 8 to 12 cycles after release and unbroken
+          if (rx_credit_count[n] == 0 && core_up > LINK_WAIT + 4) begin
+            fail($sformatf("rx%0d: first credit %0d cycles after reset release", n, core_up));
+          end
+          if (rx_credit_count[n] > 0 && rx_credit_count[n] < RX_CREDITS && rx_flit_count[n] == 0
+              && cycle != rx_previous_credit[n] + 1) begin
+            fail($sformatf("rx%0d: credit %0d after reset %0d cycles after the one before", n,
+                           rx_credit_count[n] + 1, cycle - rx_previous_credit[n]));
+          end
+          rx_previous_credit[n] = cycle;
           rx_credit_count[n]++;
           rx_credit_pulses++;
           if (rx_credit_count[n] - rx_flit_count[n] > RX_CREDITS) begin
@@ -426,6 +453,8 @@ module amu_tb;
           if (flit[1:0] == KIND_ATOM) begin
             rx_queued_atoms[n]--;
             last_atom_edge = cycle + 1;
+          end else begin
+            last_marker_edge = cycle + 1;
           end
           if (flit == probe_flit) probe_edge = cycle + 1;
           if (verbose) $display("cycle %0d rx%0d %s", cycle + 1, n, describe(flit));
@@ -1122,15 +1151,15 @@ module amu_tb;
     // bring-up
 
     task automatic reset_all();
-      rst_core_n = 1'b0;
-      rst_reg_n = 1'b0;
+      -> core_reset_assert;
+      -> reg_reset_assert;
       reset_seen = 1'b1;
       wait_cycles(20);
       #(period_ns * 0.37);
-      rst_reg_n = 1'b1;
+      -> reg_reset_release;
       wait_cycles(3);
       #(period_ns * 0.41);
-      rst_core_n = 1'b1;
+      -> core_reset_release;
     endtask
 
     task automatic wait_links_up(input string when);
@@ -1431,7 +1460,7 @@ module amu_tb;
       if (waited >= 2000) fail("no moment with departures, arrivals and open channels in flight");
       $display("core reset at cycle %0d: tx_valid %b rx_valid %b rx_credit %b req_ready %b", cycle, tx_valid,
                rx_valid, rx_credit, sc_req_ready);
-      rst_core_n = 1'b0;
+      -> core_reset_assert;
       #(period_ns * 0.2);
       check_core_outputs_low("just after the core reset asserts");
       verify_departures(0, "before the core reset");
@@ -1446,7 +1475,7 @@ module amu_tb;
       wait_cycles(12);
       @(posedge clk_core);
       #(period_ns * 0.4);
-      rst_core_n = 1'b1;
+      -> core_reset_release;
 
       // and a register read in the first register cycle after release
       status_done = 0;
@@ -1494,13 +1523,13 @@ module amu_tb;
         waited++;
       end while (!sc_rsp_valid[2] && waited < 100);
       if (!sc_rsp_valid[2] || !step_done) fail("no held response in done before the second core reset");
-      rst_core_n = 1'b0;
+      -> core_reset_assert;
       #(period_ns * 0.2);
       check_core_outputs_low("just after the second core reset asserts");
       after_core_reset();
       wait_cycles(6);
       #(period_ns * 0.55);
-      rst_core_n = 1'b1;
+      -> core_reset_release;
       rsp_hold[2] = 0;
       wait_links_up("after the second core reset");
       wait_cycles(20);
@@ -1536,14 +1565,14 @@ module amu_tb;
       @(posedge clk_reg);
       #(1.1);
       if (reg_ack) fail("register acknowledge within one register cycle; the reset does not cut the access");
-      rst_reg_n = 1'b0;
+      -> reg_reset_assert;
       reg_req = 1'b0;
       reg_write = 1'b0;
       #(0.5);
       if (reg_ack) fail("reg_ack high just after the register reset asserts");
       repeat (4) @(posedge clk_reg);
       #(1.7);
-      rst_reg_n = 1'b1;
+      -> reg_reset_release;
 
       // an access in the first register cycle after release
       reg_expect(REG_NODE, {13'b0, node_z, 5'b0, node_y, 5'b0, node_x}, 32'hffff_ffff, "NODE just after the register reset");
@@ -1551,6 +1580,27 @@ module amu_tb;
       if (value != 32'h0 && value != 32'h00ff_ff00) fail($sformatf("TIMEOUT after a cut write reads %h", value));
       reg_write_word(REG_TIMEOUT, 32'h0);
       reg_expect(REG_TIMEOUT, 32'h0, 32'hffff_ffff, "TIMEOUT rewritten after the register reset");
+
+      // a register reset while reg_ack is high
+      @(posedge clk_reg);
+      reg_req <= 1'b1;
+      reg_write <= 1'b0;
+      reg_addr <= REG_HALO;
+      waited = 0;
+      do begin
+        @(posedge clk_reg);
+        waited++;
+      end while (!reg_ack && waited < 100);
+      if (!reg_ack) fail("no acknowledge before the register reset with the acknowledge high");
+      #(1.3);
+      -> reg_reset_assert;
+      #(0.5);
+      if (reg_ack) fail("reg_ack high just after a register reset that met a high acknowledge");
+      reg_req = 1'b0;
+      repeat (3) @(posedge clk_reg);
+      #(2.1);
+      -> reg_reset_release;
+      reg_expect(REG_HALO, 32'(halo), 32'hffff_ffff, "HALO just after the second register reset");
 
       // the core ran on
       rx_hold[5] = 0;
@@ -1561,7 +1611,7 @@ module amu_tb;
       // a register request while the core is in reset waits for its release
       @(posedge clk_core);
       #(period_ns * 0.3);
-      rst_core_n = 1'b0;
+      -> core_reset_assert;
       after_core_reset();
       node_done = 0;
       fork
@@ -1577,7 +1627,7 @@ module amu_tb;
       end
       if (acked_at != 0) fail("register request acknowledged while the core is in reset");
       #(period_ns * 0.45);
-      rst_core_n = 1'b1;
+      -> core_reset_release;
       waited = 0;
       while (!node_done && waited < 3000) begin
         @(posedge clk_core);
@@ -1972,7 +2022,8 @@ module amu_tb;
       pulse_step_start();
       wait_channels_open(3000);
       scan = scan_figure();
-      $display("scan of an empty box %0d cycles, with 200 departures to +x backed up %0d cycles", baseline, scan);
+      $display("scan of an empty box %0d cycles, with 200 departures to +x backed up %0d cycles (channels closed %0d %0d %0d %0d)",
+               baseline, scan, closed_cycles[0], closed_cycles[1], closed_cycles[2], closed_cycles[3]);
       if (scan != baseline) fail($sformatf("scan took %0d cycles with the +x queue backed up, %0d when empty", scan, baseline));
       if (scan > SCAN_LIMIT) fail($sformatf("scan took %0d cycles, more than %0d", scan, SCAN_LIMIT));
       wait_step_done(20000, "backpressure");
@@ -2074,6 +2125,9 @@ module amu_tb;
       int stay [record_t];
       int arrive [record_t];
       int queued;
+      int sent;
+      bit absent [int];
+      int next_departure;
 
       cycle_limit = 80000;
       bring_up();
@@ -2127,12 +2181,19 @@ module amu_tb;
       for (int n = 0; n < PORT_COUNT; n++) begin
         flit_t markers [$];
         foreach (expect_tx[n][flit]) begin
-          if (flit[1:0] == KIND_MARKER) markers.push_back(flit);
-          else queued++;
+          if (flit[1:0] == KIND_MARKER) begin
+            markers.push_back(flit);
+          end else begin
+            queued++;
+            absent[identity(flit[255:64])] = 1;
+          end
         end
         foreach (markers[i]) expect_tx[n].delete(markers[i]);
       end
-      $display("drain timeout: %0d leavers kept in their slots, %0d queued in the unit", kept, queued);
+      sent = 0;
+      foreach (tx_log[i]) sent += int'(tx_log[i].flit[1:0] == KIND_ATOM);
+      $display("drain timeout: %0d leavers sent, %0d kept in their slots, %0d queued in the unit", sent, kept, queued);
+      next_departure = tx_log.size();
       if (kept == 0) fail("drain timeout left no leaver in its slot");
       check_lists("drain timeout");
       expect_stay.delete();
@@ -2147,6 +2208,16 @@ module amu_tb;
       pulse_step_start();
       wait_step_done(8000, "step after the timeout");
       close_step(0, "step after the timeout");
+
+      // an atom that was not in its slot after the timeout had been queued, so it keeps the old step
+      for (int i = next_departure; i < tx_log.size(); i++) begin
+        header_t header;
+        header = tx_log[i].flit[63:0];
+        if (header[1:0] == KIND_ATOM && header[38:23] != 16'd0 && absent.exists(identity(tx_log[i].flit[255:64]))) begin
+          fail($sformatf("atom id %0d was missing from its slot and lists after the timeout, then sent at cycle %0d with the next step's header",
+                         identity(tx_log[i].flit[255:64]), tx_log[i].seen_at));
+        end
+      end
       foreach (departed_identity[id]) begin
         if (departed_identity[id] > 1) fail($sformatf("atom id %0d departed %0d times", id, departed_identity[id]));
       end
@@ -2235,13 +2306,13 @@ module amu_tb;
       if (!(sc_req_valid[1] && sc_req_valid[2] && sc_req_ready[1] && sc_req_ready[2])) begin
         fail("requests not presented to open channels before the reset");
       end
-      rst_core_n = 1'b0;
+      -> core_reset_assert;
       after_core_reset();
       @(posedge clk_core);
       if (chan_writes[1].size() != 0 || chan_wait[2].size() != 0) fail("channel request taken in the cycle the core reset asserted");
       wait_cycles(10);
       #(period_ns * 0.45);
-      rst_core_n = 1'b1;
+      -> core_reset_release;
       box_record[1][9] = written;
       box_used[1][9] = 1;
       wait_links_up("after the reset with a channel request");
@@ -2272,6 +2343,162 @@ module amu_tb;
       check_credits_settled("channel");
     endtask
 
+    // ---------------------------------------------------------------------------------------
+    // cases from the protocol models
+
+    // departures checked, then the box read back with arrivals still allowed to come
+    task automatic read_box_holding(input string when, output int waiting);
+      int stay [record_t];
+      int shown;
+      wait_tx_quiet();
+      verify_departures(1, when);
+      read_box();
+      stay = expect_stay;
+      shown = 0;
+      for (int k = 0; k < SLICE_COUNT; k++) begin
+        for (int slot = 0; slot < SLOT_COUNT; slot++) begin
+          record_t record;
+          if (!box_used[k][slot]) continue;
+          record = box_record[k][slot];
+          if (stay.exists(record)) begin
+            if (--stay[record] == 0) stay.delete(record);
+          end else if (expect_arrive.exists(record)) begin
+            if (--expect_arrive[record] == 0) expect_arrive.delete(record);
+          end else if (shown++ < 8) begin
+            fail($sformatf("%s: slice %0d slot %0d holds an atom not expected: id %0d", when, k, slot, identity(record)));
+          end
+        end
+      end
+      if (stay.num() != 0) fail($sformatf("%s: %0d kept atoms missing from the box", when, stay.num()));
+      waiting = 0;
+      foreach (expect_arrive[record]) waiting += expect_arrive[record];
+      check_lists(when);
+      expect_stay.delete();
+    endtask
+
+    // a box that sends nothing gets all 26 markers during its own scan
+    task automatic markers_during_scan();
+      for (int slot = 0; slot < 48; slot++) begin
+        for (int k = 0; k < SLICE_COUNT; k++) write_slot(k, slot, stayer());
+      end
+      wait_requests_taken();
+      predict_step(step_number);
+      pulse_step_start();
+      wait_cycles(12);
+      send_markers(step_number, '0);
+      wait_channels_open(3000);
+      for (int n = 0; n < PORT_COUNT; n++) begin
+        if (rx_queue[n].size() != 0) fail($sformatf("rx%0d: %0d markers not delivered during the scan", n, rx_queue[n].size()));
+      end
+      if (last_marker_edge >= reopen_edge) fail("last marker delivered after the channels reopened, not during the scan");
+      wait_step_done(1500, "markers during the scan");
+      close_step(0, "markers during the scan");
+      reg_expect(REG_ERRORS, 32'h0, 32'hffff_ffff, "ERRORS after markers during the scan");
+    endtask
+
+    // an atom and markers held by the router over two timed-out steps, then let through in drain
+    task automatic stale_atom();
+      int source;
+      int first;
+      logic [25:0] skip;
+
+      source = neighbor_index(1, 0, 0);
+      first = step_number;
+      skip = '0;
+      skip[source] = 1'b1;
+      reg_write_word(REG_TIMEOUT, 32'd300);
+      rx_hold[0] = 1;
+      send_flit(0, neighbor_flit(KIND_ATOM, source, stayer(), first));
+      send_marker(source, first);
+      for (int i = 0; i < 2; i++) begin
+        reg_write_word(REG_ERRORS, 32'h1ff);
+        if (i == 1) send_marker(source, step_number);
+        predict_step(step_number);
+        send_markers(step_number, skip);
+        pulse_step_start();
+        wait_step_done(3000, "step with the +x neighbor held");
+        reg_expect(REG_ERRORS, 32'h1 << ERR_TIMEOUT, 32'hffff_ffff, "ERRORS with the +x neighbor held");
+        close_step(0, "step with the +x neighbor held");
+      end
+
+      // the step after, same parity as the held atom
+      reg_write_word(REG_TIMEOUT, 32'd0);
+      reg_write_word(REG_ERRORS, 32'h1ff);
+      reg_write_word(REG_CNT_WRONG_STEP, 32'h0);
+      predict_step(step_number);
+      send_markers(step_number, skip);
+      pulse_step_start();
+      wait_channels_open(3000);
+      wait_cycles(20);
+      send_flit(0, neighbor_flit(KIND_ATOM, source, stayer(), step_number ^ 32'h8000));
+      send_flit(0, neighbor_flit(KIND_MARKER, source, '0, step_number ^ 32'h8000));
+      send_marker(source, step_number);
+      rx_hold[0] = 0;
+      wait_step_done(3000, "step that meets the atom two steps old");
+      close_step(0, "step that meets the atom two steps old");
+      expect_counter(REG_CNT_WRONG_STEP, 5, "CNT_WRONG_STEP: atom two steps old, its two markers, step bit 15 atom and marker");
+      reg_expect(REG_ERRORS, 32'h1 << ERR_WRONG_STEP, 32'hffff_ffff, "ERRORS after the atom two steps old");
+    endtask
+
+    // bursts of arrivals across the end of a drain cut by the timeout
+    task automatic arrivals_across_timeout();
+      localparam int TIMEOUT_CYCLES = 300;
+      int offsets [4];
+      int late_source;
+      logic [25:0] skip;
+      int split;
+      int waiting;
+
+      offsets = '{-18, -13, -8, -3};
+      late_source = neighbor_index(0, 1, 0);
+      skip = '0;
+      skip[late_source] = 1'b1;
+      split = 0;
+      reg_write_word(REG_TIMEOUT, 32'(TIMEOUT_CYCLES));
+      for (int i = 0; i < 5; i++) begin
+        string when;
+        int unsigned target;
+        when = $sformatf("arrivals across the timeout, step %0d", i);
+        reg_write_word(REG_ERRORS, 32'h1ff);
+        predict_step(step_number);
+        send_markers(step_number, skip);
+        pulse_step_start();
+        wait_channels_open(3000);
+        if (i < 4) begin
+          target = reopen_edge + TIMEOUT_CYCLES + offsets[i];
+          while (cycle < target) @(posedge clk_core);
+          send_arrivals(5 * PORT_COUNT, step_number);
+        end
+        wait_step_done(3000, when);
+        reg_expect(REG_ERRORS, 32'h1 << ERR_TIMEOUT, 32'hffff_ffff, $sformatf("ERRORS after %s", when));
+        read_box_holding(when, waiting);
+        $display("%s: %0d arrivals held over", when, waiting);
+        if (i < 4 && waiting > 0 && waiting < 5 * PORT_COUNT) split++;
+        if (i == 4 && waiting != 0) fail($sformatf("%s: %0d arrivals still missing a step after their burst", when, waiting));
+      end
+      if (split == 0) fail("no burst of arrivals straddled the end of a drain");
+
+      // and a normal step after them
+      reg_write_word(REG_TIMEOUT, 32'd0);
+      reg_write_word(REG_ERRORS, 32'h1ff);
+      predict_step(step_number);
+      send_markers(step_number, '0);
+      pulse_step_start();
+      wait_step_done(3000, "normal step after the timeouts");
+      close_step(0, "normal step after the timeouts");
+      reg_expect(REG_ERRORS, 32'h0, 32'hffff_ffff, "ERRORS after the normal step");
+      expect_counter(REG_CNT_OVERFLOW, 0, "CNT_OVERFLOW after the bursts");
+      check_credits_settled("after the bursts");
+    endtask
+
+    task automatic test_model_cases();
+      cycle_limit = 100000;
+      bring_up();
+      markers_during_scan();
+      stale_atom();
+      arrivals_across_timeout();
+    endtask
+
     function void setup();
       for (int source = 0; source < NEIGHBOR_COUNT; source++) begin
         port_sources[source_port(source)].push_back(source);
@@ -2295,6 +2522,7 @@ module amu_tb;
         "overflow": test_overflow();
         "timeout": test_timeout();
         "channel": test_channel();
+        "model_cases": test_model_cases();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
