@@ -76,11 +76,9 @@ module xchg_rx
     end
     header_ok = kind_ok && codes_ok && ^header == 1'b0 && source_offset != 6'd0 && header[HDR_PARITY-1:HDR_STEP_PARITY+1] == '0;
     is_atom = header[1:0] == KIND_ATOM;
-    if (is_atom) begin
-      step_ok = header[HDR_STEP_PARITY] == step[0];
-    end else begin
-      step_ok = header[HDR_STEP_LSB+:16] == step;
-    end
+    // Atoms are held to the whole step number like markers, because the step parity alone
+    // lets an atom two steps old through.
+    step_ok = header[HDR_STEP_LSB+:16] == step;
     record_ok = record_parity_ok(record);
 
     bad_header = pin_valid && !header_ok;
