@@ -71,7 +71,7 @@ module slice_cells
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < CELLS; c++) begin
-      if (clear) begin
+      if (clear || !rst_n) begin
         counter_q[c] <= '0;
       end else if (add_valid_q && add_cell_q == CELL_BITS'(c)) begin
         counter_q[c] <= selected + 1'b1;

@@ -59,6 +59,8 @@ module slice_scan
   // scanner
   logic scanning_q;
   logic scan_issued_q;
+  logic [1:0] tail_q;
+  logic tail_over;
   logic [SLOT_BITS-1:0] scan_slot_q;
   logic [SLOTS-1:0] snapshot_q;
   logic snapshot_clk;
@@ -138,23 +140,33 @@ module slice_scan
   logic pipeline_busy;
 
   // scan sequence
+  // The tail after the last read lasts a fixed three cycles, the pipeline's depth, so that
+  // scan_done and the reopening of the slot channel never depend on the last slots' contents.
+  assign tail_over = (tail_q == 2'd3) && !pipeline_busy;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       scanning_q <= 1'b0;
       scan_issued_q <= 1'b0;
       scan_slot_q <= '0;
+      tail_q <= '0;
     end else if (scan_go) begin
       scanning_q <= 1'b1;
       scan_issued_q <= 1'b0;
       scan_slot_q <= '0;
+      tail_q <= '0;
     end else if (scanning_q) begin
       scan_slot_q <= scan_slot_q + 1'b1;
       if (scan_slot_q == SLOT_BITS'(SLOTS - 1)) begin
         scanning_q <= 1'b0;
         scan_issued_q <= 1'b1;
       end
-    end else if (scan_issued_q && !pipeline_busy) begin
-      scan_issued_q <= 1'b0;
+    end else if (scan_issued_q) begin
+      if (tail_q != 2'd3) begin
+        tail_q <= tail_q + 2'd1;
+      end else if (!pipeline_busy) begin
+        scan_issued_q <= 1'b0;
+      end
     end
   end
 
@@ -173,6 +185,9 @@ module slice_scan
   assign scan_occupied = snapshot_q[scan_slot_q];
 
   // settle mode
+  // settle_go and settle come straight from the ports, so that settle mode starts in the
+  // cycle after settle_go. dep_valid is then low from that cycle, and a retry read in flight
+  // returns into settle mode and stays in its slot instead of entering the buffer.
   assign settle_next = (settle_go & settle) | (settle_mode_q & !scan_go);
 
   always_ff @(posedge clk) begin
@@ -409,11 +424,11 @@ module slice_scan
     end else begin
       if (scan_go || scan_close) begin
         scan_done_q <= 1'b0;
-      end else if (scan_issued_q && !pipeline_busy) begin
+      end else if (scan_issued_q && tail_over) begin
         scan_done_q <= 1'b1;
       end
       dep_empty_q <= (pending_summary_q == '0) & (buffer_count == 3'd0) & !s1_valid_q & !s2_valid_q;
-      settle_done_q <= settle_mode_q & !settle_go & (pending_summary_q == '0) & (buffer_count == 3'd0) & !pipeline_busy;
+      settle_done_q <= settle_mode_q & (pending_summary_q == '0) & (buffer_count == 3'd0) & !pipeline_busy;
     end
   end
 
