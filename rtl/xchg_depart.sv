@@ -31,7 +31,7 @@ module xchg_depart
   output logic [PORTS-1:0][FLIT_BITS-1:0] write_flit
 );
 
-  localparam int ENTRY_BITS = 3 + 6 + RECORD_BITS;
+  localparam int ENTRY_BITS = 3 + 16 + 6 + RECORD_BITS;
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
 
   typedef enum logic [1:0] {
@@ -117,7 +117,9 @@ module xchg_depart
     logic [ENTRY_BITS-1:0] head_entry;
     logic [ENTRY_BITS-1:0] spare_entry;
 
-    assign incoming = {dep_port[slice], dep_dest[slice], dep_data[slice]};
+    // An atom carries the step in which it left its slot, even if it is queued after a
+    // drain timeout has moved STEP on.
+    assign incoming = {dep_port[slice], step, dep_dest[slice], dep_data[slice]};
 
     always_comb begin
       remaining = skid_count[slice] - 2'(pop[slice]);
@@ -272,6 +274,7 @@ module xchg_depart
   logic [PORTS-1:0] write_marker_q;
   logic [PORTS-1:0][SLICES-1:0] write_slice_q;
   logic [PORTS-1:0][5:0] write_dest_q;
+  logic [PORTS-1:0][15:0] write_step_q;
 
   always_ff @(posedge clk) begin
     for (int port = 0; port < PORTS; port++) begin
@@ -296,9 +299,11 @@ module xchg_depart
   always_ff @(posedge clk) begin
     for (int port = 0; port < PORTS; port++) begin
       write_dest_q[port] <= marker_dest(port, marker_index[port]);
+      write_step_q[port] <= step;
       for (int slice = 0; slice < SLICES; slice++) begin
         if (grant[port][slice]) begin
           write_dest_q[port] <= skid_head[slice][RECORD_BITS+:6];
+          write_step_q[port] <= skid_head[slice][RECORD_BITS+6+:16];
         end
       end
     end
@@ -350,8 +355,8 @@ module xchg_depart
         header[HDR_SOURCE_LSB+2*axis+1] = dest[2*axis+1] ^ dest[2*axis];
       end
       header[HDR_NODE_LSB+:9] = {node_z, node_y, node_x};
-      header[HDR_STEP_LSB+:16] = step;
-      header[HDR_STEP_PARITY] = step[0];
+      header[HDR_STEP_LSB+:16] = write_step_q[port];
+      header[HDR_STEP_PARITY] = write_step_q[port][0];
       header[HDR_PARITY] = ^header[HDR_PARITY-1:0];
       write_flit[port] = {record, header};
     end
