@@ -106,7 +106,17 @@ when the channel's responses would no longer fit while ``scK_rsp_ready`` is
 low. With ``scK_rsp_ready`` held high, a channel takes a request every cycle
 outside close and scan. After ``step_start`` or ``CONTROL.START`` is taken,
 ready falls within 3 cycles. Every request taken before it falls is completed
-before the scan's snapshot, so the scan sees a write taken there. For the
+before the scan's snapshot, so the scan sees a write taken there.
+
+With no request outstanding when ready falls, the channels stay closed for
+exactly 11 cycles more than the scan's reads. The first slot read comes in
+the sixth closed cycle (close takes four cycles and the scan's first SRAM read
+two more), and ready rises in the seventh cycle after the last read (three
+cycles of scan pipeline, one for the slices' report and two for the phase
+change to reach the channel). A full box is read in 256 cycles, so ready is
+low for 267 cycles. A scan that waited for anything would show as a longer
+window, and the testbench takes the scan's length as the closed window less
+these 11 cycles. For the
 channel, the unit counts as idle or done from reset or from the first cycle in
 which ``step_done`` is high, until ready falls after the next start.
 
@@ -274,8 +284,8 @@ No.  Check                                                Counter and flag on fa
 1    kind is ``01`` or ``10``, header parity good, no     ``CNT_BAD_HEADER``, ``ERRORS[3]``
      offset code ``10``, source offset not zero, bits
      [62:40] zero
-2    a marker's step number equals ``STEP``, an atom's    ``CNT_WRONG_STEP``, ``ERRORS[4]``
-     step parity equals ``STEP[0]``
+2    the step number of a marker or an atom equals        ``CNT_WRONG_STEP``, ``ERRORS[4]``
+     ``STEP``
 3    an atom's record parity is good                      ``CNT_PARITY``, ``ERRORS[5]``
 ===  ===================================================  ===============================
 

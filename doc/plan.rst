@@ -150,7 +150,10 @@ the data it closes. A node's drain ends when all of the following hold:
 Markers are kept in a 26-bit mask indexed by the source offset, so a repeated
 marker changes nothing. A marker is accepted only if its step number equals
 ``STEP``, and otherwise it is dropped and counted as wrong step. An atom is
-accepted only if its step parity equals ``STEP[0]``. Because ``STEP`` advances
+checked the same way, on its whole step number and not only on the parity bit,
+because after two drain timeouts an atom two steps old would pass a parity
+check. Every departure carries the step in which it left its slot, even when a
+timeout has moved ``STEP`` on before it is queued. Because ``STEP`` advances
 and the marker mask clears at the entry to done, markers of the next step that
 come while the unit is done or idle are kept. Atoms of the next step that come
 then are checked against the new ``STEP`` and held in the receive buffers,

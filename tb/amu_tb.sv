@@ -14,8 +14,10 @@ module amu_tb;
   localparam real REG_PERIOD_NS = 5.0;
 
   // The scan is measured as the cycles for which the slot channels stay closed after
-  // step_start, less the close phase that precedes the snapshot.
-  localparam int CLOSE_CYCLES = 2;
+  // step_start, less the closed cycles before the first read and after the last one
+  // (Lamballe-AMU interface, Slot channels).
+  localparam int CLOSED_BEFORE_FIRST_READ = 5;
+  localparam int CLOSED_AFTER_LAST_READ = 6;
 
   localparam int SCAN_LIMIT = 256;
   localparam logic [15:0] REG_CONTROL = 16'h000;
@@ -606,7 +608,7 @@ module amu_tb;
     for (int k = 0; k < SLICE_COUNT; k++) begin
       if (closed_cycles[k] > closed) closed = closed_cycles[k];
     end
-    return closed - CLOSE_CYCLES;
+    return closed - CLOSED_BEFORE_FIRST_READ - CLOSED_AFTER_LAST_READ;
   endfunction
 
   // ---------------------------------------------------------------------------------------
