@@ -50,16 +50,17 @@ set core_clock [at_mean_arrival clk_core]
 
 # Partition budgets
 # Every signal between partitions leaves a flip-flop and enters one, so a crossing path has the core period less
-# the 30 ps setup uncertainty, 970 ps, for three parts: the launching partition, the top's wire and the capturing
-# partition. The longest top wire, from slice 3 at the north-west corner to the sequencer in the south strip or
-# the far end of the exchange, is about 300 um. On M6 (12 ohm/um, 0.18 fF/um) with one repeater it takes about
-# 130 ps at the slow corner with the late derate, and we hold 100 ps more for clock skew between the partitions'
-# registers, which is the tree's own limit. That leaves 740 ps, shared equally. An outside delay of 600 ps on
-# each boundary port leaves 1000 - 30 - 600 = 370 ps inside the partition, for clock-to-output and the
-# buffering to the pin on one side, and for the input buffering and setup on the other.
-set_input_delay {*}$core_clock -max 600 $boundary_in
+# the 30 ps setup uncertainty, 970 ps, for four parts: the launching flip-flop and its buffer to the pin, the top's
+# wire, the clock skew between the two partitions' registers, and the capturing partition's logic. The longest top
+# wire, from slice 3 at the north-west corner to the sequencer in the south strip or the far end of the exchange,
+# is about 300 um. On M6 (12 ohm/um, 0.18 fF/um) with one repeater it takes about 130 ps at the slow corner with
+# the late derate, and we hold 100 ps for skew, the tree's own limit. A flip-flop and one buffer take about 100 ps
+# at the slow corner, so the capturing side keeps 970 - 100 - 130 - 100 = 640 ps. An outside delay of 350 ps on
+# each boundary input leaves it 620 ps after uncertainty, and one of 850 ps on each boundary output leaves the
+# launching side 120 ps, which only a flip-flop driving the pin through a buffer meets.
+set_input_delay {*}$core_clock -max 350 $boundary_in
 set_input_delay {*}$core_clock -min 0 $boundary_in
-set_output_delay {*}$core_clock -max 600 $boundary_out
+set_output_delay {*}$core_clock -max 850 $boundary_out
 set_output_delay {*}$core_clock -min 0 $boundary_out
 
 # Slot channel

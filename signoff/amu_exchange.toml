@@ -36,7 +36,7 @@ load_ff = 5.0
 
 [[timing.port]]
 name = ["*"]
-input_ns = [0.0, 0.60]
-output_ns = [0.0, 0.60]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.85]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
