@@ -30,7 +30,7 @@ set inputs [get_ports {clk_core clk_reg rst_core_n rst_reg_n step_start
   reg_req reg_write reg_addr* reg_wdata*
   scan_en test_mode scan_in*}]
 set outputs [get_ports {step_done
-  sc*_req_ready sc*_rsp_valid sc*_rsp_data*
+  sc*_req_ready sc*_rsp_valid sc*_rsp_data* sc*_rsp_mask*
   tx*_valid tx*_data* rx*_credit
   reg_ack reg_rdata*
   scan_out*}]
@@ -43,7 +43,7 @@ set reg_clock [at_mean_arrival clk_reg]
 
 # Slot channels
 set channel_in [get_ports {sc*_req_valid sc*_req_op* sc*_req_addr* sc*_req_data* sc*_rsp_ready}]
-set channel_out [get_ports {sc*_req_ready sc*_rsp_valid sc*_rsp_data*}]
+set channel_out [get_ports {sc*_req_ready sc*_rsp_valid sc*_rsp_data* sc*_rsp_mask*}]
 set_input_delay {*}$core_clock -max 400 $channel_in
 set_input_delay {*}$core_clock -min 0 $channel_in
 set_output_delay {*}$core_clock -max 400 $channel_out

@@ -27,7 +27,7 @@ set inputs [get_ports {clk_core clk_reg rst_core_n rst_reg_n step_start
   reg_req reg_write reg_addr* reg_wdata*
   scan_en test_mode scan_in*}]
 set outputs [get_ports {step_done
-  sc*_req_ready sc*_rsp_valid sc*_rsp_data*
+  sc*_req_ready sc*_rsp_valid sc*_rsp_data* sc*_rsp_mask*
   tx*_valid tx*_data* rx*_credit
   reg_ack reg_rdata*
   scan_out*}]
@@ -43,7 +43,7 @@ set core_in [get_ports {step_start
   sc*_req_valid sc*_req_op* sc*_req_addr* sc*_req_data* sc*_rsp_ready
   rx*_valid rx*_data* tx*_credit}]
 set core_out [get_ports {step_done
-  sc*_req_ready sc*_rsp_valid sc*_rsp_data*
+  sc*_req_ready sc*_rsp_valid sc*_rsp_data* sc*_rsp_mask*
   tx*_valid tx*_data* rx*_credit}]
 set_input_delay {*}$core_clock -max 2500 $core_in
 set_input_delay {*}$core_clock -min 0 $core_in

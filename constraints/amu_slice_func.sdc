@@ -24,7 +24,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 
 # Drivers and loads
 set channel_in [get_ports {sc_req_valid sc_req_op* sc_req_addr* sc_req_data* sc_rsp_ready}]
-set channel_out [get_ports {sc_req_ready sc_rsp_valid sc_rsp_data*}]
+set channel_out [get_ports {sc_req_ready sc_rsp_valid sc_rsp_data* sc_rsp_mask*}]
 set boundary_in [get_ports {rst_n scan_in*
   phase* scan_go count_go scatter_go settle_go settle halo*
   arr_valid arr_data* dep_ready lrd_rsp_valid lrd_rsp_data*}]

@@ -25,7 +25,7 @@ set inputs [get_ports {rst_n scan_en test_mode scan_in*
   phase* scan_go count_go scatter_go settle_go settle halo*
   arr_valid arr_data* dep_ready lrd_rsp_valid lrd_rsp_data*}]
 set outputs [get_ports {scan_out*
-  sc_req_ready sc_rsp_valid sc_rsp_data*
+  sc_req_ready sc_rsp_valid sc_rsp_data* sc_rsp_mask*
   arr_credit dep_valid dep_port* dep_dest* dep_data* lrd_valid lrd_table lrd_addr*
   chan_idle scan_done dep_empty fifo_empty no_free_slot count_ready arr_written
   cnt_valid cnt_cell* cnt_value* lst_valid lst_slot* lst_cell*

@@ -20,6 +20,7 @@ module amu
   output logic sc0_rsp_valid,
   input  logic sc0_rsp_ready,
   output logic [RECORD_BITS-1:0] sc0_rsp_data,
+  output logic [31:0] sc0_rsp_mask,
 
   input  logic sc1_req_valid,
   output logic sc1_req_ready,
@@ -29,6 +30,7 @@ module amu
   output logic sc1_rsp_valid,
   input  logic sc1_rsp_ready,
   output logic [RECORD_BITS-1:0] sc1_rsp_data,
+  output logic [31:0] sc1_rsp_mask,
 
   input  logic sc2_req_valid,
   output logic sc2_req_ready,
@@ -38,6 +40,7 @@ module amu
   output logic sc2_rsp_valid,
   input  logic sc2_rsp_ready,
   output logic [RECORD_BITS-1:0] sc2_rsp_data,
+  output logic [31:0] sc2_rsp_mask,
 
   input  logic sc3_req_valid,
   output logic sc3_req_ready,
@@ -47,6 +50,7 @@ module amu
   output logic sc3_rsp_valid,
   input  logic sc3_rsp_ready,
   output logic [RECORD_BITS-1:0] sc3_rsp_data,
+  output logic [31:0] sc3_rsp_mask,
 
   output logic tx0_valid,
   output logic [FLIT_BITS-1:0] tx0_data,
@@ -134,6 +138,7 @@ module amu
   logic [SLICES-1:0] sc_rsp_valid;
   logic [SLICES-1:0] sc_rsp_ready;
   logic [SLICES-1:0][RECORD_BITS-1:0] sc_rsp_data;
+  logic [SLICES-1:0][31:0] sc_rsp_mask;
 
   assign sc_req_valid[0] = sc0_req_valid;
   assign sc_req_op[0] = sc0_req_op;
@@ -143,6 +148,7 @@ module amu
   assign sc0_req_ready = sc_req_ready[0] && rst_core_n;
   assign sc0_rsp_valid = sc_rsp_valid[0] && rst_core_n;
   assign sc0_rsp_data = sc_rsp_data[0];
+  assign sc0_rsp_mask = sc_rsp_mask[0];
 
   assign sc_req_valid[1] = sc1_req_valid;
   assign sc_req_op[1] = sc1_req_op;
@@ -152,6 +158,7 @@ module amu
   assign sc1_req_ready = sc_req_ready[1] && rst_core_n;
   assign sc1_rsp_valid = sc_rsp_valid[1] && rst_core_n;
   assign sc1_rsp_data = sc_rsp_data[1];
+  assign sc1_rsp_mask = sc_rsp_mask[1];
 
   assign sc_req_valid[2] = sc2_req_valid;
   assign sc_req_op[2] = sc2_req_op;
@@ -161,6 +168,7 @@ module amu
   assign sc2_req_ready = sc_req_ready[2] && rst_core_n;
   assign sc2_rsp_valid = sc_rsp_valid[2] && rst_core_n;
   assign sc2_rsp_data = sc_rsp_data[2];
+  assign sc2_rsp_mask = sc_rsp_mask[2];
 
   assign sc_req_valid[3] = sc3_req_valid;
   assign sc_req_op[3] = sc3_req_op;
@@ -170,6 +178,7 @@ module amu
   assign sc3_req_ready = sc_req_ready[3] && rst_core_n;
   assign sc3_rsp_valid = sc_rsp_valid[3] && rst_core_n;
   assign sc3_rsp_data = sc_rsp_data[3];
+  assign sc3_rsp_mask = sc_rsp_mask[3];
 
   // sequencer and register outputs
   logic [2:0] phase;
@@ -242,6 +251,7 @@ module amu
       .sc_req_ready(sc_req_ready[k]),
       .sc_rsp_valid(sc_rsp_valid[k]),
       .sc_rsp_data(sc_rsp_data[k]),
+      .sc_rsp_mask(sc_rsp_mask[k]),
       .sc_rsp_ready(sc_rsp_ready[k]),
       .phase(phase),
       .scan_go(scan_go),

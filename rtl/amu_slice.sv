@@ -18,6 +18,7 @@ module amu_slice
   output logic sc_req_ready,
   output logic sc_rsp_valid,
   output logic [RECORD_BITS-1:0] sc_rsp_data,
+  output logic [31:0] sc_rsp_mask,
   input  logic sc_rsp_ready,
 
   input  logic [2:0] phase,
@@ -174,6 +175,7 @@ module amu_slice
   logic [SLOT_BITS-1:0] read_slot;
   logic retry_grant;
   logic [RECORD_BITS-1:0] record_data;
+  logic [31:0] mask_data;
   logic mask_write;
   logic [SLOT_BITS-1:0] mask_slot;
   logic [31:0] mask_word;
@@ -234,6 +236,7 @@ module amu_slice
     .sc_req_ready(sc_req_ready),
     .sc_rsp_valid(sc_rsp_valid),
     .sc_rsp_data(sc_rsp_data),
+    .sc_rsp_mask(sc_rsp_mask),
     .sc_rsp_ready(sc_rsp_ready),
     .lrd_valid(lrd_valid),
     .lrd_table(lrd_table),
@@ -246,6 +249,7 @@ module amu_slice
     .access_data(access_data),
     .access_grant(access_grant),
     .read_data(record_data),
+    .read_mask(mask_data),
     .slot_free(channel_free),
     .claim(claim),
     .chan_idle(chan_idle),
@@ -281,6 +285,7 @@ module amu_slice
     .scatter_read(scatter_read),
     .scatter_slot(scatter_slot),
     .record_data(record_data),
+    .mask_data(mask_data),
     .mask_cell(mask_cell)
   );
 

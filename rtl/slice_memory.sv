@@ -2,10 +2,11 @@
 //
 // The scanner owns the record SRAMs during the scan. Afterwards arrival writes come first,
 // then pending retries and settle reads, then the slot channel. The mask SRAM takes the
-// {mask, cell} of staying atoms and of arrivals, and the scatter reads it. An arrival write
-// waits while a staying atom's mask write is due, which keeps one mask write and one
-// counter increment per cycle. The channel waits for every arrival in the FIFO, even one
-// held back that way, so a slot read never returns an allocated slot's old record.
+// {mask, cell} of staying atoms and of arrivals, the scatter reads it, and a channel access
+// reads it together with the record SRAMs. An arrival write waits while a staying atom's mask
+// write is due, which keeps one mask write and one counter increment per cycle. The channel
+// waits for every arrival in the FIFO, even one held back that way, so a slot read never
+// returns an allocated slot's old record. It also waits for mask writes and the scatter.
 module slice_memory
   import amu_pkg::*;
 (
@@ -38,6 +39,7 @@ module slice_memory
   input  logic [SLOT_BITS-1:0] scatter_slot,
 
   output logic [RECORD_BITS-1:0] record_data,
+  output logic [31:0] mask_data,
   output logic [CELL_BITS-1:0] mask_cell
 );
 
@@ -46,14 +48,12 @@ module slice_memory
   logic record_write;
   logic [SLOT_BITS-1:0] record_slot;
   logic [RECORD_BITS-1:0] record_wdata;
+  logic mask_busy;
   logic mask_enable;
   logic mask_we;
   logic [SLOT_BITS-1:0] mask_addr;
   logic [31:0] mask_wdata;
-  // The scatter needs only the cell of a mask word.
-  // verilator lint_off UNUSEDSIGNAL
   logic [31:0] mask_rdata;
-  // verilator lint_on UNUSEDSIGNAL
 
   // owner
   // The grants look at the registered scanning flag rather than the snapshot lookup behind
@@ -61,7 +61,10 @@ module slice_memory
   assign arrivals_open = (phase == PHASE_DRAIN) | (phase == PHASE_COUNT);
   assign arrival_grant = arrival_request & arrivals_open & !scanning & !mask_write;
   assign retry_grant = retry_read & !scanning & !arrival_grant;
-  assign access_grant = access_request & !scanning & !arrival_request & !retry_read;
+  // The channel reads the mask SRAM on every access, so it also yields to mask writes and to
+  // the scatter. Both are flops, which keeps the request side the late input of the grant.
+  assign mask_busy = mask_write | scatter_read;
+  assign access_grant = access_request & !scanning & !arrival_request & !retry_read & !mask_busy;
 
   // record SRAMs
   assign record_enable = scan_read | arrival_grant | retry_grant | access_grant;
@@ -92,7 +95,7 @@ module slice_memory
   end
 
   // mask SRAM
-  assign mask_enable = mask_write | arrival_grant | scatter_read;
+  assign mask_enable = mask_write | arrival_grant | scatter_read | access_grant;
   assign mask_we = mask_write | arrival_grant;
 
   always_comb begin
@@ -102,8 +105,11 @@ module slice_memory
     end else if (arrival_grant) begin
       mask_addr = arrival_slot;
       mask_wdata = arrival_word;
-    end else begin
+    end else if (scatter_read) begin
       mask_addr = scatter_slot;
+      mask_wdata = arrival_word;
+    end else begin
+      mask_addr = access_slot;
       mask_wdata = arrival_word;
     end
   end
@@ -117,6 +123,7 @@ module slice_memory
     .rdata(mask_rdata)
   );
 
+  assign mask_data = mask_rdata;
   assign mask_cell = mask_rdata[CELL_BITS-1:0];
 
 endmodule

@@ -3,8 +3,9 @@
 // Requests enter a two-entry queue straight from the pins and are issued in order: slot reads
 // and writes to the record SRAMs when granted, list and table reads to the top on lrd_*.
 // Every read gets a response entry at issue, so responses leave in request order whatever
-// their latency. We count reads from acceptance to delivery and lower sc_req_ready before the
-// response entries and the output register could overflow.
+// their latency, and a slot read's entry also holds the slot's {mask, cell} word. We count
+// reads from acceptance to delivery and lower sc_req_ready before the response entries and
+// the output register could overflow.
 module slice_port
   import amu_pkg::*;
 (
@@ -20,6 +21,7 @@ module slice_port
   output logic sc_req_ready,
   output logic sc_rsp_valid,
   output logic [RECORD_BITS-1:0] sc_rsp_data,
+  output logic [31:0] sc_rsp_mask,
   input  logic sc_rsp_ready,
 
   output logic lrd_valid,
@@ -34,6 +36,7 @@ module slice_port
   output logic [RECORD_BITS-1:0] access_data,
   input  logic access_grant,
   input  logic [RECORD_BITS-1:0] read_data,
+  input  logic [31:0] read_mask,
   input  logic slot_free,
   output logic claim,
 
@@ -78,6 +81,7 @@ module slice_port
 
   // responses
   logic [RECORD_BITS-1:0] response_q [RESPONSES];
+  logic [31:0] response_mask_q [RESPONSES];
   logic [RESPONSES-1:0] filled_q;
   logic [1:0] allocate_q;
   logic [1:0] deliver_q;
@@ -98,6 +102,7 @@ module slice_port
   logic out_load;
   logic rsp_valid_q;
   logic [RECORD_BITS-1:0] rsp_data_q;
+  logic [31:0] rsp_mask_q;
   logic rsp_clk;
   logic deliver;
   logic accept_read;
@@ -293,12 +298,14 @@ module slice_port
     lrd_rsp_data_q <= lrd_rsp_data;
   end
 
-  // A free slot reads as zeros; its occupancy was taken when the read was issued.
+  // A free slot reads as zeros, mask word included; its occupancy was taken when the read was
+  // issued. List and table answers carry a zero mask word.
   for (genvar i = 0; i < RESPONSES; i++) begin : g_response
     logic fill_read;
     logic fill_list;
     logic entry_clk;
     logic [RECORD_BITS-1:0] entry;
+    logic [31:0] entry_mask;
 
     assign fill_read = read_fill_q[i];
     assign fill_list = lrd_rsp_valid_q & (list_tag_q[list_pop_q] == 2'(i));
@@ -313,12 +320,15 @@ module slice_port
     always_ff @(posedge entry_clk) begin
       if (fill_read) begin
         entry <= read_zero_q ? '0 : read_data;
+        entry_mask <= read_zero_q ? '0 : read_mask;
       end else begin
         entry <= {{(RECORD_BITS - 64){1'b0}}, lrd_rsp_data_q};
+        entry_mask <= '0;
       end
     end
 
     assign response_q[i] = entry;
+    assign response_mask_q[i] = entry_mask;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -343,6 +353,7 @@ module slice_port
 
   always_ff @(posedge rsp_clk) begin
     rsp_data_q <= response_q[deliver_q];
+    rsp_mask_q <= response_mask_q[deliver_q];
   end
 
   always_ff @(posedge clk) begin
@@ -360,6 +371,7 @@ module slice_port
   assign sc_req_ready = ready_q;
   assign sc_rsp_valid = rsp_valid_q;
   assign sc_rsp_data = rsp_data_q;
+  assign sc_rsp_mask = rsp_mask_q;
   assign lrd_valid = lrd_valid_q;
   assign lrd_table = lrd_table_q;
   assign lrd_addr = lrd_addr_q;
