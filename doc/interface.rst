@@ -35,6 +35,7 @@ Port                 Dir  Width  Clock       Meaning
 ``scK_rsp_valid``    out  1      clk_core    channel K response offered (reads only)
 ``scK_rsp_ready``    in   1      clk_core    engine takes the response
 ``scK_rsp_data``     out  192    clk_core    read data
+``scK_rsp_mask``     out  32     clk_core    {mask, cell} word of a slot read
 ``txN_valid``        out  1      clk_core    a flit is sent to the router in this cycle
 ``txN_data``         out  256    clk_core    the flit
 ``txN_credit``       in   1      clk_core    one-cycle pulse, the router freed one buffer
@@ -137,8 +138,15 @@ Op  Name              Address                    Outcome
 3   read cell table   [5:0] cell, [7:6] ignored  the cell's starts and counts, below
 ==  ================  =========================  ==================================================
 
-A written atom keeps the {mask, cell} word of the slot's previous atom until
-the next scan rewrites it, and it is in the lists only after the next step.
+A slot read also returns the slot's {mask, cell} word on ``scK_rsp_mask``,
+with the neighbor mask in bits [31:6] and the cell in bits [5:0]. The word is
+zero for a free slot and for list and table reads. The scan writes the word
+of every staying atom and the unit writes an arrival's word with its record.
+A written atom keeps the word of the slot's previous atom until the next scan
+rewrites it, and it is in the lists only after the next step. The same holds
+for a leaver that still waits in its slot during drain. A channel's slot reads
+and writes wait while its slice streams its slots for the scatter, about 256
+cycles, and list and table reads queued behind them wait too.
 Slot reads are performed in every phase except close and scan. Without
 contention a slot read answers 4 cycles after it is taken, within the
 specification's 6. List and table reads go through the top and have no bound.
