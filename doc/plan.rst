@@ -418,7 +418,7 @@ Edge   Pins                                                         Layers and p
 =====  ===========================================================  ===========================
 East   six torus ports in 49.5 um bands, port 0 at the north and    M4 and M6, about 0.19 um
        port 5 just above the keep-out, 516 pins per band            (4 M4 or 3 M6 tracks)
-West   slot channel k level with slice k, 398 pins per channel      M4 and M6, 0.384 um
+West   slot channel k level with slice k, 430 pins per channel      M4 and M6, 0.384 um
 South  register port, clocks, resets, ``step_start``,               M5 and M7, 0.384 um
        ``step_done``, ``scan_en``, ``test_mode`` and scan ports
        (159 pins), west of the keep-out under the top column
