@@ -1,0 +1,187 @@
+# amu: the top, with four slices, the exchange and the two list register files
+source $::env(FLOW_DIR)/levels/top_outline.tcl
+
+set top_layer M7
+set pin_layers {M4 M6}
+set south_pin_layers {M5 M7}
+set strap_layers {M5 M6 M7}
+# The top's cells fill a narrow column and a strip, well under the target
+# density. The routability loop made the placer diverge there (GPL-0305).
+set place_density 0.50
+set place_options {}
+# The partitions count as placed area, so the top's core is 83% full
+# before its own cells grow.
+set max_utilization 95
+set scan_chain_ports {clk_core {32} clk_reg {33}}
+
+proc slices {} {
+  return [insts_of amu_slice]
+}
+
+proc exchange {} {
+  return [lindex [insts_of amu_exchange] 0]
+}
+
+proc die_of { inst } {
+  set master [$inst getMaster]
+  return [list [expr { [$master getWidth] / 1000.0 }] [expr { [$master getHeight] / 1000.0 }]]
+}
+
+proc derive_outline { cell_area macro_area } {
+  global top_edge
+  set top [top_outline]
+  return [dict create die [list [dict get $top width] [dict get $top height]] margin $top_edge]
+}
+
+# Slices 0 to 3 from the south in a column on the west edge, all R0, and
+# the exchange on the east edge below the north margin. The list register
+# files stand at mid-height in the top column, 12.96 um east of the slices
+# so that the slices' east pins keep their M4 access, with their pins
+# facing west toward the slices that read the lists (list A to the south
+# for slices 0 and 1, list B to the north for slices 2 and 3).
+proc place_macros {} {
+  global top_edge slice_gap
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set die_width [expr { [$die dx] / 1000.0 }]
+  set die_height [expr { [$die dy] / 1000.0 }]
+
+  set slices [slices]
+  if { [llength $slices] != 4 } {
+    error "expected four amu_slice instances"
+  }
+  lassign [die_of [lindex $slices 0]] slice_width slice_height
+  set index 0
+  foreach slice $slices {
+    set y [expr { $top_edge + $index * ($slice_height + $slice_gap) }]
+    place_macro -macro_name [$slice getName] -location [list $top_edge $y] -orientation R0
+    incr index
+  }
+
+  set exchange [exchange]
+  lassign [die_of $exchange] exchange_width exchange_height
+  set x [expr { $die_width - $top_edge - $exchange_width }]
+  set y [expr { floor(($die_height - $top_edge - $exchange_height) / 8.64) * 8.64 }]
+  place_macro -macro_name [$exchange getName] -location [list $x $y] -orientation R0
+
+  set lists [insts_of fakeregfile_128x64]
+  if { [llength $lists] != 2 } {
+    error "expected two fakeregfile_128x64"
+  }
+  set x [expr { round(($top_edge + $slice_width + 12.96) / 0.432) * 0.432 }]
+  set middle [expr { $die_height / 2 }]
+  foreach list $lists y [list [expr { $middle - 35.6 }] [expr { $middle + 2.0 }]] {
+    set y [expr { floor($y / 0.048) * 0.048 }]
+    place_macro -macro_name [$list getName] -location [list $x $y] -orientation R0
+  }
+}
+
+# A top port that goes straight to a partition pin is placed level with
+# that pin and on its layer, so the top's wire is a short straight stub.
+proc place_pin_beside { port inst pin } {
+  set iterm [$inst findITerm $pin]
+  if { $iterm == "NULL" } {
+    error "no pin $pin on [$inst getName] for $port"
+  }
+  set box [$iterm getBBox]
+  set geometry [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+  set layer [[$geometry getTechLayer] getName]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2000.0 }]
+  set die [[ord::get_db_block] getDieArea]
+  if { [$box xMin] - [$die xMin] < [$die xMax] - [$box xMax] } {
+    set x [expr { [$die xMin] / 1000.0 }]
+  } else {
+    set x [expr { [$die xMax] / 1000.0 }]
+  }
+  place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
+}
+
+# A port that meets a partition pin needs no buffer of its own: the
+# partition registers it behind its own port buffer, and the wire is the
+# 4.32 um stub from the die edge. There is no row under it either, so a
+# buffer would have to sit a slice's width away.
+proc unbuffered_nets {} {
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    set iterms [$net getITerms]
+    if { [llength $iterms] == 1 && [llength [$net getBTerms]] == 1
+         && [[[[lindex $iterms 0] getInst] getMaster] getName] in {amu_slice amu_exchange} } {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Slot channel K on the west edge level with slice K, torus ports on the
+# east edge level with the exchange's, and the rest on the south edge west
+# of the keep-out: scan under the slice column's side, then clock, reset
+# and the step handshake under the top column, then the register port.
+proc place_level_pins {} {
+  global south_pin_layers top_edge
+  set block [ord::get_db_block]
+  set slices [slices]
+  set exchange [exchange]
+  set placed 0
+
+  for { set k 0 } { $k < 4 } { incr k } {
+    foreach port [ports_matching "^sc${k}_"] {
+      regsub "^sc${k}_" $port sc_ pin
+      place_pin_beside $port [lindex $slices $k] $pin
+      incr placed
+    }
+  }
+  foreach port [ports_matching {^(tx|rx)[0-5]_}] {
+    place_pin_beside $port $exchange $port
+    incr placed
+  }
+
+  set top [top_outline]
+  lassign [die_of [lindex $slices 0]] slice_width
+  set from [expr { $top_edge + $slice_width }]
+  set to [expr { [dict get $top width] - [dict get $top keepout] - $top_edge }]
+  set south [concat \
+    [ports_matching {^(scan_en|test_mode|scan_in|scan_out)}] \
+    [ports_matching {^(clk_core|rst_core_n|step_start|step_done)$}] \
+    [ports_matching {^(clk_reg|rst_reg_n|reg_)}]]
+  place_edge_pins $south south $south_pin_layers $from $to
+  incr placed [llength $south]
+
+  if { $placed != [llength [$block getBTerms]] } {
+    error "pins left without a side: [expr { [llength [$block getBTerms]] - $placed }]"
+  }
+}
+
+# The keep-out for the chip's process monitor: no cells and no wires on
+# any layer.
+proc place_blockages {} {
+  set block [ord::get_db_block]
+  set top [top_outline]
+  set side [dict get $top keepout]
+  set width [dict get $top width]
+  create_blockage -region [list [expr { $width - $side }] 0 $width $side]
+  set dbu 1000
+
+  # Rows end at the keep-out's west edge, so no tap or end cap lands inside.
+  set edge [expr { round(($width - $side) * $dbu) }]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { [$box yMin] > round($side * $dbu) || [$box xMax] <= $edge } {
+      continue
+    }
+    set site [$row getSite]
+    lassign [$row getOrigin] x y
+    set sites [expr { ($edge - $x) / [$site getWidth] }]
+    set name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites [$site getWidth]
+  }
+
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if { [$layer getType] == "ROUTING" || [$layer getType] == "CUT" } {
+      odb::dbObstruction_create $block $layer \
+        [expr { round(($width - $side) * $dbu) }] 0 [expr { round($width * $dbu) }] [expr { round($side * $dbu) }]
+    }
+  }
+}

@@ -1,0 +1,89 @@
+# amu_exchange: one copy on the top's east edge, from above the keep-out to
+# the north edge
+source $::env(FLOW_DIR)/levels/top_outline.tcl
+
+set utilization 0.52
+set top_layer M6
+set pin_layers {M4 M6}
+set strap_layers {M5 M6}
+set place_density 0.64
+set place_options {-routability_driven}
+set max_utilization 80
+set scan_chain_ports {clk {0 1 2 3 4 5 6 7}}
+
+# The height is what the top leaves above the keep-out, and the width
+# follows from the area at the target utilization.
+proc derive_outline { cell_area macro_area } {
+  global utilization top_edge slice_gap
+  set top [top_outline]
+  set margin 1.08
+  set die_height [expr { [dict get $top height] - $top_edge - [dict get $top keepout] - $slice_gap }]
+  set die_height [expr { floor($die_height / 8.64) * 8.64 }]
+  set core_area [expr { ($cell_area + $macro_area) / $utilization }]
+  set core_width [expr { $core_area / ($die_height - 2 * $margin) }]
+  set die_width [expr { ceil(($core_width + 2 * $margin) / 0.432) * 0.432 }]
+  return [dict create die [list $die_width $die_height] margin $margin]
+}
+
+# The six departure queues stand in a column against the west edge, port 0
+# at the north, spread evenly so that the gaps between them leave M2 and
+# M4 for the buses that cross from the west pins; over the queues only M5
+# and M6 are free. Each is mirrored, so its pin edge faces the port logic
+# to the east.
+proc place_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set queues [insts_of fakeram7_64x256]
+  if { [llength $queues] != 6 } {
+    error "expected six fakeram7_64x256, found [llength $queues]"
+  }
+  set height 46.8
+  set bottom [expr { [$core yMin] / 1000.0 }]
+  set top [expr { [$core yMax] / 1000.0 }]
+  set gap [expr { ($top - $bottom - 6 * $height - 0.1) / 5 }]
+  set x [expr { [$core xMin] / 1000.0 }]
+  set index 0
+  foreach queue $queues {
+    set y [expr { $bottom + (5 - $index) * ($height + $gap) }]
+    set y [expr { ceil($y / 0.048) * 0.048 }]
+    place_macro -macro_name [$queue getName] -location [list $x $y] -orientation MY
+    incr index
+  }
+}
+
+# Torus ports on the east edge in six bands, port 0 at the north. The west
+# edge faces the top column: departures from slices 0 and 1 at the south,
+# then the arrivals for the steering, clock, reset, scan and the
+# sequencer's signals, then departures from slices 2 and 3.
+proc place_level_pins {} {
+  global pin_layers
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set bottom [expr { [$core yMin] / 1000.0 }]
+  set top [expr { [$core yMax] / 1000.0 }]
+
+  set band [expr { ($top - $bottom) / 6 }]
+  set east {}
+  for { set port 0 } { $port < 6 } { incr port } {
+    set names [concat [ports_matching "^tx${port}_"] [ports_matching "^rx${port}_"]]
+    set upper [expr { $top - $port * $band }]
+    place_edge_pins $names east $pin_layers [expr { $upper - $band }] $upper
+    lappend east {*}$names
+  }
+
+  set west [concat \
+    [ports_matching {^dep0_}] [ports_matching {^dep1_}] \
+    [ports_matching {^arr[0-5]_}] \
+    [ports_matching {^(clk|rst_n|scan_en|test_mode|scan_in|scan_out)}] \
+    [ports_matching {^(node_|step|send_markers|markers_sent|marker_set|rx_atom|tx_atom|err_|tx_credits)}] \
+    [ports_matching {^dep2_}] [ports_matching {^dep3_}]]
+  place_edge_pins $west west $pin_layers $bottom $top
+
+  set placed [expr { [llength $east] + [llength $west] }]
+  if { $placed != [llength [$block getBTerms]] } {
+    error "pins left without a side: [expr { [llength [$block getBTerms]] - $placed }]"
+  }
+}
+
+proc place_blockages {} {
+}

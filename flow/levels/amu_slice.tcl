@@ -1,0 +1,95 @@
+# amu_slice: four copies in a column on the top's west edge, all R0
+
+set utilization 0.54
+set top_layer M5
+set pin_layers {M4}
+set place_density 0.66
+set place_options {-routability_driven}
+set max_utilization 80
+set scan_chains 6
+
+# The shape stays near that of the first cut (125 x 96 um), because four
+# slices and their channels make up the top's height. The height is a whole
+# number of 4.32 um (rows and M4 tracks), so copies stacked 8.64 um apart
+# stay on the top's grid, and the width, a whole number of 0.432 um, takes
+# up the rest of the area.
+proc derive_outline { cell_area macro_area } {
+  global utilization
+  set margin 1.08
+  set ratio [expr { 125.0 / 96.0 }]
+  set core_area [expr { ($cell_area + $macro_area) / $utilization }]
+  set core_height [expr { sqrt($core_area / $ratio) }]
+  set die_height [expr { round(($core_height + 2 * $margin) / 4.32) * 4.32 }]
+  set core_width [expr { $core_area / ($die_height - 2 * $margin) }]
+  set die_width [expr { ceil(($core_width + 2 * $margin) / 0.432) * 0.432 }]
+  return [dict create die [list $die_width $die_height] margin $margin]
+}
+
+# SRAMs along the north edge in two facing pairs: record words 0 and 1,
+# then record word 2 and the mask SRAM. The left SRAM of each pair is
+# mirrored, so both pin edges face one channel, and the scanner, allocator
+# and FIFO below reach two SRAMs through it. The band south of the row
+# stays free for the slot channel and the departure and arrival buses,
+# which cross the slice west to east on M2 and M4.
+proc place_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set records [insts_of fakeram_256x64]
+  set masks [insts_of fakeram7_256x32]
+  if { [llength $records] != 3 || [llength $masks] != 1 } {
+    error "expected three fakeram_256x64 and one fakeram7_256x32"
+  }
+  set order [list {*}$records {*}$masks]
+  set channel 10.8
+  set pair_gap 4.32
+  set row_width $pair_gap
+  foreach inst $order {
+    set row_width [expr { $row_width + [[$inst getMaster] getWidth] / 1000.0 }]
+  }
+  set row_width [expr { $row_width + 2 * $channel }]
+
+  # Macro origins sit on the M4 pitch so that every SRAM pin meets a track.
+  set core_top [expr { [$core yMax] / 1000.0 }]
+  set y [expr { floor(($core_top - 42.0) / 0.048) * 0.048 }]
+  set x [expr { [$core xMin] / 1000.0 + ([$core dx] / 1000.0 - $row_width) / 2 }]
+  set x [expr { round($x / 0.054) * 0.054 }]
+  foreach inst $order orientation {MY R0 MY R0} gap [list $channel $pair_gap $channel 0] {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    set x [expr { $x + [[$inst getMaster] getWidth] / 1000.0 + $gap }]
+  }
+}
+
+# Slot channel on the west edge; the top column's signals on the east edge,
+# with clock, reset and scan in the middle where the clock trunk passes.
+proc place_level_pins {} {
+  global pin_layers
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set bottom [expr { [$core yMin] / 1000.0 }]
+  set top [expr { [$core yMax] / 1000.0 }]
+
+  place_edge_pins [concat [ports_matching {^sc_req_}] [ports_matching {^sc_rsp_}]] \
+    west $pin_layers $bottom $top
+
+  set east [concat \
+    [ports_matching {^dep_(valid|port|dest|data|ready)}] \
+    [ports_matching {^arr_(valid|data|credit)}] \
+    [ports_matching {^(clk|rst_n|scan_en|test_mode|scan_in|scan_out)}] \
+    [ports_matching {^(lrd_|cnt_|lst_)}] \
+    [ports_matching {^(phase|scan_go|count_go|scatter_go|settle|halo)}] \
+    [ports_matching {^(chan_idle|scan_done|dep_empty|fifo_empty|no_free_slot|count_ready|arr_written|err_)}]]
+  place_edge_pins $east east $pin_layers $bottom $top
+
+  set placed [expr { [llength [ports_matching {^sc_}]] + [llength $east] }]
+  if { $placed != [llength [$block getBTerms]] } {
+    error "pins left without a side: [expr { [llength [$block getBTerms]] - $placed }]"
+  }
+}
+
+proc place_blockages {} {
+}
+
+set strap_layers {M5}
+
+# scan chains by clock port
+set scan_chain_ports {clk {0 1 2 3 4 5}}
