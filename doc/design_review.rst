@@ -185,3 +185,68 @@ Second round
 S1 stays open and is listed as a known limitation in Lamballe-AMU plan, Known
 deadlock between full boxes. The other fixes are written into the plan and
 Lamballe-AMU interface.
+
+Protocol models
+===============
+
+The two Murphi models (``make model``) were checked before the exchange,
+steering and sequencer were finished, and each counterexample is replayed by
+``make model-faults``. M1 refines S1, and the rest were faults of the plan that
+are now fixed in the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 35 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - Two full nodes, each with a head-of-queue atom for the other and an
+       atom for a third node behind it. The third node's atoms would free
+       slots, but wait behind the blocked head.
+     - high
+     - Open, as S1. Letting the exchange take any buffered departure whose
+       queue has room removes this case when each port carries one
+       destination, but the torus mixes destinations on a port, so the drain
+       timeout stays the recovery.
+     - ``make model-faults``
+   * - M2
+     - A node with no departures receives all 26 markers during its scan, and
+       its drain ends before it has queued its own markers, so its neighbors
+       hang.
+     - high
+     - Drain also waits until this node's 26 markers are queued.
+     - ``model_cases``
+   * - M3
+     - An atom accepted before a drain timeout is written in the next step,
+       whose drain ends with the atom still in a receive buffer because the
+       per-step counters were cleared at done.
+     - medium
+     - Drain waits on a running count of atoms accepted and not yet written
+       or dropped, which only a reset clears.
+     - ``model_cases``
+   * - M4
+     - After two timeouts an atom two steps old passes the one-bit parity
+       check.
+     - low
+     - Atoms are checked on their whole step number, as markers are, and
+       every departure carries the step in which it left its slot.
+     - ``model_cases``, ``timeout``
+   * - M5
+     - The exchange takes the departure buffer's head in the ``settle_go``
+       cycle and settle keeps it too, or a retry read in flight at
+       ``settle_go`` leaves its atom without a cell.
+     - medium
+     - Settle keeps the buffer as it stands after that cycle's transfer, the
+       pending slots and the slot of a retry read in flight.
+     - ``timeout``
+   * - M6
+     - An arrival steered in the cycle drain times out reaches the slice in
+       count and is lost.
+     - medium
+     - The slice allocates and writes arrivals until it reports
+       ``count_ready``, which waits for its input register and FIFO to empty.
+     - ``model_cases``
