@@ -141,8 +141,10 @@ same paths as its atoms, after its last departure, so a marker never overtakes
 the data it closes. A node's drain ends when all of the following hold:
 
 - a marker has been accepted from each of the 26 neighbors,
-- the atoms accepted at the receive ports equal the atoms written into slots
-  plus those dropped as overflow,
+- no atom accepted at a receive port is still on its way, that is, every one
+  has been written into a slot or dropped as overflow. The count runs across
+  steps and only a reset clears it, so an atom held over a drain timeout is
+  waited for in the next step,
 - no slice has an arrival waiting or a departure pending or buffered,
 - all 26 of this node's own markers have been handed to the transmit ports
   (``markers_sent``).
