@@ -222,6 +222,22 @@ package amu_ref;
     endfunction
 
 
+    // mask SRAM word of a slot
+    static function logic [31:0] mask_word(record_t record, int halo);
+      return {mask_of(record, halo), cell_of(record)};
+    endfunction
+
+    // one bit of a record word inverted, a data bit or one of the word's parity bits
+    static function record_t spoil(record_t record, int word, bit parity_bit, int lane);
+      record_t spoiled;
+      int index;
+      spoiled = record;
+      if (parity_bit) index = 64 * word + ((word == 0) ? 60 + lane % 4 : 61 + lane % 3);
+      else index = 64 * word + ((word == 0) ? (lane * 13) % 60 : (lane * 13) % 61);
+      spoiled[index] = ~spoiled[index];
+      return spoiled;
+    endfunction
+
     static function fate_t classify(record_t record, int halo, logic [2:0] node_x,
                                        logic [2:0] node_y, logic [2:0] node_z, int step);
       fate_t fate;

@@ -11,6 +11,7 @@ module amu_tb;
   // uses it. With the unit's share this makes the revision-A loop of about 7 cycles.
   localparam int ROUTER_CREDIT_TO_FLIT = 3;
   localparam int LINK_WAIT = 8;
+  localparam int QUEUE_DEPTH = 64;
   localparam real REG_PERIOD_NS = 5.0;
 
   // The scan is measured as the cycles for which the slot channels stay closed after
@@ -54,6 +55,11 @@ module amu_tb;
   localparam int PHASE_DRAIN = 3;
   localparam int PHASE_DONE = 6;
 
+  // what the bench knows of a slot's {mask, cell} word
+  localparam int WORD_UNKNOWN = 0;
+  localparam int WORD_OF_RECORD = 1;
+  localparam int WORD_PINNED = 2;
+
   // clocks
   real period_ns;
   logic clk_core;
@@ -85,6 +91,7 @@ module amu_tb;
   wire [3:0] sc_rsp_valid;
   logic [3:0] sc_rsp_ready;
   wire [191:0] sc_rsp_data [4];
+  wire [31:0] sc_rsp_mask [4];
   wire [5:0] tx_valid;
   wire [255:0] tx_data [6];
   logic [5:0] tx_credit;
@@ -117,6 +124,7 @@ module amu_tb;
     .sc0_rsp_valid(sc_rsp_valid[0]),
     .sc0_rsp_ready(sc_rsp_ready[0]),
     .sc0_rsp_data(sc_rsp_data[0]),
+    .sc0_rsp_mask(sc_rsp_mask[0]),
     .sc1_req_valid(sc_req_valid[1]),
     .sc1_req_ready(sc_req_ready[1]),
     .sc1_req_op(sc_req_op[1]),
@@ -125,6 +133,7 @@ module amu_tb;
     .sc1_rsp_valid(sc_rsp_valid[1]),
     .sc1_rsp_ready(sc_rsp_ready[1]),
     .sc1_rsp_data(sc_rsp_data[1]),
+    .sc1_rsp_mask(sc_rsp_mask[1]),
     .sc2_req_valid(sc_req_valid[2]),
     .sc2_req_ready(sc_req_ready[2]),
     .sc2_req_op(sc_req_op[2]),
@@ -133,6 +142,7 @@ module amu_tb;
     .sc2_rsp_valid(sc_rsp_valid[2]),
     .sc2_rsp_ready(sc_rsp_ready[2]),
     .sc2_rsp_data(sc_rsp_data[2]),
+    .sc2_rsp_mask(sc_rsp_mask[2]),
     .sc3_req_valid(sc_req_valid[3]),
     .sc3_req_ready(sc_req_ready[3]),
     .sc3_req_op(sc_req_op[3]),
@@ -141,6 +151,7 @@ module amu_tb;
     .sc3_rsp_valid(sc_rsp_valid[3]),
     .sc3_rsp_ready(sc_rsp_ready[3]),
     .sc3_rsp_data(sc_rsp_data[3]),
+    .sc3_rsp_mask(sc_rsp_mask[3]),
     .tx0_valid(tx_valid[0]),
     .tx0_data(tx_data[0]),
     .tx0_credit(tx_credit[0]),
@@ -493,6 +504,7 @@ module amu_tb;
     logic [191:0] data;
     int unsigned accepted;
     int unsigned answered;
+    logic [31:0] mask;
   } response_t;
 
   request_t chan_queue [int][$];
@@ -510,7 +522,7 @@ module amu_tb;
       taken = sc_req_valid[k] && sc_req_ready[k] && rst_core_n;
       if (taken) begin
         head = chan_queue[k].pop_front();
-        entry = '{head.op, head.address, head.data, cycle, 0};
+        entry = '{head.op, head.address, head.data, cycle, 0, '0};
         if (head.op == OP_WRITE) begin
           chan_writes[k].push_back(entry);
         end else begin
@@ -523,7 +535,12 @@ module amu_tb;
         end else begin
           entry = chan_wait[k].pop_front();
           entry.data = sc_rsp_data[k];
+          entry.mask = sc_rsp_mask[k];
           entry.answered = cycle;
+          if (entry.mask != 0 && (entry.op != OP_READ || entry.data == 0)) begin
+            fail($sformatf("channel %0d: mask word %h with %s", k, entry.mask,
+                           (entry.op != OP_READ) ? $sformatf("a response to op %0d", entry.op) : "a free slot"));
+          end
           chan_done[k].push_back(entry);
         end
       end
@@ -686,6 +703,9 @@ module amu_tb;
 
     record_t box_record [SLICE_COUNT][SLOT_COUNT];
     bit box_used [SLICE_COUNT][SLOT_COUNT];
+    int word_state [SLICE_COUNT][SLOT_COUNT];
+    logic [31:0] word_pinned [SLICE_COUNT][SLOT_COUNT];
+    bit words_final;
     int expect_stay [record_t];
     int expect_arrive [record_t];
     int expect_tx [int][flit_t];
@@ -792,6 +812,14 @@ module amu_tb;
 
     task automatic write_slot(int k, int slot, record_t record);
       request(k, OP_WRITE, slot, record);
+
+      // a written atom keeps the word of the atom it replaces until the next scan
+      if (box_used[k][slot] && word_state[k][slot] == WORD_OF_RECORD && words_final) begin
+        word_pinned[k][slot] = mask_word(box_record[k][slot], halo);
+        word_state[k][slot] = WORD_PINNED;
+      end else if (!box_used[k][slot] || word_state[k][slot] != WORD_PINNED) begin
+        word_state[k][slot] = WORD_UNKNOWN;
+      end
       box_record[k][slot] = record;
       box_used[k][slot] = 1;
     endtask
@@ -840,8 +868,35 @@ module amu_tb;
           if (entry.data != 0 && !record_good(entry.data)) begin
             fail($sformatf("slice %0d slot %0d: record parity wrong: %h", k, entry.address, entry.data));
           end
+          if (entry.data != 0) check_word(k, entry.address, entry.data, entry.mask);
         end
       end
+    endtask
+
+    // Words are checked where the scan, a settle or an arrival wrote them. A leaver still in
+    // its slot during drain has no word of its own yet.
+    task automatic check_word(int k, int slot, record_t record, logic [31:0] seen);
+      logic [31:0] expected;
+      if (word_state[k][slot] == WORD_UNKNOWN) return;
+      if (word_state[k][slot] == WORD_PINNED) begin
+        expected = word_pinned[k][slot];
+      end else begin
+        fate_t fate;
+        fate = classify(record, halo, node_x, node_y, node_z, 0);
+        if (fate.leaves && !words_final) return;
+        expected = mask_word(record, halo);
+      end
+      if (seen != expected) begin
+        fail($sformatf("slice %0d slot %0d: mask word %h (mask %h cell %0d), expected %h (mask %h cell %0d) for id %0d",
+                       k, slot, seen, seen[31:6], seen[5:0], expected, expected[31:6], expected[5:0], identity(record)));
+      end
+    endtask
+
+    task automatic forget_words();
+      for (int k = 0; k < SLICE_COUNT; k++) begin
+        for (int slot = 0; slot < SLOT_COUNT; slot++) word_state[k][slot] = WORD_UNKNOWN;
+      end
+      words_final = 0;
     endtask
 
     function automatic int box_count();
@@ -1048,6 +1103,73 @@ module amu_tb;
       end
     endtask
 
+    // A table read while count and scatter rewrite the table may return old, new or partly
+    // written values, so each field must hold its value of the last step or of this one.
+    function automatic bit old_or_new(logic [191:0] seen, logic [191:0] old_word, logic [191:0] new_word);
+      logic [191:0] fields;
+      fields = '0;
+      fields[8:0] = '1;
+      fields[25:16] = '1;
+      fields[40:32] = '1;
+      fields[57:48] = '1;
+      if ((seen & ~fields) != 0) return 0;
+      for (int lsb = 0; lsb < 64; lsb += 16) begin
+        logic [9:0] value;
+        value = seen[lsb +: 10] & fields[lsb +: 10];
+        if (value != (old_word[lsb +: 10] & fields[lsb +: 10]) && value != (new_word[lsb +: 10] & fields[lsb +: 10])) return 0;
+      end
+      return 1;
+    endfunction
+
+    task automatic check_table_reads(logic [191:0] old_table [CELL_COUNT], response_t reads [$],
+                                     response_t registers [$], int unsigned done_at);
+      int late_reads;
+      int late_registers;
+      int shown;
+      int c;
+      logic [191:0] seen;
+      logic [191:0] old_word;
+      logic [191:0] new_word;
+      late_reads = 0;
+      late_registers = 0;
+      shown = 0;
+
+      // The simulator loses a task's local counts across a method call in the same loop, so the
+      // reads that met the count and scatter are counted apart from the checks.
+      foreach (reads[i]) late_reads += int'(int'(reads[i].answered) + 590 > int'(done_at));
+      foreach (registers[i]) late_registers += int'(int'(registers[i].answered) + 590 > int'(done_at));
+      for (int i = 0; i < reads.size(); i++) begin
+        c = int'(reads[i].address[5:0]);
+        if (!old_or_new(reads[i].data, old_table[c], lists.table_word(c))) begin
+          shown++;
+          fail((shown > 6) ? "" : $sformatf("cell %0d table read taken %0d cycles before done returned %h, old %h, new %h", c,
+                         int'(done_at) - int'(reads[i].accepted), reads[i].data[63:0], old_table[c][63:0],
+                         lists.table_word(c) & 192'({64{1'b1}})));
+        end
+      end
+      for (int i = 0; i < registers.size(); i++) begin
+        c = int'(registers[i].address[5:0]);
+        old_word = old_table[c];
+        new_word = lists.table_word(c);
+        if (c % 2 == 1) begin
+          old_word = {160'b0, old_word[63:32]};
+          new_word = {160'b0, new_word[63:32]};
+        end else begin
+          old_word = {160'b0, old_word[31:0]};
+          new_word = {160'b0, new_word[31:0]};
+        end
+        seen = registers[i].data;
+        if (!old_or_new(seen, old_word, new_word)) begin
+          shown++;
+          fail((shown > 12) ? "" : $sformatf("CELL_%s %0d read %0d cycles before done returned %h, old %h, new %h", (c % 2) ? "B" : "A", c,
+                         int'(done_at) - int'(registers[i].answered), seen[31:0], old_word[31:0], new_word[31:0]));
+        end
+      end
+      $display("table reads through count and scatter: %0d of %0d on the channels, %0d of %0d on the register port",
+               late_reads, reads.size(), late_registers, registers.size());
+      if (late_reads == 0 || late_registers == 0) fail("no table read met the count and scatter");
+    endtask
+
     task automatic check_cell_registers(input string when);
       for (int c = 0; c < CELL_COUNT; c += 21) begin
         logic [31:0] expected_a;
@@ -1064,6 +1186,10 @@ module amu_tb;
 
     task automatic pulse_step_start();
       int waited;
+      for (int k = 0; k < SLICE_COUNT; k++) begin
+        for (int slot = 0; slot < SLOT_COUNT; slot++) word_state[k][slot] = WORD_OF_RECORD;
+      end
+      words_final = 0;
       @(posedge clk_core);
       step_start <= 1'b1;
       @(posedge clk_core);
@@ -1094,8 +1220,12 @@ module amu_tb;
         @(posedge clk_core);
         waited++;
       end
-      if (!step_done) fail($sformatf("%s: step_done not raised within %0d cycles", when, limit));
-      else step_number++;
+      if (!step_done) begin
+        fail($sformatf("%s: step_done not raised within %0d cycles", when, limit));
+      end else begin
+        step_number++;
+        words_final = 1;
+      end
     endtask
 
     task automatic wait_cycles(int count);
@@ -1185,6 +1315,14 @@ module amu_tb;
     endtask
 
     task automatic configure(logic [2:0] x, logic [2:0] y, logic [2:0] z, int halo_value);
+      for (int k = 0; k < SLICE_COUNT; k++) begin
+        for (int slot = 0; slot < SLOT_COUNT; slot++) begin
+          if (box_used[k][slot] && word_state[k][slot] == WORD_OF_RECORD && words_final) begin
+            word_pinned[k][slot] = mask_word(box_record[k][slot], halo);
+            word_state[k][slot] = WORD_PINNED;
+          end
+        end
+      end
       node_x = x;
       node_y = y;
       node_z = z;
@@ -1198,13 +1336,14 @@ module amu_tb;
     task automatic bring_up();
       reset_all();
       wait_links_up("after reset");
-      configure(3'd3, 3'd5, 3'd6, 1 << 20);
       for (int k = 0; k < SLICE_COUNT; k++) begin
         for (int slot = 0; slot < SLOT_COUNT; slot++) begin
           box_used[k][slot] = 0;
           box_record[k][slot] = '0;
         end
       end
+      forget_words();
+      configure(3'd3, 3'd5, 3'd6, 1 << 20);
     endtask
 
     // a full box, stayers wherever the plan has no record
@@ -1234,6 +1373,9 @@ module amu_tb;
       record_t plan [SLICE_COUNT][SLOT_COUNT];
       bit planned [SLICE_COUNT][SLOT_COUNT];
       int extra;
+      logic [191:0] old_table [CELL_COUNT];
+      response_t table_reads [$];
+      response_t table_registers [$];
 
       cycle_limit = 60000;
       bring_up();
@@ -1374,11 +1516,48 @@ module amu_tb;
       send_arrivals(100, 1);
       send_markers(1, '0);
       wait_cycles(30);
+      for (int c = 0; c < CELL_COUNT; c++) old_table[c] = lists.table_word(c);
       pulse_step_start();
       wait_channels_open(3000);
       scan_full = scan_figure();
+
+      // cell table reads from every channel and the register port until done
+      clear_responses();
+      fork
+        begin
+          int table_cell;
+          table_cell = 0;
+          while (!step_done) begin
+            for (int k = 0; k < SLICE_COUNT; k++) begin
+              if (chan_queue[k].size() < 2) begin
+                request(k, OP_TABLE, 64 * k + table_cell, '0);
+                table_cell = (table_cell + 5) % CELL_COUNT;
+              end
+            end
+            @(posedge clk_core);
+          end
+        end
+        begin
+          int table_cell;
+          table_cell = 0;
+          while (!step_done) begin
+            logic [31:0] value;
+            int unsigned asked;
+            asked = cycle;
+            reg_read_word(REG_CELL + 16'(8 * table_cell + 4 * (table_cell % 2)), value);
+            table_registers.push_back('{OP_TABLE, 8'(table_cell), 192'(value), asked, cycle, '0});
+            table_cell = (table_cell + 7) % CELL_COUNT;
+          end
+        end
+      join
       wait_step_done(8000, "migration");
+      wait_requests_taken();
+      for (int k = 0; k < SLICE_COUNT; k++) begin
+        wait_responses(k, chan_done[k].size() + chan_wait[k].size(), "the table reads");
+        while (chan_done[k].size() > 0) table_reads.push_back(chan_done[k].pop_front());
+      end
       close_step(0, "migration");
+      check_table_reads(old_table, table_reads, table_registers, done_edge);
       check_cell_registers("migration");
       check_credits_settled("migration");
       expect_counter(REG_CNT_RANGE, range_expected, "CNT_RANGE after the migration");
@@ -1423,6 +1602,7 @@ module amu_tb;
       for (int n = 0; n < PORT_COUNT; n++) expect_tx[n].delete();
       expect_stay.delete();
       expect_arrive.delete();
+      forget_words();
     endtask
 
     // forget what was in flight at a core reset
@@ -1542,6 +1722,39 @@ module amu_tb;
     // ---------------------------------------------------------------------------------------
     // register reset alone in mid-access
 
+    // a read acknowledged, then a register reset that spans one register clock edge
+    task automatic cut_acknowledged_read(logic [15:0] address);
+      int waited;
+      @(posedge clk_reg);
+      reg_req <= 1'b1;
+      reg_write <= 1'b0;
+      reg_addr <= address;
+      waited = 0;
+      do begin
+        @(posedge clk_reg);
+        waited++;
+      end while (!reg_ack && waited < 100);
+      if (!reg_ack) fail("no acknowledge before the short register reset");
+      #(1.3);
+      -> reg_reset_assert;
+      reg_req = 1'b0;
+      @(posedge clk_reg);
+      #(1.9);
+      -> reg_reset_release;
+    endtask
+
+    task automatic expect_ack_low(int edges, input string when);
+      bit seen;
+      #(0.3);
+      seen = reg_ack;
+      repeat (edges) begin
+        @(posedge clk_reg);
+        #(0.3);
+        seen |= reg_ack;
+      end
+      if (seen) fail($sformatf("reg_ack high %s", when));
+    endtask
+
     task automatic test_reset_reg();
       logic [31:0] value;
       int waited;
@@ -1603,6 +1816,19 @@ module amu_tb;
       #(2.1);
       -> reg_reset_release;
       reg_expect(REG_HALO, 32'(halo), 32'hffff_ffff, "HALO just after the second register reset");
+
+      // a register reset over one register edge while reg_ack is high, then no access
+      cut_acknowledged_read(REG_HALO);
+      expect_ack_low(8, "after a short register reset released with reg_req low");
+      reg_expect(REG_NODE, {13'b0, node_z, 5'b0, node_y, 5'b0, node_x}, 32'hffff_ffff, "NODE after the short register reset");
+
+      // the same, with a read of another register in the first register cycle after release
+      cut_acknowledged_read(REG_HALO);
+      fork
+        expect_ack_low(2, "in the first register cycles after a short register reset");
+      join_none
+      reg_expect(REG_NODE, {13'b0, node_z, 5'b0, node_y, 5'b0, node_x}, 32'hffff_ffff,
+                 "NODE read just after the short register reset");
 
       // the core ran on
       rx_hold[5] = 0;
@@ -1796,6 +2022,7 @@ module amu_tb;
       logic [25:0] skip;
       int bad_headers;
       int wrong_steps;
+      int parity_errors;
 
       cycle_limit = 80000;
       bring_up();
@@ -1808,9 +2035,35 @@ module amu_tb;
       bad_write = stayer();
       bad_write[100] = ~bad_write[100];
       request(2, OP_WRITE, 100, bad_write);
+
+      // bad parity in each word through every channel, over an atom and into a free slot
+      for (int k = 0; k < SLICE_COUNT; k++) begin
+        for (int word = 0; word < 3; word++) begin
+          request(k, OP_WRITE, 6 * word + k, spoil(stayer(), word, 0, 3 * k + word));
+          request(k, OP_WRITE, 120 + 3 * k + word, spoil(stayer(), word, 1, 3 * k + word));
+        end
+      end
       wait_requests_taken();
+      clear_responses();
+      for (int k = 0; k < SLICE_COUNT; k++) begin
+        for (int word = 0; word < 3; word++) begin
+          request(k, OP_READ, 6 * word + k, '0);
+          request(k, OP_READ, 120 + 3 * k + word, '0);
+        end
+      end
+      for (int k = 0; k < SLICE_COUNT; k++) begin
+        wait_responses(k, 6, "the reads after bad writes");
+        foreach (chan_done[k][i]) begin
+          logic [191:0] expected;
+          expected = box_used[k][chan_done[k][i].address] ? box_record[k][chan_done[k][i].address] : '0;
+          if (chan_done[k][i].data != expected) begin
+            fail($sformatf("channel %0d: slot %0d after a write with bad parity reads %h, expected %h", k,
+                           chan_done[k][i].address, chan_done[k][i].data, expected));
+          end
+        end
+      end
       wait_cycles(20);
-      expect_counter(REG_CNT_WRITE_PARITY, 1, "CNT_WRITE_PARITY");
+      expect_counter(REG_CNT_WRITE_PARITY, 1 + 6 * SLICE_COUNT, "CNT_WRITE_PARITY");
       predict_step(0);
       send_arrivals(30, 0);
 
@@ -1851,6 +2104,18 @@ module amu_tb;
       flit = neighbor_flit(KIND_ATOM, source, stayer(), 0);
       flit[64 + 30] = ~flit[64 + 30];
       send_flit(4, flit);
+      parity_errors = 1;
+
+      // record parity on every port, a data bit and a parity bit of each word
+      for (int n = 0; n < PORT_COUNT; n++) begin
+        for (int word = 0; word < 3; word++) begin
+          for (int parity_bit = 0; parity_bit < 2; parity_bit++) begin
+            source = port_sources[n][(word + parity_bit) % port_sources[n].size()];
+            send_flit(n, neighbor_flit(KIND_ATOM, source, spoil(stayer(), word, parity_bit, n + word), 0));
+            parity_errors++;
+          end
+        end
+      end
       flit = neighbor_flit(KIND_MARKER, corrupt_source, '0, 0);
       flit[62] = ~flit[62];
       send_flit(source_port(corrupt_source), flit);
@@ -1865,12 +2130,21 @@ module amu_tb;
       reg_expect(REG_MARKERS, {6'b0, ~skip}, 32'hffff_ffff, "MARKERS without the wrong-step and corrupted markers");
       expect_counter(REG_CNT_BAD_HEADER, bad_headers, "CNT_BAD_HEADER");
       expect_counter(REG_CNT_WRONG_STEP, wrong_steps, "CNT_WRONG_STEP");
-      expect_counter(REG_CNT_PARITY, 1, "CNT_PARITY");
+      expect_counter(REG_CNT_PARITY, parity_errors, "CNT_PARITY");
       expect_counter(REG_CNT_WRITE_REFUSED, 1, "CNT_WRITE_REFUSED");
       send_marker(late_source, 0);
       send_marker(corrupt_source, 0);
       wait_step_done(4000, "errors");
       close_step(0, "errors");
+
+      // atoms written over scanned ones keep the old words until the next scan
+      for (int k = 0; k < SLICE_COUNT; k++) begin
+        for (int slot = 1; slot < 40; slot += 7) begin
+          if (box_used[k][slot]) write_slot(k, slot, stayer());
+        end
+      end
+      wait_requests_taken();
+      read_box();
       expect_counter(REG_CNT_RANGE, range_expected, "CNT_RANGE");
       expect_counter(REG_CNT_OVERFLOW, 0, "CNT_OVERFLOW");
       reg_expect(REG_ERRORS, 32'h1f8, 32'hffff_ffff, "ERRORS after the malformed inputs");
@@ -1996,6 +2270,9 @@ module amu_tb;
       bit planned [SLICE_COUNT][SLOT_COUNT];
       int scan;
       int baseline;
+      int waited;
+      int blocked;
+      int taken [SLICE_COUNT];
 
       cycle_limit = 60000;
       bring_up();
@@ -2031,6 +2308,67 @@ module amu_tb;
       wait_step_done(20000, "backpressure");
       close_step(0, "backpressure");
       check_credits_settled("backpressure");
+      tx_delay[0] = ROUTER_TURNAROUND;
+
+      // Every departure queue full, four in one step and two in the next. Each slice sends 100
+      // leavers to one port against 8 router credits and 64 queue entries, the rest pending. A
+      // slice sends one direction only, so no queue waits behind another full one.
+      for (int round = 0; round < 2; round++) begin
+        for (int k = 0; k < SLICE_COUNT; k++) begin
+          int port;
+          port = (round == 0) ? k : 4 + k % 2;
+          for (int slot = 0; slot < SLOT_COUNT; slot++) begin
+            planned[k][slot] = slot < 100;
+            case (port)
+              0: plan[k][slot] = leaver(1, int'($urandom_range(2)) - 1, int'($urandom_range(2)) - 1);
+              1: plan[k][slot] = leaver(-1, int'($urandom_range(2)) - 1, int'($urandom_range(2)) - 1);
+              2: plan[k][slot] = leaver(0, 1, int'($urandom_range(2)) - 1);
+              3: plan[k][slot] = leaver(0, -1, int'($urandom_range(2)) - 1);
+              4: plan[k][slot] = leaver(0, 0, 1);
+              default: plan[k][slot] = leaver(0, 0, -1);
+            endcase
+          end
+        end
+        write_full_box(plan, planned);
+        predict_step(step_number);
+        send_markers(step_number, '0);
+        for (int n = 0; n < PORT_COUNT; n++) tx_blocked[n] = 1;
+        pulse_step_start();
+        wait_channels_open(3000);
+        scan = scan_figure();
+        if (scan != baseline) fail($sformatf("scan took %0d cycles with every port blocked, %0d when empty", scan, baseline));
+        waited = 0;
+        do begin
+          @(posedge clk_core);
+          waited++;
+          blocked = 0;
+          for (int n = 0; n < PORT_COUNT; n++) blocked += int'(tx_held[n] == 0 && tx_withheld[n] == ROUTER_DEPTH);
+        end while (blocked < ((round == 0) ? 4 : 2) && waited < 4000);
+        wait_cycles(1000);
+        reg_expect(REG_DEPARTED, 32'(((round == 0) ? 4 : 2) * ROUTER_DEPTH), 32'hffff_ffff, "DEPARTED with every port blocked");
+
+        // a leaver reads back from its slot until the exchange takes it
+        read_box();
+        for (int k = 0; k < SLICE_COUNT; k++) begin
+          taken[k] = 0;
+          for (int slot = 0; slot < 100; slot++) taken[k] += int'(!box_used[k][slot]);
+        end
+        $display("round %0d: leavers taken by the exchange from slices 0 to 3: %0d %0d %0d %0d", round, taken[0],
+                 taken[1], taken[2], taken[3]);
+        for (int k = 0; k < SLICE_COUNT; k++) begin
+          int sum;
+          sum = (round == 0) ? taken[k] : taken[k] + taken[(k + 2) % SLICE_COUNT];
+          if (sum < ROUTER_DEPTH + QUEUE_DEPTH) fail($sformatf("round %0d: only %0d leavers of slice %0d's port taken, its queue never filled", round, sum, k));
+        end
+        expect_phase(PHASE_DRAIN, "with every port blocked");
+        for (int n = 0; n < PORT_COUNT; n++) tx_blocked[n] = 0;
+        wait_step_done(20000, "every queue full");
+        close_step(0, "every queue full");
+      end
+      foreach (departed_identity[id]) begin
+        if (departed_identity[id] > 1) fail($sformatf("atom id %0d departed %0d times", id, departed_identity[id]));
+      end
+      check_credits_settled("every queue full");
     endtask
 
     // ---------------------------------------------------------------------------------------

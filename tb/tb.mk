@@ -1,8 +1,10 @@
 # Testbench: direct Verilator build for quick runs, and the sign-off bench check
 
 TB_DIR := build/tb
-TB_PACKAGES := rtl/amu_pkg.sv $(filter-out rtl/amu_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
-TB_RTL := $(TB_PACKAGES) $(filter-out $(TB_PACKAGES),$(sort $(wildcard rtl/*.sv)))
+# RTL_DIR may name a scratch copy of rtl/, for instance one with a fault put in by hand
+RTL_DIR := rtl
+TB_PACKAGES := $(RTL_DIR)/amu_pkg.sv $(filter-out $(RTL_DIR)/amu_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*_pkg.sv)))
+TB_RTL := $(TB_PACKAGES) $(filter-out $(TB_PACKAGES),$(sort $(wildcard $(RTL_DIR)/*.sv)))
 TB_MODELS := $(sort $(wildcard tb/models/*.sv))
 TB_SOURCES := tb/amu_ref.sv tb/amu_tb.sv
 TB_TESTS := workload reset_core reset_reg regs errors credits backpressure ordering overflow timeout channel model_cases
