@@ -114,10 +114,10 @@ What the unit relies on
 Test
 ====
 
-The block has full scan with 34 chains, each with its own ``scan_in[i]`` and
-``scan_out[i]`` on the south edge: six per slice (bits 0 to 23), eight for the
-exchange (24 to 31), one for the top's core logic (32) and one for the
-register port (33). No chain mixes the two clock domains. In ``shift`` both
+The block has full scan with 44 chains, each with its own ``scan_in[i]`` and
+``scan_out[i]`` on the south edge: six per slice (bits 0 to 23), fourteen for
+the exchange (24 to 37), five for the top's core logic (38 to 42) and one for
+the register port (43). No chain mixes the two clock domains. In ``shift`` both
 clocks run at 100 MHz, ``scan_en`` and ``test_mode`` are 1, and both resets
 are held high. In ``func`` ``scan_en`` and ``test_mode`` are 0. The top's core
 chain is the longest, about 7,000 flip-flops (estimate), and it sets the shift

@@ -423,7 +423,7 @@ East   six torus ports in 49.5 um bands, port 0 at the north and    M4 and M6, a
 West   slot channel k level with slice k, 430 pins per channel      M4 and M6, 0.384 um
 South  register port, clocks, resets, ``step_start``,               M5 and M7, 0.384 um
        ``step_done``, ``scan_en``, ``test_mode`` and scan ports
-       (159 pins), west of the keep-out under the top column
+       (179 pins), west of the keep-out under the top column
        and strip
 North  free in revision A, channel 3 in revision B across slice 3   M5 and M7, 0.384 um
 =====  ===========================================================  ===========================
@@ -477,17 +477,19 @@ Test and scan
 =============
 
 The design has full scan with ASAP7 SDFH flip-flops, swapped in after
-synthesis, and 34 chains, each with its own ``scan_in[i]`` and
+synthesis, and 44 chains, each with its own ``scan_in[i]`` and
 ``scan_out[i]``. No chain mixes the two clock domains, so no lockup latch is
-needed.
+needed. The chain count follows from keeping every chain under 1,000
+flip-flops with the flip-flop counts of the first synthesis (5,952 in a slice,
+13,370 in the exchange, 4,455 and 76 in the top's two domains).
 
 =======================  ====================  ================================
-Chains                   Level                 Flip-flops per chain (estimate)
+Chains                   Level                 Flip-flops per chain
 =======================  ====================  ================================
-``scan_in[6K+5:6K]``     slice K               900
-``scan_in[31:24]``       exchange              1,800
-``scan_in[32]``          top, ``clk_core``     7,000
-``scan_in[33]``          top, ``clk_reg``      100
+``scan_in[6K+5:6K]``     slice K               about 990
+``scan_in[37:24]``       exchange              about 955
+``scan_in[42:38]``       top, ``clk_core``     about 890
+``scan_in[43]``          top, ``clk_reg``      about 80
 =======================  ====================  ================================
 
 In ``shift`` both clocks run at 100 MHz and ``scan_en`` and ``test_mode`` are
@@ -495,8 +497,8 @@ In ``shift`` both clocks run at 100 MHz and ``scan_en`` and ``test_mode`` are
 ``test_mode`` on their test enable, and they gate register banks (FIFO entries,
 scanner, cursor tables, port buffers), not single flip-flops. The two stages
 of each reset synchronizer have an asynchronous reset, so they stay out of the
-chains, and the tester holds both reset pins high while shifting. The top's
-core chain sets the shift time.
+chains, and the tester holds both reset pins high while shifting. The longest
+chain sets the shift time.
 
 Protocol models
 ===============
