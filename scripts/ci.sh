@@ -3,8 +3,8 @@
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
-# Set to 1 to add the mutant check to the bench run, once the bench passes.
-RUN_MUTANTS=${RUN_MUTANTS:-0}
+# The mutant check runs with the bench; set RUN_MUTANTS=0 to leave it out while working.
+RUN_MUTANTS=${RUN_MUTANTS:-1}
 
 logs=build/ci
 mkdir -p "$logs"
