@@ -35,19 +35,22 @@ step() {
 }
 
 # The other levels' synthesis runs beside the bench and the slice's placement.
+declare -A background_pids
+declare -A background_starts
+
 background() {
   local name=$1
   shift
   echo "=== $name (in the background)"
   "$@" > "$logs/$name.log" 2>&1 &
-  eval "pid_$name=$!"
+  background_pids[$name]=$!
+  background_starts[$name]=$SECONDS
 }
 
 finish() {
-  local name=$1 start=$SECONDS
-  local pid_name=pid_$name
-  wait "${!pid_name}"
-  record "$name" $? $((SECONDS - start))
+  local name=$1
+  wait "${background_pids[$name]}"
+  record "$name" $? $((SECONDS - background_starts[$name]))
 }
 
 floorplan_check() {
