@@ -62,6 +62,21 @@ module xchg_rx
   logic atom_accept;
   logic drop_credit;
 
+  // expected step
+  // The step is registered here because it comes from the top's sequencer with no
+  // register after the pin. The copy lags one cycle after the entry to done, which
+  // is safe because a neighbor cannot send a flit of the next step before it has
+  // seen this node's step_done, many cycles later.
+  logic [15:0] step_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_q <= '0;
+    end else begin
+      step_q <= step;
+    end
+  end
+
   assign header = pin_flit[HEADER_BITS-1:0];
   assign record = pin_flit[FLIT_BITS-1:HEADER_BITS];
   assign source_offset = header[HDR_SOURCE_LSB+:6];
@@ -78,7 +93,7 @@ module xchg_rx
     is_atom = header[1:0] == KIND_ATOM;
     // Atoms are held to the whole step number like markers, because the step parity alone
     // lets an atom two steps old through.
-    step_ok = header[HDR_STEP_LSB+:16] == step;
+    step_ok = header[HDR_STEP_LSB+:16] == step_q;
     record_ok = record_parity_ok(record);
 
     bad_header = pin_valid && !header_ok;
