@@ -80,10 +80,11 @@ set test_pins [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_clock -max 0 $test_pins
 set_input_delay {*}$core_clock -min 0 $test_pins
 
-# Scan chains carry functional data in this mode too. Chain 33 is the register-domain chain.
+# Scan chains carry functional data in this mode too. The last chain is the register-domain chain.
+set register_chain [expr { [llength [get_ports scan_in*]] - 1 }]
 set chain_in {}
 set chain_out {}
-for {set chain 0} {$chain < 33} {incr chain} {
+for {set chain 0} {$chain < $register_chain} {incr chain} {
   lappend chain_in [get_ports "scan_in\[$chain\]"]
   lappend chain_out [get_ports "scan_out\[$chain\]"]
 }
@@ -91,10 +92,10 @@ set_input_delay {*}$core_clock -max 450 $chain_in
 set_input_delay {*}$core_clock -min 0 $chain_in
 set_output_delay {*}$core_clock -max 450 $chain_out
 set_output_delay {*}$core_clock -min 0 $chain_out
-set_input_delay {*}$reg_clock -max 2250 [get_ports {scan_in[33]}]
-set_input_delay {*}$reg_clock -min 0 [get_ports {scan_in[33]}]
-set_output_delay {*}$reg_clock -max 2250 [get_ports {scan_out[33]}]
-set_output_delay {*}$reg_clock -min 0 [get_ports {scan_out[33]}]
+set_input_delay {*}$reg_clock -max 2250 [get_ports "scan_in\[$register_chain\]"]
+set_input_delay {*}$reg_clock -min 0 [get_ports "scan_in\[$register_chain\]"]
+set_output_delay {*}$reg_clock -max 2250 [get_ports "scan_out\[$register_chain\]"]
+set_output_delay {*}$reg_clock -min 0 [get_ports "scan_out\[$register_chain\]"]
 
 # Register port crossing
 # The request and the acknowledge each cross through a two-flop synchronizer, and the address, write data and read
@@ -109,7 +110,9 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 # Asynchronous resets
 # Both resets assert at any time and are released through their own synchronizers. We bound each pin to one core
 # period, which covers the synchronizers' clears and the gates that force the transfer outputs low, and cut hold
-# because no clock edge captures the pin in a fixed phase.
+# because no clock edge captures the pin in a fixed phase. A reset gate's output keeps its port budget inside that
+# bound, so the pin-to-pin path gets 450 ps to a torus pin, 600 ps to a channel pin and 550 ps to step_done. The flow
+# places each gate at its pin and buffers the reset net up the top column to meet it.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 

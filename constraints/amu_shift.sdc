@@ -58,10 +58,11 @@ set_input_delay {*}$reg_clock -min 0 $register_in
 set_output_delay {*}$reg_clock -max 2500 $register_out
 set_output_delay {*}$reg_clock -min 0 $register_out
 
-# Scan chains, each in one clock domain. Chain 33 is the register-domain chain.
+# Scan chains, each in one clock domain. The last chain is the register-domain chain.
+set register_chain [expr { [llength [get_ports scan_in*]] - 1 }]
 set chain_in {}
 set chain_out {}
-for {set chain 0} {$chain < 33} {incr chain} {
+for {set chain 0} {$chain < $register_chain} {incr chain} {
   lappend chain_in [get_ports "scan_in\[$chain\]"]
   lappend chain_out [get_ports "scan_out\[$chain\]"]
 }
@@ -69,10 +70,10 @@ set_input_delay {*}$core_clock -max 2500 $chain_in
 set_input_delay {*}$core_clock -min 0 $chain_in
 set_output_delay {*}$core_clock -max 2500 $chain_out
 set_output_delay {*}$core_clock -min 0 $chain_out
-set_input_delay {*}$reg_clock -max 2500 [get_ports {scan_in[33]}]
-set_input_delay {*}$reg_clock -min 0 [get_ports {scan_in[33]}]
-set_output_delay {*}$reg_clock -max 2500 [get_ports {scan_out[33]}]
-set_output_delay {*}$reg_clock -min 0 [get_ports {scan_out[33]}]
+set_input_delay {*}$reg_clock -max 2500 [get_ports "scan_in\[$register_chain\]"]
+set_input_delay {*}$reg_clock -min 0 [get_ports "scan_in\[$register_chain\]"]
+set_output_delay {*}$reg_clock -max 2500 [get_ports "scan_out\[$register_chain\]"]
+set_output_delay {*}$reg_clock -min 0 [get_ports "scan_out\[$register_chain\]"]
 
 # Register port crossing
 # The tester runs both clocks at 100 MHz with no promise of phase, and no chain mixes them. The synchronizers and

@@ -31,9 +31,13 @@ lassign [dict get $shape die] die_width die_height
 set die_width [format %.3f $die_width]
 set die_height [format %.3f $die_height]
 set margin [dict get $shape margin]
+set core_box [list $margin $margin [expr { $die_width - $margin }] [expr { $die_height - $margin }]]
+if { [dict exists $shape core] } {
+  set core_box [dict get $shape core]
+}
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr { $die_width - $margin }] [expr { $die_height - $margin }]]
+  -core_area $core_box
 source $platform/openRoad/make_tracks.tcl
 
 set core [$block getCoreArea]

@@ -17,10 +17,22 @@ if { [info procs unbuffered_nets] != "" } {
     $net setDoNotTouch 1
   }
 }
+
+# A reset gate drives its output pin with no buffer after it.
+if { [info procs reset_gates] != "" } {
+  set block [ord::get_db_block]
+  foreach {port gate} [reset_gates] {
+    [[$block findBTerm $port] getNet] setDoNotTouch 1
+  }
+}
 buffer_ports -inputs -outputs
 repair_design -pre_placement -buffer_gain 4
 
 global_placement -timing_driven {*}$place_options -density $place_density \
   -pad_left 1 -pad_right 1
+
+if { [info procs place_reset_gates] != "" } {
+  place_reset_gates
+}
 
 write_db $::env(OUTPUT)

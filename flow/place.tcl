@@ -3,19 +3,44 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/levels/$level.tcl
 
 read_checkpoint $::env(INPUT)
-read_timing_libraries ss
+# The kit's FF and SS RVT libraries differ in a few XOR and half-adder
+# arcs, which the flow never uses.
+suppress_message STA 1111
+read_timing_libraries {ss ff}
 set_flow_dont_use
 set_flow_rc
 read_constraints
 estimate_parasitics -placement
 
 # electrical repair
-repair_design -slew_margin 10 -cap_margin 10
+# Wires are cut at 160 um, just over the shortest length at which the
+# resizer finds that a repeater pays for itself (151 um).
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 160
 
 # setup repair
-# Only the worst endpoints are worked, without the last gasp. A full TNS
-# pass took seven minutes on a slice and left its worst slack unchanged.
-repair_timing -setup -setup_margin 0 -repair_tns 0 -skip_last_gasp -max_utilization $max_utilization
+# Setup is repaired in functional mode, with scan_en and test_mode held at
+# 0 as sign-off holds them, so paths into scan inputs are not timed. The
+# top's scan_in pins stand on the south edge, up to 400 um from a far
+# slice's chain, and those wires only ever shift at 10 ns. OpenSTA keeps
+# the SI check under a constant SE, so that arc is disabled too. Hold is
+# repaired with both free, so the shift paths get their hold buffers.
+proc functional_mode { on } {
+  set test_pins [get_ports {scan_en test_mode}]
+  set scan_flops [get_lib_cells */SDFH*]
+  if { $on } {
+    set_case_analysis 0 $test_pins
+    set_disable_timing -from CLK -to SI $scan_flops
+  } else {
+    unset_case_analysis $test_pins
+    unset_disable_timing -from CLK -to SI $scan_flops
+  }
+}
+functional_mode 1
+repair_timing -setup -setup_margin 0 -repair_tns $setup_repair_tns -max_utilization $max_utilization
+functional_mode 0
+
+# hold repair, FF and SS
+repair_timing -hold -hold_margin 10 -max_utilization $max_utilization
 
 # legalization
 detailed_placement
@@ -72,7 +97,16 @@ foreach line [split $problems "\n"] {
 }
 
 # reports
+# Hold at both corners with scan free, setup in functional mode
 estimate_parasitics -placement
+set file [open $reports/place_hold.txt w]
+foreach corner {ss ff} {
+  set path [find_timing_paths -path_delay min -corner $corner -group_path_count 1]
+  puts $file [format "worst hold slack %s %.1f" $corner [expr { [$path slack] * 1e12 }]]
+}
+close $file
+report_checks -path_delay min -corner ff -group_path_count 5 -digits 1 > $reports/place_hold_paths.txt
+functional_mode 1
 report_worst_slack -max -digits 1 > $reports/place_slack.txt
 report_tns -max -digits 1 >> $reports/place_slack.txt
 report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 \
@@ -121,6 +155,6 @@ puts $file [format "core %.1f x %.1f um, cells, taps and macros %.1f um2, utiliz
   [expr { [$core dx] / 1000.0 }] [expr { [$core dy] / 1000.0 }] $cell_area \
   [expr { 100.0 * $cell_area * 1e6 / ([$core dx] * [$core dy]) }]]
 close $file
-puts [exec cat $reports/place_slack.txt]
+puts [exec cat $reports/place_slack.txt $reports/place_hold.txt]
 
 write_db $::env(OUTPUT)

@@ -16,11 +16,11 @@ set targets {
     sides {west {^sc_} rest east}
   }
   amu_exchange {
-    utilization 52 top_layer M6 chains 8
+    utilization 52 top_layer M6 chains 14
     sides {east {^(tx|rx)[0-9]} rest west}
   }
   amu {
-    utilization {} top_layer M7 chains 2
+    utilization {} top_layer M7 chains 6
     sides {east {^(tx|rx)[0-9]} west {^sc[0-9]} south {^(reg_|clk_|rst_|step_|scan_en|scan_in|scan_out|test_mode)}}
   }
 }
@@ -98,7 +98,7 @@ set top_layer [dict get $target top_layer]
 report settings/top_layer [expr { $settings::top_layer eq $top_layer }] \
   "the flow routes up to $settings::top_layer (target $top_layer)"
 set chain_count 0
-dict for {clock chains} $settings::scan_chain_ports {
+dict for {clock chains} [settings::scan_chain_ports] {
   incr chain_count [llength $chains]
 }
 report settings/chains [expr { $chain_count == [dict get $target chains] }] \

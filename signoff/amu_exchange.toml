@@ -27,6 +27,14 @@ reason = "scan flops are swapped in after floorplan and stitched after global pl
 
 # Port budgets, derived in the functional SDC
 [[timing.port]]
+name = ["tx*", "rx*"]
+modes = ["func"]
+input_ns = [0.0, 0.60]
+output_ns = [0.0, 0.60]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_pct = [0.0, 25.0]

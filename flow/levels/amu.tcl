@@ -12,7 +12,7 @@ set place_options {}
 # The partitions count as placed area, so the top's core is 83% full
 # before its own cells grow.
 set max_utilization 95
-set scan_chain_ports {clk_core {32} clk_reg {33}}
+set setup_repair_tns 100
 
 proc slices {} {
   return [insts_of amu_slice]
@@ -22,15 +22,43 @@ proc exchange {} {
   return [lindex [insts_of amu_exchange] 0]
 }
 
+# The top's own chains are the scan_in bits that reach no partition, and
+# the last of them is the register-domain chain.
+proc scan_chain_ports {} {
+  set chains {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if { ![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index] } {
+      continue
+    }
+    set own 1
+    foreach iterm [[$bterm getNet] getITerms] {
+      if { [[[$iterm getInst] getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]] } {
+        set own 0
+      }
+    }
+    if { $own } {
+      lappend chains $index
+    }
+  }
+  set chains [lsort -integer $chains]
+  return [list clk_core [lrange $chains 0 end-1] clk_reg [lrange $chains end end]]
+}
+
 proc die_of { inst } {
   set master [$inst getMaster]
   return [list [expr { [$master getWidth] / 1000.0 }] [expr { [$master getHeight] / 1000.0 }]]
 }
 
+# The rows run out to the west and east die edges, so the reset gates of
+# the transfer outputs can stand beside their pins, west of the slices and
+# east of the exchange.
 proc derive_outline { cell_area macro_area } {
   global top_edge
   set top [top_outline]
-  return [dict create die [list [dict get $top width] [dict get $top height]] margin $top_edge]
+  set width [dict get $top width]
+  set height [dict get $top height]
+  return [dict create die [list $width $height] margin $top_edge \
+    core [list 0 $top_edge $width [expr { $height - $top_edge }]]]
 }
 
 # Slices 0 to 3 from the south in a column on the west edge, all R0, and
@@ -111,6 +139,56 @@ proc unbuffered_nets {} {
     }
   }
   return $nets
+}
+
+# Outputs whose driver also reads rst_core_n, directly or through
+# buffers: the reset gates of the transfer outputs and step_done
+proc reset_gates {} {
+  set block [ord::get_db_block]
+  set reset_nets [list [[$block findBTerm rst_core_n] getNet]]
+  for { set index 0 } { $index < [llength $reset_nets] } { incr index } {
+    foreach iterm [[lindex $reset_nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] } {
+        lappend reset_nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  set gates {}
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getIoType] != "OUTPUT" } {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      if { [$iterm getIoType] != "OUTPUT" } {
+        continue
+      }
+      foreach input [[$iterm getInst] getITerms] {
+        if { [$input isInputSignal] && [$input getNet] in $reset_nets } {
+          lappend gates [$bterm getName] [$iterm getInst]
+        }
+      }
+    }
+  }
+  return $gates
+}
+
+# Each reset gate drives its pin straight, so it is moved beside the pin
+# once the rest is placed; legalization then puts it on the nearest row.
+proc place_reset_gates {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  foreach {port gate} [reset_gates] {
+    set box [[$block findBTerm $port] getBBox]
+    set width [[$gate getMaster] getWidth]
+    set height [[$gate getMaster] getHeight]
+    set x [expr { min(max(([$box xMin] + [$box xMax]) / 2 - $width / 2, [$die xMin]), [$die xMax] - $width) }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 - $height / 2 }]
+    set y [expr { min(max($y, [$die yMin] + 4320), [$die yMax] - 4320 - $height) }]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    puts "reset gate [$gate getName] ([[$gate getMaster] getName]) placed at $port"
+  }
 }
 
 # Slot channel K on the west edge level with slice K, torus ports on the

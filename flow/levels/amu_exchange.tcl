@@ -9,7 +9,7 @@ set strap_layers {M5 M6}
 set place_density 0.64
 set place_options {-routability_driven}
 set max_utilization 80
-set scan_chain_ports {clk {0 1 2 3 4 5 6 7}}
+set setup_repair_tns 0
 
 # The height is what the top leaves above the keep-out, and the width
 # follows from the area at the target utilization.
@@ -86,4 +86,15 @@ proc place_level_pins {} {
 }
 
 proc place_blockages {} {
+}
+
+# scan chains by clock port, one for each scan_in port
+proc scan_chain_ports {} {
+  set chains {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if { [regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index] } {
+      lappend chains $index
+    }
+  }
+  return [list clk [lsort -integer $chains]]
 }

@@ -6,6 +6,7 @@ set pin_layers {M4}
 set place_density 0.66
 set place_options {-routability_driven}
 set max_utilization 80
+set setup_repair_tns 0
 set scan_chains 6
 
 # The shape stays near that of the first cut (125 x 96 um), because four
@@ -91,5 +92,13 @@ proc place_blockages {} {
 
 set strap_layers {M5}
 
-# scan chains by clock port
-set scan_chain_ports {clk {0 1 2 3 4 5}}
+# scan chains by clock port, one for each scan_in port
+proc scan_chain_ports {} {
+  set chains {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if { [regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index] } {
+      lappend chains $index
+    }
+  }
+  return [list clk [lsort -integer $chains]]
+}
