@@ -30,10 +30,10 @@ read_constraints
 rename set_driving_cell {}
 rename set_driving_cell_from_sdc set_driving_cell
 
-# The slow view is the functional one, with scan_en and test_mode held at
-# 0 and the SI checks off, as the flow repairs setup. The fast view keeps
-# scan free, so the top still sees the shift paths' hold.
-if { $corner == "ss" } {
+# The slow and typical views are functional ones, with scan_en and
+# test_mode held at 0 and the SI checks off, as the flow repairs setup. The
+# fast view keeps scan free, so the top still sees the shift paths' hold.
+if { $corner in {ss tt} } {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
 }

@@ -121,8 +121,11 @@ build/$(1)/$(1).lef: build/$(1)/$(1)_ss.lib
 build/$(1)/$(1)_ff.lib: build/$(1)/keys/abstract.key | build/$(1)/7_place.odb
 	$$(call flow_run,abstract_ff,$(1),build/$(1)/7_place.odb,CORNER=ff $$(call openroad_run,abstract))
 
+build/$(1)/$(1)_tt.lib: build/$(1)/keys/abstract.key | build/$(1)/7_place.odb
+	$$(call flow_run,abstract_tt,$(1),build/$(1)/7_place.odb,CORNER=tt $$(call openroad_run,abstract))
+
 .PHONY: abstract-$(1)
-abstract-$(1): build/$(1)/$(1)_ss.lib build/$(1)/$(1)_ff.lib
+abstract-$(1): build/$(1)/$(1)_ss.lib build/$(1)/$(1)_tt.lib build/$(1)/$(1)_ff.lib
 
 endef
 

@@ -34,7 +34,7 @@ proc read_timing_libraries { corners } {
   global lib_dir macro_masters partitions
   define_corners {*}$corners
   foreach corner $corners {
-    set tag [dict get {ss SS ff FF} $corner]
+    set tag [dict get {ss SS tt TT ff FF} $corner]
     foreach vt {LVT RVT SLVT} {
       foreach file [glob $lib_dir/asap7sc7p5t_*_${vt}_${tag}_nldm_2\[12\]*.lib*] {
         read_liberty -corner $corner $file

@@ -20,13 +20,13 @@ sdc = ["constraints/amu_shift.sdc"]
 name = "amu_slice"
 lef = "build/amu_slice/amu_slice.lef"
 gds = "build/amu_slice/final.gds"
-lib = { slow = "build/amu_slice/amu_slice_ss.lib", fast = "build/amu_slice/amu_slice_ff.lib" }
+lib = { slow = "build/amu_slice/amu_slice_ss.lib", typical = "build/amu_slice/amu_slice_tt.lib", fast = "build/amu_slice/amu_slice_ff.lib" }
 
 [[macro]]
 name = "amu_exchange"
 lef = "build/amu_exchange/amu_exchange.lef"
 gds = "build/amu_exchange/final.gds"
-lib = { slow = "build/amu_exchange/amu_exchange_ss.lib", fast = "build/amu_exchange/amu_exchange_ff.lib" }
+lib = { slow = "build/amu_exchange/amu_exchange_ss.lib", typical = "build/amu_exchange/amu_exchange_tt.lib", fast = "build/amu_exchange/amu_exchange_ff.lib" }
 
 # Kit memories, inside the partitions and at the top
 [[macro]]
