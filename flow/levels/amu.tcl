@@ -12,7 +12,7 @@ set place_options {}
 # The partitions count as placed area, so the top's core is 83% full
 # before its own cells grow.
 set max_utilization 95
-set setup_repair_tns 100
+set setup_repair_tns 0
 
 proc slices {} {
   return [insts_of amu_slice]
