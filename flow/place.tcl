@@ -101,8 +101,13 @@ foreach line [split $problems "\n"] {
 estimate_parasitics -placement
 set file [open $reports/place_hold.txt w]
 foreach corner {ss ff} {
-  set path [find_timing_paths -path_delay min -corner $corner -group_path_count 1]
-  puts $file [format "worst hold slack %s %.1f" $corner [expr { [$path slack] * 1e12 }]]
+  set worst ""
+  foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1] {
+    if { $worst == "" || [$path slack] < $worst } {
+      set worst [$path slack]
+    }
+  }
+  puts $file [format "worst hold slack %s %.1f" $corner [expr { $worst * 1e12 }]]
 }
 close $file
 report_checks -path_delay min -corner ff -group_path_count 5 -digits 1 > $reports/place_hold_paths.txt
