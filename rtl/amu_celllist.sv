@@ -321,7 +321,17 @@ module amu_celllist
   logic [2 * REQUESTERS-1:0] doubled_eligible;
   logic [2 * REQUESTERS-1:0] doubled_grant;
 
-  assign tables_busy = (phase == PHASE_COUNT) || (phase == PHASE_SCATTER);
+  // The busy flag is registered next to the arbiter: the phase fans out across the top
+  // column, and a table read granted in the first cycle of count still sees the old
+  // table, which the interface allows.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tables_busy <= 1'b0;
+    end else begin
+      tables_busy <= (phase == PHASE_COUNT) || (phase == PHASE_SCATTER);
+    end
+  end
+
   assign eligible = (table_first_q || table_second_q) ? '0
                   : request_pending & ~(request_table & {REQUESTERS{tables_busy}});
   assign doubled_eligible = {eligible, eligible};
