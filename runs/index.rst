@@ -18,9 +18,13 @@ P3     9dc4e76     amu_slice       placement        -22.8     -0.10      +9.5 FF
 P3     9dc4e76     amu_exchange    placement        -76.0     -13.3      +9.0 FF        -         -      32,846 core     placement.rst
 P3     a834ea0     amu             placement        -58.0     -1.48      +10.0 FF       -         -      107,495 die     placement.rst
 P4     2b36c2b     amu             placement        -58.0     -2.89      +10.2 FF       -         -      107,495 die     placement.rst
+P5     2b36c2b     amu_exchange    placement        -68.6     -32.2      +9.3 FF        -         -      32,846 core     placement.rst
 B1     aba705a     amu             bench            -         -          -              -         -      -               bench_and_mutants.rst
 B2     c32ef2c     amu             bench, mutants   -         -          -              -         -      -               bench_and_mutants.rst
 =====  ==========  ==============  ===============  ========  =========  =============  ========  =====  ==============  ======================
 
 The area column gives the core of a partition (its die here) and the die of the
-top.
+top. P5 was a trial of the flow that was not kept. The top's placement stage in
+P3 and every top stage in P4 ran outside make, with the same scripts and
+partition views, because a changed flow setup file would have made make rebuild
+both partitions first.

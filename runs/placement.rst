@@ -88,8 +88,8 @@ The top's second run stalled for 15 minutes in setup repair over all 163
 failing endpoints and was stopped. The third run repaired the worst slack only,
 as the partitions do (804f141). Its placement stage stopped once more in the
 report after repair, because the top has two clock groups and the hold report
-took one path (fixed in a834ea0), and that stage was then run by hand on the
-same inputs. With the partitions' placed views:
+took one path (fixed in a834ea0), and that stage then ran again outside make
+on the same inputs. With the partitions' placed views:
 
 ==============  ====================  ========  ========  =============
 Level           Die (um)              WNS (ps)  TNS (ns)  Hold SS/FF
@@ -104,7 +104,7 @@ column into the table arbiter's round-robin subtraction and on to
 ``table_cell_q``, 24 cells and two long wires of about 100 ps each.
 
 The arbiter's busy flag was then registered beside it (2b36c2b) and the top
-run again from synthesis by hand on the same partition views (P4). That path
+ran again from synthesis, outside make, on the same partition views (P4). That path
 left the list, but the worst slack stayed at -58.0 ps, now from the register
 port's access address into the CSR counters' clear, and TNS grew to -2.89 ns.
 ``rst_core_n`` to ``step_done`` misses its pin-to-pin bound by 29.8 ps and the
@@ -112,6 +112,32 @@ port's access address into the CSR counters' clear, and TNS grew to -2.89 ns.
 spreads its own logic along the 35 um column, so paths that start at one end
 of the column and end at the other carry two or three long wires. Placing the
 top's units in regions along the column by their partners is the next step.
+
+Exchange outputs, a trial not kept
+==================================
+
+Run P5 tried to meet the exchange's output budget by moving each boundary
+output's flip-flop, its inverter and the port buffer to the nearest point of
+the die clear of the queues before detailed placement, with any other loads of
+the chain moved behind a new buffer. All 1,249 chains were found and moved,
+and legalization stayed clean, but timing got worse:
+
+==============  ========  =========  =========================
+Run             WNS (ps)  TNS (ns)   Failing boundary outputs
+==============  ========  =========  =========================
+P3 (kept)       -76.0     -13.3
+P5 (not kept)   -68.6     -32.2      1,235
+==============  ========  =========  =========================
+
+Before legalization the setup repair had reached -29.4 ps and -0.06 ns, and
+legalization undid it. Every point of a 46.8 um queue is within 23.4 um of a
+gap between queues, so the nearest-point rule sent almost every chain into the
+five 12.5 um gaps, and legalizing those crowded gaps spread the cells apart
+(1.7 um average displacement against 0.5, 45.7 um at worst). Upsizing the moved
+flip-flops to x2 or x3 also made the outputs worse. P3 loses ground in
+legalization too, from -55 ps to -76 ps. The next attempt puts each chain on the
+queues' east side at its pin's height, snapped to free row sites, and legalizes
+before the setup repair.
 
 Not checked in this trial: clock trees, routing, hold at the top, SLVT (held in
 dont-use, so the Vt mix is all LVT), and the M8/M9 mesh.
