@@ -87,7 +87,9 @@ Verilator and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make abstract` | LEF and Liberty views of the partitions for the top |
 | `make model` | the Murphi protocol models; `make model-faults` replays their counterexamples |
 
-`build/` holds every product and is not committed. The runs that decided
+A clean `make ci` took 20 minutes on this project's 15-core machine at commit
+41d2847, and passed all eight of its steps. `build/` holds every product and
+is not committed. The runs that decided
 something are recorded in [runs/](runs/index.rst).
 
 ## Layout of the repository
