@@ -915,14 +915,10 @@ module amu_tb;
       return -1;
     endfunction
 
-    // box read back against the kept atoms and the arrivals, less 'dropped' arrivals
-    task automatic check_box(int dropped, input string when);
-      int stay [record_t];
-      int arrive [record_t];
-      int shown;
-      int missing_arrivals;
-      stay = expect_stay;
-      arrive = expect_arrive;
+    // Every atom read back takes one place from the kept atoms or, failing that, from
+    // 'arrive'. Both multisets are left holding what the box lacked.
+    task automatic match_box(ref int stay [record_t], ref int arrive [record_t], input string when,
+                             output int shown);
       shown = 0;
       for (int k = 0; k < SLICE_COUNT; k++) begin
         for (int slot = 0; slot < SLOT_COUNT; slot++) begin
@@ -942,6 +938,17 @@ module amu_tb;
           end
         end
       end
+    endtask
+
+    // box read back against the kept atoms and the arrivals, less 'dropped' arrivals
+    task automatic check_box(int dropped, input string when);
+      int stay [record_t];
+      int arrive [record_t];
+      int shown;
+      int missing_arrivals;
+      stay = expect_stay;
+      arrive = expect_arrive;
+      match_box(stay, arrive, when, shown);
       foreach (stay[record]) begin
         if (shown++ < 8) begin
           fail($sformatf("%s: kept atom missing from the box: id %0d pos (%0d %0d %0d)", when,
@@ -2694,21 +2701,7 @@ module amu_tb;
       verify_departures(1, when);
       read_box();
       stay = expect_stay;
-      shown = 0;
-      for (int k = 0; k < SLICE_COUNT; k++) begin
-        for (int slot = 0; slot < SLOT_COUNT; slot++) begin
-          record_t record;
-          if (!box_used[k][slot]) continue;
-          record = box_record[k][slot];
-          if (stay.exists(record)) begin
-            if (--stay[record] == 0) stay.delete(record);
-          end else if (expect_arrive.exists(record)) begin
-            if (--expect_arrive[record] == 0) expect_arrive.delete(record);
-          end else if (shown++ < 8) begin
-            fail($sformatf("%s: slice %0d slot %0d holds an atom not expected: id %0d", when, k, slot, identity(record)));
-          end
-        end
-      end
+      match_box(stay, expect_arrive, when, shown);
       if (stay.num() != 0) fail($sformatf("%s: %0d kept atoms missing from the box", when, stay.num()));
       waiting = 0;
       foreach (expect_arrive[record]) waiting += expect_arrive[record];
