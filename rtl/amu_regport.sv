@@ -91,6 +91,7 @@ module amu_regport (
 
   core_state_t core_state_q;
   logic request_sync;
+  logic access_dropped_q;
 
   sync_2ff request_sync_2ff (
     .clk(clk_core),
@@ -113,18 +114,23 @@ module amu_regport (
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       core_state_q <= CORE_IDLE;
+      access_dropped_q <= 1'b0;
       access_valid <= 1'b0;
       core_ack_q <= 1'b0;
     end else begin
       access_valid <= core_state_q == CORE_IDLE && request_sync;
       case (core_state_q)
         CORE_IDLE: begin
+          access_dropped_q <= 1'b0;
           if (request_sync) begin
             core_state_q <= CORE_ACCESS;
           end
         end
         CORE_ACCESS: begin
-          if (access_done && request_sync) begin
+          if (!request_sync) begin
+            access_dropped_q <= 1'b1;
+          end
+          if (access_done && request_sync && !access_dropped_q) begin
             core_state_q <= CORE_ACK;
             core_ack_q <= 1'b1;
           end else if (access_done) begin

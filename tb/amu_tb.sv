@@ -1750,6 +1750,79 @@ module amu_tb;
       -> reg_reset_release;
     endtask
 
+    // STATUS polled until the step reaches count or scatter, where cell-table reads wait
+    task automatic wait_tables_busy(input string when);
+      logic [31:0] status;
+      int polls;
+      polls = 0;
+      do begin
+        reg_read_word(REG_STATUS, status);
+        polls++;
+      end while (!(status[2:0] inside {3'd4, 3'd5}) && status[2:0] != 3'(PHASE_DONE) && polls < 400);
+      if (!(status[2:0] inside {3'd4, 3'd5})) fail($sformatf("%s: count or scatter not seen, phase %0d", when, status[2:0]));
+    endtask
+
+    // A CELL_A read cut by the register reset. The reset asserts in the register cycle after
+    // the port raises its request, so the core has already taken the read, and in count or
+    // scatter the read is still waiting for the table.
+    task automatic cut_waiting_table_read(int cell_index);
+      @(posedge clk_reg);
+      reg_req <= 1'b1;
+      reg_write <= 1'b0;
+      reg_addr <= REG_CELL + 16'(8 * cell_index);
+      repeat (2) @(posedge clk_reg);
+      #(1.1);
+      -> reg_reset_assert;
+      reg_req = 1'b0;
+    endtask
+
+    // one step of stayers, with a table read cut by a long or a one-edge register reset
+    task automatic step_with_cut_table_read(bit short_reset, input string when);
+      int waited;
+      bit acked;
+
+      predict_step(step_number);
+      send_markers(step_number, '0);
+      pulse_step_start();
+      wait_tables_busy(when);
+      cut_waiting_table_read(21);
+      if (short_reset) begin
+        @(posedge clk_reg);
+        #(1.9);
+      end else begin
+        repeat (3) @(posedge clk_reg);
+        #(2.1);
+      end
+      -> reg_reset_release;
+
+      // new accesses at once, while the core still holds the cut read
+      if (short_reset) begin
+        reg_write_word(REG_TIMEOUT, 32'h0012_3456);
+        reg_expect(REG_TIMEOUT, 32'h0012_3456, 32'hffff_ffff, $sformatf("%s: TIMEOUT written after the release", when));
+        reg_expect(REG_NODE, {13'b0, node_z, 5'b0, node_y, 5'b0, node_x}, 32'hffff_ffff,
+                   $sformatf("%s: NODE read after the release", when));
+        reg_write_word(REG_TIMEOUT, 32'h0);
+      end
+
+      // no acknowledge of the cut read, also when its table read ends at done
+      acked = 0;
+      waited = 0;
+      while (!step_done && waited < 6000) begin
+        @(posedge clk_core);
+        acked |= reg_ack;
+        waited++;
+      end
+      repeat (40) begin
+        @(posedge clk_core);
+        acked |= reg_ack;
+      end
+      if (acked) fail($sformatf("%s: reg_ack high with reg_req low", when));
+      wait_step_done(6000, when);
+      close_step(0, when);
+      check_cell_registers(when);
+      reg_expect(REG_STEP, 32'(step_number), 32'hffff_ffff, $sformatf("%s: STEP", when));
+    endtask
+
     task automatic expect_ack_low(int edges, input string when);
       bit seen;
       #(0.3);
@@ -1842,6 +1915,10 @@ module amu_tb;
       wait_step_done(6000, "step across the register reset");
       close_step(0, "step across the register reset");
       reg_expect(REG_STEP, 32'd1, 32'hffff_ffff, "STEP after the register reset");
+
+      // a cell-table read waiting for count and scatter, cut by the register reset
+      step_with_cut_table_read(0, "step with a table read cut by a register reset");
+      step_with_cut_table_read(1, "step with a table read cut by a one-edge register reset");
 
       // a register request while the core is in reset waits for its release
       @(posedge clk_core);
