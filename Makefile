@@ -12,6 +12,17 @@ all: ci
 ci:
 	bash scripts/ci.sh
 
+# Own checks of the finished layout and the RTL
+SCAN_STAGE ?= final
+.PHONY: scan-sim xcheck
+scan-sim-%:
+	bash scripts/scan_shift.sh $* DATABASE=$(or $(DATABASE),build/$*/$(SCAN_STAGE).odb)
+scan-sim:
+	@status=0; for level in $(FLOW_LEVELS); do \
+	  bash scripts/scan_shift.sh $$level DATABASE=build/$$level/$(SCAN_STAGE).odb || status=1; done; exit $$status
+xcheck:
+	bash scripts/xcheck.sh
+
 -include tb/tb.mk
 -include model/model.mk
 -include flow/flow.mk
