@@ -23,6 +23,29 @@ scan-sim:
 xcheck:
 	bash scripts/xcheck.sh
 
+# Flat timing and clock read the final netlists and parasitics of the
+# levels' whole sign-off runs; FLAT_INPUTS=placed reads netlists and
+# estimated parasitics written from FLAT_STAGE databases instead.
+FLAT_INPUTS ?= routed
+FLAT_STAGE ?= 8_cts
+OWN_STAGE ?= final
+OWN_CORNERS := SS FF TT
+.PHONY: own-checks flat-inputs flat-timing utilization vt-share
+own-checks: flat-timing utilization vt-share
+flat-inputs: $(foreach l,$(FLOW_LEVELS),build/own-checks/placed/$(l).spef)
+build/own-checks/placed/%.spef: build/%/$(FLAT_STAGE).odb
+	$(LEVEL_ENV_$*) LEVEL=$* DATABASE=$< NETLIST=build/own-checks/placed/$*.v SPEF=$@ \
+	  openroad -no_init -exit -threads $(FLOW_THREADS) scripts/flat_inputs.tcl
+flat-timing: $(addprefix flat-timing-,$(OWN_CORNERS))
+flat-timing-%:
+	@mkdir -p build/own-checks/logs
+	CORNER=$* INPUTS=$(FLAT_INPUTS) sta -no_init -exit -threads $(FLOW_THREADS) scripts/flat_timing.tcl \
+	  > build/own-checks/logs/flat_$*.log 2>&1; s=$$?; grep -E '^(FAIL|FLAT)' build/own-checks/logs/flat_$*.log; exit $$s
+utilization:
+	STAGE=$(OWN_STAGE) openroad -no_init -exit scripts/utilization.tcl
+vt-share:
+	STAGE=$(OWN_STAGE) openroad -no_init -exit scripts/vt_share.tcl
+
 -include tb/tb.mk
 -include model/model.mk
 -include flow/flow.mk
