@@ -128,6 +128,16 @@ module amu_exchange
   output logic [5*PORTS-1:0] tx_credits
 );
 
+  // local reset
+  // rst_n comes from the top's synchronizer, up to 300 um away, and reaches every register
+  // and clock-gate enable here. We register it once, so that its wire and buffer tree get a
+  // whole cycle, and this partition leaves reset one cycle after the top.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   assign scan_out = '0;
 
   // departures
@@ -137,7 +147,7 @@ module amu_exchange
 
   xchg_depart depart (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .test_mode(test_mode),
     .dep_valid({dep3_valid, dep2_valid, dep1_valid, dep0_valid}),
     .dep_port({dep3_port, dep2_port, dep1_port, dep0_port}),
@@ -158,7 +168,7 @@ module amu_exchange
   // transmit ports
   xchg_tx tx0 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .test_mode(test_mode),
     .write_valid(write_valid[0]),
     .write_flit(write_flit[0]),
@@ -172,7 +182,7 @@ module amu_exchange
 
   xchg_tx tx1 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .test_mode(test_mode),
     .write_valid(write_valid[1]),
     .write_flit(write_flit[1]),
@@ -186,7 +196,7 @@ module amu_exchange
 
   xchg_tx tx2 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .test_mode(test_mode),
     .write_valid(write_valid[2]),
     .write_flit(write_flit[2]),
@@ -200,7 +210,7 @@ module amu_exchange
 
   xchg_tx tx3 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .test_mode(test_mode),
     .write_valid(write_valid[3]),
     .write_flit(write_flit[3]),
@@ -214,7 +224,7 @@ module amu_exchange
 
   xchg_tx tx4 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .test_mode(test_mode),
     .write_valid(write_valid[4]),
     .write_flit(write_flit[4]),
@@ -228,7 +238,7 @@ module amu_exchange
 
   xchg_tx tx5 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .test_mode(test_mode),
     .write_valid(write_valid[5]),
     .write_flit(write_flit[5]),
@@ -247,7 +257,7 @@ module amu_exchange
 
   xchg_rx rx0 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .test_mode(test_mode),
     .step(step),
     .rx_valid(rx0_valid),
@@ -266,7 +276,7 @@ module amu_exchange
 
   xchg_rx rx1 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .test_mode(test_mode),
     .step(step),
     .rx_valid(rx1_valid),
@@ -285,7 +295,7 @@ module amu_exchange
 
   xchg_rx rx2 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .test_mode(test_mode),
     .step(step),
     .rx_valid(rx2_valid),
@@ -304,7 +314,7 @@ module amu_exchange
 
   xchg_rx rx3 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .test_mode(test_mode),
     .step(step),
     .rx_valid(rx3_valid),
@@ -323,7 +333,7 @@ module amu_exchange
 
   xchg_rx rx4 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .test_mode(test_mode),
     .step(step),
     .rx_valid(rx4_valid),
@@ -342,7 +352,7 @@ module amu_exchange
 
   xchg_rx rx5 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .test_mode(test_mode),
     .step(step),
     .rx_valid(rx5_valid),
@@ -373,7 +383,7 @@ module amu_exchange
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       marker_set_q <= '0;
     end else begin
       marker_set_q <= marker_hits;

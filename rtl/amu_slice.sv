@@ -67,6 +67,16 @@ module amu_slice
   output logic err_parity
 );
 
+  // local reset
+  // rst_n comes from the top's synchronizer, up to 300 um away, and reaches every register
+  // and clock-gate enable here. We register it once, so that its wire and buffer tree get a
+  // whole cycle, and this partition leaves reset one cycle after the top.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // Chains are stitched by the flow after synthesis.
   assign scan_out = '0;
 
@@ -80,7 +90,7 @@ module amu_slice
   logic halo_on_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       phase_q <= PHASE_IDLE;
       scan_go_q <= 1'b0;
       settle_go_q <= 1'b0;
@@ -116,7 +126,7 @@ module amu_slice
 
   slice_alloc alloc (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .alloc_valid(alloc_valid),
     .alloc_found(alloc_found),
     .alloc_slot(alloc_slot),
@@ -145,7 +155,7 @@ module amu_slice
 
   slice_fifo fifo (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .test_mode(test_mode),
     .phase_in(phase),
     .arr_valid(arr_valid),
@@ -183,7 +193,7 @@ module amu_slice
 
   slice_scan scan (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .test_mode(test_mode),
     .scan_go(scan_go_q),
     .scan_close(phase == PHASE_CLOSE),
@@ -226,7 +236,7 @@ module amu_slice
 
   slice_port port (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .test_mode(test_mode),
     .phase_in(phase),
     .sc_req_valid(sc_req_valid),
@@ -298,7 +308,7 @@ module amu_slice
 
   slice_cells cells (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .clear(scan_go_q),
     .add_valid(add_valid),
     .add_cell(add_cell),
@@ -325,7 +335,7 @@ module amu_slice
   logic count_ready_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       settling_q <= 1'b0;
       settle_kind_q <= 1'b0;
       settle_wait_q <= '0;
