@@ -47,8 +47,8 @@ revision B, so both revisions present the same clock arrival.
 
 ``rst_core_n`` and ``rst_reg_n`` are active low and may be asserted at any
 time. The unit synchronizes their release in its own domain, so no timing
-relation to the clocks is needed, but the clock must run for at least 4
-cycles after the release. The core is out of reset at most 4 cycles after
+relation to the clocks is needed, but the clock must run for at least 5
+cycles after the release. The core is out of reset at most 5 cycles after
 ``rst_core_n`` rises. While a reset is low, the handshake outputs of its
 domain are held low without a clock.
 

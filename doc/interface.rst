@@ -62,7 +62,7 @@ Reset at the ports
 While a reset pin is low, the transfer outputs of its domain are held low by
 the pin itself, so they fall with the assertion and no port accepts or offers
 a transfer while the logic behind it is in reset. The core logic is out of
-reset at most 4 cycles after ``rst_core_n`` rises.
+reset at most 5 cycles after ``rst_core_n`` rises.
 
 ================================  ===========================  ============================================
 Port                              While ``rst_core_n`` is low  After ``rst_core_n`` rises

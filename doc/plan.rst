@@ -242,8 +242,13 @@ includes the reset, so gated banks are reset too.
 
 A core reset alone abandons any step and returns the unit to idle with every
 core register at its reset value. The free bitmap resets to all free, so the
-box is empty. Flits in the queues and buffers are lost. The core logic is out
-of reset at most 4 cycles after ``rst_core_n`` rises. A register access that
+box is empty. Flits in the queues and buffers are lost. Each partition
+registers the synchronized reset once at its entry and drives its logic and
+gate enables from that register, because the reset's wire from the top's
+synchronizer and its tree over the partition need a whole cycle. The
+partitions therefore enter and leave reset one cycle after the top's own
+logic, and the core logic is out of reset at most 5 cycles after
+``rst_core_n`` rises. A register access that
 meets a core reset is performed after the release and acknowledged then.
 
 The router's ports toward the unit share ``rst_core_n``. Both ends clear their
