@@ -115,7 +115,8 @@ module amu_slice
   logic [SLOT_BITS-1:0] alloc_slot;
   logic [15:0] depart_group;
   logic [15:0] depart_bit;
-  logic [15:0] depart_group_next;
+  logic [15:0] depart_group_next_fire;
+  logic [15:0] depart_group_next_hold;
   logic [SLOT_BITS-1:0] access_slot;
   logic claim;
   logic channel_free;
@@ -134,7 +135,8 @@ module amu_slice
     .depart_ready(dep_ready),
     .depart_group(depart_group),
     .depart_bit(depart_bit),
-    .depart_group_next(depart_group_next),
+    .depart_group_next_fire(depart_group_next_fire),
+    .depart_group_next_hold(depart_group_next_hold),
     .channel_slot(access_slot),
     .channel_claim(claim),
     .channel_free(channel_free),
@@ -220,7 +222,8 @@ module amu_slice
     .dep_ready(dep_ready),
     .depart_group(depart_group),
     .depart_bit(depart_bit),
-    .depart_group_next(depart_group_next),
+    .depart_group_next_fire(depart_group_next_fire),
+    .depart_group_next_hold(depart_group_next_hold),
     .err_parity(err_parity),
     .err_range(err_range),
     .scan_done(scan_done),

@@ -4,9 +4,10 @@
 // the exchange takes from the departure buffer in this cycle already counts as free. We keep
 // a 16-bit group summary beside the 256-bit map and pick the lowest non-empty group a cycle
 // ahead, both without and with the next departing slot, so the find itself is a 16-way pick
-// inside a registered group. The two finds run in parallel and dep_ready only selects between
-// them at the end. The allocated group stays non-empty exactly when it held two or more free
-// slots, which updates the summary without a second reduction over the new map.
+// inside a registered group. The two finds run in parallel, as do the next cycle's group picks,
+// summary and free count for a cycle with and without a transfer, and dep_ready only selects
+// between them at the end. The allocated group stays non-empty exactly when it held two or more
+// free slots, which updates the summary without a second reduction over the new map.
 module slice_alloc
   import amu_pkg::*;
   import slice_pkg::*;
@@ -22,7 +23,8 @@ module slice_alloc
   input  logic depart_ready,
   input  logic [15:0] depart_group,
   input  logic [15:0] depart_bit,
-  input  logic [15:0] depart_group_next,
+  input  logic [15:0] depart_group_next_fire,
+  input  logic [15:0] depart_group_next_hold,
 
   input  logic [SLOT_BITS-1:0] channel_slot,
   input  logic channel_claim,
@@ -44,10 +46,15 @@ module slice_alloc
   logic [GROUPS-1:0] summary_q;
   logic [GROUPS-1:0] summary_d;
   logic [GROUPS-1:0] summary_pick_d;
+  logic [GROUPS-1:0] summary_fire;
+  logic [GROUPS-1:0] summary_hold;
   logic claimed_q;
   logic [SLOT_BITS:0] count_q;
   logic [SLOT_BITS:0] count_d;
+  logic [SLOT_BITS:0] count_fire;
+  logic [SLOT_BITS:0] count_hold;
   logic no_free_q;
+  logic no_free_d;
   logic claimed_free_q;
 
   logic [GROUPS-1:0][WIDTH-1:0] group_words;
@@ -56,13 +63,19 @@ module slice_alloc
 
   logic [GROUPS-1:0] group_plain;
   logic [GROUPS-1:0] group_plain_d;
+  logic [GROUPS-1:0] group_plain_fire;
+  logic [GROUPS-1:0] group_plain_hold;
   logic [WIDTH-1:0] word_plain;
   logic [WIDTH-1:0] bit_plain;
   logic [SLOT_BITS-1:0] slot_plain;
 
   logic [GROUPS-1:0] group_depart;
   logic [GROUPS-1:0] group_depart_d;
+  logic [GROUPS-1:0] group_depart_fire;
+  logic [GROUPS-1:0] group_depart_hold;
   logic depart_in_group_d;
+  logic depart_in_group_fire;
+  logic depart_in_group_hold;
   logic [WIDTH-1:0] word_depart;
   logic depart_in_group;
   logic [WIDTH-1:0] word_depart_all;
@@ -71,6 +84,8 @@ module slice_alloc
 
   logic depart_fire;
   logic alloc_take;
+  logic take_fire;
+  logic take_hold;
   logic [GROUPS-1:0] group_pick;
   logic [WIDTH-1:0] bit_pick;
   logic [GROUPS-1:0] take_group;
@@ -89,9 +104,17 @@ module slice_alloc
   // The picks ignore a channel write, which keeps the write's parity check off this path.
   // Writes come only in idle, done and the first cycle of close, at least two cycles before
   // any allocation, and we find nothing in the cycle after a write.
-  assign group_plain_d = lowest_one(summary_pick_d);
-  assign group_depart_d = lowest_one(summary_pick_d | depart_group_next);
-  assign depart_in_group_d = |(group_depart_d & depart_group_next);
+  assign group_plain_fire = lowest_one(summary_fire);
+  assign group_plain_hold = lowest_one(summary_hold);
+  assign group_depart_fire = lowest_one(summary_fire | depart_group_next_fire);
+  assign group_depart_hold = lowest_one(summary_hold | depart_group_next_hold);
+  assign depart_in_group_fire = |(group_depart_fire & depart_group_next_fire);
+  assign depart_in_group_hold = |(group_depart_hold & depart_group_next_hold);
+
+  // select by this cycle's transfer
+  assign group_plain_d = depart_fire ? group_plain_fire : group_plain_hold;
+  assign group_depart_d = depart_fire ? group_depart_fire : group_depart_hold;
+  assign depart_in_group_d = depart_fire ? depart_in_group_fire : depart_in_group_hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -147,6 +170,28 @@ module slice_alloc
   assign claim_group = decode16(channel_slot[7:4]) & {GROUPS{channel_claim}};
   assign claim_bit = decode16(channel_slot[3:0]);
 
+  // next summary with and without a transfer
+  // With a transfer the arrival always gets a slot, from the pick that counts the departing one.
+  assign take_fire = alloc_valid & !claimed_q;
+  assign take_hold = alloc_valid & (|summary_q) & !claimed_q;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      if (take_fire & group_depart[g]) begin
+        summary_fire[g] = several_depart[g];
+      end else begin
+        summary_fire[g] = summary_q[g] | depart_group[g];
+      end
+      if (take_hold & group_plain[g]) begin
+        summary_hold[g] = several_plain[g];
+      end else begin
+        summary_hold[g] = summary_q[g];
+      end
+    end
+  end
+
+  assign summary_pick_d = depart_fire ? summary_fire : summary_hold;
+
   // next map and summary
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
@@ -154,11 +199,6 @@ module slice_alloc
         free_d[g * WIDTH + b] = (free_q[g * WIDTH + b] | (set_group[g] & depart_bit[b]))
                               & ~(take_group[g] & bit_pick[b])
                               & ~(claim_group[g] & claim_bit[b]);
-      end
-      if (take_group[g]) begin
-        summary_pick_d[g] = depart_fire ? several_depart[g] : several_plain[g];
-      end else begin
-        summary_pick_d[g] = summary_q[g] | set_group[g];
       end
       if (claim_group[g]) begin
         summary_d[g] = |(group_words[g] & ~claim_bit);
@@ -168,21 +208,26 @@ module slice_alloc
     end
   end
 
-  // free count
+  // free count with and without a transfer
   // A channel write takes a free slot one cycle late in the count, which keeps the slot
   // lookup off this path. Writes happen only in idle and done, where nobody reads the count.
   always_comb begin
-    count_d = count_q;
-    if (depart_fire) begin
-      count_d = count_d + 1'b1;
+    count_fire = count_q + 1'b1;
+    count_hold = count_q;
+    if (take_fire) begin
+      count_fire = count_fire - 1'b1;
     end
-    if (alloc_take) begin
-      count_d = count_d - 1'b1;
+    if (take_hold) begin
+      count_hold = count_hold - 1'b1;
     end
     if (claimed_free_q) begin
-      count_d = count_d - 1'b1;
+      count_fire = count_fire - 1'b1;
+      count_hold = count_hold - 1'b1;
     end
   end
+
+  assign count_d = depart_fire ? count_fire : count_hold;
+  assign no_free_d = depart_fire ? (count_fire == '0) : (count_hold == '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -198,7 +243,7 @@ module slice_alloc
       free_q <= free_d;
       summary_q <= summary_d;
       count_q <= count_d;
-      no_free_q <= (count_d == '0);
+      no_free_q <= no_free_d;
     end
   end
 

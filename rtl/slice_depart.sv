@@ -24,7 +24,8 @@ module slice_depart
 
   output logic [15:0] head_group,
   output logic [15:0] head_bit,
-  output logic [15:0] head_group_next,
+  output logic [15:0] head_group_next_fire,
+  output logic [15:0] head_group_next_hold,
   output logic dropped,
   output logic [SLOT_BITS-1:0] dropped_slot,
   output logic [2:0] count
@@ -61,6 +62,8 @@ module slice_depart
   logic take_body;
   logic take_push;
   logic push_to_body;
+  logic entry_waiting;
+  logic [15:0] head_group_load;
   logic head_enable;
   logic head_clk;
 
@@ -77,8 +80,9 @@ module slice_depart
   assign take_body = head_load & body_has;
   assign take_push = head_load & !body_has & push_valid;
   assign push_to_body = push_valid & !take_push;
+  assign entry_waiting = body_has | push_valid;
 
-  assign head_valid_d = head_load ? (body_has | push_valid) : 1'b1;
+  assign head_valid_d = head_load ? entry_waiting : 1'b1;
   assign head_d = body_has ? body_q[read_q] : push_entry;
 
   always_comb begin
@@ -113,8 +117,15 @@ module slice_depart
   end
 
   // head register
-  assign head_enable = (head_load & (body_has | push_valid)) | !rst_n;
-  assign head_group_next = head_enable ? decode16(head_d.slot[7:4]) : head_group_q;
+  assign head_enable = (head_load & entry_waiting) | !rst_n;
+  assign head_group_load = decode16(head_d.slot[7:4]);
+
+  // next head group with and without a transfer
+  // The allocator selects between the two with its own copy of the transfer, which keeps
+  // dep_ready and the reset off its group picks. Both leave out the reset term of
+  // head_enable because the allocator resets its picks in that cycle anyway.
+  assign head_group_next_fire = entry_waiting ? head_group_load : head_group_q;
+  assign head_group_next_hold = ((!head_valid_q | drop) & entry_waiting) ? head_group_load : head_group_q;
 
   clock_gate head_gate (
     .clk(clk),
@@ -125,7 +136,7 @@ module slice_depart
 
   always_ff @(posedge head_clk) begin
     head_q <= head_d;
-    head_group_q <= decode16(head_d.slot[7:4]);
+    head_group_q <= head_group_load;
     head_bit_q <= decode16(head_d.slot[3:0]);
   end
 

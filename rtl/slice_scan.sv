@@ -41,7 +41,8 @@ module slice_scan
   input  logic dep_ready,
   output logic [15:0] depart_group,
   output logic [15:0] depart_bit,
-  output logic [15:0] depart_group_next,
+  output logic [15:0] depart_group_next_fire,
+  output logic [15:0] depart_group_next_hold,
 
   output logic err_parity,
   output logic err_range,
@@ -387,7 +388,8 @@ module slice_scan
     .dep_ready(dep_ready),
     .head_group(depart_group),
     .head_bit(depart_bit),
-    .head_group_next(depart_group_next),
+    .head_group_next_fire(depart_group_next_fire),
+    .head_group_next_hold(depart_group_next_hold),
     .dropped(dropped),
     .dropped_slot(dropped_slot),
     .count(buffer_count)
