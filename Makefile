@@ -4,13 +4,17 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-.PHONY: all ci clean
+.PHONY: all ci signoff clean
 
 all: ci
 
 # the test command of the README: bench, slice placement, early sign-off, floorplan check
 ci:
 	bash scripts/ci.sh
+
+# every level to GDS, sign-off at every level and the own checks: hours
+signoff:
+	bash scripts/signoff.sh
 
 # Own checks of the finished layout and the RTL
 SCAN_STAGE ?= final

@@ -5,6 +5,8 @@ set corner $::env(CORNER)
 read_checkpoint $::env(INPUT)
 read_timing_libraries $corner
 set_flow_rc
+read_spef $level_dir/final.spef
+set ::clock_tree_built 1
 
 # The clock port's driving cell would go into every arc of the model (about
 # 25 ps), and the top would then see hold at this boundary better than it
@@ -38,7 +40,6 @@ if { $corner in {ss tt} } {
   set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
 }
 
-estimate_parasitics -placement
 write_timing_model -library_name ${level}_$corner -cell_name $level $::env(OUTPUT)
 
 if { [info exists ::env(LEF_OUTPUT)] } {

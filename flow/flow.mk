@@ -8,11 +8,22 @@
 # unconstrained endpoint, a loose macro or an unconnected supply pin.
 
 FLOW_LEVELS := amu_slice amu_exchange amu
+PYTHON_EXE ?= python3
 FLOW_PARTITIONS := amu_slice amu_exchange
+# Thread counts are pinned per level, so that runs repeat exactly.
 FLOW_THREADS ?= 4
+FLOW_THREADS_amu_slice := 4
+FLOW_THREADS_amu_exchange := 8
+FLOW_THREADS_amu := 8
 CLOCK_PERIOD_PS ?= 1000
 
 RTL_FILES ?= rtl/amu_pkg.sv $(sort $(filter-out rtl/amu_pkg.sv,$(wildcard rtl/*.sv)))
+# Each partition reads only its own sources, so that a change to the top's
+# RTL leaves the partitions' databases standing. The top reads everything,
+# the partitions' modules as black boxes.
+RTL_FILES_amu_slice = $(filter rtl/amu_pkg.sv rtl/slice_%.sv rtl/amu_slice.sv rtl/sram_256x%.sv rtl/clock_gate.sv,$(RTL_FILES))
+RTL_FILES_amu_exchange = $(filter rtl/amu_pkg.sv rtl/xchg_%.sv rtl/amu_exchange.sv rtl/sram_64x256.sv rtl/clock_gate.sv,$(RTL_FILES))
+RTL_FILES_amu = $(RTL_FILES)
 
 export FLOW_THREADS PLATFORM_DIR
 export FLOW_DIR := flow
@@ -35,7 +46,7 @@ define flow_run
 	@mkdir -p $(dir $@)logs
 	@echo "$(1): $@"
 	@rm -f $@.tmp
-	LEVEL=$(2) LEVEL_DIR=$(dir $@) INPUT=$(3) OUTPUT=$@.tmp SDC=$(call flow_sdc,$(2)) $(LEVEL_ENV_$(2)) \
+	FLOW_THREADS=$(or $(FLOW_THREADS_$(2)),$(FLOW_THREADS)) LEVEL=$(2) LEVEL_DIR=$(dir $@) INPUT=$(3) OUTPUT=$@.tmp SDC=$(call flow_sdc,$(2)) $(LEVEL_ENV_$(2)) \
 	  $(4) > $(dir $@)logs/$(1).log 2>&1 \
 	  || { tail -20 $(dir $@)logs/$(1).log; exit 1; }
 	@! grep -E 'WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(dir $@)logs/$(1).log \
@@ -43,15 +54,15 @@ define flow_run
 	@mv $@.tmp $@
 endef
 
-openroad_run = openroad -no_init -exit -threads $(FLOW_THREADS) flow/$(1).tcl
+openroad_run = openroad -no_init -exit flow/$(1).tcl
 
 # $(1) level, $(2) blocks the level's synthesis leaves black
 define flow_level
 
 build/$(1)/keys/synth.key: FORCE
-	$$(call flow_key,flow/synth.tcl $$(RTL_FILES),$(2) $$(CLOCK_PERIOD_PS))
+	$$(call flow_key,flow/synth.tcl $$(RTL_FILES_$(1)),$(2) $$(CLOCK_PERIOD_PS))
 build/$(1)/1_synth.v: build/$(1)/keys/synth.key
-	$$(call flow_run,synth,$(1),,BLACK_BOXES="$(2)" RTL_FILES="$$(RTL_FILES)" \
+	$$(call flow_run,synth,$(1),,BLACK_BOXES="$(2)" RTL_FILES="$$(RTL_FILES_$(1))" \
 	  CLOCK_PERIOD_PS=$$(CLOCK_PERIOD_PS) yosys -c flow/synth.tcl)
 
 build/$(1)/keys/scan_swap.key: build/$(1)/keys/synth.key $$(VIEW_KEYS_$(1)) FORCE
@@ -84,12 +95,38 @@ build/$(1)/keys/place.key: build/$(1)/keys/scan_stitch.key FORCE
 build/$(1)/7_place.odb: build/$(1)/keys/place.key | build/$(1)/6_scan_stitch.odb
 	$$(call flow_run,place,$(1),build/$(1)/6_scan_stitch.odb,$$(call openroad_run,place))
 
+build/$(1)/keys/cts.key: build/$(1)/keys/place.key FORCE
+	$$(call flow_key,flow/cts.tcl flow/repair.tcl flow/setup.tcl flow/levels/$(1).tcl $$(call flow_sdc,$(1)) $$<)
+build/$(1)/8_cts.odb: build/$(1)/keys/cts.key | build/$(1)/7_place.odb
+	$$(call flow_run,cts,$(1),build/$(1)/7_place.odb,$$(call openroad_run,cts))
+
+build/$(1)/keys/global_route.key: build/$(1)/keys/cts.key FORCE
+	$$(call flow_key,flow/global_route.tcl flow/repair.tcl flow/setup.tcl flow/levels/$(1).tcl $$(call flow_sdc,$(1)) $$<)
+build/$(1)/9_global_route.odb: build/$(1)/keys/global_route.key | build/$(1)/8_cts.odb
+	$$(call flow_run,global_route,$(1),build/$(1)/8_cts.odb,$$(call openroad_run,global_route))
+
+build/$(1)/keys/detail_route.key: build/$(1)/keys/global_route.key FORCE
+	$$(call flow_key,flow/detail_route.tcl flow/setup.tcl flow/levels/$(1).tcl $$<)
+build/$(1)/10_detail_route.odb: build/$(1)/keys/detail_route.key | build/$(1)/9_global_route.odb
+	$$(call flow_run,detail_route,$(1),build/$(1)/9_global_route.odb,$$(call openroad_run,detail_route))
+
+build/$(1)/keys/finish.key: build/$(1)/keys/detail_route.key FORCE
+	$$(call flow_key,flow/finish.tcl flow/repair.tcl flow/setup.tcl $$(call flow_sdc,$(1)) $$<)
+build/$(1)/11_finish.txt: build/$(1)/keys/finish.key | build/$(1)/10_detail_route.odb
+	$$(call flow_run,finish,$(1),build/$(1)/10_detail_route.odb,$$(call openroad_run,finish))
+
+build/$(1)/keys/gds.key: build/$(1)/keys/finish.key $$(GDS_KEYS_$(1)) FORCE
+	$$(call flow_key,flow/gds.py $$< $$(GDS_KEYS_$(1)))
+build/$(1)/final.gds: build/$(1)/keys/gds.key | build/$(1)/11_finish.txt $$(GDS_NEEDS_$(1))
+	$$(call flow_run,gds,$(1),build/$(1)/final.def,$$(GDS_ENV_$(1)) $$(PYTHON_EXE) flow/gds.py)
+
 build/$(1)/keys/picture.key: build/$(1)/keys/place.key FORCE
 	$$(call flow_key,flow/picture.tcl $$<)
 build/$(1)/placed.png: build/$(1)/keys/picture.key | build/$(1)/7_place.odb
 	$$(call flow_run,picture,$(1),build/$(1)/7_place.odb,QT_QPA_PLATFORM=offscreen $$(call openroad_run,picture))
 
-.PHONY: synth-$(1) scan_swap-$(1) floorplan-$(1) pdn-$(1) global_place-$(1) scan_stitch-$(1) place-$(1) picture-$(1)
+.PHONY: synth-$(1) scan_swap-$(1) floorplan-$(1) pdn-$(1) global_place-$(1) scan_stitch-$(1) place-$(1) picture-$(1) \
+  cts-$(1) global_route-$(1) route-$(1) gds-$(1)
 synth-$(1): build/$(1)/1_synth.v
 scan_swap-$(1): build/$(1)/2_scan_swap.odb
 floorplan-$(1): build/$(1)/3_floorplan.odb
@@ -97,6 +134,10 @@ pdn-$(1): build/$(1)/4_pdn.odb
 global_place-$(1): build/$(1)/5_global_place.odb
 scan_stitch-$(1): build/$(1)/6_scan_stitch.odb
 place-$(1): build/$(1)/7_place.odb build/$(1)/placed.png
+cts-$(1): build/$(1)/8_cts.odb
+global_route-$(1): build/$(1)/9_global_route.odb
+route-$(1): build/$(1)/11_finish.txt
+gds-$(1): build/$(1)/final.gds
 
 endef
 
@@ -108,21 +149,24 @@ FLOORPLAN_KEYS_amu = flow/levels/top_outline.tcl build/amu_slice/keys/floorplan.
 FLOORPLAN_NEEDS_amu = build/amu_slice/3_floorplan.odb
 VIEW_KEYS_amu = $(foreach p,$(FLOW_PARTITIONS),build/$(p)/keys/abstract.key)
 VIEW_NEEDS_amu = $(foreach p,$(FLOW_PARTITIONS),build/$(p)/$(p).lef build/$(p)/$(p)_ss.lib build/$(p)/$(p)_ff.lib)
+GDS_KEYS_amu = $(foreach p,$(FLOW_PARTITIONS),build/$(p)/keys/gds.key)
+GDS_NEEDS_amu = $(foreach p,$(FLOW_PARTITIONS),build/$(p)/final.gds)
+GDS_ENV_amu = PARTITION_GDS="$(GDS_NEEDS_amu)" PARTITION_LEF="$(foreach p,$(FLOW_PARTITIONS),build/$(p)/$(p).lef)"
 LEVEL_ENV_amu = VIEWS_AMU_SLICE=build/amu_slice/amu_slice VIEWS_AMU_EXCHANGE=build/amu_exchange/amu_exchange
 
 # partition views, one corner per session
 define flow_views
 
-build/$(1)/keys/abstract.key: build/$(1)/keys/place.key FORCE
+build/$(1)/keys/abstract.key: build/$(1)/keys/finish.key FORCE
 	$$(call flow_key,flow/abstract.tcl flow/setup.tcl $$(call flow_sdc,$(1)) $$<)
-build/$(1)/$(1)_ss.lib: build/$(1)/keys/abstract.key | build/$(1)/7_place.odb
-	$$(call flow_run,abstract_ss,$(1),build/$(1)/7_place.odb,CORNER=ss LEF_OUTPUT=build/$(1)/$(1).lef $$(call openroad_run,abstract))
+build/$(1)/$(1)_ss.lib: build/$(1)/keys/abstract.key | build/$(1)/11_finish.txt
+	$$(call flow_run,abstract_ss,$(1),build/$(1)/final.odb,CORNER=ss LEF_OUTPUT=build/$(1)/$(1).lef $$(call openroad_run,abstract))
 build/$(1)/$(1).lef: build/$(1)/$(1)_ss.lib
-build/$(1)/$(1)_ff.lib: build/$(1)/keys/abstract.key | build/$(1)/7_place.odb
-	$$(call flow_run,abstract_ff,$(1),build/$(1)/7_place.odb,CORNER=ff $$(call openroad_run,abstract))
+build/$(1)/$(1)_ff.lib: build/$(1)/keys/abstract.key | build/$(1)/11_finish.txt
+	$$(call flow_run,abstract_ff,$(1),build/$(1)/final.odb,CORNER=ff $$(call openroad_run,abstract))
 
-build/$(1)/$(1)_tt.lib: build/$(1)/keys/abstract.key | build/$(1)/7_place.odb
-	$$(call flow_run,abstract_tt,$(1),build/$(1)/7_place.odb,CORNER=tt $$(call openroad_run,abstract))
+build/$(1)/$(1)_tt.lib: build/$(1)/keys/abstract.key | build/$(1)/11_finish.txt
+	$$(call flow_run,abstract_tt,$(1),build/$(1)/final.odb,CORNER=tt $$(call openroad_run,abstract))
 
 .PHONY: abstract-$(1)
 abstract-$(1): build/$(1)/$(1)_ss.lib build/$(1)/$(1)_tt.lib build/$(1)/$(1)_ff.lib
@@ -138,3 +182,5 @@ $(eval $(call flow_level,amu,amu_slice amu_exchange))
 synth: $(addprefix synth-,$(FLOW_LEVELS))
 abstract: $(addprefix abstract-,$(FLOW_PARTITIONS))
 place: $(addprefix place-,$(FLOW_LEVELS))
+route: $(addprefix route-,$(FLOW_LEVELS))
+gds: $(addprefix gds-,$(FLOW_LEVELS))

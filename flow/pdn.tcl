@@ -16,6 +16,8 @@ set straps {
   M5 {0.12 0.072 5.4 2.7}
   M6 {0.288 0.096 5.4 2.7}
   M7 {0.544 0.128 10.8 5.4}
+  M8 {1.6 0.8 21.6 10.8}
+  M9 {1.6 0.8 21.6 10.8}
 }
 
 # core grid
@@ -30,9 +32,11 @@ foreach layer $strap_layers {
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers [list M2 [lindex $strap_layers 0]]
 foreach lower [lrange $strap_layers 0 end-1] upper [lrange $strap_layers 1 end] {
-  # pdngen's default V6 array breaks the cut spacing rule.
+  # pdngen's default V6 and V8 arrays break the cut spacing rules.
   if { $lower == "M6" } {
     add_pdn_connect -grid core -layers [list $lower $upper] -cut_pitch {0.34 0.08}
+  } elseif { $lower == "M8" } {
+    add_pdn_connect -grid core -layers [list $lower $upper] -cut_pitch 0.114
   } else {
     add_pdn_connect -grid core -layers [list $lower $upper]
   }

@@ -34,7 +34,7 @@ step() {
   record "$name" $? $((SECONDS - start))
 }
 
-# The other levels' synthesis runs beside the bench and the slice's placement.
+# The other levels' synthesis and the bench run beside the slice's placement.
 declare -A background_pids
 declare -A background_starts
 
@@ -61,17 +61,18 @@ floorplan_check() {
 background synth-amu_exchange make synth-amu_exchange
 background synth-amu make synth-amu
 
-# Function
-bench_checks=lock,design,bench
+# Function, beside the slice's placement
+bench_checks=lock,design,bench,coverage
 if [ "$RUN_MUTANTS" = 1 ]; then
   bench_checks=$bench_checks,mutants
 fi
-step bench signoff run signoff/amu.toml --only "$bench_checks" --out build/signoff-ci-bench -j 4
+background bench signoff run signoff/amu.toml --only "$bench_checks" --out build/signoff-ci-bench -j 4
 
 # Flow through global placement of the main partition
 step place-amu_slice make place-amu_slice
 finish synth-amu_exchange
 finish synth-amu
+finish bench
 
 # Early sign-off: constraints, exceptions and taps in every mode and corner
 step early-amu_slice signoff run signoff/amu_slice.toml --early build/amu_slice/7_place.odb -j 4

@@ -1,0 +1,53 @@
+# Global routing, then repair on the routed estimate
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/repair.tcl
+source $::env(FLOW_DIR)/levels/$level.tcl
+
+read_checkpoint $::env(INPUT)
+suppress_message STA 1111
+read_timing_libraries {ss ff}
+set_flow_dont_use
+set_flow_rc
+set ::clock_tree_built 1
+read_constraints
+set reports $level_dir/reports
+file mkdir $reports
+
+# layers
+# M1 carries the rails and cell pins, and clocks stay on M4 and up, where
+# the wires are wider.
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage global_route_before_repair
+
+# electrical repair
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 160
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+
+# timing repair
+# functional hold with a margin, then the shift paths to zero, as after the tree
+set hold_margin 5
+estimate_parasitics -global_routing
+functional_mode 1
+repair_timing -setup -setup_margin 0 -repair_tns $setup_repair_tns -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization \
+  -max_buffer_percent 40
+functional_mode 0
+repair_timing -hold -hold_margin 0 -max_utilization $max_utilization \
+  -max_buffer_percent 40
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_stage global_route
+
+write_db $::env(OUTPUT)

@@ -1,0 +1,62 @@
+# Bump feed points for sign-off's drop analysis (prints [power] sources)
+#
+# The package puts a 16 um bump every 43.2 um each way over the block,
+# VDD and VSS in a checkerboard, with the bump columns over every second
+# pair of M9 straps. Each bump feeds the M9 straps of its net that pass
+# under it, at the bump's centre line, so the drop analysis sees the straps
+# fed where the bumps stand and nowhere else.
+read_db $::env(DATABASE)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set pitch 43200
+set half_pad 8000
+
+proc straps_of { net_name } {
+  set found {}
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box getTechLayer] != "NULL" && [[$box getTechLayer] getName] == "M9" } {
+        lappend found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $found
+}
+
+set columns {}
+foreach strap [straps_of VDD] {
+  lassign $strap x0 y0 x1 y1
+  lappend columns [expr { ($x0 + $x1) / 2 }]
+}
+set columns [lsort -integer -unique $columns]
+set kept {}
+foreach x $columns {
+  if { [llength $kept] == 0 || $x - [lindex $kept end] >= $pitch } {
+    lappend kept $x
+  }
+}
+
+set points [dict create VDD {} VSS {}]
+set row 0
+for { set y [expr { [$die yMin] + $pitch / 2 }] } { $y < [$die yMax] } { incr y $pitch } {
+  set column 0
+  foreach x $kept {
+    set net [expr { ($row + $column) % 2 ? "VSS" : "VDD" }]
+    foreach strap [straps_of $net] {
+      lassign $strap x0 y0 x1 y1
+      set centre [expr { ($x0 + $x1) / 2 }]
+      if { abs($centre - $x) <= $half_pad && $y >= $y0 && $y <= $y1 } {
+        dict lappend points $net [format {["M9", %.3f, %.3f]} [expr { $centre / 1000.0 }] [expr { $y / 1000.0 }]]
+      }
+    }
+    incr column
+  }
+  incr row
+}
+
+foreach net {VDD VSS} {
+  if { [llength [dict get $points $net]] == 0 } {
+    error "no bump meets a $net strap"
+  }
+  puts "sources.$net = \[[join [dict get $points $net] {, }]\]"
+}

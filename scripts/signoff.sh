@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# Every level from a clean checkout to GDS, the sign-off command at each level, and the own checks
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+
+logs=build/signoff-logs
+mkdir -p "$logs"
+failed=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@" > "$logs/$name.log" 2>&1; then
+    echo "=== $name: passed in $((SECONDS - start)) s"
+  else
+    echo "=== $name: FAILED in $((SECONDS - start)) s (log: $logs/$name.log)"
+    tail -n 15 "$logs/$name.log"
+    failed+=("$name")
+  fi
+}
+
+# layout of every level, and the partitions' views for the top
+step build make gds abstract
+
+# Partitions first: the top's levels check reads their verdicts. Each run
+# empties its own folder, so the flat checks read them only after all three.
+for level in amu_slice amu_exchange amu; do
+  step "signoff-$level" signoff run "signoff/$level.toml" -j 8
+  grep -E "^SIGNOFF" "$logs/signoff-$level.log" || echo "no verdict line in $logs/signoff-$level.log"
+done
+
+# own checks
+step scan-sim make scan-sim
+step xcheck make xcheck
+for corner in SS FF TT; do
+  step "flat-timing-$corner" make "flat-timing-$corner"
+done
+step utilization make utilization
+step vt-share make vt-share
+
+if [ ${#failed[@]} -gt 0 ]; then
+  echo "failed: ${failed[*]}"
+  exit 1
+fi
+echo "every step passed"
