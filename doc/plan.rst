@@ -520,6 +520,16 @@ retries. Each counterexample becomes a bench
 run. ``make model-faults`` runs the messages model on two full boxes that
 exchange atoms and shows the open deadlock described above.
 
+RTL freeze
+==========
+
+The RTL is frozen at commit d4e16c1. The last changes before the freeze came
+from the first routed runs and the bench: each partition registers its reset
+at the entry, the allocator selects its next group pick by the departure
+ready at the end, and the register port drops an access whose request fell
+during a register reset. From the freeze on, an RTL change needs a reason from
+a report, a review or a failing test, and its commit names that reason.
+
 Revision B
 ==========
 
