@@ -143,8 +143,11 @@ report_stage cts_before_repair
 # pass with scan free. The resizer's default cap of a fifth of the
 # instances is not enough for them.
 set hold_margin 5
+# Every violating endpoint is repaired here. With the placement setting of
+# 0%, the resizer worked on 1 of the exchange's 1,049 boundary outputs and
+# left the other 1,048 as they were.
 functional_mode 1
-repair_timing -setup -setup_margin 0 -repair_tns $setup_repair_tns -max_utilization $max_utilization
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization \
   -max_buffer_percent 40
 functional_mode 0

@@ -35,7 +35,7 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 set hold_margin 5
 estimate_parasitics -global_routing
 functional_mode 1
-repair_timing -setup -setup_margin 0 -repair_tns $setup_repair_tns -max_utilization $max_utilization
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization \
   -max_buffer_percent 40
 functional_mode 0
