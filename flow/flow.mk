@@ -143,10 +143,11 @@ endef
 
 # The exchange and the top take their outline from the slice's, and the
 # top reads the partitions' views.
-FLOORPLAN_KEYS_amu_exchange = flow/levels/top_outline.tcl build/amu_slice/keys/floorplan.key
-FLOORPLAN_NEEDS_amu_exchange = build/amu_slice/3_floorplan.odb
-FLOORPLAN_KEYS_amu = flow/levels/top_outline.tcl build/amu_slice/keys/floorplan.key
-FLOORPLAN_NEEDS_amu = build/amu_slice/3_floorplan.odb
+# They hash the slice's outline itself, so a slice change that keeps its
+# outline leaves them standing.
+FLOORPLAN_KEYS_amu_exchange = flow/levels/top_outline.tcl build/amu_slice/outline.tcl
+FLOORPLAN_KEYS_amu = flow/levels/top_outline.tcl build/amu_slice/outline.tcl
+build/amu_slice/outline.tcl: build/amu_slice/3_floorplan.odb
 VIEW_KEYS_amu = $(foreach p,$(FLOW_PARTITIONS),build/$(p)/keys/abstract.key)
 VIEW_NEEDS_amu = $(foreach p,$(FLOW_PARTITIONS),build/$(p)/$(p).lef build/$(p)/$(p)_ss.lib build/$(p)/$(p)_ff.lib)
 GDS_KEYS_amu = $(foreach p,$(FLOW_PARTITIONS),build/$(p)/keys/gds.key)
