@@ -5,7 +5,11 @@ set corner $::env(CORNER)
 read_checkpoint $::env(INPUT)
 read_timing_libraries $corner
 set_flow_rc
-read_spef $level_dir/final.spef
+if { $::env(VIEW_SPEF) != "" } {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 set ::clock_tree_built 1
 
 # The clock port's driving cell would go into every arc of the model (about

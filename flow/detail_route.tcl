@@ -6,8 +6,8 @@ read_checkpoint $::env(INPUT)
 set reports $level_dir/reports
 file mkdir $reports
 
-detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer \
-  -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # fillers
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}

@@ -120,6 +120,11 @@ build/$(1)/keys/gds.key: build/$(1)/keys/finish.key $$(GDS_KEYS_$(1)) FORCE
 build/$(1)/final.gds: build/$(1)/keys/gds.key | build/$(1)/11_finish.txt $$(GDS_NEEDS_$(1))
 	$$(call flow_run,gds,$(1),build/$(1)/final.def,$$(GDS_ENV_$(1)) $$(PYTHON_EXE) flow/gds.py)
 
+build/$(1)/keys/routed_picture.key: build/$(1)/keys/finish.key FORCE
+	$$(call flow_key,flow/picture.tcl $$<)
+build/$(1)/routed.png: build/$(1)/keys/routed_picture.key | build/$(1)/11_finish.txt
+	$$(call flow_run,routed_picture,$(1),build/$(1)/final.odb,SHOW_WIRES=1 QT_QPA_PLATFORM=offscreen $$(call openroad_run,picture))
+
 build/$(1)/keys/picture.key: build/$(1)/keys/place.key FORCE
 	$$(call flow_key,flow/picture.tcl $$<)
 build/$(1)/placed.png: build/$(1)/keys/picture.key | build/$(1)/7_place.odb
@@ -137,7 +142,7 @@ place-$(1): build/$(1)/7_place.odb build/$(1)/placed.png
 cts-$(1): build/$(1)/8_cts.odb
 global_route-$(1): build/$(1)/9_global_route.odb
 route-$(1): build/$(1)/11_finish.txt
-gds-$(1): build/$(1)/final.gds
+gds-$(1): build/$(1)/final.gds build/$(1)/routed.png
 
 endef
 
@@ -156,18 +161,32 @@ GDS_ENV_amu = PARTITION_GDS="$(GDS_NEEDS_amu)" PARTITION_LEF="$(foreach p,$(FLOW
 LEVEL_ENV_amu = VIEWS_AMU_SLICE=build/amu_slice/amu_slice VIEWS_AMU_EXCHANGE=build/amu_exchange/amu_exchange
 
 # partition views, one corner per session
+# A partition's views are meant to come from its finished database and
+# SPEF (VIEW_STAGE finish, final.odb, 11_finish.txt, final.spef). For now
+# both come from the clock-tree database with estimated wires, so the top
+# can start before the partitions are routed, and the exchange does not
+# pass global routing yet (runs/first_full_pass.rst).
+VIEW_STAGE_amu_slice := cts
+VIEW_DATABASE_amu_slice := 8_cts.odb
+VIEW_NEEDS_STAGE_amu_slice := 8_cts.odb
+VIEW_SPEF_amu_slice :=
+VIEW_STAGE_amu_exchange := cts
+VIEW_DATABASE_amu_exchange := 8_cts.odb
+VIEW_NEEDS_STAGE_amu_exchange := 8_cts.odb
+VIEW_SPEF_amu_exchange :=
+
 define flow_views
 
-build/$(1)/keys/abstract.key: build/$(1)/keys/finish.key FORCE
+build/$(1)/keys/abstract.key: build/$(1)/keys/$(VIEW_STAGE_$(1)).key FORCE
 	$$(call flow_key,flow/abstract.tcl flow/setup.tcl $$(call flow_sdc,$(1)) $$<)
-build/$(1)/$(1)_ss.lib: build/$(1)/keys/abstract.key | build/$(1)/11_finish.txt
-	$$(call flow_run,abstract_ss,$(1),build/$(1)/final.odb,CORNER=ss LEF_OUTPUT=build/$(1)/$(1).lef $$(call openroad_run,abstract))
+build/$(1)/$(1)_ss.lib: build/$(1)/keys/abstract.key | build/$(1)/$(VIEW_NEEDS_STAGE_$(1))
+	$$(call flow_run,abstract_ss,$(1),build/$(1)/$(VIEW_DATABASE_$(1)),CORNER=ss VIEW_SPEF=$(VIEW_SPEF_$(1)) LEF_OUTPUT=build/$(1)/$(1).lef $$(call openroad_run,abstract))
 build/$(1)/$(1).lef: build/$(1)/$(1)_ss.lib
-build/$(1)/$(1)_ff.lib: build/$(1)/keys/abstract.key | build/$(1)/11_finish.txt
-	$$(call flow_run,abstract_ff,$(1),build/$(1)/final.odb,CORNER=ff $$(call openroad_run,abstract))
+build/$(1)/$(1)_ff.lib: build/$(1)/keys/abstract.key | build/$(1)/$(VIEW_NEEDS_STAGE_$(1))
+	$$(call flow_run,abstract_ff,$(1),build/$(1)/$(VIEW_DATABASE_$(1)),CORNER=ff VIEW_SPEF=$(VIEW_SPEF_$(1)) $$(call openroad_run,abstract))
 
-build/$(1)/$(1)_tt.lib: build/$(1)/keys/abstract.key | build/$(1)/11_finish.txt
-	$$(call flow_run,abstract_tt,$(1),build/$(1)/final.odb,CORNER=tt $$(call openroad_run,abstract))
+build/$(1)/$(1)_tt.lib: build/$(1)/keys/abstract.key | build/$(1)/$(VIEW_NEEDS_STAGE_$(1))
+	$$(call flow_run,abstract_tt,$(1),build/$(1)/$(VIEW_DATABASE_$(1)),CORNER=tt VIEW_SPEF=$(VIEW_SPEF_$(1)) $$(call openroad_run,abstract))
 
 .PHONY: abstract-$(1)
 abstract-$(1): build/$(1)/$(1)_ss.lib build/$(1)/$(1)_tt.lib build/$(1)/$(1)_ff.lib

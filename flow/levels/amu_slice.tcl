@@ -41,7 +41,10 @@ proc place_macros {} {
     error "expected three fakeram_256x64 and one fakeram7_256x32"
   }
   set order [list {*}$records {*}$masks]
-  set channel 10.8
+  # Each pin channel carries about 280 SRAM pins down to the logic. At
+  # 10.8 um the router overflowed around both channels and their mouths
+  # (3,025 overflows, run R1), so they are 17.28 um wide.
+  set channel 17.28
   set pair_gap 4.32
   set row_width $pair_gap
   foreach inst $order {
@@ -87,7 +90,28 @@ proc place_level_pins {} {
   }
 }
 
+# Soft blockages over the pin channels keep the global placer from filling
+# them with logic, so the SRAM pins keep their room. A partial blockage
+# (a third of the sites) went to the detailed placer as a full one, and
+# legalization failed (DPL-0036).
 proc place_blockages {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set macros [lsort -command compare_left [concat [insts_of fakeram_256x64] [insts_of fakeram7_256x32]]]
+  foreach left [lrange $macros 0 end-1] right [lrange $macros 1 end] {
+    set x0 [[$left getBBox] xMax]
+    set x1 [[$right getBBox] xMin]
+    if { $x1 - $x0 < 10000 } {
+      continue
+    }
+    set y0 [expr { [[$left getBBox] yMin] - 4320 }]
+    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 [$core yMax]]
+    $blockage setSoft
+  }
+}
+
+proc compare_left { a b } {
+  return [expr { [[$a getBBox] xMin] - [[$b getBBox] xMin] }]
 }
 
 set strap_layers {M5}
