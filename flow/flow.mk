@@ -12,7 +12,7 @@ PYTHON_EXE ?= python3
 FLOW_PARTITIONS := amu_slice amu_exchange
 # Thread counts are pinned per level, so that runs repeat exactly.
 FLOW_THREADS ?= 4
-FLOW_THREADS_amu_slice := 4
+FLOW_THREADS_amu_slice := 8
 FLOW_THREADS_amu_exchange := 8
 FLOW_THREADS_amu := 8
 CLOCK_PERIOD_PS ?= 1000

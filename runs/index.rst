@@ -21,6 +21,18 @@ P4     2b36c2b     amu             placement        -58.0     -2.89      +10.2 F
 P5     2b36c2b     amu_exchange    placement        -68.6     -32.2      +9.3 FF        -         -      32,846 core     placement.rst
 B1     aba705a     amu             bench            -         -          -              -         -      -               bench_and_mutants.rst
 B2     c32ef2c     amu             bench, mutants   -         -          -              -         -      -               bench_and_mutants.rst
+S2     d4e16c1     all             synthesis        -         -          -              -         -      see record      first_full_pass.rst
+B3     3051bdd     amu             bench, coverage  -         -          -              -         -      -               first_full_pass.rst
+P6     3051bdd     amu_slice       placement        -21.7     -0.05      -              -         -      11,315 core     first_full_pass.rst
+P6     51f6e86     amu_exchange    placement        -141.8    -8.39      -              -         -      31,902 core     first_full_pass.rst
+P6     3051bdd     amu             placement        -64.1     -11.2      -              -         -      107,495 die     first_full_pass.rst
+C1     3051bdd     amu_slice       clock tree       -20.3     -0.09      -1.5 FF        -         -      11,315 core     first_full_pass.rst
+C1     51f6e86     amu_exchange    clock tree       -107.5    -1.41      -7.2 FF        -         -      31,902 core     first_full_pass.rst
+C1     3051bdd     amu             clock tree       -99.0     -45.4      -21.6 SS       -         -      107,495 die     first_full_pass.rst
+R1     0103b56     amu_slice       global route     -         -          -              3,025     -      11,315 core     first_full_pass.rst
+R2     3051bdd     amu_slice       global route     -101.4    -4.61      -61.7 FF       0         -      11,315 core     first_full_pass.rst
+R2     51f6e86     amu_exchange    global route     -         -          -              yes       -      31,902 core     first_full_pass.rst
+R2     3051bdd     amu             global route     -         -          -              yes       -      107,495 die     first_full_pass.rst
 =====  ==========  ==============  ===============  ========  =========  =============  ========  =====  ==============  ======================
 
 The area column gives the core of a partition (its die here) and the die of the
