@@ -139,6 +139,7 @@ pdn-$(1): build/$(1)/4_pdn.odb
 global_place-$(1): build/$(1)/5_global_place.odb
 scan_stitch-$(1): build/$(1)/6_scan_stitch.odb
 place-$(1): build/$(1)/7_place.odb build/$(1)/placed.png
+picture-$(1): build/$(1)/placed.png
 cts-$(1): build/$(1)/8_cts.odb
 global_route-$(1): build/$(1)/9_global_route.odb
 route-$(1): build/$(1)/11_finish.txt
