@@ -85,12 +85,70 @@ from its clock-tree database.
 Results
 =======
 
-==============  ==========  ===========  ===========  ============  ==========  ================
-Level           Stage       WNS (ps)     TNS (ns)     Hold SS/FF    Overflow    Router violations
-==============  ==========  ===========  ===========  ============  ==========  ================
-amu_slice       placement   -21.7        -0.05        see CTS       -           -
-amu_slice       CTS         -20.3        -0.09        +7.1 / -1.5   -           -
-amu_slice       GRT         -101.4       -4.61        -24.9 / -61.7 0           -
-amu_exchange    placement   -141.8       -8.39        see CTS       -           -
-amu_exchange    CTS         -107.5       -1.41        +1.2 / -7.2   not routed  -
-==============  ==========  ===========  ===========  ============  ==========  ================
+============  =========  ========  ========  ===============  ==========  =================
+Level         Stage      WNS (ps)  TNS (ns)  Hold SS/FF (ps)  Overflow    Router violations
+============  =========  ========  ========  ===============  ==========  =================
+amu_slice     placement  -21.7     -0.05     see CTS          -           -
+amu_slice     CTS        -20.3     -0.09     +7.1 / -1.5      -           -
+amu_slice     GRT        -101.4    -4.61     -24.9 / -61.7    0           -
+amu_exchange  placement  -141.8    -8.39     see CTS          -           -
+amu_exchange  CTS        -107.5    -1.41     +1.2 / -7.2      -           -
+amu_exchange  GRT        -         -         -                not passed  -
+amu           placement  -64.1     -11.2     see CTS          -           -
+amu           CTS        -99.0     -45.4     -21.6 / -18.2    -           -
+amu           GRT        -         -         -                not passed  -
+============  =========  ========  ========  ===============  ==========  =================
+
+The top
+=======
+
+The top was placed and given its tree with both partitions' views taken from
+their clock-tree databases (estimated wires). The tree builder balanced the
+top's registers against the insertion delay that the views give for each
+partition (slice 202 to 321 ps, exchange 275 to 417 ps at SS), and clocked
+them up to 778 ps after the clock pin::
+
+  Clock clk_core
+    777.5 source latency arr_in_ready[1]_reg/CLK ^
+   -299.2 target latency exchange/clk ^
+
+That is over the 590 ps limit before the partitions' own trees are added.
+The worst setup paths after the tree end at the steering's arrival registers
+(-99 ps), whose capture clock is that late. The top's global routing was
+still overflowing after 18 of its 50 extra iterations, and its detailed
+routing was not reached in this pass. The next step on the top is a trunk of
+the project's own up the top column, with the partitions' pins fed early and
+the top's registers on short branches, and then the routing congestion.
+
+Sign-off runs
+=============
+
+Whole runs of ``signoff run`` were made at every level, and their misses
+stand in ``signoff/pending``. Each passes lock, design, size, bench, coverage
+and mutants, and the top passes goals (every workload figure within its
+bound). Gate-level simulation passes on every synthesized netlist. Every check
+that reads the routed database or GDS fails, because no level has one yet.
+The verdicts, at commit 5aaabe2::
+
+  SIGNOFF FAIL amu_slice (not signed off): 6 passed; failed: gatesim, equiv, rtl, structure, crossings,
+    placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks,
+    electrical, sdc, constrained, exceptions, record
+  SIGNOFF FAIL amu_exchange (not signed off): 6 passed; failed: (the same list)
+  SIGNOFF FAIL amu (not signed off): 7 passed; failed: (the same list), levels
+
+Each level's run draws its own mutants. The slice's leaves three survivors,
+within the bar but each still owed a better test: ``dropped_slot[7]`` of the
+departure buffer stuck at 0, the scan's parity-error qualifier inverted, and
+one term of the allocator's ``several_ones`` reduction stuck at 0. The exchange's own mutant draw leaves
+three survivors too (a skid count compare, one marker-mask bit and one bit of
+a receive port's step copy).
+
+Not run
+=======
+
+Flat timing and the flat clock check need every level's final netlist and
+parasitics from the whole runs, so they were not run in this pass. The scan
+shift simulation passed on each level's clock-tree database of this pass
+(slice 6 chains of 990 to 993 flip-flops, exchange 14 of 951 to 964, top 6 of 76 to 892), with the hold buffers of the shift paths in place, and the
+four-state reset simulation passed on the frozen RTL (22 control outputs,
+636 core cycles, no unknown sample). Neither has run on a routed netlist.

@@ -22,7 +22,7 @@ P5     2b36c2b     amu_exchange    placement        -68.6     -32.2      +9.3 FF
 B1     aba705a     amu             bench            -         -          -              -         -      -               bench_and_mutants.rst
 B2     c32ef2c     amu             bench, mutants   -         -          -              -         -      -               bench_and_mutants.rst
 S2     d4e16c1     all             synthesis        -         -          -              -         -      see record      first_full_pass.rst
-B3     3051bdd     amu             bench, coverage  -         -          -              -         -      -               first_full_pass.rst
+B3     5aaabe2     amu             bench, coverage  -         -          -              -         -      -               first_full_pass.rst
 P6     3051bdd     amu_slice       placement        -21.7     -0.05      -              -         -      11,315 core     first_full_pass.rst
 P6     51f6e86     amu_exchange    placement        -141.8    -8.39      -              -         -      31,902 core     first_full_pass.rst
 P6     3051bdd     amu             placement        -64.1     -11.2      -              -         -      107,495 die     first_full_pass.rst
@@ -33,7 +33,12 @@ R1     0103b56     amu_slice       global route     -         -          -      
 R2     3051bdd     amu_slice       global route     -101.4    -4.61      -61.7 FF       0         -      11,315 core     first_full_pass.rst
 R2     51f6e86     amu_exchange    global route     -         -          -              yes       -      31,902 core     first_full_pass.rst
 R2     3051bdd     amu             global route     -         -          -              yes       -      107,495 die     first_full_pass.rst
+W1     5aaabe2     all             whole sign-off   -         -          -              -         -      -               first_full_pass.rst
 =====  ==========  ==============  ===============  ========  =========  =============  ========  =====  ==============  ======================
+
+C1 and the placements of P6 are the clock-tree and placement stages of the
+same runs that reached R2. W1 is the whole ``signoff run`` at each level,
+which fails every layout check for want of a routed database.
 
 The area column gives the core of a partition (its die here) and the die of the
 top. P5 was a trial of the flow that was not kept. The top's placement stage in

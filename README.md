@@ -16,60 +16,79 @@ in [doc/interface.rst](doc/interface.rst), and chip integration notes are in
 
 ## Status
 
-The RTL passes its bench and the mutant check, and every level has been
-taken through placement. Clock trees, routing, GDS and a whole sign-off run
-are not done yet, so nothing is signed off. Each figure names its run, and
-[runs/index.rst](runs/index.rst) gives the commit that each run was made at.
+Nothing is signed off. The RTL is frozen at d4e16c1 and passes its bench,
+coverage and mutant checks. Every level has been taken through its clock tree.
+The slice partition passes global routing and was in detailed routing at the
+end of this pass; the exchange and the top do not pass global routing yet (see
+below), so no level has a GDS yet. A whole `signoff run` has
+been made at each level; the misses are listed in
+[signoff/pending](signoff/pending) with their figures. Each figure names its
+run, and [runs/index.rst](runs/index.rst) gives the commit of each run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS after placement (this phase's goal: no worse than -50 ps) | 1.0 GHz | slice -22.8 ps, exchange -76.0 ps (P3), top -58.0 ps (P4) | P3, P4 |
-| Setup at SS with 5% OCV, hold at SS and FF, after routing | 0 ps | not run: no clock tree or routing yet | |
+| Setup at SS with 5% OCV, after the clock tree | 0 ps | slice -20.3 ps, exchange -107.5 ps, top -99.0 ps | C1 |
+| Setup at SS, after global routing | 0 ps | slice -101.4 ps (hold -61.7 ps at FF); exchange and top not routed | R2 |
+| Hold at SS and FF, after the clock tree | 0 ps | slice +7.1 / -1.5 ps, exchange +1.2 / -7.2 ps, top -21.6 / -18.2 ps | C1 |
 | Port budgets: slot channels, register port, torus | 400 ps, 2.25 ns, 450 ps (550 ps in revision B) | written into the SDC, torus at 550 ps; early sign-off passes at every level | CI |
-| Clock skew and insertion delay | 100 ps, 590 ps | not run: no clock tree yet | |
-| SLVT share of cells | at most 28% | 0%: placement uses LVT only | P3 |
-| Utilization at the floorplan: slices, exchange | 54%, 52% | 54.0%, 52.0% (56.8%, 55.9% after placement) | P3 |
-| Outline and keep-out | 1.6:1, a fifth of the width | 259.2 x 414.72 um, 51.84 um square at the south-east | P3 |
-| Plain channels between partitions | at most 12 um | 8.64 um | P3 |
-| Static IR drop per rail | 3% (2% top, 1% partitions) | not run | |
-| Scan of a full box | 256 cycles | 256 | B2 |
-| Arrivals absorbed | 4 per cycle | 4.000 | B2 |
-| Slot-channel read latency | at most 6 cycles | 4 | B2 |
-| Arrival latency | at most 7 cycles | 4 | B2 |
-| Cell lists after the last arrival | at most 700 cycles | 613 | B2 |
-| Placed cells | about 115,000 | 143,405 at first synthesis (slice 21,418 x 4, exchange 39,253, top 18,480), 147,668 at the last (22,133 x 4, 40,605, 18,531) | S1, P3, P4 |
+| Clock insertion delay and skew, flat | 590 ps, 100 ps | not met: the top's registers are clocked up to 778 ps after the clock pin, and its setup skew to the exchange's pin is 498 ps | C1 |
+| SLVT share of cells | at most 28% | 0%: the flow uses LVT only | C1 |
+| Utilization at the floorplan: slices, exchange | 54%, 52% | 54.0%, 52.0% | P6 |
+| Outline and keep-out | 1.6:1, a fifth of the width | top 259.2 x 414.72 um (107,495 um2), slice 123.984 x 95.04 um, exchange 95.04 x 345.6 um, keep-out 51.84 um square at the south-east | P6 |
+| Plain channels between partitions | at most 12 um | 8.64 um | P6 |
+| Static IR drop per rail | 3% (2% top, 1% partitions) | not run: no level has a routed database yet | |
+| Scan of a full box | 256 cycles | 256 | B3 |
+| Arrivals absorbed | 4 per cycle | 4.000 | B3 |
+| Slot-channel read latency | at most 6 cycles | 4 | B3 |
+| Arrival latency | at most 7 cycles | 4 | B3 |
+| Cell lists after the last arrival | at most 700 cycles | 613 | B3 |
+| Placed cells | about 115,000 | 148,000 at synthesis (slice 22,210 x 4, exchange 40,578, top 18,531) | S2 |
 | SRAM macros | 24 | 24 | S1 |
-| Scan chains under 1,000 flip-flops | | 44 chains, at most 990 | P3 |
-| Mutants caught (sign-off tool) | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | B2 |
-| Coverage of lines and branches | 90% | not run | |
+| Scan chains under 1,000 flip-flops, one clock each | | 44 chains, at most 993 flip-flops; the scan shift simulation passes at every level on the clock-tree databases, not yet on routed netlists | C1 |
+| No control output unknown after reset (four-state) | | none of 22 in 636 cycles, on the frozen RTL | C1 |
+| Mutants caught (sign-off tool) | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | B3 |
+| Coverage of lines and branches | 90% | 100% of lines, 99.8% of branches | B3 |
 
 ## Open items
 
-Closed in this phase: the specification and its two design reviews, the
-protocol models, the full RTL with its bench (all twelve runs pass, every
-workload figure within its bound), the mutant check, constraints for both
-modes at every level, and the flow from RTL through placement at every level.
+Closed in this phase: the clock tree, routing, finishing and stream-out
+stages of the flow, the slice partition's global routing, the partitions'
+views one corner a session, the top's M8 and M9 mesh with its bump feed
+points, coverage in CI, the project's own checks (scan shift simulation,
+four-state reset simulation, flat timing and clock, utilization and
+channels, SLVT share), `make signoff`, and the RTL freeze.
 
 Open:
 
-- Nothing is signed off. Clock trees, routing, GDS, the partitions' routed
-  views, a whole `signoff run` at each level, coverage, gate-level
-  simulation, the scan shift simulation, the four-state simulation, flat
-  timing and IR drop are the next work. `make signoff` does not exist yet.
-- Placement timing: the exchange misses this phase's -50 ps goal at -76 ps on
-  its outputs to the steering, and the top at -58 ps on its own logic spread
-  along the top column ([runs/placement.rst](runs/placement.rst)).
-- Size: the design is about 25% over the planned 115,000 cells, mainly the
+- Nothing is signed off, and no level has a GDS yet. The misses of the whole
+  sign-off runs stand in [signoff/pending](signoff/pending), each with its
+  figure and cause.
+- The slice's detailed routing had not finished when this pass ended (11,768
+  router violations after its first iteration, from a global route with no
+  overflow), so its finishing, stream-out and whole sign-off run are still to
+  do.
+- The exchange does not pass global routing: its queue column on the west
+  edge leaves M6 as the only layer for about 2,400 boundary wires crossing
+  it. A floorplan change is the next work on this partition
+  ([runs/first_full_pass.rst](runs/first_full_pass.rst)). Until then the
+  top reads the exchange's views from its clock-tree database.
+- The top's clock tree is balanced against the partitions' own insertion
+  delay by the tree builder, which put the top's registers at up to 778 ps,
+  over the 590 ps limit. A trunk of the project's own up the top column, with
+  the top's registers on short branches, is the next work on the clock.
+- Partition views come from the clock-tree databases with estimated wires,
+  so the top's timing at the partition boundary is an estimate.
+- Timing: the exchange's boundary outputs and clock-gate enables and the
+  top's arrival registers miss setup by up to about 100 ps after the tree.
+- Size: the design is about 29% over the planned 115,000 cells, mainly the
   exchange's receive, transmit and skid buffers, which the plan fixes.
-  `ARRIVAL_DEPTH` is already at its lowest allowed value, 6
-  ([runs/first_synthesis.rst](runs/first_synthesis.rst)).
 - Two boxes that are both full and exchange atoms can deadlock (design review
-  S1 and M1). The drain timeout, off after reset, is the only recovery, so
-  software must set `TIMEOUT`.
-- Two mutants survive: the overflow rule's settling count, which the
-  specification gives no pin-level timing for, and a stuck write enable on one
-  departure queue, which may change nothing at the pins
-  ([runs/bench_and_mutants.rst](runs/bench_and_mutants.rst)).
+  S1 and M1). The drain timeout, off after reset, is the only recovery.
+- Two mutants survive at the top (the overflow rule's settling count, and a
+  stuck write enable on one departure queue), and three in each partition's
+  own draw ([runs/bench_and_mutants.rst](runs/bench_and_mutants.rst),
+  [runs/first_full_pass.rst](runs/first_full_pass.rst)). Each is owed a
+  better test.
 - Revision B, the late change, is not started.
 
 ## Building and testing
@@ -77,18 +96,24 @@ Open:
 The project needs the machine's `signoff` command (the sign-off tool; only
 its `SIGNOFF PASS` counts as signed off), Yosys with `read_slang`, OpenROAD,
 Verilator and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
-`make model` also needs rumur (`apt-get install rumur`).
+`make model` also needs rumur (`apt-get install rumur`), `make xcheck` needs
+Icarus Verilog, and the stream-out needs KLayout's Python module
+(`$PYTHON_EXE`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench and mutants through `signoff`, the slice partition from RTL through placement, the early sign-off of every level, and the floorplan check |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, the slice partition from RTL through placement, the early sign-off of every level, and the floorplan check |
 | `make -f tb/tb.mk test-quick` | the twelve bench runs built directly with Verilator |
 | `make place` | every level from RTL through placement (`build/<level>/7_place.odb`) |
-| `make abstract` | LEF and Liberty views of the partitions for the top |
+| `make route-LEVEL`, `make gds-LEVEL` | a level through clock tree, routing and finishing (`build/<level>/final.odb`, `.def`, `.v`, `.spef`), and its GDS and routed picture |
+| `make abstract` | LEF and Liberty views of the partitions for the top, one corner a session |
+| `make signoff` | every level to GDS, `signoff run` at every level, and the own checks below; it takes hours |
+| `make scan-sim-LEVEL`, `make xcheck` | the scan shift simulation through every chain of a level, and the four-state reset simulation in Icarus |
+| `make flat-timing`, `make utilization`, `make vt-share` | flat timing and clock across the levels, partition utilization and channel widths, and the SLVT share |
 | `make model` | the Murphi protocol models; `make model-faults` replays their counterexamples |
 
-A clean `make ci` took 20 minutes on this project's 15-core machine at commit
-41d2847, and passed all eight of its steps. `build/` holds every product and
+A clean `make ci` took 22 minutes on this project's 15-core machine at commit
+5aaabe2, and passed all eight of its steps. `build/` holds every product and
 is not committed. The runs that decided
 something are recorded in [runs/](runs/index.rst).
 
@@ -102,6 +127,7 @@ something are recorded in [runs/](runs/index.rst).
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and per-level settings |
 | `signoff/` | sign-off configurations and the specification's locked limits |
-| `scripts/` | CI and the floorplan check |
+| `scripts/` | CI, `make signoff`, the floorplan check and the project's own checks |
+| `tests/` | the own checks' bad inputs (`tests/cases/`) and the four-state bench |
 | `doc/` | plan, interface, integration notes and design review |
 | `runs/` | run table, run records and layout pictures |
