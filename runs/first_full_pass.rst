@@ -143,6 +143,15 @@ one term of the allocator's ``several_ones`` reduction stuck at 0. The exchange'
 three survivors too (a skid count compare, one marker-mask bit and one bit of
 a receive port's step copy).
 
+Size
+====
+
+After the trees the unit holds 200,638 cells with taps, repair and hold
+buffers (``make vt-share OWN_STAGE=8_cts``: slice 27,291 four times,
+exchange 63,495), all LVT. Most of the growth over the 148,000 of synthesis
+is hold buffers: 3,474 in each slice (1,041 of them on the scan shift paths)
+and 11,570 in the exchange (2,695 on the shift paths).
+
 Not run
 =======
 

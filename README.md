@@ -42,7 +42,7 @@ run, and [runs/index.rst](runs/index.rst) gives the commit of each run.
 | Slot-channel read latency | at most 6 cycles | 4 | B3 |
 | Arrival latency | at most 7 cycles | 4 | B3 |
 | Cell lists after the last arrival | at most 700 cycles | 613 | B3 |
-| Placed cells | about 115,000 | 148,000 at synthesis (slice 22,210 x 4, exchange 40,578, top 18,531) | S2 |
+| Placed cells | about 115,000 | 148,000 at synthesis (slice 22,210 x 4, exchange 40,578, top 18,531); 200,638 after the tree, with taps, repair and hold buffers (slice 27,291 x 4, exchange 63,495) | S2, C1 |
 | SRAM macros | 24 | 24 | S1 |
 | Scan chains under 1,000 flip-flops, one clock each | | 44 chains, at most 993 flip-flops; the scan shift simulation passes at every level on the clock-tree databases, not yet on routed netlists | C1 |
 | No control output unknown after reset (four-state) | | none of 22 in 636 cycles, on the frozen RTL | C1 |
