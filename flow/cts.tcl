@@ -14,8 +14,8 @@ set block [ord::get_db_block]
 # SRAMs off the tree
 # The tree builder puts SRAM clock pins on a macro tree of their own,
 # balanced apart from the registers and clocked up to 150 ps early. We take
-# them off before the tree is built and hang each one on the nearest leaf
-# net of the register tree afterwards.
+# them off before the tree is built and give each one a buffer of its own
+# beside the nearest leaf of the register tree afterwards.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] ni $macro_masters } {
@@ -42,18 +42,23 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
 # Only leaves of the ungated tree qualify: the walk from a leaf back to the
 # clock port may pass buffers only (the tree's and its delay buffers),
 # never a clock gate.
+proc buffer_input { inst } {
+  set input "NULL"
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      set input [$iterm getNet]
+    }
+  }
+  return $input
+}
+
 proc ungated { net } {
   while { [llength [$net getBTerms]] == 0 } {
     set driver [$net getFirstOutput]
     if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
       return 0
     }
-    set input "NULL"
-    foreach iterm [[$driver getInst] getITerms] {
-      if { [$iterm isInputSignal] } {
-        set input [$iterm getNet]
-      }
-    }
+    set input [buffer_input [$driver getInst]]
     if { $input == "NULL" } {
       return 0
     }
@@ -104,12 +109,7 @@ foreach iterm $sram_clock_pins {
       set best_distance $distance
     }
   }
-  set feed "NULL"
-  foreach driver_pin [[[$best getFirstOutput] getInst] getITerms] {
-    if { [$driver_pin isInputSignal] } {
-      set feed [$driver_pin getNet]
-    }
-  }
+  set feed [buffer_input [[$best getFirstOutput] getInst]]
   set inst [$iterm getInst]
   set pin [[$iterm getMTerm] getName]
   $iterm connect $feed
@@ -136,23 +136,7 @@ estimate_parasitics -placement
 report_stage cts_before_repair
 
 # repair
-# Functional hold is repaired with a margin, because hold inside a block
-# reads a few ps worse in flat timing than alone. The shift paths from one
-# scan flop's QN to the next one's SI stay inside the partition and need a
-# hold buffer almost every one, so they are repaired to zero in a second
-# pass with scan free. The resizer's default cap of a fifth of the
-# instances is not enough for them.
-set hold_margin 5
-# Every violating endpoint is repaired here. With the placement setting of
-# 0%, the resizer worked on 1 of the exchange's 1,049 boundary outputs and
-# left the other 1,048 as they were.
-functional_mode 1
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization \
-  -max_buffer_percent 40
-functional_mode 0
-repair_timing -hold -hold_margin 0 -max_utilization $max_utilization \
-  -max_buffer_percent 40
+repair_setup_and_hold
 detailed_placement
 optimize_mirroring
 check_placement -verbose

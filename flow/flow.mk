@@ -91,7 +91,7 @@ build/$(1)/6_scan_stitch.odb: build/$(1)/keys/scan_stitch.key | build/$(1)/5_glo
 	$$(call flow_run,scan_stitch,$(1),build/$(1)/5_global_place.odb,$$(call openroad_run,scan_stitch))
 
 build/$(1)/keys/place.key: build/$(1)/keys/scan_stitch.key FORCE
-	$$(call flow_key,flow/place.tcl flow/setup.tcl flow/levels/$(1).tcl $$(call flow_sdc,$(1)) $$<)
+	$$(call flow_key,flow/place.tcl flow/repair.tcl flow/setup.tcl flow/levels/$(1).tcl $$(call flow_sdc,$(1)) $$<)
 build/$(1)/7_place.odb: build/$(1)/keys/place.key | build/$(1)/6_scan_stitch.odb
 	$$(call flow_run,place,$(1),build/$(1)/6_scan_stitch.odb,$$(call openroad_run,place))
 

@@ -30,17 +30,9 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
-# timing repair
-# functional hold with a margin, then the shift paths to zero, as after the tree
-set hold_margin 5
+# timing repair, as after the tree
 estimate_parasitics -global_routing
-functional_mode 1
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization \
-  -max_buffer_percent 40
-functional_mode 0
-repair_timing -hold -hold_margin 0 -max_utilization $max_utilization \
-  -max_buffer_percent 40
+repair_setup_and_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt

@@ -1,5 +1,6 @@
 # Placement repair, legalization and the placement timing report
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/repair.tcl
 source $::env(FLOW_DIR)/levels/$level.tcl
 
 read_checkpoint $::env(INPUT)
@@ -18,23 +19,6 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 160
 
 # setup repair
-# Setup is repaired in functional mode, with scan_en and test_mode held at
-# 0 as sign-off holds them, so paths into scan inputs are not timed. The
-# top's scan_in pins stand on the south edge, up to 400 um from a far
-# slice's chain, and those wires only ever shift at 10 ns. OpenSTA keeps
-# the SI check under a constant SE, so that arc is disabled too. Hold is
-# repaired with both free, so the shift paths get their hold buffers.
-proc functional_mode { on } {
-  set test_pins [get_ports {scan_en test_mode}]
-  set scan_flops [get_lib_cells */SDFH*]
-  if { $on } {
-    set_case_analysis 0 $test_pins
-    set_disable_timing -from CLK -to SI $scan_flops
-  } else {
-    unset_case_analysis $test_pins
-    unset_disable_timing -from CLK -to SI $scan_flops
-  }
-}
 functional_mode 1
 repair_timing -setup -setup_margin 0 -repair_tns $setup_repair_tns -max_utilization $max_utilization
 functional_mode 0
@@ -101,13 +85,7 @@ foreach line [split $problems "\n"] {
 estimate_parasitics -placement
 set file [open $reports/place_hold.txt w]
 foreach corner {ss ff} {
-  set worst ""
-  foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1] {
-    if { $worst == "" || [$path slack] < $worst } {
-      set worst [$path slack]
-    }
-  }
-  puts $file [format "worst hold slack %s %.1f" $corner [expr { $worst * 1e12 }]]
+  puts $file [format "worst hold slack %s %.1f" $corner [worst_slack_ps min $corner]]
 }
 close $file
 report_checks -path_delay min -corner ff -group_path_count 5 -digits 1 > $reports/place_hold_paths.txt

@@ -1,9 +1,11 @@
 # Timing modes and reports shared by the stages after placement
 
 # Setup is repaired in functional mode, with scan_en and test_mode held at
-# 0 as sign-off holds them, and the SI arcs off, since OpenSTA keeps them
-# under a constant SE. Hold is repaired with both free, so the shift paths
-# get their hold buffers.
+# 0 as sign-off holds them, so paths into scan inputs are not timed. The
+# top's scan_in pins stand on the south edge, up to 400 um from a far
+# slice's chain, and those wires only ever shift at 10 ns. OpenSTA keeps
+# the SI check under a constant SE, so that arc is disabled too. Hold is
+# repaired with both free, so the shift paths get their hold buffers.
 proc functional_mode { on } {
   set test_pins [get_ports {scan_en test_mode}]
   set scan_flops [get_lib_cells */SDFH*]
@@ -14,6 +16,26 @@ proc functional_mode { on } {
     unset_case_analysis $test_pins
     unset_disable_timing -from CLK -to SI $scan_flops
   }
+}
+
+# Setup and hold repair after the tree and at global route. Every violating
+# endpoint is repaired: with the placement setting of 0%, the resizer worked
+# on 1 of the exchange's 1,049 boundary outputs and left the rest. Functional
+# hold gets a margin, because hold inside a block reads a few ps worse in
+# flat timing than alone. The shift paths from one scan flop's QN to the
+# next one's SI stay inside the partition and need a hold buffer almost
+# every one, so they are repaired to zero in a second pass with scan free.
+# The resizer's default cap of a fifth of the instances is not enough.
+proc repair_setup_and_hold {} {
+  global max_utilization
+  set hold_margin 5
+  functional_mode 1
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $max_utilization
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization \
+    -max_buffer_percent 40
+  functional_mode 0
+  repair_timing -hold -hold_margin 0 -max_utilization $max_utilization \
+    -max_buffer_percent 40
 }
 
 proc worst_slack_ps { delay corner } {
