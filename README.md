@@ -113,7 +113,7 @@ Icarus Verilog, and the stream-out needs KLayout's Python module
 | `make model` | the Murphi protocol models; `make model-faults` replays their counterexamples |
 
 A clean `make ci` took 16 minutes on this project's 15-core machine at commit
-55042fb, and passed all eight of its steps. `build/` holds every product and
+9ed8f8d, and passed all eight of its steps. `build/` holds every product and
 is not committed. The runs that decided
 something are recorded in [runs/](runs/index.rst).
 
