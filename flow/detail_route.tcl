@@ -7,7 +7,7 @@ set reports $level_dir/reports
 file mkdir $reports
 
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 30 -verbose 1
 
 # fillers
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
