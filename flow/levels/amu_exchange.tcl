@@ -51,10 +51,20 @@ proc place_macros {} {
   }
 }
 
-# Torus ports on the east edge in six bands, port 0 at the north. The west
-# edge faces the top column: departures from slices 0 and 1 at the south,
-# then the arrivals for the steering, clock, reset, scan and the
-# sequencer's signals, then departures from slices 2 and 3.
+# Torus ports on the east edge in six bands, port 0 at the north.
+# On the west edge, which faces the top column, each slice's departure bus
+# stands level with that slice's departure pins, so that it crosses the
+# column straight; slice 0's, whose pins lie below the exchange, takes the
+# lowest band. The arrivals for the steering, port 5 first so that each
+# port's arrivals stand near the height of its torus band, then clock,
+# reset, scan and the sequencer's signals fill the rest of the edge from
+# the bottom up.
+# The west pins are all on M6. The queue column stands against that edge
+# and blocks M1 to M4, so a pin on M4 there has nowhere to go but up
+# through the one-micron margin beside the die edge, and the first global
+# route of this partition did not converge with half the west pins on M4.
+# On M6 each one runs straight over the queues and comes down on the port
+# logic's side.
 proc place_level_pins {} {
   global pin_layers
   set block [ord::get_db_block]
@@ -71,13 +81,51 @@ proc place_level_pins {} {
     lappend east {*}$names
   }
 
-  set west [concat \
-    [ports_matching {^dep0_}] [ports_matching {^dep1_}] \
-    [ports_matching {^arr[0-5]_}] \
+  # departure bands in this partition's coordinates
+  set origin [exchange_bottom [expr { [[$block getDieArea] dy] / 1000.0 }]]
+  set west {}
+  set used {}
+  set floor $bottom
+  for { set k 0 } { $k < 4 } { incr k } {
+    lassign [slice_departure_band $k] from to
+    set from [expr { $from - $origin }]
+    set to [expr { $to - $origin }]
+    if { $from < $floor } {
+      set to [expr { $to + $floor - $from }]
+      set from $floor
+    }
+    set names [ports_matching "^dep${k}_"]
+    place_edge_pins $names west {M6} $from $to
+    lappend west {*}$names
+    lappend used $from $to
+    set floor $to
+  }
+
+  # the rest in the gaps, in order, each gap taking its share by length
+  set rest [concat \
+    [ports_matching {^arr5_}] [ports_matching {^arr4_}] [ports_matching {^arr3_}] \
+    [ports_matching {^arr2_}] [ports_matching {^arr1_}] [ports_matching {^arr0_}] \
     [ports_matching {^(clk|rst_n|scan_en|test_mode|scan_in|scan_out)}] \
-    [ports_matching {^(node_|step|send_markers|markers_sent|marker_set|rx_atom|tx_atom|err_|tx_credits)}] \
-    [ports_matching {^dep2_}] [ports_matching {^dep3_}]]
-  place_edge_pins $west west $pin_layers $bottom $top
+    [ports_matching {^(node_|step|send_markers|markers_sent|marker_set|rx_atom|tx_atom|err_|tx_credits)}]]
+  set gaps {}
+  set free 0.0
+  set low $bottom
+  foreach {from to} [concat $used $top $top] {
+    if { $from - $low > 1.0 } {
+      lappend gaps $low $from
+      set free [expr { $free + $from - $low }]
+    }
+    set low $to
+  }
+  set start 0
+  set length 0.0
+  foreach {from to} $gaps {
+    set length [expr { $length + $to - $from }]
+    set end [expr { round([llength $rest] * $length / $free) }]
+    place_edge_pins [lrange $rest $start [expr { $end - 1 }]] west {M6} $from $to
+    set start $end
+  }
+  lappend west {*}$rest
 
   set placed [expr { [llength $east] + [llength $west] }]
   if { $placed != [llength [$block getBTerms]] } {

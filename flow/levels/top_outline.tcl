@@ -21,3 +21,24 @@ proc top_outline {} {
   return [dict create width $width height $height keepout $keepout \
     slice_width $slice_width slice_height $slice_height slice_pitch $slice_pitch]
 }
+
+# The exchange stands on the east edge below the north margin, its bottom
+# on the 8.64 um grid.
+proc exchange_bottom { exchange_height } {
+  global top_edge
+  set top [top_outline]
+  return [expr { floor(([dict get $top height] - $top_edge - $exchange_height) / 8.64) * 8.64 }]
+}
+
+# Where slice K's departure pins stand on its east edge, in top
+# coordinates. The slice places its east pins evenly from the bottom of
+# its core, the departure bus (203 of its 562 east signal pins) first, so the bus
+# takes the lowest 36% of the edge (1.2 to 34.5 um of 95.0 in the first
+# full pass).
+proc slice_departure_band { k } {
+  global top_edge
+  set top [top_outline]
+  set bottom [expr { $top_edge + $k * [dict get $top slice_pitch] }]
+  return [list [expr { $bottom + 0.012 * [dict get $top slice_height] }] \
+    [expr { $bottom + 0.364 * [dict get $top slice_height] }]]
+}
