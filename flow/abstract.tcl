@@ -46,6 +46,12 @@ if { $corner in {ss tt} } {
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $::env(OUTPUT)
 
+# The mean register clock arrival behind the clock pin, which the top's
+# clock trunk adds to each partition pin's own arrival when it balances.
+set file [open $level_dir/${level}_${corner}_clock.txt w]
+puts $file [format "mean_clock_arrival_ps %.1f" [mean_clock_arrival clk_core $corner]]
+close $file
+
 if { [info exists ::env(LEF_OUTPUT)] } {
   write_abstract_lef -bloat_occupied_layers $::env(LEF_OUTPUT).tmp
   file rename -force $::env(LEF_OUTPUT).tmp $::env(LEF_OUTPUT)

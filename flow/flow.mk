@@ -95,15 +95,15 @@ build/$(1)/keys/place.key: build/$(1)/keys/scan_stitch.key FORCE
 build/$(1)/7_place.odb: build/$(1)/keys/place.key | build/$(1)/6_scan_stitch.odb
 	$$(call flow_run,place,$(1),build/$(1)/6_scan_stitch.odb,$$(call openroad_run,place))
 
-build/$(1)/keys/cts.key: build/$(1)/keys/place.key FORCE
+build/$(1)/keys/cts.key: build/$(1)/keys/$(or $(CTS_AFTER_$(1)),place).key FORCE
 	$$(call flow_key,flow/cts.tcl flow/repair.tcl flow/setup.tcl flow/levels/$(1).tcl $$(call flow_sdc,$(1)) $$<)
-build/$(1)/8_cts.odb: build/$(1)/keys/cts.key | build/$(1)/7_place.odb
-	$$(call flow_run,cts,$(1),build/$(1)/7_place.odb,$$(call openroad_run,cts))
+build/$(1)/8_cts.odb: build/$(1)/keys/cts.key | build/$(1)/$(or $(CTS_INPUT_$(1)),7_place.odb)
+	$$(call flow_run,cts,$(1),build/$(1)/$(or $(CTS_INPUT_$(1)),7_place.odb),$$(call openroad_run,cts))
 
-build/$(1)/keys/global_route.key: build/$(1)/keys/cts.key FORCE
+build/$(1)/keys/global_route.key: build/$(1)/keys/$(or $(ROUTE_AFTER_$(1)),cts).key FORCE
 	$$(call flow_key,flow/global_route.tcl flow/repair.tcl flow/setup.tcl flow/levels/$(1).tcl $$(call flow_sdc,$(1)) $$<)
-build/$(1)/9_global_route.odb: build/$(1)/keys/global_route.key | build/$(1)/8_cts.odb
-	$$(call flow_run,global_route,$(1),build/$(1)/8_cts.odb,$$(call openroad_run,global_route))
+build/$(1)/9_global_route.odb: build/$(1)/keys/global_route.key | build/$(1)/$(or $(ROUTE_INPUT_$(1)),8_cts.odb)
+	$$(call flow_run,global_route,$(1),build/$(1)/$(or $(ROUTE_INPUT_$(1)),8_cts.odb),$$(call openroad_run,global_route))
 
 build/$(1)/keys/detail_route.key: build/$(1)/keys/global_route.key FORCE
 	$$(call flow_key,flow/detail_route.tcl flow/setup.tcl flow/levels/$(1).tcl $$<)
@@ -161,6 +161,26 @@ GDS_NEEDS_amu = $(foreach p,$(FLOW_PARTITIONS),build/$(p)/final.gds)
 GDS_ENV_amu = PARTITION_GDS="$(GDS_NEEDS_amu)" PARTITION_LEF="$(foreach p,$(FLOW_PARTITIONS),build/$(p)/$(p).lef)"
 LEVEL_ENV_amu = VIEWS_AMU_SLICE=build/amu_slice/amu_slice VIEWS_AMU_EXCHANGE=build/amu_exchange/amu_exchange
 
+# The top's clock trunk: the partitions' clock pins leave the port's net
+# before the tree (clock_split) and get a trunk of their own after it
+# (clock_trunk), which reads each partition's mean clock arrival from its
+# slow view's clock file.
+CTS_AFTER_amu := clock_split
+CTS_INPUT_amu := 7_clock_split.odb
+ROUTE_AFTER_amu := clock_trunk
+ROUTE_INPUT_amu := 8_clock_trunk.odb
+
+build/amu/keys/clock_split.key: build/amu/keys/place.key FORCE
+	$(call flow_key,flow/clock_split.tcl flow/setup.tcl flow/levels/amu.tcl $<)
+build/amu/7_clock_split.odb: build/amu/keys/clock_split.key | build/amu/7_place.odb
+	$(call flow_run,clock_split,amu,build/amu/7_place.odb,$(call openroad_run,clock_split))
+
+build/amu/keys/clock_trunk.key: build/amu/keys/cts.key $(foreach p,$(FLOW_PARTITIONS),build/$(p)/$(p)_ss_clock.txt) FORCE
+	$(call flow_key,flow/clock_trunk.tcl flow/repair.tcl flow/setup.tcl flow/levels/amu.tcl $(call flow_sdc,amu) \
+	  $(foreach p,$(FLOW_PARTITIONS),build/$(p)/$(p)_ss_clock.txt) $<)
+build/amu/8_clock_trunk.odb: build/amu/keys/clock_trunk.key | build/amu/8_cts.odb
+	$(call flow_run,clock_trunk,amu,build/amu/8_cts.odb,$(call openroad_run,clock_trunk))
+
 # partition views, one corner per session
 # A partition's views are meant to come from its finished database and
 # SPEF (VIEW_STAGE finish, final.odb, 11_finish.txt, final.spef). For now
@@ -183,6 +203,7 @@ build/$(1)/keys/abstract.key: build/$(1)/keys/$(VIEW_STAGE_$(1)).key FORCE
 build/$(1)/$(1)_ss.lib: build/$(1)/keys/abstract.key | build/$(1)/$(VIEW_NEEDS_STAGE_$(1))
 	$$(call flow_run,abstract_ss,$(1),build/$(1)/$(VIEW_DATABASE_$(1)),CORNER=ss VIEW_SPEF=$(VIEW_SPEF_$(1)) LEF_OUTPUT=build/$(1)/$(1).lef $$(call openroad_run,abstract))
 build/$(1)/$(1).lef: build/$(1)/$(1)_ss.lib
+build/$(1)/$(1)_ss_clock.txt: build/$(1)/$(1)_ss.lib
 build/$(1)/$(1)_ff.lib: build/$(1)/keys/abstract.key | build/$(1)/$(VIEW_NEEDS_STAGE_$(1))
 	$$(call flow_run,abstract_ff,$(1),build/$(1)/$(VIEW_DATABASE_$(1)),CORNER=ff VIEW_SPEF=$(VIEW_SPEF_$(1)) $$(call openroad_run,abstract))
 

@@ -15,6 +15,18 @@ set place_options {}
 set max_utilization 95
 set setup_repair_tns 0
 
+# The clock trunk to the partitions (flow/clock_split.tcl, clock_trunk.tcl)
+set trunk_clock clk_core
+set trunk_clock_port clk_core
+set trunk_net_name clk_core_trunk
+
+# The trunk climbs the top column 3 um west of the exchange, clear of the
+# list register files.
+proc trunk_x {} {
+  set box [[exchange] getBBox]
+  return [expr { [$box xMin] / 1000.0 - 3.0 }]
+}
+
 proc slices {} {
   return [insts_of amu_slice]
 }
@@ -64,10 +76,13 @@ proc derive_outline { cell_area macro_area } {
 
 # Slices 0 to 3 from the south in a column on the west edge, all R0, and
 # the exchange on the east edge below the north margin. The list register
-# files stand at mid-height in the top column, 12.96 um east of the slices
-# so that the slices' east pins keep their M4 access, with their pins
-# facing west toward the slices that read the lists (list A to the south
-# for slices 0 and 1, list B to the north for slices 2 and 3).
+# files stand in the top column, 12.96 um east of the slices so that the
+# slices' east pins keep their M4 access, with their pins facing west
+# toward the slices that read the lists: list A level with the midpoint of
+# the list-read pins of slices 0 and 1, list B with those of slices 2 and
+# 3. At mid-height, where they stood first, they took a quarter of the
+# column's width just where the steering gathers the arrival buses, and
+# global routing overflowed there.
 proc place_macros {} {
   global top_edge slice_gap
   set block [ord::get_db_block]
@@ -90,7 +105,7 @@ proc place_macros {} {
   set exchange [exchange]
   lassign [die_of $exchange] exchange_width exchange_height
   set x [expr { $die_width - $top_edge - $exchange_width }]
-  set y [expr { floor(($die_height - $top_edge - $exchange_height) / 8.64) * 8.64 }]
+  set y [exchange_bottom $exchange_height]
   place_macro -macro_name [$exchange getName] -location [list $x $y] -orientation R0
 
   set lists [insts_of fakeregfile_128x64]
@@ -98,9 +113,16 @@ proc place_macros {} {
     error "expected two fakeregfile_128x64"
   }
   set x [expr { round(($top_edge + $slice_width + 12.96) / 0.432) * 0.432 }]
-  set middle [expr { $die_height / 2 }]
-  foreach list $lists y [list [expr { $middle - 35.6 }] [expr { $middle + 2.0 }]] {
-    set y [expr { floor($y / 0.048) * 0.048 }]
+  # Each slice's list-read pins stand at 82% of its east edge's height
+  # (72.1 to 84.3 um of 95.0 in the first full pass).
+  set list_height [expr { [[[lindex $lists 0] getMaster] getHeight] / 1000.0 }]
+  set pitch [expr { $slice_height + $slice_gap }]
+  set centres {}
+  foreach pair {0 2} {
+    lappend centres [expr { $top_edge + ($pair + 0.5) * $pitch + 0.82 * $slice_height }]
+  }
+  foreach list $lists centre $centres {
+    set y [expr { floor(($centre - $list_height / 2) / 0.048) * 0.048 }]
     place_macro -macro_name [$list getName] -location [list $x $y] -orientation R0
   }
 }
