@@ -34,9 +34,13 @@ foreach inst [$block getInsts] {
 # block of this size, against up to 480 with the platform's buffer and RC.
 # The tree builder finds no layout for its dummy-load inverter with two
 # corners loaded (CTS-0118), so it balances without dummy loads.
+# Clock wires keep the default width and spacing: with the tree builder's
+# wider rule, the slice's global route after timing repair spent over an
+# hour taking that rule off its clock nets one at a time to clear
+# congestion (GRT-0273), and did not finish.
 set clock_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -apply_ndr none
 
 # SRAMs back onto the tree
 # Only leaves of the ungated tree qualify: the walk from a leaf back to the
