@@ -9,7 +9,10 @@ set strap_layers {M5 M6}
 set place_density 0.64
 set place_options {-routability_driven}
 set max_utilization 80
-set setup_repair_tns 0
+# Placement repairs every violating endpoint here. At 0% it left a weak
+# SDFHx1-INVx1-BUFx3 arrival output untouched (-142.2 ps), while the tree
+# stage, which repairs them all, reached -53.3 ps.
+set setup_repair_tns 100
 
 # The height is what the top leaves above the keep-out, and the width
 # follows from the area at the target utilization.
