@@ -24,18 +24,36 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/congesti
 estimate_parasitics -global_routing
 report_stage global_route_before_repair
 
+# Legalization and a new route after each repair: incremental by default,
+# or a fresh route of every net where a level sets grt_reroute to fresh.
+# The slice's incremental reroute after its hold repair (about 1,800 new
+# buffers) ran for over 45 minutes without finishing, where a fresh route of
+# the whole partition takes under two minutes.
+if { ![info exists grt_reroute] } {
+  set grt_reroute incremental
+}
+proc reroute { report } {
+  global grt_reroute
+  if { $grt_reroute == "fresh" } {
+    detailed_placement
+    global_route -congestion_iterations 50 -congestion_report_file $report -verbose
+  } elseif { $grt_reroute == "incremental" } {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report
+  } else {
+    error "grt_reroute must be fresh or incremental, not $grt_reroute"
+  }
+}
+
 # electrical repair
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 160
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
+reroute $reports/congestion_repair_design.rpt
 
 # timing repair, as after the tree
 estimate_parasitics -global_routing
 repair_setup_and_hold
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+reroute $reports/congestion_repair_timing.rpt
 check_placement -verbose
 global_connect
 

@@ -7,6 +7,8 @@ set place_density 0.66
 set place_options {-routability_driven}
 set max_utilization 80
 set setup_repair_tns 0
+# a fresh global route after each repair (flow/global_route.tcl)
+set grt_reroute fresh
 set scan_chains 6
 
 # The shape stays near that of the first cut (125 x 96 um), because four
