@@ -414,8 +414,12 @@ and it leaves room if the receive buffers have to move next to the steering.
 Inside a slice the four SRAMs (42 um tall) stand in one row as two mirrored
 pairs, so that every pin edge faces the scanner and allocator. In the exchange
 the queues are mirrored so their pins face the port logic to the east, and the
-arrival and departure buses cross them on M5 and M6. The top routes over the
-slices on M6 and M7 and over the exchange on M7.
+arrival and departure buses cross them on M6: every pin on the exchange's west
+edge is on M6, each slice's departure bus stands level with that slice's
+departure pins, and the arrival buses follow in port order from port 5 at the
+south, as the torus bands do on the east edge. The list register files stand
+in the top column level with the list-read pins of the slices they serve. The
+top routes over the slices on M6 and M7 and over the exchange on M7.
 
 Pins
 ----

@@ -34,11 +34,32 @@ R2     3051bdd     amu_slice       global route     -101.4    -4.61      -61.7 F
 R2     51f6e86     amu_exchange    global route     -         -          -              yes       -      31,902 core     first_full_pass.rst
 R2     3051bdd     amu             global route     -         -          -              yes       -      107,495 die     first_full_pass.rst
 W1     5aaabe2     all             whole sign-off   -         -          -              -         -      -               first_full_pass.rst
+P7     fec363a     amu_exchange    placement        -142.2    -5.37      -              -         -      31,899 core     second_pass.rst
+C2     fec363a     amu_exchange    clock tree       -53.3     -9.75      +0.6 / -3.8    -         -      31,899 core     second_pass.rst
+R3     fec363a     amu_exchange    global route     -         -          -              5         -      31,899 core     second_pass.rst
+P7     7889de1     amu             placement        -46.0     -3.58      -              -         -      107,495 die     second_pass.rst
+T1     7889de1     amu             clock trunk      -174.3    -29.96     -37.9 / -57.2  -         -      107,495 die     second_pass.rst
+R6     7889de1     amu             global route     -520.7    -          -78.2 FF       0         -      107,495 die     second_pass.rst
+R4     e523008     amu_slice       global route     -44.2     -2.70      -50.9          0         -      11,315 core     second_pass.rst
+R5     b96530e     amu_slice       global route     -28.0     -2.10      0.0            0         -      11,315 core     second_pass.rst
+P8     ec09ce2     amu_exchange    placement        -87.9     -1.15      -              -         -      31,899 core     second_pass.rst
+C3     ec09ce2     amu_exchange    clock tree       -55.8     -9.79      +1.0 / -2.8    -         -      31,899 core     second_pass.rst
+P9     ec09ce2     amu             placement        -80.8     -4.42      -              -         -      107,495 die     second_pass.rst
+R7     ec09ce2     amu_exchange    global route     -         -          -              22        -      31,899 core     second_pass.rst
 =====  ==========  ==============  ===============  ========  =========  =============  ========  =====  ==============  ======================
 
 C1 and the placements of P6 are the clock-tree and placement stages of the
 same runs that reached R2. W1 is the whole ``signoff run`` at each level,
 which fails every layout check for want of a routed database.
+
+R6 is the top's global route before its repair (the stage was stopped
+during the repair once b96530e had made its tree stale). R4 and R5 give the
+slice after its global-route repair, as the resizer's own figures (setup
+after the setup repair, hold after the hold repair), because the
+incremental reroute after that repair did not finish in either run and the
+stage never reached its report.
+R3 wrote no database, because the stage fails on any overflow. The hold
+column gives SS / FF where a run gives both.
 
 The area column gives the core of a partition (its die here) and the die of the
 top. P5 was a trial of the flow that was not kept. The top's placement stage in

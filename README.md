@@ -16,24 +16,30 @@ in [doc/interface.rst](doc/interface.rst), and chip integration notes are in
 
 ## Status
 
-Nothing is signed off. The RTL is frozen at d4e16c1 and passes its bench,
-coverage and mutant checks. Every level has been taken through its clock tree.
-The slice partition passes global routing and was in detailed routing at the
-end of this pass; the exchange and the top do not pass global routing yet (see
-below), so no level has a GDS yet. A whole `signoff run` has
-been made at each level; the misses are listed in
-[signoff/pending](signoff/pending) with their figures. Each figure names its
-run, and [runs/index.rst](runs/index.rst) gives the commit of each run.
+Nothing is signed off, and no level has reached detailed routing or a GDS
+yet. The RTL is frozen at d4e16c1 and passes its bench, coverage and mutant
+checks. In the second pass ([runs/second_pass.rst](runs/second_pass.rst))
+the exchange's pins were reworked so that it nearly routes (5 and 22
+overflows left after 50 iterations in two runs), the top gained a clock trunk of its own and
+routed globally with no overflow for the first time, and the slice's global
+route and repair now come out clean (no overflow, hold repaired, setup
+-28.0 ps), but its last incremental reroute did not finish. The misses of
+the whole `signoff run` at each level are listed in
+[signoff/pending](signoff/pending) with their figures. Each figure below
+names its run, and [runs/index.rst](runs/index.rst) gives the commit of each
+run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS with 5% OCV, after the clock tree | 0 ps | slice -20.3 ps, exchange -107.5 ps, top -99.0 ps | C1 |
-| Setup at SS, after global routing | 0 ps | slice -101.4 ps (hold -61.7 ps at FF); exchange and top not routed | R2 |
-| Hold at SS and FF, after the clock tree | 0 ps | slice +7.1 / -1.5 ps, exchange +1.2 / -7.2 ps, top -21.6 / -18.2 ps | C1 |
+| Setup at SS with 5% OCV, after placement | -50 ps (about 5% of the period) | slice -21.7 ps, exchange -87.9 ps, top -80.8 ps (-46.0 ps in P7, before the exchange's views changed) | P6, P8, P9 |
+| Setup at SS, after the clock tree | 0 ps | slice -20.3 ps, exchange -55.8 ps, top -174.3 ps after its trunk | C1, C3, T1 |
+| Hold at SS and FF, after the clock tree | 0 ps | slice +7.1 / -1.5 ps, exchange +1.0 / -2.8 ps, top -37.9 / -57.2 ps after its trunk | C1, C3, T1 |
+| Setup and hold after global routing and repair | 0 ps | slice -28.0 ps setup, hold repaired (the resizer's figures); top -520.7 ps and -78.2 ps at FF before its repair; the exchange did not finish global routing | R5, R6, R3 |
+| Global routing overflow | none | slice 0, top 0, exchange 5 and 22 after 50 extra iterations | R5, R6, R3, R7 |
 | Port budgets: slot channels, register port, torus | 400 ps, 2.25 ns, 450 ps (550 ps in revision B) | written into the SDC, torus at 550 ps; early sign-off passes at every level | CI |
-| Clock insertion delay and skew, flat | 590 ps, 100 ps | not met: the top's registers are clocked up to 778 ps after the clock pin, and its setup skew to the exchange's pin is 498 ps | C1 |
+| Clock insertion delay and skew, flat | 590 ps, 100 ps | not met: the trunk balances every partition's mean register arrival and the top's to 723 to 736 ps at SS, set by the exchange, whose clock pin is at the north end of its west edge | T1 |
 | SLVT share of cells | at most 28% | 0%: the flow uses LVT only | C1 |
-| Utilization at the floorplan: slices, exchange | 54%, 52% | 54.0%, 52.0% | P6 |
+| Utilization at the floorplan: slices, exchange | 54%, 52% | 54.0%, 52.0% | P6, P8 |
 | Outline and keep-out | 1.6:1, a fifth of the width | top 259.2 x 414.72 um (107,495 um2), slice 123.984 x 95.04 um, exchange 95.04 x 345.6 um, keep-out 51.84 um square at the south-east | P6 |
 | Plain channels between partitions | at most 12 um | 8.64 um | P6 |
 | Static IR drop per rail | 3% (2% top, 1% partitions) | not run: no level has a routed database yet | |
@@ -42,44 +48,52 @@ run, and [runs/index.rst](runs/index.rst) gives the commit of each run.
 | Slot-channel read latency | at most 6 cycles | 4 | B3 |
 | Arrival latency | at most 7 cycles | 4 | B3 |
 | Cell lists after the last arrival | at most 700 cycles | 613 | B3 |
-| Placed cells | about 115,000 | 148,000 at synthesis (slice 22,210 x 4, exchange 40,578, top 18,531); 200,638 after the tree, with taps, repair and hold buffers (slice 27,291 x 4, exchange 63,495) | S2, C1 |
+| Placed cells | about 115,000 | 148,000 at synthesis (slice 22,210 x 4, exchange 40,578, top 18,531); 200,638 after the tree in the first pass, with taps, repair and hold buffers; the slice holds 29,221 after its global-route repair | S2, C1, R5 |
 | SRAM macros | 24 | 24 | S1 |
-| Scan chains under 1,000 flip-flops, one clock each | | 44 chains, at most 993 flip-flops; the scan shift simulation passes at every level on the clock-tree databases, not yet on routed netlists | C1 |
+| Scan chains under 1,000 flip-flops, one clock each | | 44 chains, at most 993 flip-flops; the scan shift simulation passes at every level on the first pass's clock-tree databases, not yet on routed netlists | C1 |
 | No control output unknown after reset (four-state) | | none of 22 in 636 cycles, on the frozen RTL | C1 |
 | Mutants caught (sign-off tool) | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | B3 |
 | Coverage of lines and branches | 90% | 100% of lines, 99.8% of branches | B3 |
 
+The top's picture above is P9's placement; the list register files stand
+level with the slices they serve, and the exchange fills the east edge.
+
 ## Open items
 
-Closed in this phase: the clock tree, routing, finishing and stream-out
-stages of the flow, the slice partition's global routing, the partitions'
-views one corner a session, the top's M8 and M9 mesh with its bump feed
-points, coverage in CI, the project's own checks (scan shift simulation,
-four-state reset simulation, flat timing and clock, utilization and
-channels, SLVT share), `make signoff`, and the RTL freeze.
+Closed in this phase: the exchange's pin plan (every west pin on M6, each
+departure bus level with its slice, arrivals in port order), the top's own
+clock trunk and its balance against each partition's mean clock arrival,
+and clock nets without the wider routing rule, which took the slice's global
+route from 8 minutes to 1 min 16 s and let its hold repair finish.
 
 Open:
 
-- Nothing is signed off, and no level has a GDS yet. The misses of the whole
+- Nothing is signed off, and no level has a GDS. The misses of the whole
   sign-off runs stand in [signoff/pending](signoff/pending), each with its
   figure and cause.
-- The slice's detailed routing had not finished when this pass ended (11,768
-  router violations after its first iteration, from a global route with no
-  overflow), so its finishing, stream-out and whole sign-off run are still to
-  do.
-- The exchange does not pass global routing: its queue column on the west
-  edge leaves M6 as the only layer for about 2,400 boundary wires crossing
-  it. A floorplan change is the next work on this partition
-  ([runs/first_full_pass.rst](runs/first_full_pass.rst)). Until then the
-  top reads the exchange's views from its clock-tree database.
-- The top's clock tree is balanced against the partitions' own insertion
-  delay by the tree builder, which put the top's registers at up to 778 ps,
-  over the 590 ps limit. A trunk of the project's own up the top column, with
-  the top's registers on short branches, is the next work on the clock.
+- Slice: the incremental reroute after the global-route repair ran for over
+  45 minutes without finishing (R5), where a fresh global route of the same
+  partition takes under two minutes. The slice now reroutes afresh after
+  each repair (R8, still running when this pass ended); detailed routing is
+  next. The global route is not repeatable run to run at 8 threads (R5 and
+  R8 differ by 5 ps before repair).
+- Exchange: global routing ends with 5 overflows (R3) or 22 (R7) after 50
+  iterations, most of them in one spot among slice 1's departure skid and
+  queue 4's address nets, and the stage fails on any overflow. Its placement misses
+  the -50 ps goal at -87.9 ps (P8): arrival outputs whose inverter the resizer
+  leaves at x1.
+- Top: placement misses the -50 ps goal at -80.8 ps (P9), on the read enable
+  of list B, whose new place leaves the cell-list logic a 150 um wire away.
+  After the trunk, setup is -174.3 ps and hold -57.2 ps at FF (T1).
+- Clock: the flat insertion delay is about 730 ps at the mean against 590 ps.
+  The exchange's clock pin at the north end of its west edge makes both the
+  trunk's longest branch and the exchange's own tree (383 ps at its mean);
+  a pin at the middle of that edge is the next change. Inside the slice the
+  tree builder balances the clock gates apart from the registers, so gated
+  groups start 100 to 150 ps early, which costs the clock-gate enables their
+  setup and the shift paths many hold buffers.
 - Partition views come from the clock-tree databases with estimated wires,
   so the top's timing at the partition boundary is an estimate.
-- Timing: the exchange's boundary outputs and clock-gate enables and the
-  top's arrival registers miss setup by up to about 100 ps after the tree.
 - Size: the design is about 29% over the planned 115,000 cells, mainly the
   exchange's receive, transmit and skid buffers, which the plan fixes.
 - Two boxes that are both full and exchange atoms can deadlock (design review
@@ -105,7 +119,7 @@ Icarus Verilog, and the stream-out needs KLayout's Python module
 | `make ci` | the test command: bench, coverage and mutants through `signoff`, the slice partition from RTL through placement, the early sign-off of every level, and the floorplan check |
 | `make -f tb/tb.mk test-quick` | the twelve bench runs built directly with Verilator |
 | `make place` | every level from RTL through placement (`build/<level>/7_place.odb`) |
-| `make route-LEVEL`, `make gds-LEVEL` | a level through clock tree, routing and finishing (`build/<level>/final.odb`, `.def`, `.v`, `.spef`), and its GDS and routed picture |
+| `make route-LEVEL`, `make gds-LEVEL` | a level through clock tree, routing and finishing (`build/<level>/final.odb`, `.def`, `.v`, `.spef`), and its GDS and routed picture; the top's tree stands between its `clock_split` and `clock_trunk` stages |
 | `make abstract` | LEF and Liberty views of the partitions for the top, one corner a session |
 | `make signoff` | every level to GDS, `signoff run` at every level, and the own checks below; it takes hours |
 | `make scan-sim-LEVEL`, `make xcheck` | the scan shift simulation through every chain of a level, and the four-state reset simulation in Icarus |
