@@ -46,6 +46,9 @@ P8     ec09ce2     amu_exchange    placement        -87.9     -1.15      -      
 C3     ec09ce2     amu_exchange    clock tree       -55.8     -9.79      +1.0 / -2.8    -         -      31,899 core     second_pass.rst
 P9     ec09ce2     amu             placement        -80.8     -4.42      -              -         -      107,495 die     second_pass.rst
 R7     ec09ce2     amu_exchange    global route     -         -          -              22        -      31,899 core     second_pass.rst
+R8     37546d3     amu_slice       global route     -33.3     -1.42      -38.7          667       -      11,315 core     second_pass.rst
+T2     ec09ce2     amu             clock trunk      -196.3    -51.98     -38.3 / -59.0  -         -      107,495 die     second_pass.rst
+R9     ec09ce2     amu             global route     -682.9    -          -169.8/-153.6  0         -      107,495 die     second_pass.rst
 =====  ==========  ==============  ===============  ========  =========  =============  ========  =====  ==============  ======================
 
 C1 and the placements of P6 are the clock-tree and placement stages of the
@@ -57,7 +60,9 @@ during the repair once b96530e had made its tree stale). R4 and R5 give the
 slice after its global-route repair, as the resizer's own figures (setup
 after the setup repair, hold after the hold repair), because the
 incremental reroute after that repair did not finish in either run and the
-stage never reached its report.
+stage never reached its report. R8's overflow is that of its reroute after
+the hold repair, which failed the stage. R9, like R6, gives the top before
+its repair.
 R3 wrote no database, because the stage fails on any overflow. The hold
 column gives SS / FF where a run gives both.
 

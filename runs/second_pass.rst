@@ -140,7 +140,12 @@ its own tree and the trunk's branch to it; it is the next change to the
 exchange's pins.
 
 After the trunk the top's setup repair left -174.3 ps and hold -57.2 ps at
-FF (T1). The worst path leaves the exchange's ``arr5_valid`` 526 ps after
+FF (T1). The top was run again from P9's placement with the exchange's
+latest views (T2, R9): the trunk balanced the means to the same level
+(target 719.2 ps), the repair after it left -196.3 ps and -59.0 ps at FF,
+and the global route again converged with no overflow, in 14 min 22 s, at
+-682.9 ps setup and -169.8 / -153.6 ps hold before its repair, which was
+still running when this pass ended. The worst path leaves the exchange's ``arr5_valid`` 526 ps after
 its clock pin (port 5's arrival register sits at the south end of the
 exchange, far from that pin) and crosses the steering's rank logic.
 
@@ -176,6 +181,13 @@ reroute after the electrical repair 1 min 26 s. The global route is not
 repeatable run to run, though: from the same tree, R8's route gave
 -90.5 ps and -33.9 / -40.0 ps before repair, where R5's gave -85.2 ps and
 -36.3 / -44.5 ps, and took 1 min 16 s in R5 against 1 min 58 s in R8.
+R8's repair then went differently too: setup came to -33.3 ps, but the
+hold repair stopped at -24.5 ps on the functional paths and -38.7 ps on
+the shift paths, and the fresh route after it ended with 667 overflows
+after its 50 extra iterations (mostly on M2), so the stage failed. The
+slice's global route and repair are therefore not yet a stable stage: the
+hold buffers that the skew between gated and ungated registers calls for
+decide whether the partition routes.
 
 Why the slice's hold needs so many buffers
 ------------------------------------------

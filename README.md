@@ -22,8 +22,9 @@ checks. In the second pass ([runs/second_pass.rst](runs/second_pass.rst))
 the exchange's pins were reworked so that it nearly routes (5 and 22
 overflows left after 50 iterations in two runs), the top gained a clock trunk of its own and
 routed globally with no overflow for the first time, and the slice's global
-route and repair now come out clean (no overflow, hold repaired, setup
--28.0 ps), but its last incremental reroute did not finish. The misses of
+route and repair came out clean once (no overflow, hold repaired, setup
+-28.0 ps, R5) but its last incremental reroute did not finish, and a second
+run (R8) overflowed after its hold repair. The misses of
 the whole `signoff run` at each level are listed in
 [signoff/pending](signoff/pending) with their figures. Each figure below
 names its run, and [runs/index.rst](runs/index.rst) gives the commit of each
@@ -35,7 +36,7 @@ run.
 | Setup at SS, after the clock tree | 0 ps | slice -20.3 ps, exchange -55.8 ps, top -174.3 ps after its trunk | C1, C3, T1 |
 | Hold at SS and FF, after the clock tree | 0 ps | slice +7.1 / -1.5 ps, exchange +1.0 / -2.8 ps, top -37.9 / -57.2 ps after its trunk | C1, C3, T1 |
 | Setup and hold after global routing and repair | 0 ps | slice -28.0 ps setup, hold repaired (the resizer's figures); top -520.7 ps and -78.2 ps at FF before its repair; the exchange did not finish global routing | R5, R6, R3 |
-| Global routing overflow | none | slice 0, top 0, exchange 5 and 22 after 50 extra iterations | R5, R6, R3, R7 |
+| Global routing overflow | none | slice 0 before its repair, 667 after it in R8; top 0 (twice); exchange 5 and 22 after 50 extra iterations | R5, R8, R6, R9, R3, R7 |
 | Port budgets: slot channels, register port, torus | 400 ps, 2.25 ns, 450 ps (550 ps in revision B) | written into the SDC, torus at 550 ps; early sign-off passes at every level | CI |
 | Clock insertion delay and skew, flat | 590 ps, 100 ps | not met: the trunk balances every partition's mean register arrival and the top's to 723 to 736 ps at SS, set by the exchange, whose clock pin is at the north end of its west edge | T1 |
 | SLVT share of cells | at most 28% | 0%: the flow uses LVT only | C1 |
@@ -73,10 +74,13 @@ Open:
   figure and cause.
 - Slice: the incremental reroute after the global-route repair ran for over
   45 minutes without finishing (R5), where a fresh global route of the same
-  partition takes under two minutes. The slice now reroutes afresh after
-  each repair (R8, still running when this pass ended); detailed routing is
-  next. The global route is not repeatable run to run at 8 threads (R5 and
-  R8 differ by 5 ps before repair).
+  partition takes under two minutes. With a fresh reroute (R8) the hold
+  repair stopped short (-38.7 ps) and the reroute after it ended with 667
+  overflows, so the stage failed. The global route is not repeatable run to
+  run at 8 threads (R5 and R8 differ by 5 ps before repair). The hold
+  buffers that the skew between gated and ungated registers calls for decide
+  whether the slice routes; the tree is the next change, then detailed
+  routing.
 - Exchange: global routing ends with 5 overflows (R3) or 22 (R7) after 50
   iterations, most of them in one spot among slice 1's departure skid and
   queue 4's address nets, and the stage fails on any overflow. Its placement misses
