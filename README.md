@@ -131,7 +131,7 @@ Icarus Verilog, and the stream-out needs KLayout's Python module
 | `make model` | the Murphi protocol models; `make model-faults` replays their counterexamples |
 
 A clean `make ci` took 15 minutes on this project's 15-core machine at commit
-f835a20, and passed all eight of its steps. `build/` holds every product and
+f308eb8, and passed all eight of its steps. `build/` holds every product and
 is not committed. The runs that decided
 something are recorded in [runs/](runs/index.rst).
 
