@@ -5,10 +5,9 @@
 # column as a spine to the centre of the partition clock pins' heights,
 # and branches up and down from there through a buffer at the height of
 # each group of pins, which feeds each pin through a tap buffer of its own
-# beside it. A
-# partition's registers see the clock at its pin's arrival plus its own
-# mean insertion delay (its view's clock file), and the top's registers at
-# their tree's mean arrival. Delay buffers then bring every one of these up
+# beside it. A partition's registers see the clock at its pin's arrival
+# plus its own mean insertion delay (its view's clock file), and the top's
+# registers at their tree's mean arrival. Delay buffers then bring every one of these up
 # to the latest: ahead of a tap for a partition, ahead of the tree's root
 # for the top. Setup and hold are then repaired as after the tree.
 source $::env(FLOW_DIR)/setup.tcl
@@ -179,12 +178,18 @@ proc arrival { pin } {
   return $value
 }
 
+# a partition's mean register arrival: its pin's arrival plus its own mean
+proc partition_target { name } {
+  global internal block
+  set pin [get_pins [pin_name [[$block findInst $name] findITerm clk]]]
+  return [expr { [arrival $pin] + [dict get $internal $name] }]
+}
+
 proc partition_targets {} {
-  global taps internal block
+  global taps
   set targets {}
-  dict for {name tap_inst} $taps {
-    set pin [get_pins [pin_name [[$block findInst $name] findITerm clk]]]
-    dict set targets $name [expr { [arrival $pin] + [dict get $internal $name] }]
+  foreach name [dict keys $taps] {
+    dict set targets $name [partition_target $name]
   }
   return $targets
 }
@@ -267,10 +272,6 @@ proc insert_top_delay { index } {
 puts $report "delay buffers ahead of the top's tree: [pad top_register_mean insert_top_delay {the top's tree}]"
 
 # each partition: delay buffers ahead of its tap
-proc partition_target { name } {
-  return [dict get [partition_targets] $name]
-}
-
 proc insert_partition_delay { index name } {
   global taps delay_buffer
   set input [[dict get $taps $name] findITerm A]

@@ -19,8 +19,13 @@ file mkdir $reports
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 
+# a route of every net
+proc route_all { report } {
+  global_route -congestion_iterations 50 -congestion_report_file $report -verbose
+}
+
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
+route_all $reports/congestion.rpt
 estimate_parasitics -global_routing
 report_stage global_route_before_repair
 
@@ -36,7 +41,7 @@ proc reroute { report } {
   global grt_reroute
   if { $grt_reroute == "fresh" } {
     detailed_placement
-    global_route -congestion_iterations 50 -congestion_report_file $report -verbose
+    route_all $report
   } elseif { $grt_reroute == "incremental" } {
     global_route -start_incremental
     detailed_placement
