@@ -1,11 +1,14 @@
 # Top only, after the tree: the clock trunk to the partitions' clock pins,
 # and the balance between the partitions and the top's own registers
 #
-# The trunk leaves the clock port through one buffer, climbs the top
-# column as a spine to the centre of the partition clock pins' heights,
-# and branches up and down from there through a buffer at the height of
-# each group of pins, which feeds each pin through a tap buffer of its own
-# beside it. A partition's registers see the clock at its pin's arrival
+# The trunk leaves the clock port through one buffer and climbs the top
+# column as a spine, with a repeater at least every spine_step and a stop
+# at the height of each group of partition pins, which feeds each pin of
+# the group through a tap buffer of its own beside it and the spine above.
+# Each pin is thus reached by the shortest way up the column. (The first
+# trunk climbed to the centre of the pins' heights and branched up and
+# down from there, so slice 0's clock went up to the centre and came back
+# down: 390 ps at its tap against 315 for the exchange's, run T4.) A partition's registers see the clock at its pin's arrival
 # plus its own mean insertion delay (its view's clock file), and the top's
 # registers at their tree's mean arrival. Delay buffers then bring every one of these up
 # to the latest: ahead of a tap for a partition, ahead of the tree's root
@@ -25,8 +28,11 @@ set block [ord::get_db_block]
 set reports $level_dir/reports
 file mkdir $reports
 
-set trunk_buffer BUFx16f_ASAP7_75t_L
-set tap_buffer BUFx12_ASAP7_75t_L
+# The trunk and tap buffers are SLVT, the fastest of the kit's buffers:
+# the port at the south edge is 380 um below slice 3's clock pin, and the
+# flat insertion delay is limited to 590 ps.
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set tap_buffer BUFx12_ASAP7_75t_SL
 set delay_buffer BUFx2_ASAP7_75t_L
 # pins closer than this in height share a trunk stop (um)
 set stop_span 20.0
@@ -103,69 +109,56 @@ proc trunk_stage { feed entries x y name } {
   return [[[lindex $entries 0 0] getNet] getName]
 }
 
-# A branch climbs or descends from the centre through one buffer at each
-# group of pins, which feeds a tap buffer beside each pin of the group and
-# the next stop.
-proc branch { feed entries tag } {
-  global column_x stop_span tap_buffer taps
-  set stop 0
-  while { [llength $entries] > 0 } {
-    set first [lindex $entries 0 2]
-    set here {}
-    set rest {}
-    foreach entry $entries {
-      if { abs([lindex $entry 2] - $first) <= $stop_span } {
-        lappend here $entry
-      } else {
-        lappend rest $entry
-      }
-    }
-    set y 0.0
-    foreach entry $here {
-      set y [expr { $y + [lindex $entry 2] / [llength $here] }]
-    }
-    set feed [trunk_stage $feed $entries $column_x $y clktrunk_${tag}_$stop]
-    foreach entry $here {
-      lassign $entry iterm x y
-      set inst [$iterm getInst]
-      set name [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
-      # beside the pin, on the column's side
-      set tap_x [expr { $x < $column_x ? $x + 3.0 : $x - 3.0 }]
-      insert_buffer -buffer_cell $tap_buffer -net $feed -load_pins [load_pins [list $entry]] \
-        -location [list $tap_x $y] -buffer_name clktap_$name -net_name clktap_net_$name
-      dict set taps [$inst getName] [[[$iterm getNet] getFirstOutput] getInst]
-    }
-    set entries $rest
-    incr stop
+# taps for one group of pins, fed from a stop of the spine
+proc group_taps { feed here } {
+  global column_x tap_buffer taps
+  foreach entry $here {
+    lassign $entry iterm x y
+    set inst [$iterm getInst]
+    set name [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+    # beside the pin, on the column's side
+    set tap_x [expr { $x < $column_x ? $x + 3.0 : $x - 3.0 }]
+    insert_buffer -buffer_cell $tap_buffer -net $feed -load_pins [load_pins [list $entry]] \
+      -location [list $tap_x $y] -buffer_name clktap_$name -net_name clktap_net_$name
+    dict set taps [$inst getName] [[[$iterm getNet] getFirstOutput] getInst]
   }
 }
 
-# The spine: a buffer beside the port, then one every spine_step up the
-# column to the centre of the pins' heights, where the two branches start.
-set spine_step 100.0
+# The spine: a buffer beside the port, then up the column from group to
+# group of pins (lowest first), with repeaters between stops so that no
+# span is longer than spine_step.
+set spine_step 80.0
 set feed [trunk_stage [$port_net getName] $pins $port_x [expr { $port_y + $inward }] clktrunk_port]
 set port_buffer [[[[lindex $pins 0 0] getNet] getFirstOutput] getInst]
-set centre [expr { ([lindex $pins 0 2] + [lindex $pins end 2]) / 2 }]
-set hops [expr { max(1, int(ceil(abs($centre - $port_y) / $spine_step))) }]
-for { set hop 1 } { $hop <= $hops } { incr hop } {
-  set y [expr { $port_y + ($centre - $port_y) * $hop / $hops }]
-  set feed [trunk_stage $feed $pins $column_x $y clktrunk_spine_$hop]
-}
-set up {}
-set down {}
-foreach entry $pins {
-  if { [lindex $entry 2] >= $centre } {
-    lappend up $entry
-  } else {
-    lappend down $entry
-  }
-}
 set taps {}
-if { [llength $up] > 0 } {
-  branch $feed $up up
-}
-if { [llength $down] > 0 } {
-  branch $feed [lreverse $down] down
+set entries $pins
+set last_y [expr { $port_y + $inward }]
+set stop 0
+while { [llength $entries] > 0 } {
+  set first [lindex $entries 0 2]
+  set here {}
+  set rest {}
+  foreach entry $entries {
+    if { abs([lindex $entry 2] - $first) <= $stop_span } {
+      lappend here $entry
+    } else {
+      lappend rest $entry
+    }
+  }
+  set y 0.0
+  foreach entry $here {
+    set y [expr { $y + [lindex $entry 2] / [llength $here] }]
+  }
+  set repeaters [expr { max(0, int(ceil(abs($y - $last_y) / $spine_step)) - 1) }]
+  for { set hop 1 } { $hop <= $repeaters } { incr hop } {
+    set hop_y [expr { $last_y + ($y - $last_y) * $hop / ($repeaters + 1) }]
+    set feed [trunk_stage $feed $entries $column_x $hop_y clktrunk_spine_${stop}_$hop]
+  }
+  set feed [trunk_stage $feed $entries $column_x $y clktrunk_stop_$stop]
+  group_taps $feed $here
+  set entries $rest
+  set last_y $y
+  incr stop
 }
 detailed_placement
 
