@@ -357,7 +357,8 @@ Address        Name                   Access  Reset  Fields
 
 RW1C bits are cleared by writing 1. RWC counters are cleared by a write of any
 value. The counters saturate at 0xFFFF and add every event of a cycle, one per
-port where the event is per port.
+port where the event is per port. A count shows one cycle after the flag that
+the same event sets.
 
 The phase codes are 0 idle, 1 close, 2 scan, 3 drain, 4 count, 5 scatter and
 6 done. ``STATUS`` is read as the core holds it when it performs the access.

@@ -263,10 +263,14 @@ module amu_celllist
   logic [REQUESTERS-1:0] grant;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_queue
-    logic [8:0] queue_q [READ_QUEUE_DEPTH];
+    // A packed array, so that synthesis keeps it as registers and does not fold head_q
+    // back into a memory read port with a registered address.
+    logic [READ_QUEUE_DEPTH-1:0][8:0] queue_q;
     logic [POINTER_BITS-1:0] write_pointer_q;
     logic [POINTER_BITS-1:0] read_pointer_q;
+    logic [POINTER_BITS-1:0] next_read_pointer;
     logic [POINTER_BITS:0] used_q;
+    logic [8:0] head_q;
 
     always_ff @(posedge clk) begin
       if (lrd_valid[s]) begin
@@ -286,9 +290,23 @@ module amu_celllist
       end
     end
 
+    // The head entry is kept in a register of its own, so that the arbiter starts from a
+    // flop rather than from the queue's read multiplexer. It is the entry that the next read
+    // pointer selects once this cycle's write has landed, so it always equals
+    // queue_q[read_pointer_q].
+    assign next_read_pointer = !rst_n ? '0 : read_pointer_q + POINTER_BITS'(grant[s]);
+
+    always_ff @(posedge clk) begin
+      if (lrd_valid[s] && write_pointer_q == next_read_pointer) begin
+        head_q <= {lrd_table[s], lrd_addr[s]};
+      end else begin
+        head_q <= queue_q[next_read_pointer];
+      end
+    end
+
     assign request_pending[s] = used_q != '0;
-    assign request_table[s] = queue_q[read_pointer_q][8];
-    assign request_addr[s] = queue_q[read_pointer_q][7:0];
+    assign request_table[s] = head_q[8];
+    assign request_addr[s] = head_q[7:0];
   end
 
   // register-port table read
@@ -318,8 +336,6 @@ module amu_celllist
   logic tables_busy;
   logic [REQUESTERS-1:0] eligible;
   logic [REQUESTERS-1:0] priority_q;
-  logic [2 * REQUESTERS-1:0] doubled_eligible;
-  logic [2 * REQUESTERS-1:0] doubled_grant;
 
   // The busy flag is registered next to the arbiter: the phase fans out across the top
   // column, and a table read granted in the first cycle of count still sees the old
@@ -334,9 +350,23 @@ module amu_celllist
 
   assign eligible = (table_first_q || table_second_q) ? '0
                   : request_pending & ~(request_table & {REQUESTERS{tables_busy}});
-  assign doubled_eligible = {eligible, eligible};
-  assign doubled_grant = doubled_eligible & ~(doubled_eligible - (2 * REQUESTERS)'(priority_q));
-  assign grant = doubled_grant[REQUESTERS-1:0] | doubled_grant[2 * REQUESTERS-1:REQUESTERS];
+  // The grant is the first eligible requester at or after the one-hot priority, written out
+  // for each priority so that it maps to two levels of logic rather than a borrow chain.
+  always_comb begin
+    grant = '0;
+    for (int p = 0; p < REQUESTERS; p++) begin
+      logic [REQUESTERS-1:0] taken;
+      taken = '0;
+      for (int k = 0; k < REQUESTERS; k++) begin
+        if (eligible[(p + k) % REQUESTERS] && taken == '0) begin
+          taken[(p + k) % REQUESTERS] = 1'b1;
+        end
+      end
+      if (priority_q[p]) begin
+        grant = grant | taken;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

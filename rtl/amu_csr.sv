@@ -200,15 +200,26 @@ module amu_csr
     end
   end
 
-  // Saturating counters. A write clears the count but keeps that cycle's events.
+  // Saturating counters. A write clears the count but keeps that cycle's events. The event
+  // counts are registered before the adders, so a count shows one cycle after its flag; a
+  // write still clears before the events of its own cycle and of the cycle before are added.
   logic [COUNTERS-1:0][15:0] counters_q;
+  logic [COUNTERS-1:0][3:0] increment_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      increment_q <= '0;
+    end else begin
+      increment_q <= increment;
+    end
+  end
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     logic [16:0] sum;
     logic clear;
 
     assign clear = write && word_addr == ADDR_COUNTERS + 16'(4 * i);
-    assign sum = (clear ? 17'd0 : {1'b0, counters_q[i]}) + 17'(increment[i]);
+    assign sum = (clear ? 17'd0 : {1'b0, counters_q[i]}) + 17'(increment_q[i]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
