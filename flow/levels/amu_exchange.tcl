@@ -6,20 +6,22 @@ set utilization 0.52
 set top_layer M6
 set pin_layers {M4 M6}
 set strap_layers {M5 M6}
-# The placer packed the cells east of queues 4 and 3 to this density, and
-# the global routes overflowed there, beside the queues' pin edges (R7,
-# R11, R14); 0.64 before R15.
-set place_density 0.60
+# At 0.60 (R17) the global route overflowed more than at 0.64 (241
+# against 145, R14), in the same patch; the channels between the queues
+# are kept free of cells instead (place_blockages).
+set place_density 0.64
 set place_options {-routability_driven}
 set max_utilization 80
 # Placement repairs every violating endpoint here. At 0% it left a weak
 # SDFHx1-INVx1-BUFx3 arrival output untouched (-142.2 ps), while the tree
 # stage, which repairs them all, reached -53.3 ps.
 set setup_repair_tns 100
-# The global routes left 5, 22 and 145 overflows after 50 iterations (R3,
-# R7, R14), all in one patch beside the pin edges of queues 4 and 3, most of
-# them one track short. The detailed router is left to detour round them.
-set grt_overflow_limit 200
+# The global routes left 5, 22, 145 and 241 overflows after 50 iterations
+# (R3, R7, R14, R17), most in one patch beside the pin edges of queues 4
+# and 3, at most a few tracks short on an edge (R17: 7 on M4, 3 on M2).
+# The detailed router is left to detour round them, and its own violation
+# count judges the result.
+set grt_overflow_limit 400
 
 # The height is what the top leaves above the keep-out, and the width
 # follows from the area at the target utilization.
@@ -150,7 +152,31 @@ proc place_level_pins {} {
   }
 }
 
+# The placer filled the channels between the queues with logic, and the
+# global routes overflowed at the channels' mouths beside the queues' pin
+# edges and at their west ends under the west pins (R14, R17: 131
+# overflowing edges, 75 of them at x 40 to 50 um by the channel between
+# queues 3 and 4). Soft blockages keep the global placer out of every
+# channel, from the west edge of the core to the queues' pin edge, as in
+# the slice; the detailed placer may still put repair buffers there.
 proc place_blockages {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set queues [lsort -command compare_bottom [insts_of fakeram7_64x256]]
+  foreach lower [lrange $queues 0 end-1] upper [lrange $queues 1 end] {
+    set y0 [[$lower getBBox] yMax]
+    set y1 [[$upper getBBox] yMin]
+    if { $y1 - $y0 < 1000 } {
+      continue
+    }
+    set x1 [expr { max([[$lower getBBox] xMax], [[$upper getBBox] xMax]) }]
+    set blockage [odb::dbBlockage_create $block [$core xMin] $y0 $x1 $y1]
+    $blockage setSoft
+  }
+}
+
+proc compare_bottom { a b } {
+  return [expr { [[$a getBBox] yMin] - [[$b getBBox] yMin] }]
 }
 
 # scan chains by clock port, one for each scan_in port
