@@ -67,8 +67,11 @@ proc net_signatures {} {
 set before [net_signatures]
 global_route -start_incremental
 # Slew and capacitance first: the slice's first routed database left 90
-# pins over the 320 ps slew limit at SS in sign-off's extraction.
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 160
+# pins over the 320 ps slew limit at SS in sign-off's extraction. Sign-off
+# times the slow corner at maximum RC, this stage at nominal: with a margin
+# of 10% the repair found 10 pins where sign-off then found 45, up to
+# 359 ps (E2, W3), so the margin is 30%.
+repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 160
 # hold in functional mode with its margin, then the shift paths, as in
 # repair_setup_and_hold
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
@@ -81,11 +84,12 @@ repair_timing -hold -hold_margin 0 -max_utilization $max_utilization -max_buffer
 # flip-flop that drives a scan input also drives functional logic. Those
 # scan inputs get delay cells of their own, one a round: shift mode alone
 # reads them, at a tenth of the functional clock.
+# A scan input within 3 ps counts as short: sign-off's extraction put 8
+# of them 0.6 ps short that this stage's own passed (E2, W3).
 proc pad_scan_inputs { delay_cell rounds } {
-  set block [ord::get_db_block]
   for { set round 0 } { $round < $rounds } { incr round } {
     set pins {}
-    foreach path [find_timing_paths -path_delay min -corner ff -slack_max 0 \
+    foreach path [find_timing_paths -path_delay min -corner ff -slack_max 3 \
                     -group_path_count 10000 -endpoint_path_count 1] {
       set pin [get_property $path endpoint]
       if { [get_property $pin lib_pin_name] == "SI" } {
