@@ -73,6 +73,19 @@ W3     13f5d33     amu_slice       sign-off, part   -61.7     -3.87      -0.6 FF
 P12    3cb869d     amu_exchange    placement        -142.7    -1.55      -              -         -      31,899 core     third_pass.rst
 C10    3cb869d     amu_exchange    clock tree       -65.3     -5.09      +0.0 / -8.2    -         -      31,899 core     third_pass.rst
 R16    3cb869d     amu_exchange    global route     -         -          -              -         -      31,899 core     third_pass.rst
+R17    2a7d571     amu_exchange    global route     -         -          -              241       -      31,899 core     fourth_pass.rst
+W4     2a7d571+    amu_slice       whole sign-off   -61.7     -3.87      -0.6 FF        -         0      11,315 core     fourth_pass.rst
+P13    65acaef+    amu             placement        -77.1     -1.80      -              -         -      107,495 die     fourth_pass.rst
+T5     65acaef     amu             clock trunk      -         -          -              -         -      107,495 die     fourth_pass.rst
+P14    48bd281     amu_exchange    placement        -31.7     -2.34      -              -         -      31,899 core     fourth_pass.rst
+C11    48bd281     amu_exchange    clock tree       -78.9     -17.33     -0.9 / -5.5    -         -      31,899 core     fourth_pass.rst
+E3     06c1343     amu_slice       hold ECO, GDS    -43.0     -1.14      +8.8 / +0.6    -         0      11,315 core     fourth_pass.rst
+T6     4cc34c1     amu             clock trunk      -         -          -              -         -      107,495 die     fourth_pass.rst
+P15    4cc34c1     amu             placement        -33.7     -2.48      -              -         -      107,495 die     fourth_pass.rst
+C12    4cc34c1     amu             clock tree       -48.2     -2.81      +4.0 / -3.9    -         -      107,495 die     fourth_pass.rst
+R18    48bd281     amu_exchange    global route     -179.7    -17.40     +0.6 / -15.8   0         -      31,899 core     fourth_pass.rst
+T7     4cc34c1     amu             clock trunk      -85.0     -12.49     -10.4 / -55.7  -         -      107,495 die     fourth_pass.rst
+W5     4cc34c1     amu_slice       whole sign-off   -55.8     -2.58      +1.2 FF        -         0      11,315 core     fourth_pass.rst
 =====  ==========  ==============  ===============  ========  =========  =============  ========  =====  ==============  ======================
 
 C1 and the placements of P6 are the clock-tree and placement stages of the
@@ -116,4 +129,14 @@ judged marker in the windows it ran.
 P12 to R16 are the exchange at a placement density of 0.60; R16's global
 route was stopped before this landing, in its extra iterations, and wrote
 nothing.
+R17 stopped on its overflow and wrote nothing. W4 ran with the first
+version of b03d33e's RTL change in the working tree (the slice does not
+contain the changed units); P13 is the top's placement with that version,
+a trial stopped at its tree. T5 and T6 are the trunk stage run outside make
+on a copy of C9's tree database with the scripts of 65acaef
+and 4cc34c1, to see the trunk and the gate balancing; their repairs were
+not waited for. R18's stage ran on after make was stopped (to restart the
+top with a changed trunk script); its output was checked and renamed by
+hand as make's recipe does, and the exchange's make went on from it. W5 is
+the whole sign-off of E3; its figures are the ones in ``signoff.csv``.
 
