@@ -534,6 +534,16 @@ ready at the end, and the register port drops an access whose request fell
 during a register reset. From the freeze on, an RTL change needs a reason from
 a report, a review or a failing test, and its commit names that reason.
 
+Changes since the freeze:
+
+- b03d33e, for the top's placement report (-130.1 ps, runs P11): each
+  read queue of the cell list keeps its head entry in a register, and the
+  list arbiter's grant is written out for each priority instead of a
+  borrow chain; the register block registers its event counts ahead of the
+  counters' adders, so a count shows one cycle after its flag. The bench
+  passes unchanged, and a bounded equivalence run compares the new cell
+  list with the old one (scripts/equiv/celllist_equiv.sh).
+
 Revision B
 ==========
 

@@ -16,31 +16,32 @@ in [doc/interface.rst](doc/interface.rst), and chip integration notes are in
 
 ## Status
 
-Nothing is signed off. In the third pass ([runs/third_pass.rst](runs/third_pass.rst))
-the slice partition reached a GDS for the first time and had a whole
-`signoff run` on it (W2: SIGNOFF FAIL, with six checks open and the rest
-passing but for stale pending rows); after the fixes it called for, a
-partial run on the new layout (W3) leaves only slack and slew open. The exchange stops in global routing
-(145 overflows, R14), and the top's global-route stage has finished
-with no overflow but far from timing (R15). The RTL is frozen at d4e16c1 and passes its bench, coverage and
-mutant checks. The misses stand in [signoff/pending](signoff/pending) with
-their figures. Each figure below names its run, and
-[runs/index.rst](runs/index.rst) gives the commit of each run; the slice's
-layout of W3 comes from the flow at 195f95a.
+Nothing is signed off. In the fourth pass ([runs/fourth_pass.rst](runs/fourth_pass.rst))
+every level placed within the -50 ps budget for the first time (slice
+-21.7 ps, exchange -31.7 ps, top -33.7 ps), after an RTL change in the top's
+cell list and register block (b03d33e, made after the freeze at d4e16c1 for the
+placement report's worst paths). The slice's second ECO (E3) had a whole
+`signoff run` in both modes (W5: SIGNOFF OPEN, 25 checks passed, open
+setup -55.8 ps at SS and 46 slew pins on one net; hold passes). The
+exchange's global route now converges with no overflow (R18), and the top
+has reached its global route on the new clock trunk. The misses stand in
+[signoff/pending](signoff/pending) with their figures. Each figure below
+names its run, and [runs/index.rst](runs/index.rst) gives the commit of
+each run; the slice's layout of E3 and W5 comes from the flow at 06c1343.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS with 5% OCV, after placement | -50 ps (about 5% of the period) | slice -21.7 ps, exchange -142.7 ps at a placement density of 0.60 (-87.9 ps at 0.64), top -130.1 ps | P6, P12 (P8), P11 |
-| Setup at SS, after the clock tree | 0 ps | slice -2.7 ps, exchange -65.3 ps, top -209.4 ps after its tree | C7, C10, C9 |
-| Hold at SS and FF, after the clock tree | 0 ps | slice -0.5 / -4.0 ps, exchange 0.0 / -8.2 ps, top +1.8 / -1.7 ps | C7, C10, C9 |
-| Setup and hold after global routing and repair | 0 ps | slice -28.9 ps, hold -9.7 / -21.1 ps; top -303.9 ps, hold -89.5 / -53.8 ps; the exchange stops on its overflow | R13, R15, R14 |
-| Global routing overflow | none (the exchange may leave 200 to the detailed router) | slice 0, top 0, exchange 145 | R13, R15, R14 |
-| Detailed routing and DRC | no violation | slice: the router ends with 0 after its route and after each ECO; sign-off's router check and DRC find none on E2's layout (13,590 router misses in W2, whose ECO had lost the router's patches) | D2, E2, W3 |
-| Setup and hold, signed off (extracted, both modes) | 0 ps | slice -61.7 ps setup at SS (228 of 12,195 endpoints), hold -0.6 ps at FF on 8 scan inputs | W3 |
+| Setup at SS with 5% OCV, after placement | -50 ps (about 5% of the period) | slice -21.7 ps, exchange -31.7 ps, top -33.7 ps | P6, P14, P15 |
+| Setup at SS, after the clock tree | 0 ps | slice -2.7 ps, exchange -78.9 ps, top -48.2 ps after its tree and -85.0 ps after its trunk | C7, C11, C12, T7 |
+| Hold at SS and FF, after the clock tree | 0 ps | slice -0.5 / -4.0 ps, exchange -0.9 / -5.5 ps, top +4.0 / -3.9 ps (-10.4 / -55.7 ps after its trunk) | C7, C11, C12, T7 |
+| Setup and hold after global routing and repair | 0 ps | slice -28.9 ps, hold -9.7 / -21.1 ps; exchange -179.7 ps, hold +0.6 / -15.8 ps | R13, R18 |
+| Global routing overflow | none (the exchange may leave 400 to the detailed router) | slice 0, exchange 0 | R13, R18 |
+| Detailed routing and DRC | no violation | slice: the router ends with 0 after its route and after each ECO; sign-off's router check and DRC find none on E3's layout | D2, E3, W5 |
+| Setup and hold, signed off (extracted, both modes) | 0 ps | slice -55.8 ps setup at SS (190 of 12,195 endpoints), outputs -14.5 ps; hold passes (+1.2 ps at FF) | W5 |
 | Port budgets: slot channels, register port, torus | 400 ps, 2.25 ns, 450 ps (550 ps in revision B) | written into the SDC, torus at 550 ps; early sign-off passes at every level | CI |
-| Clock insertion delay and skew, flat | 590 ps, 100 ps | not met: the trunk balances every partition's mean register arrival and the top's to 712 to 730 ps at SS on the platform's clock estimate; the slice's own port skew is 41 ps at SS (limit 50) | T4, W2 |
+| Clock insertion delay and skew, flat | 590 ps, 100 ps | not met: the trunk balances every partition's mean register arrival and the top's to 668 to 681 ps at SS on the platform's clock estimate; the slice's own port skew is 41 ps at SS (limit 50) | T7, W2 |
 | SLVT share of cells | at most 28% | 0%: the flow uses LVT only | C1 |
-| Utilization at the floorplan: slices, exchange | 54%, 52% | 54.0%, 52.0%; the routed slice holds 27,087 cells at 61.3% of its core | P6, P8, W2 |
+| Utilization at the floorplan: slices, exchange | 54%, 52% | 54.0%, 52.0%; after placement 55.8% of the exchange's core (P14); the routed slice holds 27,087 cells at 61.3% of its core | P6, P8, P14, W2 |
 | Outline and keep-out | 1.6:1, a fifth of the width | top 259.2 x 414.72 um (107,495 um2), slice 123.984 x 95.04 um, exchange 95.04 x 345.6 um, keep-out 51.84 um square at the south-east | P6 |
 | Plain channels between partitions | at most 12 um | 8.64 um | P6 |
 | Static IR drop per rail | 3% (2% top, 1% partitions) | slice 0.40% on VSS, 0.32% on VDD; the others not routed | W2 |
@@ -57,48 +58,45 @@ layout of W3 comes from the flow at 195f95a.
 | Mutants caught (sign-off tool) | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | B3 |
 | Coverage of lines and branches | 90% | 100% of lines, 99.8% of branches | B3 |
 
-The top's picture above is P10's placement (the partitions' views of C4
-and C5); the list register files stand level with the slices they serve,
-and the exchange fills the east edge. The slice's routed layout of W3 is
-[runs/amu_slice_routed.png](runs/amu_slice_routed.png).
+The top's picture above is P15's placement (the partitions' views of C7
+and C11); the list register files stand level with the slices they serve,
+and the exchange fills the east edge. The slice's routed layout of E3 is
+[runs/amu_slice_routed.png](runs/amu_slice_routed.png), the exchange's
+placement of P14 [runs/amu_exchange_placed.png](runs/amu_exchange_placed.png).
 
 ## Open items
 
-Closed in this phase: the SRAMs' clocks (each now 60 ps ahead of its
-clock's mean register, which took the slice's SRAM hold buffers from 2,433
-to a few hundred and the exchange's from 9,076 to 3,171), clock wires
-estimated at the platform's correlated resistance, the exchange's clock pin
-at the middle of its west edge, a hold ECO on the routed database, and the
-slice's first GDS and whole sign-off run.
+Closed in this phase: placement within -50 ps at every level (the top's
+cell-list read path and counters in the RTL, the exchange's channels
+between its queues kept free of cells), the exchange's global route
+without overflow, the slice's hold at sign-off, a clock trunk that climbs
+straight to each partition and SLVT trunk buffers, and the top's clock
+gates balanced against its free registers.
 
 Open:
 
-- Nothing is signed off. The misses of the slice's whole run (W2) and the
+- Nothing is signed off. The misses of the slice's whole run (W5) and the
   reasons the other levels have none stand in [signoff/pending](signoff/pending).
-- Slice: after the fixes that W2 called for (the ECO wrote its database
-  after extraction and lost the router's patches; the stream-out split
-  short routes; 6 constant departure bits, which the rebasing clears by
-  design, were not listed), routing, DRC, LVS and structure pass on the new
-  layout (W3, a partial run). Open: setup misses by 61.7 ps at SS in the
-  allocator's free map, hold by 0.6 ps at FF on 8 scan inputs, and 45 pins
-  exceed the 320 ps slew limit at SS. The last whole run is W2's.
-- Exchange: its global route ends with 145 overflows in one patch beside
-  the pin edges of queues 4 and 3 (R14). A run at a lower placement density
-  that leaves up to 200 to the detailed router had not ended at this
-  commit. After its tree, setup is -63.0 ps (TNS -11.3 ns) on the arrival
-  outputs, whose 150 ps output budget leaves no room for a late register.
-- Top: placement misses the -50 ps goal at -130.1 ps (P11), on the list
-  register files' read address and enable, whose cell-list logic stands
-  near the middle of the column. Its global-route stage finishes with no
-  overflow (R15), at -303.9 ps setup and -89.5 ps hold at SS: the hold
-  repair found 3,183 endpoints short and inserted 45 buffers. The 60 ps
-  clock lead that suits the partitions' SRAMs also applies to the top's two
-  list register files, whose input paths are the top's worst. It needs the
-  partitions' GDS for its own.
-- Clock: inside each level the tree builder balances each clock gate's
-  subtree only coarsely against the free registers (slice: gated 293 to
-  403 ps, free 301 to 342 ps, C7), which costs hold buffers and setup. The
-  flat insertion delay is about 720 ps at the mean against 590 ps.
+- Slice (W5 on E3): setup misses by 55.8 ps at SS in the allocator's free
+  map from dep_ready (190 endpoints) and by 14.5 ps on 6 departure
+  outputs; 46 pins exceed the 320 ps slew limit at SS, all loads of one
+  BUFx24 net of 92 pins, whose slew the resizer checks at the driver only.
+- Exchange: after its global route and repair (R18) setup is -179.7 ps at
+  SS, from the node coordinates through the header parity's XNOR chain to
+  the queues' write data, whose clocks stand 170 ps before the register
+  mean on the routed estimate (60 ps on the placement estimate, where the
+  tree stage sets them); hold -15.8 ps at FF. Its detailed route, ECO and
+  GDS are in [runs/fourth_pass.rst](runs/fourth_pass.rst) as far as they
+  ran.
+- Top: its tree is at -48.2 ps (C12); after the trunk and its repair setup
+  is -85.0 ps and hold -55.7 ps at FF (T7), as the trunk balances at SS
+  only. Its global route converges with no overflow (R19); the stages after
+  it and its GDS, which needs the partitions' GDS, are still to run.
+- Clock: the flat insertion delay is about 680 ps at the mean on the
+  placement estimate (T7) against 590 ps: the exchange's own tree takes
+  356 ps and the slices' 289 ps, and the trunk 276 ps to the exchange's
+  pin. Inside each partition the tree builder balances clock-gate subtrees
+  only coarsely; the top's gates are balanced by the trunk stage.
 - Partition views come from the clock-tree databases with estimated wires,
   so the top's timing at the partition boundary is an estimate.
 - Size: the design is about 29% over the planned 115,000 cells, mainly the
@@ -110,6 +108,9 @@ Open:
   own draw ([runs/bench_and_mutants.rst](runs/bench_and_mutants.rst),
   [runs/first_full_pass.rst](runs/first_full_pass.rst)). Each is owed a
   better test.
+- The cell list's change after the freeze is checked against its old
+  version by a bounded equivalence run of 8 cycles on a reduced cell count
+  (`scripts/equiv/celllist_equiv.sh`), not by an unbounded proof.
 - Revision B, the late change, is not started.
 
 ## Building and testing
@@ -133,8 +134,8 @@ Icarus Verilog, and the stream-out needs KLayout's Python module
 | `make flat-timing`, `make utilization`, `make vt-share` | flat timing and clock across the levels, partition utilization and channel widths, and the SLVT share |
 | `make model` | the Murphi protocol models; `make model-faults` replays their counterexamples |
 
-A clean `make ci` took 23 minutes on this project's 15-core machine at commit
-13f5d33, shared with three flow runs, and passed all eight of its steps. `build/` holds every product and
+A clean `make ci` took 16 minutes on this project's 15-core machine at commit
+4cc34c1, shared with two flow runs, and passed all eight of its steps. `build/` holds every product and
 is not committed. The runs that decided
 something are recorded in [runs/](runs/index.rst).
 
