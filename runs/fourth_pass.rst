@@ -184,5 +184,20 @@ to 668 to 681 ps at SS, against 712 to 730 in T4::
   after balancing: 680.6, 676.2, 668.0, 672.6, 668.7, top 678.0 ps
 
 After its repair setup was -85.0 ps (TNS -12.49 ns) and hold -10.4 ps at
-SS and -55.7 ps at FF. The balance is struck at SS only; how far the
-branches part at FF was not measured in this run.
+SS and -55.7 ps at FF. The balance is struck at SS only. The FF misses
+are the top's inputs that run straight into a partition pin (slot-channel
+request data into the slices, torus receive data into the exchange):
+2,646 endpoints, and the functional hold repair inserted no buffer on
+them ("unable to repair all hold checks within margin"). The worst::
+
+  sc3_req_data[184] -> g_slice[3].slice/sc_req_data[184], FF
+  input delay 0 at the reference clock arrival       378.2 ps
+  slice 3's clock pin                                  283.0 ps
+  the slice view's hold time at that pin               144.3 ps
+  slack                                                -55.7 ps
+
+At SS slice 3's registers and the top's average out equal (668.7 against
+678.0 ps); at FF slice 3's pin at 283.0 ps plus its own mean of 190.7 ps
+puts its registers some 95 ps after the reference. Slice 3's branch is
+nearly all trunk wire and one delay buffer; the top's reference stands
+behind five delay buffers and its own tree.
