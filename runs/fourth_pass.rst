@@ -201,3 +201,31 @@ At SS slice 3's registers and the top's average out equal (668.7 against
 puts its registers some 95 ps after the reference. Slice 3's branch is
 nearly all trunk wire and one delay buffer; the top's reference stands
 behind five delay buffers and its own tree.
+
+The exchange's detailed route (D3)
+==================================
+
+The detailed route of R18 ended with no violation after 55 minutes at 8
+threads (iteration 0 left 23,051, iteration 1 4,685, then 159, 9 and 0),
+the exchange's first detailed route.
+
+The top's global route (R19)
+============================
+
+The top's global-route stage on T7 converged with no overflow at each of
+its routes. Before repair setup was -445.6 ps, on the arrival data
+registers fed from the exchange's arrival outputs, whose last net had a
+381 ps wire (slew 1.1 ns) before the repair buffered it; hold -32.5 ps at
+SS and -32.7 ps at FF. After repair setup was -152.5 ps (TNS -30.4 ns) and
+hold -1.1 ps at SS, -24.4 ps at FF. The worst path::
+
+  exchange/clk (pin)                           283.3 ps
+  exchange/arr4_valid (the view's clock to output: 497.2)   780.5
+  steering select logic, 16 cells              1461.9
+  wire9449 (BUFx16f, 47 fF, 117.6 ps of wire)  1645.7 at arr_data[138]_reg/D
+  arr_data[138]_reg/CLK                        565.0 + 1000, setup 41.9
+  slack                                        -152.5
+
+The exchange's clock to output of 497 ps is its own tree (356.5 ps on
+its view) and its output logic; the top's registers stand 282 ps after
+the exchange's pin.
