@@ -229,3 +229,10 @@ hold -1.1 ps at SS, -24.4 ps at FF. The worst path::
 The exchange's clock to output of 497 ps is its own tree (356.5 ps on
 its view) and its output logic; the top's registers stand 282 ps after
 the exchange's pin.
+
+The top's detailed route (D4)
+=============================
+
+The detailed route of R19, the top's first, ended with no violation
+(its last iterations ending at 3, 3 and 0 violations) in 33 minutes of routing at 8 threads,
+beside the exchange's ECO.

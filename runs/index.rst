@@ -86,6 +86,9 @@ C12    4cc34c1     amu             clock tree       -48.2     -2.81      +4.0 / 
 R18    48bd281     amu_exchange    global route     -179.7    -17.40     +0.6 / -15.8   0         -      31,899 core     fourth_pass.rst
 T7     4cc34c1     amu             clock trunk      -85.0     -12.49     -10.4 / -55.7  -         -      107,495 die     fourth_pass.rst
 W5     4cc34c1     amu_slice       whole sign-off   -55.8     -2.58      +1.2 FF        -         0      11,315 core     fourth_pass.rst
+D3     48bd281     amu_exchange    detailed route   -         -          -              -         0      31,899 core     fourth_pass.rst
+R19    4cc34c1     amu             global route     -152.5    -30.38     -1.1 / -24.4   0         -      107,495 die     fourth_pass.rst
+D4     4cc34c1     amu             detailed route   -         -          -              -         0      107,495 die     fourth_pass.rst
 =====  ==========  ==============  ===============  ========  =========  =============  ========  =====  ==============  ======================
 
 C1 and the placements of P6 are the clock-tree and placement stages of the
