@@ -23,8 +23,9 @@ cell list and register block (b03d33e, made after the freeze at d4e16c1 for the
 placement report's worst paths). The slice's second ECO (E3) had a whole
 `signoff run` in both modes (W5: SIGNOFF OPEN, 25 checks passed, open
 setup -55.8 ps at SS and 46 slew pins on one net; hold passes). The
-exchange's global route now converges with no overflow (R18), and the top
-has reached its global route on the new clock trunk. The misses stand in
+exchange's global route now converges with no overflow (R18), and both the
+exchange and the top have had their first detailed routes, each ending
+with no violation (D3, D4). The misses stand in
 [signoff/pending](signoff/pending) with their figures. Each figure below
 names its run, and [runs/index.rst](runs/index.rst) gives the commit of
 each run; the slice's layout of E3 and W5 comes from the flow at 06c1343.
@@ -34,9 +35,9 @@ each run; the slice's layout of E3 and W5 comes from the flow at 06c1343.
 | Setup at SS with 5% OCV, after placement | -50 ps (about 5% of the period) | slice -21.7 ps, exchange -31.7 ps, top -33.7 ps | P6, P14, P15 |
 | Setup at SS, after the clock tree | 0 ps | slice -2.7 ps, exchange -78.9 ps, top -48.2 ps after its tree and -85.0 ps after its trunk | C7, C11, C12, T7 |
 | Hold at SS and FF, after the clock tree | 0 ps | slice -0.5 / -4.0 ps, exchange -0.9 / -5.5 ps, top +4.0 / -3.9 ps (-10.4 / -55.7 ps after its trunk) | C7, C11, C12, T7 |
-| Setup and hold after global routing and repair | 0 ps | slice -28.9 ps, hold -9.7 / -21.1 ps; exchange -179.7 ps, hold +0.6 / -15.8 ps | R13, R18 |
-| Global routing overflow | none (the exchange may leave 400 to the detailed router) | slice 0, exchange 0 | R13, R18 |
-| Detailed routing and DRC | no violation | slice: the router ends with 0 after its route and after each ECO; sign-off's router check and DRC find none on E3's layout | D2, E3, W5 |
+| Setup and hold after global routing and repair | 0 ps | slice -28.9 ps, hold -9.7 / -21.1 ps; exchange -179.7 ps, hold +0.6 / -15.8 ps; top -152.5 ps, hold -1.1 / -24.4 ps | R13, R18, R19 |
+| Global routing overflow | none (the exchange may leave 400 to the detailed router) | slice 0, exchange 0, top 0 | R13, R18, R19 |
+| Detailed routing and DRC | no violation | every level's first detailed route ends with 0 router violations (slice D2, exchange D3, top D4), and the slice's after each ECO; sign-off's router check and DRC find none on the slice's E3 layout | D2, D3, D4, E3, W5 |
 | Setup and hold, signed off (extracted, both modes) | 0 ps | slice -55.8 ps setup at SS (190 of 12,195 endpoints), outputs -14.5 ps; hold passes (+1.2 ps at FF) | W5 |
 | Port budgets: slot channels, register port, torus | 400 ps, 2.25 ns, 450 ps (550 ps in revision B) | written into the SDC, torus at 550 ps; early sign-off passes at every level | CI |
 | Clock insertion delay and skew, flat | 590 ps, 100 ps | not met: the trunk balances every partition's mean register arrival and the top's to 668 to 681 ps at SS on the platform's clock estimate; the slice's own port skew is 41 ps at SS (limit 50) | T7, W2 |
@@ -90,8 +91,11 @@ Open:
   ran.
 - Top: its tree is at -48.2 ps (C12); after the trunk and its repair setup
   is -85.0 ps and hold -55.7 ps at FF (T7), as the trunk balances at SS
-  only. Its global route converges with no overflow (R19); the stages after
-  it and its GDS, which needs the partitions' GDS, are still to run.
+  only, and the hold repair does not buffer the inputs that run straight
+  into partition pins. Its global route converges with no overflow and
+  ends at -152.5 ps, hold -24.4 ps at FF (R19), on the exchange's arrival
+  outputs into the steering; its detailed route ends with no violation
+  (D4). Its GDS needs the partitions' GDS.
 - Clock: the flat insertion delay is about 680 ps at the mean on the
   placement estimate (T7) against 590 ps: the exchange's own tree takes
   356 ps and the slices' 289 ps, and the trunk 276 ps to the exchange's
