@@ -236,3 +236,25 @@ The top's detailed route (D4)
 The detailed route of R19, the top's first, ended with no violation
 (its last iterations ending at 3, 3 and 0 violations) in 33 minutes of routing at 8 threads,
 beside the exchange's ECO.
+
+The top's hold ECO and finishing stage (E4)
+===========================================
+
+The ECO stage on D4 read the top's extracted parasitics (with the
+partitions' clock-tree views): setup -215.2 ps at SS, hold +0.5 ps at SS
+and -31.5 ps at FF. Its slew repair found 139 violations and inserted 138
+buffers; its hold repairs found 2,094 and 1,869 endpoints short in the
+two modes and inserted 5 and 10 buffers, and 45 scan inputs took delay
+cells. The detailed route of the whole top after it ended with no
+violation (13,198, 3,307, then 2 and 0). The finishing stage read setup
+-218.3 ps (TNS -53.21 ns) on the arrival data registers fed from the
+exchange, hold +2.8 ps at SS and -31.0 ps at FF, and one pin over the slew
+limit (arr_data[333]_reg/D, 429 ps). It wrote the top's final database;
+its GDS waits for the exchange's.
+
+The exchange's ECO on D3 was still routing at this landing: its slew
+repair inserted 558 buffers, its hold repairs 225 and more, 503 scan
+inputs took delay cells, 8,661 nets changed, and the detailed route of the
+whole exchange after it stood at 37,672, 17,833 and 17,962 violations
+after its first three iterations, where D3 had fallen from 23,051 to 4,685
+and 159. It was stopped before landing and wrote nothing.

@@ -89,6 +89,7 @@ W5     4cc34c1     amu_slice       whole sign-off   -55.8     -2.58      +1.2 FF
 D3     48bd281     amu_exchange    detailed route   -         -          -              -         0      31,899 core     fourth_pass.rst
 R19    4cc34c1     amu             global route     -152.5    -30.38     -1.1 / -24.4   0         -      107,495 die     fourth_pass.rst
 D4     4cc34c1     amu             detailed route   -         -          -              -         0      107,495 die     fourth_pass.rst
+E4     4cc34c1     amu             hold ECO, final  -218.3    -53.21     +2.8 / -31.0   -         0      107,495 die     fourth_pass.rst
 =====  ==========  ==============  ===============  ========  =========  =============  ========  =====  ==============  ======================
 
 C1 and the placements of P6 are the clock-tree and placement stages of the
