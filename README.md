@@ -25,7 +25,8 @@ placement report's worst paths). The slice's second ECO (E3) had a whole
 setup -55.8 ps at SS and 46 slew pins on one net; hold passes). The
 exchange's global route now converges with no overflow (R18), and both the
 exchange and the top have had their first detailed routes, each ending
-with no violation (D3, D4). The misses stand in
+with no violation (D3, D4); the top has its first final database (E4),
+while the exchange's ECO route was still converging at this landing. The misses stand in
 [signoff/pending](signoff/pending) with their figures. Each figure below
 names its run, and [runs/index.rst](runs/index.rst) gives the commit of
 each run; the slice's layout of E3 and W5 comes from the flow at 06c1343.
@@ -86,16 +87,20 @@ Open:
   SS, from the node coordinates through the header parity's XNOR chain to
   the queues' write data, whose clocks stand 170 ps before the register
   mean on the routed estimate (60 ps on the placement estimate, where the
-  tree stage sets them); hold -15.8 ps at FF. Its detailed route, ECO and
-  GDS are in [runs/fourth_pass.rst](runs/fourth_pass.rst) as far as they
-  ran.
+  tree stage sets them); hold -15.8 ps at FF. Its detailed route ends
+  with no violation (D3); the route after its hold ECO (558 slew and some
+  hundreds of hold buffers, 503 scan-input delay cells) stood at 17,962
+  violations after three iterations and was stopped before this landing,
+  so the exchange has no GDS yet.
 - Top: its tree is at -48.2 ps (C12); after the trunk and its repair setup
   is -85.0 ps and hold -55.7 ps at FF (T7), as the trunk balances at SS
   only, and the hold repair does not buffer the inputs that run straight
   into partition pins. Its global route converges with no overflow and
   ends at -152.5 ps, hold -24.4 ps at FF (R19), on the exchange's arrival
   outputs into the steering; its detailed route ends with no violation
-  (D4). Its GDS needs the partitions' GDS.
+  (D4). After its hold ECO and a second detailed route with no violation,
+  the finishing stage reads -218.3 ps and hold -31.0 ps at FF (E4). Its
+  GDS needs the partitions' GDS.
 - Clock: the flat insertion delay is about 680 ps at the mean on the
   placement estimate (T7) against 590 ps: the exchange's own tree takes
   356 ps and the slices' 289 ps, and the trunk 276 ps to the exchange's
@@ -139,7 +144,9 @@ Icarus Verilog, and the stream-out needs KLayout's Python module
 | `make model` | the Murphi protocol models; `make model-faults` replays their counterexamples |
 
 A clean `make ci` took 16 minutes on this project's 15-core machine at commit
-4cc34c1, shared with two flow runs, and passed all eight of its steps. `build/` holds every product and
+4cc34c1, shared with two flow runs, and passed all eight of its steps; the
+commits after it change documents, run records, `signoff/pending` and
+`scripts/xcheck.sh`, which CI does not run. `build/` holds every product and
 is not committed. The runs that decided
 something are recorded in [runs/](runs/index.rst).
 
