@@ -55,7 +55,7 @@ each run; the slice's layout of E3 and W5 comes from the flow at 06c1343.
 | Cell lists after the last arrival | at most 700 cycles | 613 | B3 |
 | Placed cells | about 115,000 | 148,000 at synthesis (slice 22,210 x 4, exchange 40,578, top 18,531); the routed slice holds 27,087 | S2, W2 |
 | SRAM macros | 24 | 24 | S1 |
-| Scan chains under 1,000 flip-flops, one clock each | | 44 chains, at most 993 flip-flops; the scan shift simulation passes on the slice's routed netlist of E3 (6 chains) and on the first pass's clock-tree databases of the others | E3, C1 |
+| Scan chains under 1,000 flip-flops, one clock each | | 44 chains, at most 993 flip-flops; the scan shift simulation passes on the slice's routed netlist of E3 (6 chains), on the top's of E4 (its own 6 chains, 76 to 903 flip-flops) and on the first pass's clock-tree database of the exchange | E3, E4, C1 |
 | No control output unknown after reset (four-state) | | none of 22 in 636 cycles, on the RTL of b03d33e (`make xcheck` at c3cac56) | - |
 | Mutants caught (sign-off tool) | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | B3 |
 | Coverage of lines and branches | 90% | 100% of lines, 99.8% of branches | B3 |
