@@ -64,7 +64,9 @@ The top's picture above is P15's placement (the partitions' views of C7
 and C11); the list register files stand level with the slices they serve,
 and the exchange fills the east edge. The slice's routed layout of E3 is
 [runs/amu_slice_routed.png](runs/amu_slice_routed.png), the exchange's
-placement of P14 [runs/amu_exchange_placed.png](runs/amu_exchange_placed.png).
+placement of P14 [runs/amu_exchange_placed.png](runs/amu_exchange_placed.png),
+and the top's final layout of E4, the partitions drawn as their abstracts,
+[runs/amu_routed.png](runs/amu_routed.png).
 
 ## Open items
 
