@@ -250,7 +250,10 @@ violation (13,198, 3,307, then 2 and 0). The finishing stage read setup
 -218.3 ps (TNS -53.21 ns) on the arrival data registers fed from the
 exchange, hold +2.8 ps at SS and -31.0 ps at FF, and one pin over the slew
 limit (arr_data[333]_reg/D, 429 ps). It wrote the top's final database;
-its GDS waits for the exchange's.
+its GDS waits for the exchange's. The scan shift simulation passes on its
+netlist: 44 chains at the top's ports, the top's own 6 with 76 to 903
+flip-flops and the partitions' through their scan pins, 4 flip-flops with
+an asynchronous reset off the chains (``runs/amu_routed.png``).
 
 The exchange's ECO on D3 was still routing at this landing: its slew
 repair inserted 558 buffers, its hold repairs 225 and more, 503 scan
