@@ -258,6 +258,6 @@ an asynchronous reset off the chains (``runs/amu_routed.png``).
 The exchange's ECO on D3 was still routing at this landing: its slew
 repair inserted 558 buffers, its hold repairs 225 and more, 503 scan
 inputs took delay cells, 8,661 nets changed, and the detailed route of the
-whole exchange after it stood at 37,672, 17,833 and 17,962 violations
-after its first three iterations, where D3 had fallen from 23,051 to 4,685
-and 159. It was stopped before landing and wrote nothing.
+whole exchange after it stood at 37,672, 17,833, 17,962 and 11,999
+violations after its first four iterations, where D3 had fallen from
+23,051 to 4,685 and 159. It was stopped before landing and wrote nothing.

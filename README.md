@@ -91,8 +91,8 @@ Open:
   mean on the routed estimate (60 ps on the placement estimate, where the
   tree stage sets them); hold -15.8 ps at FF. Its detailed route ends
   with no violation (D3); the route after its hold ECO (558 slew and some
-  hundreds of hold buffers, 503 scan-input delay cells) stood at 17,962
-  violations after three iterations and was stopped before this landing,
+  hundreds of hold buffers, 503 scan-input delay cells) stood at 11,999
+  violations after four iterations and was stopped before this landing,
   so the exchange has no GDS yet.
 - Top: its tree is at -48.2 ps (C12); after the trunk and its repair setup
   is -85.0 ps and hold -55.7 ps at FF (T7), as the trunk balances at SS
