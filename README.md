@@ -145,10 +145,9 @@ Icarus Verilog, and the stream-out needs KLayout's Python module
 | `make flat-timing`, `make utilization`, `make vt-share` | flat timing and clock across the levels, partition utilization and channel widths, and the SLVT share |
 | `make model` | the Murphi protocol models; `make model-faults` replays their counterexamples |
 
-A clean `make ci` took 16 minutes on this project's 15-core machine at commit
-4cc34c1, shared with two flow runs, and passed all eight of its steps; the
-commits after it change documents, run records, `signoff/pending` and
-`scripts/xcheck.sh`, which CI does not run. `build/` holds every product and
+A clean `make ci` took 15 minutes on this project's 15-core machine at commit
+9abbc9e, and passed all eight of its steps (16 minutes at 4cc34c1, shared
+with two flow runs). `build/` holds every product and
 is not committed. The runs that decided
 something are recorded in [runs/](runs/index.rst).
 
