@@ -48,9 +48,9 @@ fi
 # Icarus can't elaborate parts of the RTL, so Yosys turns it into plain
 # Verilog at word level; bwmuxmap writes the bit-wise multiplexers of
 # indexed writes into packed arrays (the cell list's read queues) as
-# gates, which Icarus has no model for as cells. The clock gate stays a black box so that Icarus
-# runs the four-state model beside the bench, and no register is given an
-# initial value.
+# gates, which Icarus has no model for as cells. The clock gate stays a
+# black box so that Icarus runs the four-state model beside the bench, and
+# no register is given an initial value.
 sources=$(for file in $rtl_files $models; do echo "$work/source/$file"; done)
 cat > "$work/convert.ys" << EOF
 read_slang --top amu --blackboxed-module ICGx2_ASAP7_75t_R $(echo $sources) tests/xcheck_cells.v
