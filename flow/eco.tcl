@@ -64,8 +64,21 @@ proc net_signatures {} {
   return $signatures
 }
 
+# The changed nets get new guides: by default from an incremental route of
+# those nets alone, with every other guide kept. A level may route every
+# net afresh instead (ECO_REROUTE=fresh, set per level in flow.mk): the
+# exchange's incremental guides for its 8,661 changed nets led the detailed
+# router from 37,672 violations to 11,999 in four iterations (about 75
+# minutes), where its first route along fresh guides had 23,051 after one
+# iteration and none after 55 minutes (D3).
+set reroute $::env(ECO_REROUTE)
+if { $reroute ni {incremental fresh} } {
+  error "ECO_REROUTE must be incremental or fresh, not $reroute"
+}
 set before [net_signatures]
-global_route -start_incremental
+if { $reroute == "incremental" } {
+  global_route -start_incremental
+}
 # Slew and capacitance first: the slice's first routed database left 90
 # pins over the 320 ps slew limit at SS in sign-off's extraction. Sign-off
 # times the slow corner at maximum RC, this stage at nominal: with a margin
@@ -117,8 +130,8 @@ set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 
-# The changed nets get new guides. Every signal wire then goes, and the
-# detailed router routes the whole level again along the guides: with only
+# Every signal wire then goes, and the detailed router routes the whole
+# level again along the guides: with only
 # the changed nets' wires removed (3,366 in the slice), its first iteration
 # ended with over a million violations (second ECO of the slice).
 set changed 0
@@ -130,11 +143,25 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $changed nets changed or new"
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt -allow_congestion
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
+proc destroy_signal_wires {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+}
+file delete $reports/congestion_eco.rpt
+if { $reroute == "incremental" } {
+  global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt -allow_congestion
+  destroy_signal_wires
+} else {
+  # The wires go first: the global router leaves a net that has wires as it
+  # is (1,527 of 64,720 nets routed in the first try, the new ones).
+  destroy_signal_wires
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+  set_global_routing_layer_adjustment M2-$top_layer 0.25
+  global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_eco.rpt \
+    -verbose -allow_congestion
 }
 
 route_detailed $reports/eco_route_drc.rpt
