@@ -1,4 +1,21 @@
 name,figure,value
+amu_exchange,bench_arrival_latency,4
+amu_exchange,bench_arrival_rate,4
+amu_exchange,bench_list_latency,613
+amu_exchange,bench_read_latency,4
+amu_exchange,bench_scan_cycles,256
+amu_exchange,cell_area_um2,9977.39
+amu_exchange,core_area_um2,31898.7
+amu_exchange,die_area_um2,32845.8
+amu_exchange,excepted_endpoints,0
+amu_exchange,exceptions,4
+amu_exchange,hold_slack_ns,-0.023859
+amu_exchange,period_ns,1
+amu_exchange,power_mw,53.4847
+amu_exchange,setup_slack_ns,-0.223442
+amu_exchange,synth_cells,40578
+amu_exchange,timed_endpoints,62554
+amu_exchange,wire_length_um,808683
 amu_slice,bench_arrival_latency,4
 amu_slice,bench_arrival_rate,4
 amu_slice,bench_list_latency,613
