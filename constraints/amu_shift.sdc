@@ -84,12 +84,7 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cl
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
-# Asynchronous resets
-# The reset synchronizers are no scan flops and keep their asynchronous clears in shift. We bound each reset pin to
-# one core period and cut hold, as in functional mode.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
-set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
-
-# The register reset forces reg_ack low straight from its pin, asynchronously to clk_reg, and a bound of one core
-# period can't hold against the port's own budget, so this one pin-to-pin path is left untimed.
-set_false_path -from [get_ports rst_reg_n] -to [get_ports reg_ack]
+# Resets
+# The tester holds both resets released while it shifts. A bound of one core period from the reset pins, as in
+# functional mode, can't hold against the tester's 2.5 ns output budget on the reset-gated transfer outputs.
+set_case_analysis 1 [get_ports {rst_core_n rst_reg_n}]

@@ -3,13 +3,16 @@
 # The package puts a 16 um bump every 43.2 um each way over the block,
 # VDD and VSS in a checkerboard, with the bump columns over every second
 # pair of M9 straps. Each bump feeds the M9 straps of its net that pass
-# under it, at the bump's centre line, so the drop analysis sees the straps
-# fed where the bumps stand and nowhere else.
+# under it along the pad's whole length, one point every 4 um, so the drop
+# analysis sees the straps fed where the bumps stand and nowhere else. A
+# single point at the pad's centre (the first version) crowded each bump's
+# current into 1.6 um of strap: 9.3% of drop at the top (W8).
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set pitch 43200
 set half_pad 8000
+set step 4000
 
 proc straps_of { net_name } {
   set found {}
@@ -45,8 +48,12 @@ for { set y [expr { [$die yMin] + $pitch / 2 }] } { $y < [$die yMax] } { incr y 
     foreach strap [straps_of $net] {
       lassign $strap x0 y0 x1 y1
       set centre [expr { ($x0 + $x1) / 2 }]
-      if { abs($centre - $x) <= $half_pad && $y >= $y0 && $y <= $y1 } {
-        dict lappend points $net [format {["M9", %.3f, %.3f]} [expr { $centre / 1000.0 }] [expr { $y / 1000.0 }]]
+      if { abs($centre - $x) <= $half_pad } {
+        for { set along [expr { $y - $half_pad }] } { $along <= $y + $half_pad } { incr along $step } {
+          if { $along >= $y0 && $along <= $y1 } {
+            dict lappend points $net [format {["M9", %.3f, %.3f]} [expr { $centre / 1000.0 }] [expr { $along / 1000.0 }]]
+          }
+        }
       }
     }
     incr column
