@@ -90,6 +90,11 @@ D3     48bd281     amu_exchange    detailed route   -         -          -      
 R19    4cc34c1     amu             global route     -152.5    -30.38     -1.1 / -24.4   0         -      107,495 die     fourth_pass.rst
 D4     4cc34c1     amu             detailed route   -         -          -              -         0      107,495 die     fourth_pass.rst
 E4     4cc34c1     amu             hold ECO, final  -218.3    -53.21     +2.8 / -31.0   -         0      107,495 die     fourth_pass.rst
+E5     ddf4c6e     amu_exchange    hold ECO, GDS    -237.2    -20.99     -19.4 / -23.2  0         0      31,899 core     fifth_pass.rst
+W6     ddf4c6e     amu_exchange    whole sign-off   -223.4    -1.62      -23.9 FF       -         0      31,899 core     fifth_pass.rst
+W7     ddf4c6e     amu_slice       whole sign-off   -55.8     -2.58      +1.2 FF        -         0      11,315 core     fifth_pass.rst
+W8     261eae8     amu             whole sign-off   -218.3    -53.11     -44.3 FF       -         0      107,495 die     fifth_pass.rst
+F1     261eae8     all             flat timing      -426.3    -79.57     -27.4 / -25.5  -         -      107,495 die     fifth_pass.rst
 =====  ==========  ==============  ===============  ========  =========  =============  ========  =====  ==============  ======================
 
 C1 and the placements of P6 are the clock-tree and placement stages of the
@@ -144,3 +149,13 @@ top with a changed trunk script); its output was checked and renamed by
 hand as make's recipe does, and the exchange's make went on from it. W5 is
 the whole sign-off of E3; its figures are the ones in ``signoff.csv``.
 
+E5 is the exchange's ECO with a fresh global route of every net; the
+slice's and the top's ECO stages ran again in the same pass (their script
+changed) and gave E3's and E4's figures. W6 to W8 are whole sign-off runs
+with ``--record``; W6 and W7 ran with the pending rows of the last pass,
+and W8 after the top's stale rows were removed. Their WNS and TNS columns
+are sign-off's functional setup at SS, and the hold column its worst hold;
+W8's recorded setup figure (-1.92 ns) is the shift outputs' miss that the
+shift SDC's change after it removed. F1 is the
+project's flat timing (``make flat-timing``) on the three levels' sign-off
+netlists and parasitics of W6 to W8: setup at SS, hold at SS / FF.

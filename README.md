@@ -16,20 +16,23 @@ in [doc/interface.rst](doc/interface.rst), and chip integration notes are in
 
 ## Status
 
-Nothing is signed off. In the fourth pass ([runs/fourth_pass.rst](runs/fourth_pass.rst))
-every level placed within the -50 ps budget for the first time (slice
--21.7 ps, exchange -31.7 ps, top -33.7 ps), after an RTL change in the top's
-cell list and register block (b03d33e, made after the freeze at d4e16c1 for the
-placement report's worst paths). The slice's second ECO (E3) had a whole
-`signoff run` in both modes (W5: SIGNOFF OPEN, 25 checks passed, open
-setup -55.8 ps at SS and 46 slew pins on one net; hold passes). The
-exchange's global route now converges with no overflow (R18), and both the
-exchange and the top have had their first detailed routes, each ending
-with no violation (D3, D4); the top has its first final database (E4),
-while the exchange's ECO route was still converging at this landing. The misses stand in
-[signoff/pending](signoff/pending) with their figures. Each figure below
-names its run, and [runs/index.rst](runs/index.rst) gives the commit of
-each run; the slice's layout of E3 and W5 comes from the flow at 06c1343.
+Nothing is signed off. In the fifth pass ([runs/fifth_pass.rst](runs/fifth_pass.rst))
+every level reached GDS and a whole `signoff run` in both modes at SS, TT
+and FF: the slice (W7, on E3's layout), the exchange (W6, on its first
+final layout E5) and the top with both partitions' GDS merged (W8). All
+three are SIGNOFF OPEN or FAIL. The slice misses setup by 55.8 ps and the
+slew limit on one net; the exchange misses setup by 223.4 ps, hold by
+23.9 ps, port skew and slew; the top misses setup by 218.3 ps and hold by
+44.3 ps at FF, IR drop (4.1% after the bump model's fix, 2% allowed) and
+LVS, where 7 of its wires short into the slices' own routes because the
+slices' abstracts come from their clock-tree databases. The project's flat
+timing, flat clock and utilization checks fail (F1); the SLVT share, the
+scan shift simulation at every level and the four-state check pass. The
+misses stand in [signoff/pending](signoff/pending) with their figures.
+Each figure below names its run, and [runs/index.rst](runs/index.rst)
+gives the commit of each run; the layouts of W6 to W8 come from the flow
+at ddf4c6e (the slice's and the top's databases are those of 06c1343 and
+4cc34c1, which that flow rebuilds unchanged).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -38,80 +41,79 @@ each run; the slice's layout of E3 and W5 comes from the flow at 06c1343.
 | Hold at SS and FF, after the clock tree | 0 ps | slice -0.5 / -4.0 ps, exchange -0.9 / -5.5 ps, top +4.0 / -3.9 ps (-10.4 / -55.7 ps after its trunk) | C7, C11, C12, T7 |
 | Setup and hold after global routing and repair | 0 ps | slice -28.9 ps, hold -9.7 / -21.1 ps; exchange -179.7 ps, hold +0.6 / -15.8 ps; top -152.5 ps, hold -1.1 / -24.4 ps | R13, R18, R19 |
 | Global routing overflow | none (the exchange may leave 400 to the detailed router) | slice 0, exchange 0, top 0 | R13, R18, R19 |
-| Detailed routing and DRC | no violation | every level's first detailed route ends with 0 router violations (slice D2, exchange D3, top D4), and the slice's after each ECO; sign-off's router check and DRC find none on the slice's E3 layout | D2, D3, D4, E3, W5 |
-| Setup and hold, signed off (extracted, both modes) | 0 ps | slice -55.8 ps setup at SS (190 of 12,195 endpoints), outputs -14.5 ps; hold passes (+1.2 ps at FF) | W5 |
+| Detailed routing and DRC | no violation | every level's routes before and after its ECO end with 0 router violations (exchange E5 after a fresh global route of every net); sign-off's router check passes at every level, and its DRC deck finds nothing it judges on the slice, the exchange (70 of 350 windows) and the top (219 of 1,092 windows) | D2, D3, D4, E3, E4, E5, W6 to W8 |
+| Setup and hold, signed off (extracted, both modes) | 0 ps | slice -55.8 ps at SS (190 endpoints), hold +1.2 ps; exchange -223.4 ps (node coordinates into the queues' write data), outputs -117.0 ps, hold -23.9 ps at FF (552 scan inputs); top, on the partitions' views, -218.3 ps (the exchange's arrival outputs into the steering), hold -44.3 ps at FF (inputs straight into partition pins) | W7, W6, W8 |
 | Port budgets: slot channels, register port, torus | 400 ps, 2.25 ns, 450 ps (550 ps in revision B) | written into the SDC, torus at 550 ps; early sign-off passes at every level | CI |
-| Clock insertion delay and skew, flat | 590 ps, 100 ps | not met: the trunk balances every partition's mean register arrival and the top's to 668 to 681 ps at SS on the platform's clock estimate; the slice's own port skew is 41 ps at SS (limit 50) | T7, W2 |
-| SLVT share of cells | at most 28% | 0%: the flow uses LVT only | C1 |
-| Utilization at the floorplan: slices, exchange | 54%, 52% | 54.0%, 52.0%; after placement 55.8% of the exchange's core (P14); the routed slice holds 27,087 cells at 61.3% of its core | P6, P8, P14, W2 |
+| Clock insertion delay and skew, flat | 590 ps, 100 ps | not met: 779.5 ps and 229.7 ps at SS (513.4 and 175.8 ps at FF), from the top's list register files to the exchange's arrival data registers; the exchange's own port skew is 95.4 ps at SS (limit 50), the slice's passes | F1, W6, W7 |
+| SLVT share of cells | at most 28% | 0.0%: 14 SLVT cells (the clock trunk) of 193,668 in the final layouts (`make vt-share`) | F1 |
+| Utilization: slices, exchange | 54%, 52% | 54.0%, 52.0% at the floorplan; on the final layouts 61.7% and 60.9% of the cores, 54.7% and 52.8% without repair buffers, so `make utilization` fails (3 points allowed) | P6, F1 |
 | Outline and keep-out | 1.6:1, a fifth of the width | top 259.2 x 414.72 um (107,495 um2), slice 123.984 x 95.04 um, exchange 95.04 x 345.6 um, keep-out 51.84 um square at the south-east | P6 |
-| Plain channels between partitions | at most 12 um | 8.64 um | P6 |
-| Static IR drop per rail | 3% (2% top, 1% partitions) | slice 0.40% on VSS, 0.32% on VDD; the others not routed | W2 |
-| Power at TT, workload run | | slice 28.15 mW, 23.36 mW of it in its SRAMs | W2 |
+| Plain channels between partitions | at most 12 um | 8.64 um, the widest of 12 on the final layout | F1 |
+| Static IR drop per rail | 3% (2% top, 1% partitions) | slice 0.40% (VSS), exchange 0.37%; top 4.13% (VDD) with each bump fed along its pad, 9.26% in W8 with one point a bump and the exchange's power left out | W7, W6, W8 |
+| Power at TT, workload run | | slice 28.15 mW (23.36 mW in its SRAMs), exchange 53.5 mW | W7, W6 |
 | Scan of a full box | 256 cycles | 256 | B3 |
 | Arrivals absorbed | 4 per cycle | 4.000 | B3 |
 | Slot-channel read latency | at most 6 cycles | 4 | B3 |
 | Arrival latency | at most 7 cycles | 4 | B3 |
 | Cell lists after the last arrival | at most 700 cycles | 613 | B3 |
-| Placed cells | about 115,000 | 148,000 at synthesis (slice 22,210 x 4, exchange 40,578, top 18,531); the routed slice holds 27,087 | S2, W2 |
+| Placed cells | about 115,000 | 193,668 in the final layouts (slice 27,461 x 4, exchange 60,778, top 23,046), 148,000 at synthesis | F1, S2 |
 | SRAM macros | 24 | 24 | S1 |
-| Scan chains under 1,000 flip-flops, one clock each | | 44 chains, at most 993 flip-flops; the scan shift simulation passes on the slice's routed netlist of E3 (6 chains), on the top's of E4 (its own 6 chains, 76 to 903 flip-flops) and on the first pass's clock-tree database of the exchange | E3, E4, C1 |
+| Scan chains under 1,000 flip-flops, one clock each | | 44 chains, at most 993 flip-flops; the scan shift simulation passes on every level's final netlist (slice 6 chains, exchange 14, top its own 6 and the partitions' through their pins) | E3, E5, E4 |
 | No control output unknown after reset (four-state) | | none of 22 in 636 cycles, on the RTL of b03d33e (`make xcheck` at c3cac56) | - |
 | Mutants caught (sign-off tool) | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | B3 |
 | Coverage of lines and branches | 90% | 100% of lines, 99.8% of branches | B3 |
 
 The top's picture above is P15's placement (the partitions' views of C7
 and C11); the list register files stand level with the slices they serve,
-and the exchange fills the east edge. The slice's routed layout of E3 is
-[runs/amu_slice_routed.png](runs/amu_slice_routed.png), the exchange's
-placement of P14 [runs/amu_exchange_placed.png](runs/amu_exchange_placed.png),
-and the top's final layout of E4, the partitions drawn as their abstracts,
-[runs/amu_routed.png](runs/amu_routed.png).
+and the exchange fills the east edge. The final layouts are
+[runs/amu_slice_routed.png](runs/amu_slice_routed.png) (E3),
+[runs/amu_exchange_routed.png](runs/amu_exchange_routed.png) (E5) and
+[runs/amu_routed.png](runs/amu_routed.png) (E4, the partitions drawn as
+their abstracts).
 
 ## Open items
 
-Closed in this phase: placement within -50 ps at every level (the top's
-cell-list read path and counters in the RTL, the exchange's channels
-between its queues kept free of cells), the exchange's global route
-without overflow, the slice's hold at sign-off, a clock trunk that climbs
-straight to each partition and SLVT trunk buffers, and the top's clock
-gates balanced against its free registers.
+Closed in this phase: every level's GDS and whole sign-off run in both
+modes, the exchange's ECO route (a fresh global route of every net), the
+project's flat timing, flat clock, utilization and SLVT checks on the final
+layouts, the scan shift simulation on every level's final netlist, and the
+top's crossings (by the layout's register names).
 
 Open:
 
-- Nothing is signed off. The misses of the slice's whole run (W5) and the
-  reasons the other levels have none stand in [signoff/pending](signoff/pending).
-- Slice (W5 on E3): setup misses by 55.8 ps at SS in the allocator's free
-  map from dep_ready (190 endpoints) and by 14.5 ps on 6 departure
-  outputs; 46 pins exceed the 320 ps slew limit at SS, all loads of one
-  BUFx24 net of 92 pins, whose slew the resizer checks at the driver only.
-- Exchange: after its global route and repair (R18) setup is -179.7 ps at
-  SS, from the node coordinates through the header parity's XNOR chain to
-  the queues' write data, whose clocks stand 170 ps before the register
-  mean on the routed estimate (60 ps on the placement estimate, where the
-  tree stage sets them); hold -15.8 ps at FF. Its detailed route ends
-  with no violation (D3); the route after its hold ECO (558 slew and some
-  hundreds of hold buffers, 503 scan-input delay cells) stood at 11,999
-  violations after four iterations and was stopped before this landing,
-  so the exchange has no GDS yet.
-- Top: its tree is at -48.2 ps (C12); after the trunk and its repair setup
-  is -85.0 ps and hold -55.7 ps at FF (T7), as the trunk balances at SS
-  only, and the hold repair does not buffer the inputs that run straight
-  into partition pins. Its global route converges with no overflow and
-  ends at -152.5 ps, hold -24.4 ps at FF (R19), on the exchange's arrival
-  outputs into the steering; its detailed route ends with no violation
-  (D4). After its hold ECO and a second detailed route with no violation,
-  the finishing stage reads -218.3 ps and hold -31.0 ps at FF (E4). Its
-  GDS needs the partitions' GDS.
-- Clock: the flat insertion delay is about 680 ps at the mean on the
-  placement estimate (T7) against 590 ps: the exchange's own tree takes
-  356 ps and the slices' 289 ps, and the trunk 276 ps to the exchange's
-  pin. Inside each partition the tree builder balances clock-gate subtrees
-  only coarsely; the top's gates are balanced by the trunk stage.
+- Nothing is signed off; the misses stand in [signoff/pending](signoff/pending).
+- Slice (W7): setup -55.8 ps at SS in the allocator's free map from
+  dep_ready, outputs -14.5 ps; 46 pins over the slew limit, all loads of
+  one BUFx24 net of 92 pins, whose slew the resizer checks at the driver.
+- Exchange (W6): setup -223.4 ps from the node coordinates through the
+  header parity to the queues' write data, whose clocks arrive 179 ps
+  before the register mean; arrival data outputs -117.0 ps and port skew
+  95.4 ps, as their registers are clocked late; hold -23.9 ps at FF on 552
+  scan inputs, because the ECO's fresh route moved the tree's arrivals
+  after the hold repair had been sized (keeping the clock wires through it
+  was tried and stopped at 146,389 router violations); 43 slew pins.
+- Top (W8): LVS finds 7 shorts between top wires and the slices' own
+  routes. The slices' abstract views come from their clock-tree databases,
+  whose M1 to M5 blockage stops 1.057 um inside the north and south edges,
+  and the top routed there. The views must come from the routed partitions
+  or block the whole die, and the top must be routed again on them. Setup
+  -218.3 ps on the exchange's arrival outputs into the steering; hold
+  -44.3 ps at FF on inputs that run straight into partition pins, with no
+  row beside those nets for a delay cell; IR drop 4.13% against 2% with
+  the bumps fed along their pads (the mesh and its vias into the slices
+  need widening); 24 exchange inputs fed by the slices' constant bits were
+  unconstrained, and the reset-gated outputs missed the shift budget, both
+  mended in the sign-off constraints after W8 (`amu_constants.sdc`, which
+  the flow does not read, and the shift SDC).
+- Flat (F1): setup -426.3 ps at SS on scan inputs timed in functional
+  mode (a 439 ps unbuffered wire from `scan_in[33]` into the exchange),
+  -248.0 ps between registers; hold -27.4 ps at SS and -25.5 ps at FF;
+  insertion 779.5 ps and skew 229.7 ps at SS against 590 and 100.
+- Utilization: 61.7% of the slice's core and 60.9% of the exchange's, the
+  repair buffers included, against 54% and 52%; the design holds 193,668
+  cells against about 115,000.
 - Partition views come from the clock-tree databases with estimated wires,
   so the top's timing at the partition boundary is an estimate.
-- Size: the design is about 29% over the planned 115,000 cells, mainly the
-  exchange's receive, transmit and skid buffers, which the plan fixes.
 - Two boxes that are both full and exchange atoms can deadlock (design review
   S1 and M1). The drain timeout, off after reset, is the only recovery.
 - Two mutants survive at the top (the overflow rule's settling count, and a
