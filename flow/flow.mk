@@ -192,19 +192,20 @@ build/amu/8_clock_trunk.odb: build/amu/keys/clock_trunk.key | build/amu/8_cts.od
 	$(call flow_run,clock_trunk,amu,build/amu/8_cts.odb,$(call openroad_run,clock_trunk))
 
 # partition views, one corner per session
-# A partition's views are meant to come from its finished database and
-# SPEF (VIEW_STAGE finish, final.odb, 11_finish.txt, final.spef). For now
-# both come from the clock-tree database with estimated wires, so the top
-# can start before the partitions are routed, and the exchange does not
-# pass global routing yet (runs/first_full_pass.rst).
-VIEW_STAGE_amu_slice := cts
-VIEW_DATABASE_amu_slice := 8_cts.odb
-VIEW_NEEDS_STAGE_amu_slice := 8_cts.odb
-VIEW_SPEF_amu_slice :=
-VIEW_STAGE_amu_exchange := cts
-VIEW_DATABASE_amu_exchange := 8_cts.odb
-VIEW_NEEDS_STAGE_amu_exchange := 8_cts.odb
-VIEW_SPEF_amu_exchange :=
+# From each partition's finished database and SPEF. Views written from the
+# clock-tree databases let the top start before the partitions were routed,
+# but their blockage ended where the cells did, 1.057 um inside the slice's
+# north and south edges, and the top routed into the slices' own wires
+# there (7 shorts in the top's LVS, W8). A routed database's blockage
+# covers every shape that it holds.
+VIEW_STAGE_amu_slice := finish
+VIEW_DATABASE_amu_slice := final.odb
+VIEW_NEEDS_STAGE_amu_slice := 11_finish.txt
+VIEW_SPEF_amu_slice := build/amu_slice/final.spef
+VIEW_STAGE_amu_exchange := finish
+VIEW_DATABASE_amu_exchange := final.odb
+VIEW_NEEDS_STAGE_amu_exchange := 11_finish.txt
+VIEW_SPEF_amu_exchange := build/amu_exchange/final.spef
 
 define flow_views
 
