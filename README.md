@@ -32,7 +32,9 @@ misses stand in [signoff/pending](signoff/pending) with their figures.
 Each figure below names its run, and [runs/index.rst](runs/index.rst)
 gives the commit of each run; the layouts of W6 to W8 come from the flow
 at ddf4c6e (the slice's and the top's databases are those of 06c1343 and
-4cc34c1, which that flow rebuilds unchanged).
+4cc34c1, which that flow rebuilds unchanged). Since 06cd1ae the flow writes
+the partition views from the finished partitions, so it will build the top
+anew; that top has not been run yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -59,7 +61,7 @@ at ddf4c6e (the slice's and the top's databases are those of 06c1343 and
 | Placed cells | about 115,000 | 193,668 in the final layouts (slice 27,461 x 4, exchange 60,778, top 23,046), 148,000 at synthesis | F1, S2 |
 | SRAM macros | 24 | 24 | S1 |
 | Scan chains under 1,000 flip-flops, one clock each | | 44 chains, at most 993 flip-flops; the scan shift simulation passes on every level's final netlist (slice 6 chains, exchange 14, top its own 6 and the partitions' through their pins) | E3, E5, E4 |
-| No control output unknown after reset (four-state) | | none of 22 in 636 cycles, on the RTL of b03d33e (`make xcheck` at c3cac56) | - |
+| No control output unknown after reset (four-state) | | none of 22 in 636 cycles, on the RTL of b03d33e (`make xcheck` at 06cd1ae) | - |
 | Mutants caught (sign-off tool) | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | B3 |
 | Coverage of lines and branches | 90% | 100% of lines, 99.8% of branches | B3 |
 
@@ -96,7 +98,8 @@ Open:
   routes. The slices' abstract views come from their clock-tree databases,
   whose M1 to M5 blockage stops 1.057 um inside the north and south edges,
   and the top routed there. The views must come from the routed partitions
-  or block the whole die, and the top must be routed again on them. Setup
+  or block the whole die (the flow now takes them from the routed
+  partitions), and the top must be routed again on them. Setup
   -218.3 ps on the exchange's arrival outputs into the steering; hold
   -44.3 ps at FF on inputs that run straight into partition pins, with no
   row beside those nets for a delay cell; IR drop 4.13% against 2% with
@@ -112,8 +115,10 @@ Open:
 - Utilization: 61.7% of the slice's core and 60.9% of the exchange's, the
   repair buffers included, against 54% and 52%; the design holds 193,668
   cells against about 115,000.
-- Partition views come from the clock-tree databases with estimated wires,
-  so the top's timing at the partition boundary is an estimate.
+- The top's recorded layout (E4, W8) was built on partition views from the
+  clock-tree databases, with estimated wires and the short blockage behind
+  W8's LVS shorts. The flow now writes the views from the finished
+  partitions (06cd1ae), and the top has not yet been rebuilt on them.
 - Two boxes that are both full and exchange atoms can deadlock (design review
   S1 and M1). The drain timeout, off after reset, is the only recovery.
 - Two mutants survive at the top (the overflow rule's settling count, and a
@@ -148,8 +153,7 @@ Icarus Verilog, and the stream-out needs KLayout's Python module
 | `make model` | the Murphi protocol models; `make model-faults` replays their counterexamples |
 
 A clean `make ci` took 15 minutes on this project's 15-core machine at commit
-9abbc9e, and passed all eight of its steps (16 minutes at 4cc34c1, shared
-with two flow runs). `build/` holds every product and
+06cd1ae (beside a flow run), and passed all eight of its steps. `build/` holds every product and
 is not committed. The runs that decided
 something are recorded in [runs/](runs/index.rst).
 
