@@ -29,6 +29,9 @@ slices' abstracts come from their clock-tree databases. The project's flat
 timing, flat clock and utilization checks fail (F1); the SLVT share, the
 scan shift simulation at every level and the four-state check pass. The
 misses stand in [signoff/pending](signoff/pending) with their figures.
+The RTL is frozen at d4e16c1 ([doc/plan.rst](doc/plan.rst), RTL freeze);
+one change came after it, b03d33e in the top's cell list and register
+block, for the placement report's worst paths.
 Each figure below names its run, and [runs/index.rst](runs/index.rst)
 gives the commit of each run; the layouts of W6 to W8 come from the flow
 at ddf4c6e (the slice's and the top's databases are those of 06c1343 and
