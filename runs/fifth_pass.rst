@@ -199,3 +199,14 @@ against 54% and 52% within 3 points, so it fails; the 12 plain channels
 are at most 8.64 um wide and pass. ``make vt-share`` passes: 14 SLVT cells
 (the trunk) of 193,668. ``make scan-sim-amu_exchange`` passes on the
 exchange's final netlist: 14 chains of 951 to 964 flip-flops.
+
+The top on the finished partitions' views (P16)
+===============================================
+
+With the views written from the finished partitions (06cd1ae), the
+slice's mean clock arrival behind its pin reads 301.5 ps at SS and the
+exchange's 370.9 ps. The top ran again from its scan swap. Its placement
+stage ends at +1.5 ps at SS with no failing endpoint (P15 on the
+clock-tree views: -33.7 ps), the worst path being the core reset into the
+gated ``sc3_rsp_valid`` output. The top's tree was started on it at this
+landing and had not ended; ``runs/amu_placed.png`` is P16's placement.

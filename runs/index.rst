@@ -95,6 +95,7 @@ W6     ddf4c6e     amu_exchange    whole sign-off   -223.4    -1.62      -23.9 F
 W7     ddf4c6e     amu_slice       whole sign-off   -55.8     -2.58      +1.2 FF        -         0      11,315 core     fifth_pass.rst
 W8     261eae8     amu             whole sign-off   -218.3    -53.11     -44.3 FF       -         0      107,495 die     fifth_pass.rst
 F1     261eae8     all             flat timing      -426.3    -79.57     -27.4 / -25.5  -         -      107,495 die     fifth_pass.rst
+P16    06cd1ae     amu             placement        +1.5      0.00       -              -         -      107,495 die     fifth_pass.rst
 =====  ==========  ==============  ===============  ========  =========  =============  ========  =====  ==============  ======================
 
 C1 and the placements of P6 are the clock-tree and placement stages of the
@@ -159,3 +160,5 @@ W8's recorded setup figure (-1.92 ns) is the shift outputs' miss that the
 shift SDC's change after it removed. F1 is the
 project's flat timing (``make flat-timing``) on the three levels' sign-off
 netlists and parasitics of W6 to W8: setup at SS, hold at SS / FF.
+P16 is the top's placement on the partition views written from the
+finished partitions.

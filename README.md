@@ -41,7 +41,7 @@ anew; that top has not been run yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS with 5% OCV, after placement | -50 ps (about 5% of the period) | slice -21.7 ps, exchange -31.7 ps, top -33.7 ps | P6, P14, P15 |
+| Setup at SS with 5% OCV, after placement | -50 ps (about 5% of the period) | slice -21.7 ps, exchange -31.7 ps, top +1.5 ps on the finished partitions' views (-33.7 ps on the clock-tree views) | P6, P14, P16, P15 |
 | Setup at SS, after the clock tree | 0 ps | slice -2.7 ps, exchange -78.9 ps, top -48.2 ps after its tree and -85.0 ps after its trunk | C7, C11, C12, T7 |
 | Hold at SS and FF, after the clock tree | 0 ps | slice -0.5 / -4.0 ps, exchange -0.9 / -5.5 ps, top +4.0 / -3.9 ps (-10.4 / -55.7 ps after its trunk) | C7, C11, C12, T7 |
 | Setup and hold after global routing and repair | 0 ps | slice -28.9 ps, hold -9.7 / -21.1 ps; exchange -179.7 ps, hold +0.6 / -15.8 ps; top -152.5 ps, hold -1.1 / -24.4 ps | R13, R18, R19 |
@@ -68,8 +68,8 @@ anew; that top has not been run yet.
 | Mutants caught (sign-off tool) | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | B3 |
 | Coverage of lines and branches | 90% | 100% of lines, 99.8% of branches | B3 |
 
-The top's picture above is P15's placement (the partitions' views of C7
-and C11); the list register files stand level with the slices they serve,
+The top's picture above is P16's placement (on the views of the finished
+partitions); the list register files stand level with the slices they serve,
 and the exchange fills the east edge. The final layouts are
 [runs/amu_slice_routed.png](runs/amu_slice_routed.png) (E3),
 [runs/amu_exchange_routed.png](runs/amu_exchange_routed.png) (E5) and
