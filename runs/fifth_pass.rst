@@ -208,5 +208,17 @@ slice's mean clock arrival behind its pin reads 301.5 ps at SS and the
 exchange's 370.9 ps. The top ran again from its scan swap. Its placement
 stage ends at +1.5 ps at SS with no failing endpoint (P15 on the
 clock-tree views: -33.7 ps), the worst path being the core reset into the
-gated ``sc3_rsp_valid`` output. The top's tree was started on it at this
-landing and had not ended; ``runs/amu_placed.png`` is P16's placement.
+gated ``sc3_rsp_valid`` output; ``runs/amu_placed.png`` is P16's
+placement. Its tree (C13) ends at -6.2 ps, hold +4.5 ps at SS and -3.5 ps
+at FF (C12: -48.2 ps). The trunk (T8) balanced the partitions' and the
+top's mean register arrivals to 686 to 701 ps at SS, the target set by
+slice 3 at 690.4 ps, so the flat insertion limit of 590 ps stays out of
+reach with this trunk::
+
+  before balancing   slice 0 449.5, slice 1 526.5, exchange 649.4,
+                     slice 2 616.8, slice 3 690.4, top 495.1 ps
+  after balancing    695.3, 696.5, 685.8, 690.0, 687.7, top 701.4 ps
+
+After its repair setup is -95.2 ps (TNS -30.65 ns) and hold -3.5 ps at SS
+and -57.1 ps at FF, as T7 read on the old views (-85.0 ps, -55.7 ps at
+FF). The global route was not started before this landing.

@@ -96,6 +96,8 @@ W7     ddf4c6e     amu_slice       whole sign-off   -55.8     -2.58      +1.2 FF
 W8     261eae8     amu             whole sign-off   -218.3    -53.11     -44.3 FF       -         0      107,495 die     fifth_pass.rst
 F1     261eae8     all             flat timing      -426.3    -79.57     -27.4 / -25.5  -         -      107,495 die     fifth_pass.rst
 P16    06cd1ae     amu             placement        +1.5      0.00       -              -         -      107,495 die     fifth_pass.rst
+C13    06cd1ae     amu             clock tree       -6.2      -0.06      +4.5 / -3.5    -         -      107,495 die     fifth_pass.rst
+T8     06cd1ae     amu             clock trunk      -95.2     -30.65     -3.5 / -57.1   -         -      107,495 die     fifth_pass.rst
 =====  ==========  ==============  ===============  ========  =========  =============  ========  =====  ==============  ======================
 
 C1 and the placements of P6 are the clock-tree and placement stages of the
@@ -160,5 +162,5 @@ W8's recorded setup figure (-1.92 ns) is the shift outputs' miss that the
 shift SDC's change after it removed. F1 is the
 project's flat timing (``make flat-timing``) on the three levels' sign-off
 netlists and parasitics of W6 to W8: setup at SS, hold at SS / FF.
-P16 is the top's placement on the partition views written from the
-finished partitions.
+P16, C13 and T8 are the top's placement, tree and trunk on the partition
+views written from the finished partitions.
