@@ -36,14 +36,15 @@ Each figure below names its run, and [runs/index.rst](runs/index.rst)
 gives the commit of each run; the layouts of W6 to W8 come from the flow
 at ddf4c6e (the slice's and the top's databases are those of 06c1343 and
 4cc34c1, which that flow rebuilds unchanged). Since 06cd1ae the flow writes
-the partition views from the finished partitions, so it will build the top
-anew; that top has not been run yet.
+the partition views from the finished partitions, so it builds the top
+anew; that top has been run through its trunk (P16, C13, T8), not yet
+routed.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup at SS with 5% OCV, after placement | -50 ps (about 5% of the period) | slice -21.7 ps, exchange -31.7 ps, top +1.5 ps on the finished partitions' views (-33.7 ps on the clock-tree views) | P6, P14, P16, P15 |
-| Setup at SS, after the clock tree | 0 ps | slice -2.7 ps, exchange -78.9 ps, top -48.2 ps after its tree and -85.0 ps after its trunk | C7, C11, C12, T7 |
-| Hold at SS and FF, after the clock tree | 0 ps | slice -0.5 / -4.0 ps, exchange -0.9 / -5.5 ps, top +4.0 / -3.9 ps (-10.4 / -55.7 ps after its trunk) | C7, C11, C12, T7 |
+| Setup at SS, after the clock tree | 0 ps | slice -2.7 ps, exchange -78.9 ps, top -6.2 ps after its tree and -95.2 ps after its trunk on the finished partitions' views (-48.2 and -85.0 ps on the clock-tree views) | C7, C11, C13, T8, C12, T7 |
+| Hold at SS and FF, after the clock tree | 0 ps | slice -0.5 / -4.0 ps, exchange -0.9 / -5.5 ps, top +4.5 / -3.5 ps (-3.5 / -57.1 ps after its trunk) | C7, C11, C13, T8 |
 | Setup and hold after global routing and repair | 0 ps | slice -28.9 ps, hold -9.7 / -21.1 ps; exchange -179.7 ps, hold +0.6 / -15.8 ps; top -152.5 ps, hold -1.1 / -24.4 ps | R13, R18, R19 |
 | Global routing overflow | none (the exchange may leave 400 to the detailed router) | slice 0, exchange 0, top 0 | R13, R18, R19 |
 | Detailed routing and DRC | no violation | every level's routes before and after its ECO end with 0 router violations (exchange E5 after a fresh global route of every net); sign-off's router check passes at every level, and its DRC deck finds nothing it judges on the slice, the exchange (70 of 350 windows) and the top (219 of 1,092 windows) | D2, D3, D4, E3, E4, E5, W6 to W8 |
