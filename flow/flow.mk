@@ -198,28 +198,20 @@ build/amu/8_clock_trunk.odb: build/amu/keys/clock_trunk.key | build/amu/8_cts.od
 # north and south edges, and the top routed into the slices' own wires
 # there (7 shorts in the top's LVS, W8). A routed database's blockage
 # covers every shape that it holds.
-VIEW_STAGE_amu_slice := finish
-VIEW_DATABASE_amu_slice := final.odb
-VIEW_NEEDS_STAGE_amu_slice := 11_finish.txt
-VIEW_SPEF_amu_slice := build/amu_slice/final.spef
-VIEW_STAGE_amu_exchange := finish
-VIEW_DATABASE_amu_exchange := final.odb
-VIEW_NEEDS_STAGE_amu_exchange := 11_finish.txt
-VIEW_SPEF_amu_exchange := build/amu_exchange/final.spef
 
 define flow_views
 
-build/$(1)/keys/abstract.key: build/$(1)/keys/$(VIEW_STAGE_$(1)).key FORCE
+build/$(1)/keys/abstract.key: build/$(1)/keys/finish.key FORCE
 	$$(call flow_key,flow/abstract.tcl flow/setup.tcl $$(call flow_sdc,$(1)) $$<)
-build/$(1)/$(1)_ss.lib: build/$(1)/keys/abstract.key | build/$(1)/$(VIEW_NEEDS_STAGE_$(1))
-	$$(call flow_run,abstract_ss,$(1),build/$(1)/$(VIEW_DATABASE_$(1)),CORNER=ss VIEW_SPEF=$(VIEW_SPEF_$(1)) LEF_OUTPUT=build/$(1)/$(1).lef $$(call openroad_run,abstract))
+build/$(1)/$(1)_ss.lib: build/$(1)/keys/abstract.key | build/$(1)/11_finish.txt
+	$$(call flow_run,abstract_ss,$(1),build/$(1)/final.odb,CORNER=ss VIEW_SPEF=build/$(1)/final.spef LEF_OUTPUT=build/$(1)/$(1).lef $$(call openroad_run,abstract))
 build/$(1)/$(1).lef: build/$(1)/$(1)_ss.lib
 build/$(1)/$(1)_ss_clock.txt: build/$(1)/$(1)_ss.lib
-build/$(1)/$(1)_ff.lib: build/$(1)/keys/abstract.key | build/$(1)/$(VIEW_NEEDS_STAGE_$(1))
-	$$(call flow_run,abstract_ff,$(1),build/$(1)/$(VIEW_DATABASE_$(1)),CORNER=ff VIEW_SPEF=$(VIEW_SPEF_$(1)) $$(call openroad_run,abstract))
+build/$(1)/$(1)_ff.lib: build/$(1)/keys/abstract.key | build/$(1)/11_finish.txt
+	$$(call flow_run,abstract_ff,$(1),build/$(1)/final.odb,CORNER=ff VIEW_SPEF=build/$(1)/final.spef $$(call openroad_run,abstract))
 
-build/$(1)/$(1)_tt.lib: build/$(1)/keys/abstract.key | build/$(1)/$(VIEW_NEEDS_STAGE_$(1))
-	$$(call flow_run,abstract_tt,$(1),build/$(1)/$(VIEW_DATABASE_$(1)),CORNER=tt VIEW_SPEF=$(VIEW_SPEF_$(1)) $$(call openroad_run,abstract))
+build/$(1)/$(1)_tt.lib: build/$(1)/keys/abstract.key | build/$(1)/11_finish.txt
+	$$(call flow_run,abstract_tt,$(1),build/$(1)/final.odb,CORNER=tt VIEW_SPEF=build/$(1)/final.spef $$(call openroad_run,abstract))
 
 .PHONY: abstract-$(1)
 abstract-$(1): build/$(1)/$(1)_ss.lib build/$(1)/$(1)_tt.lib build/$(1)/$(1)_ff.lib

@@ -26,8 +26,10 @@ proc straps_of { net_name } {
   return $found
 }
 
+set straps [dict create VDD [straps_of VDD] VSS [straps_of VSS]]
+
 set columns {}
-foreach strap [straps_of VDD] {
+foreach strap [dict get $straps VDD] {
   lassign $strap x0 y0 x1 y1
   lappend columns [expr { ($x0 + $x1) / 2 }]
 }
@@ -45,7 +47,7 @@ for { set y [expr { [$die yMin] + $pitch / 2 }] } { $y < [$die yMax] } { incr y 
   set column 0
   foreach x $kept {
     set net [expr { ($row + $column) % 2 ? "VSS" : "VDD" }]
-    foreach strap [straps_of $net] {
+    foreach strap [dict get $straps $net] {
       lassign $strap x0 y0 x1 y1
       set centre [expr { ($x0 + $x1) / 2 }]
       if { abs($centre - $x) <= $half_pad } {
