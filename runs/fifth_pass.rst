@@ -32,7 +32,8 @@ only the new nets were routed. The stage now removes the wires before the
 fresh global route (ddf4c6e). Run again, it routed all 64,720 nets with no
 overflow (46% to 49% of M2 to M4), and the detailed route fell from 22,591
 to 4,540, 3,784, 174, 15, 1, 1 and 0 violations. The stage took 82
-minutes at 8 threads, the detailed route about 55 of them.
+minutes at 8 threads, the detailed route about 55 of them. Its final
+layout is ``amu_exchange_routed.png``.
 
 The finishing stage then read setup -237.2 ps at SS (TNS -20.99 ns) and
 hold -19.4 ps at SS and -23.2 ps at FF, against -199.5 ps and -6.7 /

@@ -156,8 +156,8 @@ Icarus Verilog, and the stream-out needs KLayout's Python module
 | `make flat-timing`, `make utilization`, `make vt-share` | flat timing and clock across the levels, partition utilization and channel widths, and the SLVT share |
 | `make model` | the Murphi protocol models; `make model-faults` replays their counterexamples |
 
-A clean `make ci` took 15 minutes on this project's 15-core machine at commit
-06cd1ae (beside a flow run), and passed all eight of its steps. `build/` holds every product and
+A clean `make ci` took 13 minutes on this project's 15-core machine at commit
+35c3760, and passed all eight of its steps. `build/` holds every product and
 is not committed. The runs that decided
 something are recorded in [runs/](runs/index.rst).
 
