@@ -1,15 +1,12 @@
-# Hold ECO on the routed database: hold repair on the extracted
+# ECO on the routed database: slew, setup and hold repair on the extracted
 # parasitics, then a new detailed route along the global-route guides
 #
 # The tree is balanced on estimated wires. Once routed, a partition's gated
 # groups run later than its free registers (the slice's by about 80 ps at
 # the slow corner, third_pass.rst), and a fresh global route after a repair
-# undoes what the repair found. This stage repairs the hold that the routed
-# layout shows, gives the changed nets new guides, keeps every other guide,
-# and routes the level again along them. Slew and capacitance are repaired
-# first, on the same parasitics. Setup is left as routed: a setup
-# repair here on global-route parasitics crashed the resizer (signal 11 in
-# its unbuffering move, first ECO of the slice).
+# undoes what the repair found. This stage repairs what the routed layout
+# shows, gives the changed nets new guides, keeps every other guide, and
+# routes the level again along them.
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/repair.tcl
 source $::env(FLOW_DIR)/route_check.tcl
@@ -84,7 +81,18 @@ if { $reroute == "incremental" } {
 # times the slow corner at maximum RC, this stage at nominal: with a margin
 # of 10% the repair found 10 pins where sign-off then found 45, up to
 # 359 ps (E2, W3), so the margin is 30%.
+# The fanout limit splits nets whose far pins the driver's slew does not
+# show: the slice's sign-off found all of its 46 slow pins on one BUFx24
+# net of 92 AO21 inputs, 367 ps at the far end (W5).
+set_max_fanout 32 [current_design]
 repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 160
+
+# Setup, with a margin for sign-off's extraction, which read the slice's
+# worst path 12.8 ps below this stage's own (E3 -43.0 ps, W5 -55.8 ps).
+# Buffer removal stays off: on global-route parasitics its unbuffering move
+# crashed the resizer (signal 11, first ECO of the slice).
+repair_timing -setup -setup_margin 15 -skip_buffer_removal -repair_tns 100 \
+  -max_utilization $max_utilization
 # hold in functional mode with its margin, then the shift paths, as in
 # repair_setup_and_hold
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
