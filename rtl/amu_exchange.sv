@@ -140,6 +140,20 @@ module amu_exchange
 
   assign scan_out = '0;
 
+  // node coordinates
+  // They come from the top's register block and reach the header parity of all six queues,
+  // which span the partition's height. Registered here, that parity gets a whole cycle, and a
+  // write of NODE reaches the flits one cycle later.
+  logic [2:0] node_x_q;
+  logic [2:0] node_y_q;
+  logic [2:0] node_z_q;
+
+  always_ff @(posedge clk) begin
+    node_x_q <= node_x;
+    node_y_q <= node_y;
+    node_z_q <= node_z;
+  end
+
   // departures
   logic [PORTS-1:0] queue_read;
   logic [PORTS-1:0] write_valid;
@@ -154,9 +168,9 @@ module amu_exchange
     .dep_dest({dep3_dest, dep2_dest, dep1_dest, dep0_dest}),
     .dep_data({dep3_data, dep2_data, dep1_data, dep0_data}),
     .dep_ready({dep3_ready, dep2_ready, dep1_ready, dep0_ready}),
-    .node_x(node_x),
-    .node_y(node_y),
-    .node_z(node_z),
+    .node_x(node_x_q),
+    .node_y(node_y_q),
+    .node_z(node_z_q),
     .step(step),
     .send_markers(send_markers),
     .markers_sent(markers_sent),
