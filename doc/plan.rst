@@ -543,6 +543,13 @@ Changes since the freeze:
   counters' adders, so a count shows one cycle after its flag. The bench
   passes unchanged, and a bounded equivalence run compares the new cell
   list with the old one (scripts/equiv/celllist_equiv.sh).
+- 874b361, for the exchange's sign-off (W6): the exchange registers the node
+  coordinates at its entry. Its worst path ran from the ``node_y`` pin
+  through the header parity into departure queue 5's write data, -223.4 ps
+  at SS, because the coordinates arrive with the partition's 350 ps input
+  budget and the six queues span its height. A write of ``NODE`` now
+  reaches the flits one cycle later, which the interface already allows
+  (software writes it only in idle or done). The bench passes unchanged.
 
 Revision B
 ==========
