@@ -1,6 +1,7 @@
 # Clock tree, then setup and hold repair on the propagated clocks
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/repair.tcl
+source $::env(FLOW_DIR)/clock_gates.tcl
 source $::env(FLOW_DIR)/levels/$level.tcl
 
 read_checkpoint $::env(INPUT)
@@ -47,34 +48,25 @@ set clock_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -apply_ndr none
 
-# SRAMs back onto the tree
-# Only nets of the ungated tree qualify: the walk from the net back to the
-# clock port may pass buffers only (the tree's and its delay buffers),
-# never a clock gate. The walk gives the port's name, or "" if gated.
-proc buffer_input { inst } {
-  set input "NULL"
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isInputSignal] } {
-      set input [$iterm getNet]
+# clock gates against the free registers of their clock
+set ::clock_tree_built 1
+read_constraints
+set gate_ports {}
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] != "NULL" } {
+    set port [ungated_port [[$inst findITerm CLK] getNet]]
+    if { $port != "" && $port ni $gate_ports } {
+      lappend gate_ports $port
     }
   }
-  return $input
+}
+foreach port $gate_ports {
+  foreach line [balance_clock_gates $port 10.0 BUFx2_ASAP7_75t_L 4] {
+    puts "clock gates of $port: $line"
+  }
 }
 
-proc ungated_root { net } {
-  while { [llength [$net getBTerms]] == 0 } {
-    set driver [$net getFirstOutput]
-    if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
-      return ""
-    }
-    set input [buffer_input [$driver getInst]]
-    if { $input == "NULL" } {
-      return ""
-    }
-    set net $input
-  }
-  return [[lindex [$net getBTerms] 0] getName]
-}
+# SRAMs back onto the tree
 
 # the port at the root of any clock net, through buffers, inverters and
 # clock gates, or "" where another cell drives it
@@ -89,7 +81,7 @@ proc clock_port_of { net } {
     if { [string match ICG* $master] } {
       set net [[$inst findITerm CLK] getNet]
     } elseif { [string match BUF* $master] || [string match INV* $master] } {
-      set net [buffer_input $inst]
+      set net [buffer_input_net $inst]
     } else {
       return ""
     }
@@ -101,6 +93,9 @@ proc clock_port_of { net } {
 }
 
 # tree nets: net, driving buffer, its location, the port at the root
+# Only nets of the ungated tree qualify: the walk from the net back to the
+# clock port may pass buffers only (the tree's and its delay buffers),
+# never a clock gate.
 set tree_nets {}
 foreach net [$block getNets] {
   if { [$net getSigType] != "CLOCK" } {
@@ -110,7 +105,7 @@ foreach net [$block getNets] {
   if { $driver == "NULL" || ![string match clkbuf* [[$driver getInst] getName]] } {
     continue
   }
-  set root [ungated_root $net]
+  set root [ungated_port $net]
   if { $root != "" } {
     lappend tree_nets [list $net [$driver getInst] {*}[[$driver getInst] getLocation] $root]
   }
@@ -122,14 +117,6 @@ if { [llength $sram_clock_pins] > 0 && [llength $tree_nets] == 0 } {
 proc pin_centre { iterm } {
   set box [$iterm getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-}
-
-proc arrival_ps { pin } {
-  set arrival [get_property $pin arrival_max_rise]
-  if { $arrival == "" } {
-    error "no clock arrival at [get_full_name $pin]"
-  }
-  return $arrival
 }
 
 # First each SRAM gets a tree buffer of its own beside its clock pin, fed
@@ -162,7 +149,7 @@ foreach entry $sram_clock_pins {
   if { $best == "" } {
     error "no leaf of the $port tree for [[$iterm getInst] getName]"
   }
-  set feed [buffer_input [[$best getFirstOutput] getInst]]
+  set feed [buffer_input_net [[$best getFirstOutput] getInst]]
   set inst [$iterm getInst]
   set pin [[$iterm getMTerm] getName]
   $iterm connect $feed
@@ -213,7 +200,7 @@ if { [llength $sram_buffers] > 0 } {
       if { $arrival == "" } {
         continue
       }
-      set root [ungated_root [$iterm getNet]]
+      set root [ungated_port [$iterm getNet]]
       if { $root == "" } {
         # behind a clock gate: the walk up passes the gate to the port
         set root [clock_port_of [$iterm getNet]]
@@ -234,10 +221,10 @@ if { [llength $sram_buffers] > 0 } {
     set target [expr { $mean - $sram_clock_lead }]
     set sram_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     # delay from the feed net's driver to the SRAM pin, as it stands
-    set feed [buffer_input $buffer]
+    set feed [buffer_input_net $buffer]
     set feed_driver [$feed getFirstOutput]
-    set feed_arrival [arrival_ps [get_pins [[$feed_driver getInst] getName]/[[$feed_driver getMTerm] getName]]]
-    set through [expr { [arrival_ps $sram_pin] - $feed_arrival }]
+    set feed_arrival [arrival [get_pins [[$feed_driver getInst] getName]/[[$feed_driver getMTerm] getName]]]
+    set through [expr { [arrival $sram_pin] - $feed_arrival }]
     lassign [$buffer getLocation] buffer_x buffer_y
     set best ""
     foreach tree_net $tree_nets {
@@ -247,7 +234,7 @@ if { [llength $sram_buffers] > 0 } {
       }
       set distance [expr { (abs($net_x - $buffer_x) + abs($net_y - $buffer_y)) / 1000.0 }]
       set driver_iterm [$net getFirstOutput]
-      set arrival [arrival_ps [get_pins [$driver getName]/[[$driver_iterm getMTerm] getName]]]
+      set arrival [arrival [get_pins [$driver getName]/[[$driver_iterm getMTerm] getName]]]
       # 0.2 ps a micron for the longer wire to a farther driver
       set cost [expr { abs($arrival + $through - $target) + 0.2 * $distance }]
       if { $best == "" || $cost < $best_cost } {
@@ -264,7 +251,7 @@ if { [llength $sram_buffers] > 0 } {
   foreach entry $moved {
     lassign $entry sram_pin target mean net
     puts [format "%s fed from %s: clock at %.0f ps, target %.0f, register mean %.0f" \
-      [get_full_name $sram_pin] $net [arrival_ps $sram_pin] $target $mean]
+      [get_full_name $sram_pin] $net [arrival $sram_pin] $target $mean]
   }
 }
 detailed_placement
