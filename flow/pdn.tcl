@@ -12,12 +12,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Straps by layer: width, spacing, pitch and offset in um. Each pitch is a
 # whole number of rows or sites.
+# The top's drop analysis feeds each partition's current in at the middle
+# of each of its supply pins, the M5 straps in a slice. With 0.12 um
+# straps and the mesh at a 21.6 um pitch, the drop at the slices' pins was
+# 28.9 mV (4.13%, after W8), about 16 mV of it along the slice's strap to
+# the nearest crossing of the top's M6. At a 5.4 um pitch the mesh
+# spreads each bump's current over four times as many straps and vias
+# (2.45% on W8's layout), and straps nearly twice as wide halve most of
+# the rest.
+# M8 and M9 stay under the deck's 2 um width limit.
 set straps {
-  M5 {0.12 0.072 5.4 2.7}
+  M5 {0.216 0.072 5.4 2.7}
   M6 {0.288 0.096 5.4 2.7}
   M7 {0.544 0.128 10.8 5.4}
-  M8 {1.6 0.8 21.6 10.8}
-  M9 {1.6 0.8 21.6 10.8}
+  M8 {1.6 1.1 5.4 2.7}
+  M9 {1.6 1.1 5.4 2.7}
 }
 
 # core grid
