@@ -109,6 +109,16 @@ proc balance_clock_gates { clock_port tolerance delay_buffer loads_per_net } {
     } elseif { [string match clkbuf* [$inst getName]] } {
       foreach out [$inst getITerms] {
         if { [$out isOutputSignal] && [$out getNet] != "NULL" && [ungated_port [$out getNet]] == $clock_port } {
+          # an SRAM's own clock net is no place for a gate
+          set clocks_macro 0
+          foreach iterm [[$out getNet] getITerms] {
+            if { [[[$iterm getInst] getMaster] isBlock] } {
+              set clocks_macro 1
+            }
+          }
+          if { $clocks_macro } {
+            continue
+          }
           lappend tree_nets [list [$out getNet] {*}[$inst getLocation]]
           foreach iterm [[$out getNet] getITerms] {
             set load [$iterm getInst]
@@ -237,5 +247,6 @@ proc balance_clock_gates { clock_port tolerance delay_buffer loads_per_net } {
     [lindex $before 0] [lindex $before end] [lindex $after 0] [lindex $after end]]
   lappend report [format "free registers' mean after: %.1f ps" [mean_arrival $free_pins]]
   detailed_placement
+  estimate_parasitics -placement
   return $report
 }

@@ -48,24 +48,6 @@ set clock_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -apply_ndr none
 
-# clock gates against the free registers of their clock
-set ::clock_tree_built 1
-read_constraints
-set gate_ports {}
-foreach inst [$block getInsts] {
-  if { [string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] != "NULL" } {
-    set port [ungated_port [[$inst findITerm CLK] getNet]]
-    if { $port != "" && $port ni $gate_ports } {
-      lappend gate_ports $port
-    }
-  }
-}
-foreach port $gate_ports {
-  foreach line [balance_clock_gates $port 10.0 BUFx2_ASAP7_75t_L 4] {
-    puts "clock gates of $port: $line"
-  }
-}
-
 # SRAMs back onto the tree
 
 # the port at the root of any clock net, through buffers, inverters and
@@ -166,6 +148,26 @@ foreach entry $sram_clock_pins {
   # insert_buffer appends a number to the names given: find it by the pin
   lappend sram_buffers [list $iterm $port [[[$iterm getNet] getFirstOutput] getInst]]
   incr index
+}
+
+# Clock gates against the free registers of their clock. This comes after
+# the SRAM buffers: insert_buffer stops with EST-0104 once the estimator has
+# run and a pin has been moved round it.
+set ::clock_tree_built 1
+read_constraints
+set gate_ports {}
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] != "NULL" } {
+    set port [ungated_port [[$inst findITerm CLK] getNet]]
+    if { $port != "" && $port ni $gate_ports } {
+      lappend gate_ports $port
+    }
+  }
+}
+foreach port $gate_ports {
+  foreach line [balance_clock_gates $port 10.0 BUFx2_ASAP7_75t_L 4] {
+    puts "clock gates of $port: $line"
+  }
 }
 
 # Then each buffer moves to the tree net whose arrival puts its SRAM

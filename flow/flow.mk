@@ -99,7 +99,7 @@ build/$(1)/7_place.odb: build/$(1)/keys/place.key | build/$(1)/6_scan_stitch.odb
 	$$(call flow_run,place,$(1),build/$(1)/6_scan_stitch.odb,$$(call openroad_run,place))
 
 build/$(1)/keys/cts.key: build/$(1)/keys/$(or $(CTS_AFTER_$(1)),place).key FORCE
-	$$(call flow_key,flow/cts.tcl flow/repair.tcl flow/setup.tcl flow/levels/$(1).tcl $$(call flow_sdc,$(1)) $$<)
+	$$(call flow_key,flow/cts.tcl flow/clock_gates.tcl flow/repair.tcl flow/setup.tcl flow/levels/$(1).tcl $$(call flow_sdc,$(1)) $$<)
 build/$(1)/8_cts.odb: build/$(1)/keys/cts.key | build/$(1)/$(or $(CTS_INPUT_$(1)),7_place.odb)
 	$$(call flow_run,cts,$(1),build/$(1)/$(or $(CTS_INPUT_$(1)),7_place.odb),$$(call openroad_run,cts))
 
@@ -186,7 +186,7 @@ build/amu/7_clock_split.odb: build/amu/keys/clock_split.key | build/amu/7_place.
 	$(call flow_run,clock_split,amu,build/amu/7_place.odb,$(call openroad_run,clock_split))
 
 build/amu/keys/clock_trunk.key: build/amu/keys/cts.key $(foreach p,$(FLOW_PARTITIONS),build/$(p)/$(p)_ss_clock.txt) FORCE
-	$(call flow_key,flow/clock_trunk.tcl flow/repair.tcl flow/setup.tcl flow/levels/amu.tcl $(call flow_sdc,amu) \
+	$(call flow_key,flow/clock_trunk.tcl flow/clock_gates.tcl flow/repair.tcl flow/setup.tcl flow/levels/amu.tcl $(call flow_sdc,amu) \
 	  $(foreach p,$(FLOW_PARTITIONS),build/$(p)/$(p)_ss_clock.txt) $<)
 build/amu/8_clock_trunk.odb: build/amu/keys/clock_trunk.key | build/amu/8_cts.odb
 	$(call flow_run,clock_trunk,amu,build/amu/8_cts.odb,$(call openroad_run,clock_trunk))
