@@ -1,6 +1,6 @@
 // Arrival steering from the six exchange ports to the four slices.
-// Each port has a one-entry skid register, so an arrival whose port is ready is steered in the
-// cycle it is offered, or held there when no slice can take it. Each cycle the candidates, in
+// Each port registers the arrival it is offered in an input stage. From there it is steered in the
+// next cycle, or held in a one-entry skid register when no slice can take it. Each cycle the candidates, in
 // port order from a rotating pointer, are matched one to one with the slices that hold a credit,
 // in slice order starting after the slice that got the last arrival. The slice side of that
 // match (which slice has which rank) is prepared a cycle ahead, so only the port ranks are formed
@@ -73,6 +73,33 @@ module amu_steer
   logic forwarding;
   assign forwarding = (phase == PHASE_SCAN) || (phase == PHASE_DRAIN);
 
+  // input stage
+  // The match starts from these registers beside it, not from the exchange's outputs, which reach the top
+  // late in the cycle (sign-off W8: -218 ps from arr5_valid through the port ranks). A stage loads while it
+  // is empty or while the steering takes its arrival, so each port still moves one arrival a cycle.
+  logic [PORTS-1:0] stage_valid_q;
+  logic [PORTS-1:0] stage_ready_q;
+  logic [PORTS-1:0][RECORD_BITS-1:0] stage_data_q;
+  logic [PORTS-1:0] stage_load;
+
+  assign stage_load = arr_in_valid & stage_ready_q;
+  assign arr_in_ready = stage_ready_q;
+
+  for (genvar n = 0; n < PORTS; n++) begin : g_stage
+    logic stage_clk;
+
+    clock_gate stage_gate (
+      .clk(clk),
+      .enable(stage_load[n] || !rst_n),
+      .test_enable(test_mode),
+      .gated_clk(stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      stage_data_q[n] <= arr_in_data[n];
+    end
+  end
+
   // skid registers
   logic [PORTS-1:0] held_q;
   logic [PORTS-1:0] ready_q;
@@ -85,21 +112,19 @@ module amu_steer
 
     clock_gate skid_gate (
       .clk(clk),
-      .enable((ready_q[n] && arr_in_valid[n]) || !rst_n),
+      .enable((ready_q[n] && stage_valid_q[n]) || !rst_n),
       .test_enable(test_mode),
       .gated_clk(skid_clk)
     );
 
     // loads every offered arrival, and keeps it only when it is not steered
     always_ff @(posedge skid_clk) begin
-      held_data_q[n] <= arr_in_data[n];
+      held_data_q[n] <= stage_data_q[n];
     end
 
-    assign candidate[n] = held_q[n] || (ready_q[n] && arr_in_valid[n]);
-    assign candidate_data[n] = held_q[n] ? held_data_q[n] : arr_in_data[n];
+    assign candidate[n] = held_q[n] || (ready_q[n] && stage_valid_q[n]);
+    assign candidate_data[n] = held_q[n] ? held_data_q[n] : stage_data_q[n];
   end
-
-  assign arr_in_ready = ready_q;
 
   // Slice side of the match, registered: slice_rank_q[s][r] is set when slice s is the r-th
   // slice with credit in this cycle's order, credited_q[k] when at least k slices have credit.
@@ -300,8 +325,14 @@ module amu_steer
     assign credited_next[k] = credit_total >= 3'(k);
   end
 
+  logic [PORTS-1:0] stage_valid_next;
+
+  assign stage_valid_next = stage_load | (stage_valid_q & ~ready_q);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      stage_valid_q <= '0;
+      stage_ready_q <= '0;
       held_q <= '0;
       ready_q <= '0;
       drop_count <= '0;
@@ -310,6 +341,8 @@ module amu_steer
       slice_start_q <= SLICES'(1);
       port_before_q <= port_before_reset;
     end else begin
+      stage_valid_q <= stage_valid_next;
+      stage_ready_q <= ~stage_valid_next | ~held_next;
       held_q <= held_next;
       ready_q <= ~held_next;
       drop_count <= dropped_count;
