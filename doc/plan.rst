@@ -550,6 +550,15 @@ Changes since the freeze:
   budget and the six queues span its height. A write of ``NODE`` now
   reaches the flits one cycle later, which the interface already allows
   (software writes it only in idle or done). The bench passes unchanged.
+- b0b9641, for the top's sign-off (W8, -218.3 ps at SS) and flat timing (F1,
+  -248.0 ps): the steering registers each offered arrival in an input
+  stage before the match. The port ranks, the select and the record mux had
+  run from the exchange's arrival outputs, which reach the top about 510 ps
+  after the exchange's clock pin. The stage loads while it is empty or while
+  the steering takes its arrival, so each port still moves one arrival a
+  cycle. This is the steering input register of the arrival stages above.
+  The bench's arrival latency goes from 4 to 5 cycles and its list latency
+  from 613 to 614.
 
 Revision B
 ==========
