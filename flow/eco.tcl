@@ -87,20 +87,24 @@ if { $reroute == "incremental" } {
 set_max_fanout 32 [current_design]
 repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 160
 
-# Setup, with a margin for sign-off's extraction, which read the slice's
-# worst path 12.8 ps below this stage's own (E3 -43.0 ps, W5 -55.8 ps).
-# Buffer removal stays off: on global-route parasitics its unbuffering move
-# crashed the resizer (signal 11, first ECO of the slice).
-repair_timing -setup -setup_margin 15 -skip_buffer_removal -repair_tns 100 \
+# Setup, with a margin for sign-off's extraction and the new detailed
+# route. Sign-off read the slice's worst path 12.8 ps below this stage's
+# own (E3 -43.0 ps, W5 -55.8 ps); with a margin of 15 ps the repair ended at
+# -0.6 ps against it, the route after it at -9.7 ps and sign-off at
+# -17.3 ps (E6, W9). Buffer removal stays off: on global-route parasitics
+# its unbuffering move crashed the resizer (signal 11, first ECO of the
+# slice).
+repair_timing -setup -setup_margin 30 -skip_buffer_removal -repair_tns 100 \
   -max_utilization $max_utilization
 # hold in functional mode with its margin, then the shift paths, as in
-# repair_setup_and_hold
+# repair_setup_and_hold, but with 3 ps on the shift paths too: repaired to
+# zero, one read -0.2 ps in sign-off (W9)
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
 unset_dont_use $delay_cells
 functional_mode 1
 repair_timing -hold -hold_margin 5 -max_utilization $max_utilization -max_buffer_percent 40
 functional_mode 0
-repair_timing -hold -hold_margin 0 -max_utilization $max_utilization -max_buffer_percent 40
+repair_timing -hold -hold_margin 3 -max_utilization $max_utilization -max_buffer_percent 40
 # The resizer leaves a few shift paths in each round (RSZ-0066), where the
 # flip-flop that drives a scan input also drives functional logic. Those
 # scan inputs get delay cells of their own, one a round: shift mode alone
