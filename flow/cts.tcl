@@ -214,6 +214,9 @@ if { [llength $sram_buffers] > 0 } {
       dict incr counts $root
     }
   }
+  # One SRAM buffer a net: three of the exchange's on one leaf net loaded it
+  # so that they came 24 to 69 ps after their target (trial of bf76eeb).
+  set taken {}
   foreach entry $sram_buffers {
     lassign $entry iterm port buffer
     if { ![dict exists $counts $port] } {
@@ -231,7 +234,7 @@ if { [llength $sram_buffers] > 0 } {
     set best ""
     foreach tree_net $tree_nets {
       lassign $tree_net net driver net_x net_y root
-      if { $root != $port } {
+      if { $root != $port || [$net getName] in $taken } {
         continue
       }
       set distance [expr { (abs($net_x - $buffer_x) + abs($net_y - $buffer_y)) / 1000.0 }]
@@ -247,6 +250,7 @@ if { [llength $sram_buffers] > 0 } {
     set input [$buffer findITerm A]
     $input disconnect
     $input connect $best
+    lappend taken [$best getName]
     lappend moved [list $sram_pin $target $mean [$best getName]]
   }
   estimate_parasitics -placement
