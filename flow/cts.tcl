@@ -251,13 +251,52 @@ if { [llength $sram_buffers] > 0 } {
     $input disconnect
     $input connect $best
     lappend taken [$best getName]
-    lappend moved [list $sram_pin $target $mean [$best getName]]
+    lappend moved [list $sram_pin $target $mean $buffer $port]
   }
   estimate_parasitics -placement
+
+  # A second choice for each SRAM more than 15 ps off its target, from the
+  # delay that its buffer now shows: the first choice estimates that delay
+  # at the buffer's first place, and the exchange's queues came 65 ps
+  # before to 61 ps after their target (trial of f697d0b).
+  set again 0
   foreach entry $moved {
-    lassign $entry sram_pin target mean net
+    lassign $entry sram_pin target mean buffer port
+    if { abs([arrival $sram_pin] - $target) <= 15.0 } {
+      continue
+    }
+    set feed [buffer_input_net $buffer]
+    set through [expr { [arrival $sram_pin] - [driver_arrival $feed] }]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set best $feed
+    set best_cost [expr { abs([arrival $sram_pin] - $target) }]
+    foreach tree_net $tree_nets {
+      lassign $tree_net net driver net_x net_y root
+      if { $root != $port || [$net getName] in $taken } {
+        continue
+      }
+      set distance [expr { (abs($net_x - $buffer_x) + abs($net_y - $buffer_y)) / 1000.0 }]
+      set cost [expr { abs([driver_arrival $net] + $through - $target) + 0.2 * $distance }]
+      if { $cost < $best_cost } {
+        set best $net
+        set best_cost $cost
+      }
+    }
+    if { $best != $feed } {
+      set input [$buffer findITerm A]
+      $input disconnect
+      $input connect $best
+      set taken [lsearch -all -inline -not -exact $taken [$feed getName]]
+      lappend taken [$best getName]
+      incr again
+    }
+  }
+  estimate_parasitics -placement
+  puts "SRAM clock buffers moved a second time: $again"
+  foreach entry $moved {
+    lassign $entry sram_pin target mean buffer
     puts [format "%s fed from %s: clock at %.0f ps, target %.0f, register mean %.0f" \
-      [get_full_name $sram_pin] $net [arrival $sram_pin] $target $mean]
+      [get_full_name $sram_pin] [[buffer_input_net $buffer] getName] [arrival $sram_pin] $target $mean]
   }
 }
 detailed_placement
