@@ -255,44 +255,54 @@ if { [llength $sram_buffers] > 0 } {
   }
   estimate_parasitics -placement
 
-  # A second choice for each SRAM more than 15 ps off its target, from the
-  # delay that its buffer now shows: the first choice estimates that delay
-  # at the buffer's first place, and the exchange's queues came 65 ps
-  # before to 61 ps after their target (trial of f697d0b).
-  set again 0
+  # An SRAM more than 15 ps off its target tries the eight free tree nets
+  # that the same estimate ranks next, each measured in place, and keeps
+  # the nearest. The estimate misses the longer wire to a far driver: with
+  # one buffer a net the exchange's queues came from 65 ps before to 61 ps
+  # after their target (trial of f697d0b), and a second choice from the
+  # delay the buffer then showed moved them as far the other way.
+  set retried 0
   foreach entry $moved {
     lassign $entry sram_pin target mean buffer port
-    if { abs([arrival $sram_pin] - $target) <= 15.0 } {
+    set error [expr { abs([arrival $sram_pin] - $target) }]
+    if { $error <= 15.0 } {
       continue
     }
-    set feed [buffer_input_net $buffer]
+    set input [$buffer findITerm A]
+    set feed [$input getNet]
     set through [expr { [arrival $sram_pin] - [driver_arrival $feed] }]
     lassign [$buffer getLocation] buffer_x buffer_y
-    set best $feed
-    set best_cost [expr { abs([arrival $sram_pin] - $target) }]
+    set ranked {}
     foreach tree_net $tree_nets {
       lassign $tree_net net driver net_x net_y root
       if { $root != $port || [$net getName] in $taken } {
         continue
       }
       set distance [expr { (abs($net_x - $buffer_x) + abs($net_y - $buffer_y)) / 1000.0 }]
-      set cost [expr { abs([driver_arrival $net] + $through - $target) + 0.2 * $distance }]
-      if { $cost < $best_cost } {
+      lappend ranked [list [expr { abs([driver_arrival $net] + $through - $target) + 0.2 * $distance }] $net]
+    }
+    set best $feed
+    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 7] {
+      set net [lindex $candidate 1]
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+      set value [expr { abs([arrival $sram_pin] - $target) }]
+      if { $value < $error } {
         set best $net
-        set best_cost $cost
+        set error $value
       }
     }
+    $input disconnect
+    $input connect $best
+    estimate_parasitics -placement
     if { $best != $feed } {
-      set input [$buffer findITerm A]
-      $input disconnect
-      $input connect $best
       set taken [lsearch -all -inline -not -exact $taken [$feed getName]]
       lappend taken [$best getName]
-      incr again
+      incr retried
     }
   }
-  estimate_parasitics -placement
-  puts "SRAM clock buffers moved a second time: $again"
+  puts "SRAM clock buffers moved after a trial: $retried"
   foreach entry $moved {
     lassign $entry sram_pin target mean buffer
     puts [format "%s fed from %s: clock at %.0f ps, target %.0f, register mean %.0f" \
