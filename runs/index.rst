@@ -98,6 +98,15 @@ F1     261eae8     all             flat timing      -426.3    -79.57     -27.4 /
 P16    06cd1ae     amu             placement        +1.5      0.00       -              -         -      107,495 die     fifth_pass.rst
 C13    06cd1ae     amu             clock tree       -6.2      -0.06      +4.5 / -3.5    -         -      107,495 die     fifth_pass.rst
 T8     06cd1ae     amu             clock trunk      -95.2     -30.65     -3.5 / -57.1   -         -      107,495 die     fifth_pass.rst
+R20    66ac40a     amu             global route     -337.1    -152.22    -63.0 / -33.7  0         -      107,495 die     sixth_pass.rst
+E6     712010a     amu_slice       ECO, GDS         -9.7      -0.07      +9.6 / -0.9    -         0      11,315 core     sixth_pass.rst
+W9     712010a     amu_slice       whole sign-off   -17.3     -0.02      -0.2 FF        -         0      11,315 core     sixth_pass.rst
+P17    d3a0237     amu             placement        -83.9     -3.14      -              -         -      107,495 die     sixth_pass.rst
+P18    bf76eeb     amu_exchange    placement        -32.6     -2.63      -              -         -      31,899 core     sixth_pass.rst
+C14    1a246c6     amu_exchange    clock tree       -65.4     -4.28      -1.6 / -10.0   -         -      31,899 core     sixth_pass.rst
+P19    449cd93     amu_slice       placement        -21.7     -0.05      -              -         -      11,315 core     sixth_pass.rst
+C15    1a246c6     amu_slice       clock tree       -35.8     -2.17      +0.3 / -4.5    -         -      11,315 core     sixth_pass.rst
+R21    1a246c6     amu_slice       global route     -24.7     -1.07      -11.7 / -35.5  0         -      11,315 core     sixth_pass.rst
 =====  ==========  ==============  ===============  ========  =========  =============  ========  =====  ==============  ======================
 
 C1 and the placements of P6 are the clock-tree and placement stages of the
@@ -164,3 +173,13 @@ project's flat timing (``make flat-timing``) on the three levels' sign-off
 netlists and parasitics of W6 to W8: setup at SS, hold at SS / FF.
 P16, C13 and T8 are the top's placement, tree and trunk on the partition
 views written from the finished partitions.
+
+R20 is the top's global route on the finished partitions' views of the
+fifth pass, from T8's database; its detailed route was stopped for this
+pass's rebuild of the slice. E6 is the slice's ECO stage on D2's routes
+with setup repair, and W9 its whole sign-off from a checkout of 712010a
+beside the project, where no lock was compared; its WNS and TNS columns
+are sign-off's functional setup at SS. P17 is the top's placement outside
+make at 4 threads, with the steering's input stage, this pass's power
+grid and the fifth pass's partition views. P18 and C14 are the exchange,
+and P19 to R21 the slice, built again by make with this pass's changes.
