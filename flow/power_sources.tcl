@@ -67,5 +67,12 @@ foreach net {VDD VSS} {
   if { [llength [dict get $points $net]] == 0 } {
     error "no bump meets a $net strap"
   }
-  puts "sources.$net = \[[join [dict get $points $net] {, }]\]"
+  # Four points a line: OpenROAD cuts a printed line at 4,096 characters, which the
+  # 407 points of the 5.4 um mesh exceed.
+  puts "sources.$net = \["
+  set points_of_net [dict get $points $net]
+  for { set first 0 } { $first < [llength $points_of_net] } { incr first 4 } {
+    puts "  [join [lrange $points_of_net $first [expr { $first + 3 }]] {, }],"
+  }
+  puts "\]"
 }
