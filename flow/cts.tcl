@@ -150,16 +150,20 @@ foreach entry $sram_clock_pins {
   incr index
 }
 
-# Clock gates against the free registers of their clock. This comes after
-# the SRAM buffers: insert_buffer stops with EST-0104 once the estimator has
-# run and a pin has been moved round it.
+# Clock gates against the free registers of their clock, unless the level
+# keeps the tree builder's balance. This comes after the SRAM buffers:
+# insert_buffer stops with EST-0104 once the estimator has run and a pin
+# has been moved round it.
+if { ![info exists balance_clock_gates] } {
+  set balance_clock_gates 1
+}
 set ::clock_tree_built 1
 read_constraints
 set gate_ports {}
 foreach inst [$block getInsts] {
   if { [string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] != "NULL" } {
     set port [ungated_port [[$inst findITerm CLK] getNet]]
-    if { $port != "" && $port ni $gate_ports } {
+    if { $balance_clock_gates && $port != "" && $port ni $gate_ports } {
       lappend gate_ports $port
     }
   }

@@ -10,6 +10,12 @@ set setup_repair_tns 0
 # a fresh global route after each repair (flow/global_route.tcl)
 set grt_reroute fresh
 set scan_chains 6
+# The tree builder's own balance of the clock gates is kept. The slice's
+# gate groups stand within its port-skew limit (W9), and the gate balance
+# lowered the register mean against the departure outputs (C15: -35.8 ps
+# after the tree, against C7's -2.7 ps) and skewed the shift paths between
+# gate groups (E7: hold -9.6 ps at FF on scan inputs).
+set balance_clock_gates 0
 
 # The shape stays near that of the first cut (125 x 96 um), because four
 # slices and their channels make up the top's height. The height is a whole
