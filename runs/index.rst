@@ -107,6 +107,11 @@ C14    1a246c6     amu_exchange    clock tree       -65.4     -4.28      -1.6 / 
 P19    449cd93     amu_slice       placement        -21.7     -0.05      -              -         -      11,315 core     sixth_pass.rst
 C15    1a246c6     amu_slice       clock tree       -35.8     -2.17      +0.3 / -4.5    -         -      11,315 core     sixth_pass.rst
 R21    1a246c6     amu_slice       global route     -24.7     -1.07      -11.7 / -35.5  0         -      11,315 core     sixth_pass.rst
+D5     1a246c6     amu_slice       detail route     -         -          -              -         0      11,315 core     sixth_pass.rst
+E7     1a246c6     amu_slice       ECO, GDS         -22.3     -0.74      +4.8 / -9.6    -         0      11,315 core     sixth_pass.rst
+W10    1a246c6     amu_slice       whole sign-off   -40.5     -1.61      -8.0 FF        -         0      11,315 core     sixth_pass.rst
+R22    1a246c6     amu_exchange    global route     -77.8     -3.51      0.0 / -12.9    0         -      31,899 core     sixth_pass.rst
+D6     1a246c6     amu_exchange    detail route     -         -          -              -         0      31,899 core     sixth_pass.rst
 =====  ==========  ==============  ===============  ========  =========  =============  ========  =====  ==============  ======================
 
 C1 and the placements of P6 are the clock-tree and placement stages of the
@@ -182,4 +187,9 @@ beside the project, where no lock was compared; its WNS and TNS columns
 are sign-off's functional setup at SS. P17 is the top's placement outside
 make at 4 threads, with the steering's input stage, this pass's power
 grid and the fifth pass's partition views. P18 and C14 are the exchange,
-and P19 to R21 the slice, built again by make with this pass's changes.
+and P19 to E7 the slice, built again by make with this pass's changes;
+W10 is E7's whole sign-off, without ``--record`` (its record check
+compares with W7's figures). W9 was run with ``--record`` in the checkout
+beside the project, and its figures were not committed, since the flow no
+longer makes its layout. R22 and D6 are the exchange after its tree; its
+ECO stage had not ended when this pass landed.

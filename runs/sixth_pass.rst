@@ -66,9 +66,11 @@ voltages and currents that the drop analysis writes show two parts:
   (3.9 ohm/um). About 16 mV of the 28.9 mV lie between the top's M6 and
   the strap's middle.
 
-The same analysis, run on W8's layout with its power grid rebuilt with the
-M8 and M9 straps at a 5.4 um pitch, read 2.45%, with the average drop from
-6.0 to 1.3 mV; the worst points were still the four slices' strap middles.
+Sign-off's own drop script for VDD (from the run after W8), run again on
+W8's layout with its power grid rebuilt with the M8 and M9 straps at a
+5.4 um pitch and the bump points generated anew, read 2.45%, with the
+average drop from 6.0 to 1.3 mV; the worst points were still the four
+slices' strap middles. VSS was not run.
 The grid now has the mesh at 5.4 um and M5 straps 0.216 um wide, the
 nearest width the grid generator takes to twice the old one, which should
 nearly halve the part along the strap (a2183f3). M8 and M9 stay under the
@@ -112,7 +114,26 @@ from 328.6-368.4 ps to 315.7-351.5 ps.
 
 In the same run three queues' clock buffers moved onto one leaf net and
 came 24 to 69 ps after their target; each SRAM buffer now takes a net of
-its own (f697d0b).
+its own (f697d0b). A second choice from the delay that each off-target
+buffer then showed moved them as far the other way (405, 288 and 404 ps
+against 350, 2fdd91f), so an SRAM more than 15 ps off now tries the eight
+nets that the estimate ranks next, each measured in place (1a246c6). The
+queues then stood from 13 ps before to 42 ps after their target (C14).
+
+The exchange built again with these changes (P18 to R22, make at 8
+threads) placed at -32.6 ps, came to -65.4 ps after its tree (-78.9 ps in
+C11) and to -77.8 ps after its global route and repair, with hold 0.0 /
+-12.9 ps at SS / FF and no overflow (R18 of the fifth pass: -179.7 ps,
++0.6 / -15.8 ps)::
+
+  arr3_data[59] (output)                557.90  635.74  -77.84 (VIOLATED)
+  depart.g_skid[1].spare_gate.icg/ENA   1120.40 1171.76  -51.36 (VIOLATED)
+
+Port 3's arrival outputs are still the worst, so their gate stands late
+again on the global-route estimate, and the balance costs the gates that
+it moved up the tree their enable's setup: before repair the skid gates'
+enables read -172.6 ps. Its detailed route (D6) ended with no
+violation; its ECO stage was still running when this pass landed.
 
 The top
 =======
@@ -140,9 +161,23 @@ inputs that run from the die's pins straight into a partition: the torus
 inputs into the exchange at the east edge and the slot channels into the
 slices at the west edge, with no room for the top's cells between. The top
 counts their hold from its own register mean, and the trunk balances the
-partitions against it at SS only. At FF the partitions' registers stood up
-to 44 ps after it; we have not yet split that figure between the trunk's
-SLVT buffers, the delay buffers and the partitions' own trees. A minimum
+partitions against it at SS only. On R20's database (global-route
+estimate), each partition's mean register arrival, its clock pin's arrival
+plus its view's own mean, against the top's register mean::
+
+                     SS (ps)   FF (ps)   SS / FF
+  top registers       694.5     412.3     1.68
+  exchange            669.6     437.4     1.53
+  slice 0             694.3     424.3     1.64
+  slice 3             651.0     441.1     1.48
+
+The partitions' clocks slow less from FF to SS than the top's, and the
+ratio follows the BUFx2 delay buffers that the trunk stage put in (T8): ten
+ahead of the top's tree and 309 ahead of its clock gates, 14 ahead of
+slice 0's tap and one ahead of slice 3's. So the partitions that the trunk
+sets level with the top or earlier at SS stand 12 to 29 ps after it at
+FF. Delay buffers of two kinds, whose delays scale differently
+between the corners, would let the trunk balance both corners. A minimum
 input delay of -50 ps on the exchange's torus inputs made its placement's
 hold repair insert 10,114 buffers and stop at the resizer's buffer limit
 (RSZ-0060); that change was not kept. A balance of the trunk at both
@@ -153,3 +188,45 @@ The top's global route on the finished partitions' views (R20) ended with
 no overflow, setup -337.1 ps and hold -63.0 / -33.7 ps at SS / FF. Its
 detailed route was stopped so that the slice could be built again with
 this pass's changes.
+
+The slice built again (P19 to W10)
+==================================
+
+The slice was built again by make with every change above (1a246c6): the
+wider M5 straps, the gate balance, the SRAM buffers by trial and the ECO's
+margins of 30 ps for setup and 3 ps for shift hold. It placed as before
+(-21.7 ps), but came to -35.8 ps after its tree, against C7's -2.7 ps::
+
+  dep_data[152] (output)                445.08  480.92  -35.84 (VIOLATED)
+                      365.9  365.9   clock network delay (propagated)   launch
+                      325.1 1325.1   clock network delay (propagated)   register mean
+
+The balance moved 16 of the slice's 21 gates up the tree, which lowered
+the register mean from which the output budgets count, and left the
+departure registers' group 41 ps after it. The ECO's setup repair ended
+at -22.5 ps against its 30 ps margin, the route after it at -22.3 ps, and
+the whole sign-off of E7 (W10)::
+
+  FAIL  electrical   13 of 14 items passed
+        fail pending/*: nothing fails under the pending row amu_slice:electrical: remove the row
+        fail output_setup/func/SS: -0.04048 ns (at least 0), dep_port[1]_reg/QN to dep_port[1]; 56 of 481 endpoints miss
+        fail hold/func/FF: -0.007963 ns (at least 0), fifo.entry_q[420]_reg/QN to port.lrd_rsp_data_q[57]_reg/SI; 21 of 12195 endpoints miss
+
+Setup between registers passes; the hold misses are scan inputs whose
+launching and capturing registers sit in different gate groups, now 25 ps
+apart at FF. So the slice keeps the tree builder's balance (a608ee6); its
+gate groups met the port-skew limit in W9 without the balance. Its build
+with that setting had reached its detailed route when this pass landed.
+
+=========  ==========  ==========  ==========  ===========
+Slice      W7 (E3)     W9 (E6)     W10 (E7)    limit
+=========  ==========  ==========  ==========  ===========
+setup      -55.8 ps    -17.3 ps    passes      0
+outputs    -14.5 ps    passes      -40.5 ps    0
+hold       +1.2 ps     -0.2 ps     -8.0 ps     0
+slew pins  46          0           0           0
+=========  ==========  ==========  ==========  ===========
+
+Not run in this pass: flat timing, flat clock, utilization, the SLVT share
+and the scan shift simulation, since no level but the slice reached a new
+final layout; the top's whole run; the exchange's whole run.

@@ -16,56 +16,57 @@ in [doc/interface.rst](doc/interface.rst), and chip integration notes are in
 
 ## Status
 
-Nothing is signed off. In the fifth pass ([runs/fifth_pass.rst](runs/fifth_pass.rst))
-every level reached GDS and a whole `signoff run` in both modes at SS, TT
-and FF: the slice (W7, on E3's layout), the exchange (W6, on its first
-final layout E5) and the top with both partitions' GDS merged (W8). All
-three are SIGNOFF OPEN or FAIL. The slice misses setup by 55.8 ps and the
-slew limit on one net; the exchange misses setup by 223.4 ps, hold by
-23.9 ps, port skew and slew; the top misses setup by 218.3 ps and hold by
-44.3 ps at FF, IR drop (4.1% after the bump model's fix, 2% allowed) and
-LVS, where 7 of its wires short into the slices' own routes because the
-slices' abstracts come from their clock-tree databases. The project's flat
-timing, flat clock and utilization checks fail (F1); the SLVT share, the
-scan shift simulation at every level and the four-state check pass. The
-misses stand in [signoff/pending](signoff/pending) with their figures.
-The RTL is frozen at d4e16c1 ([doc/plan.rst](doc/plan.rst), RTL freeze);
-one change came after it, b03d33e in the top's cell list and register
-block, for the placement report's worst paths.
+Nothing is signed off. The fifth pass ([runs/fifth_pass.rst](runs/fifth_pass.rst))
+took every level to GDS and a whole `signoff run` in both modes (W6 to W8),
+and the sixth pass ([runs/sixth_pass.rst](runs/sixth_pass.rst)) read their
+misses down to causes and put a fix for each into the flow or the RTL: the
+ECO stage now repairs setup and splits nets of over 32 loads; the tree
+stage balances every clock gate against the free registers and places each
+SRAM's clock buffer by trial; the power grid has its M8 and M9 mesh at a
+5.4 um pitch and M5 straps nearly twice as wide; the exchange registers the node
+coordinates, and the steering registers each arrival before its match (two
+RTL changes after the freeze, each with its report in
+[doc/plan.rst](doc/plan.rst)). The slice's ECO alone (E6) took its
+sign-off (W9) to 24 passing checks, with setup -17.3 ps on 3 endpoints and
+hold -0.2 ps on one scan input left. Built again with every change of the pass (E7, W10), the slice passes setup between registers but misses its departure outputs by 40.5 ps and hold by 8.0 ps on 21 scan inputs, both from the gate balance, which the slice now leaves out (a608ee6); that build had reached its detailed route at landing. The exchange was
+built again through its global route and detailed route (R22: -77.8 ps against the fifth pass's -179.7 ps; D6 with no violation), and the top
+not at all, so W6 and W8 stay the latest whole runs of those two levels,
+on layouts that the flow no longer makes. The project's flat timing, flat
+clock and utilization checks failed on those layouts (F1); the SLVT share,
+the scan shift simulation at every level and the four-state check passed.
+The misses stand in [signoff/pending](signoff/pending) with their figures.
+The RTL is frozen at d4e16c1 ([doc/plan.rst](doc/plan.rst), RTL freeze),
+with three changes after it: b03d33e (cell list and register block),
+874b361 (exchange node coordinates) and b0b9641 (steering input stage).
 Each figure below names its run, and [runs/index.rst](runs/index.rst)
-gives the commit of each run; the layouts of W6 to W8 come from the flow
-at ddf4c6e (the slice's and the top's databases are those of 06c1343 and
-4cc34c1, which that flow rebuilds unchanged). Since 06cd1ae the flow writes
-the partition views from the finished partitions, so it builds the top
-anew; that top has been run through its trunk (P16, C13, T8), not yet
-routed.
+gives the commit of each run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS with 5% OCV, after placement | -50 ps (about 5% of the period) | slice -21.7 ps, exchange -31.7 ps, top +1.5 ps on the finished partitions' views (-33.7 ps on the clock-tree views) | P6, P14, P16, P15 |
-| Setup at SS, after the clock tree | 0 ps | slice -2.7 ps, exchange -78.9 ps, top -6.2 ps after its tree and -95.2 ps after its trunk on the finished partitions' views (-48.2 and -85.0 ps on the clock-tree views) | C7, C11, C13, T8, C12, T7 |
-| Hold at SS and FF, after the clock tree | 0 ps | slice -0.5 / -4.0 ps, exchange -0.9 / -5.5 ps, top +4.5 / -3.5 ps (-3.5 / -57.1 ps after its trunk) | C7, C11, C13, T8 |
-| Setup and hold after global routing and repair | 0 ps | slice -28.9 ps, hold -9.7 / -21.1 ps; exchange -179.7 ps, hold +0.6 / -15.8 ps; top -152.5 ps, hold -1.1 / -24.4 ps | R13, R18, R19 |
-| Global routing overflow | none (the exchange may leave 400 to the detailed router) | slice 0, exchange 0, top 0 | R13, R18, R19 |
+| Setup at SS with 5% OCV, after placement | -50 ps (about 5% of the period) | slice -21.7 ps, exchange -32.6 ps with this pass's changes; top +1.5 ps on the RTL and views of the fifth pass, -83.9 ps with the steering's input stage (a trial outside make, worst path now in the cell list) | P19, P18, P16, P17 |
+| Setup at SS, after the clock tree | 0 ps | slice -35.8 ps (the departure outputs, whose registers the balanced gates leave late against the lower register mean; -2.7 ps in C7), exchange -65.4 ps (-78.9 ps in C11); top -6.2 ps after its tree and -95.2 ps after its trunk on the fifth pass's views | C15, C14, C13, T8 |
+| Hold at SS and FF, after the clock tree | 0 ps | slice +0.3 / -4.5 ps, exchange -1.6 / -10.0 ps, top +4.5 / -3.5 ps (-3.5 / -57.1 ps after its trunk) | C15, C14, C13, T8 |
+| Setup and hold after global routing and repair | 0 ps | slice -24.7 ps, hold -11.7 / -35.5 ps; exchange -77.8 ps, hold 0.0 / -12.9 ps; top -337.1 ps, hold -63.0 / -33.7 ps on the fifth pass's RTL and the finished partitions' views | R21, R22, R20 |
+| Global routing overflow | none (the exchange may leave 400 to the detailed router) | slice 0, exchange 0, top 0 | R21, R22, R20 |
 | Detailed routing and DRC | no violation | every level's routes before and after its ECO end with 0 router violations (exchange E5 after a fresh global route of every net); sign-off's router check passes at every level, and its DRC deck finds nothing it judges on the slice, the exchange (70 of 350 windows) and the top (219 of 1,092 windows) | D2, D3, D4, E3, E4, E5, W6 to W8 |
-| Setup and hold, signed off (extracted, both modes) | 0 ps | slice -55.8 ps at SS (190 endpoints), hold +1.2 ps; exchange -223.4 ps (node coordinates into the queues' write data), outputs -117.0 ps, hold -23.9 ps at FF (552 scan inputs); top, on the partitions' views, -218.3 ps (the exchange's arrival outputs into the steering), hold -44.3 ps at FF (inputs straight into partition pins) | W7, W6, W8 |
+| Setup and hold, signed off (extracted, both modes) | 0 ps | slice: between registers passes, outputs -40.5 ps, hold -8.0 ps at FF (W10; W9 on E6: -17.3 ps, hold -0.2 ps); exchange -223.4 ps (node coordinates into the queues' write data), outputs -117.0 ps, hold -23.9 ps at FF (552 scan inputs); top, on the partitions' views, -218.3 ps (the exchange's arrival outputs into the steering), hold -44.3 ps at FF (inputs straight into partition pins) | W10, W9, W6, W8 |
 | Port budgets: slot channels, register port, torus | 400 ps, 2.25 ns, 450 ps (550 ps in revision B) | written into the SDC, torus at 550 ps; early sign-off passes at every level | CI |
 | Clock insertion delay and skew, flat | 590 ps, 100 ps | not met: 779.5 ps and 229.7 ps at SS (513.4 and 175.8 ps at FF), from the top's list register files to the exchange's arrival data registers; the exchange's own port skew is 95.4 ps at SS (limit 50), the slice's passes | F1, W6, W7 |
 | SLVT share of cells | at most 28% | 0.0%: 14 SLVT cells (the clock trunk) of 193,668 in the final layouts (`make vt-share`) | F1 |
 | Utilization: slices, exchange | 54%, 52% | 54.0%, 52.0% at the floorplan; on the final layouts 61.7% and 60.9% of the cores, 54.7% and 52.8% without repair buffers, so `make utilization` fails (3 points allowed) | P6, F1 |
 | Outline and keep-out | 1.6:1, a fifth of the width | top 259.2 x 414.72 um (107,495 um2), slice 123.984 x 95.04 um, exchange 95.04 x 345.6 um, keep-out 51.84 um square at the south-east | P6 |
 | Plain channels between partitions | at most 12 um | 8.64 um, the widest of 12 on the final layout | F1 |
-| Static IR drop per rail | 3% (2% top, 1% partitions) | slice 0.40% (VSS), exchange 0.37%; top 4.13% (VDD) with each bump fed along its pad, 9.26% in W8 with one point a bump and the exchange's power left out | W7, W6, W8 |
+| Static IR drop per rail | 3% (2% top, 1% partitions) | slice 0.40% (VSS), exchange 0.37%; top 4.13% (VDD) with each bump fed along its pad, 2.45% on VDD when sign-off's own drop script was run again on W8's layout with the mesh rebuilt at a 5.4 um pitch (VSS and the wider M5 straps not run) | W7, W6, W8 |
 | Power at TT, workload run | | slice 28.15 mW (23.36 mW in its SRAMs), exchange 53.5 mW | W7, W6 |
 | Scan of a full box | 256 cycles | 256 | B3 |
 | Arrivals absorbed | 4 per cycle | 4.000 | B3 |
 | Slot-channel read latency | at most 6 cycles | 4 | B3 |
-| Arrival latency | at most 7 cycles | 4 | B3 |
-| Cell lists after the last arrival | at most 700 cycles | 613 | B3 |
+| Arrival latency | at most 7 cycles | 5 (4 before the steering's input stage) | CI at c6c698e |
+| Cell lists after the last arrival | at most 700 cycles | 614 | CI at c6c698e |
 | Placed cells | about 115,000 | 193,668 in the final layouts (slice 27,461 x 4, exchange 60,778, top 23,046), 148,000 at synthesis | F1, S2 |
 | SRAM macros | 24 | 24 | S1 |
 | Scan chains under 1,000 flip-flops, one clock each | | 44 chains, at most 993 flip-flops; the scan shift simulation passes on every level's final netlist (slice 6 chains, exchange 14, top its own 6 and the partitions' through their pins) | E3, E5, E4 |
-| No control output unknown after reset (four-state) | | none of 22 in 636 cycles, on the RTL of b03d33e (`make xcheck` at 06cd1ae) | - |
+| No control output unknown after reset (four-state) | | none of 22 in 636 cycles, on the RTL of b0b9641 (`make xcheck` at fd2a64d) | - |
 | Mutants caught (sign-off tool) | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | B3 |
 | Coverage of lines and branches | 90% | 100% of lines, 99.8% of branches | B3 |
 
@@ -79,50 +80,45 @@ their abstracts).
 
 ## Open items
 
-Closed in this phase: every level's GDS and whole sign-off run in both
-modes, the exchange's ECO route (a fresh global route of every net), the
-project's flat timing, flat clock, utilization and SLVT checks on the final
-layouts, the scan shift simulation on every level's final netlist, and the
-top's crossings (by the layout's register names).
+Closed in the fifth pass: every level's GDS and whole sign-off run in both
+modes, the project's flat timing, flat clock, utilization and SLVT checks on
+the final layouts, and the scan shift simulation on every level's final
+netlist. Closed in the sixth pass: the slice's slew misses (none in W9), and
+the causes found under the exchange's and the top's worst paths, each with a
+change in the flow or the RTL that the next full build carries.
 
 Open:
 
 - Nothing is signed off; the misses stand in [signoff/pending](signoff/pending).
-- Slice (W7): setup -55.8 ps at SS in the allocator's free map from
-  dep_ready, outputs -14.5 ps; 46 pins over the slew limit, all loads of
-  one BUFx24 net of 92 pins, whose slew the resizer checks at the driver.
-- Exchange (W6): setup -223.4 ps from the node coordinates through the
-  header parity to the queues' write data, whose clocks arrive 179 ps
-  before the register mean; arrival data outputs -117.0 ps and port skew
-  95.4 ps, as their registers are clocked late; hold -23.9 ps at FF on 552
-  scan inputs, because the ECO's fresh route moved the tree's arrivals
-  after the hold repair had been sized (keeping the clock wires through it
-  was tried and stopped at 146,389 router violations); 43 slew pins.
-- Top (W8): LVS finds 7 shorts between top wires and the slices' own
-  routes. The slices' abstract views come from their clock-tree databases,
-  whose M1 to M5 blockage stops 1.057 um inside the north and south edges,
-  and the top routed there. The views must come from the routed partitions
-  or block the whole die (the flow now takes them from the routed
-  partitions), and the top must be routed again on them. Setup
-  -218.3 ps on the exchange's arrival outputs into the steering; hold
-  -44.3 ps at FF on inputs that run straight into partition pins, with no
-  row beside those nets for a delay cell; IR drop 4.13% against 2% with
-  the bumps fed along their pads (the mesh and its vias into the slices
-  need widening); 24 exchange inputs fed by the slices' constant bits were
-  unconstrained, and the reset-gated outputs missed the shift budget, both
-  mended in the sign-off constraints after W8 (`amu_constants.sdc`, which
-  the flow does not read, and the shift SDC).
-- Flat (F1): setup -426.3 ps at SS on scan inputs timed in functional
-  mode (a 439 ps unbuffered wire from `scan_in[33]` into the exchange),
-  -248.0 ps between registers; hold -27.4 ps at SS and -25.5 ps at FF;
-  insertion 779.5 ps and skew 229.7 ps at SS against 590 and 100.
-- Utilization: 61.7% of the slice's core and 60.9% of the exchange's, the
-  repair buffers included, against 54% and 52%; the design holds 193,668
-  cells against about 115,000.
-- The top's recorded layout (E4, W8) was built on partition views from the
-  clock-tree databases, with estimated wires and the short blockage behind
-  W8's LVS shorts. The flow now writes the views from the finished
-  partitions (06cd1ae), and the top has not yet been rebuilt on them.
+- Slice: W10 (E7) misses its departure outputs by 40.5 ps (56 of 481) and
+  hold by 8.0 ps at FF on 21 scan inputs; W9 (E6, from 712010a) missed
+  setup by 17.3 ps on 3 endpoints and hold by 0.2 ps. The build without the
+  gate balance (a608ee6) has not finished.
+- Exchange: its whole run (W6) is on a layout that the flow no longer
+  makes. The rebuild with this pass's changes has reached its ECO stage (R22, D6).
+  Its queues' clocks now stand from 13 ps before to 42 ps after their target
+  of 60 ps ahead of the register mean (C14), and the ECO's fresh global route
+  still moves the tree's arrivals after the hold repair (W6: -23.9 ps at FF on
+  552 scan inputs).
+- Top: not built again in this pass. Its whole run (W8) found LVS shorts
+  into the slices from views that the flow no longer writes, setup -218.3 ps
+  on the steering (now registered at its input; -83.9 ps in P17, in the cell
+  list), hold -44.3 ps at FF on die inputs that run straight into partitions
+  (the trunk balances at SS only, and the partitions' clocks scale less from
+  FF to SS than the top's; a -50 ps input budget in the exchange cost 10,114
+  hold buffers and was not kept), and IR drop 4.13% (2.45% with the new
+  mesh on W8's layout). The bump points in `signoff/amu.toml` belong to the
+  old mesh and must be generated again (`flow/power_sources.tcl`) once the
+  top is built on the new grid.
+- Flat (F1, fifth pass): setup -248.0 ps between registers (the steering
+  path) and -426.3 ps on a scan input, whose setup the top's functional SDC
+  now cuts; hold -27.4 / -25.5 ps; insertion 779.5 ps and skew 229.7 ps at
+  SS against 590 and 100.
+- Utilization: 61.7% of the slice's core and 60.9% of the exchange's in the
+  fifth pass's layouts, the repair buffers included, against 54% and 52%;
+  the design holds 193,668 cells against about 115,000.
+- The partitions' functional SDCs still time setup on their scan ports,
+  which the top's now cuts (the exchange's scan outputs missed in W6).
 - Two boxes that are both full and exchange atoms can deadlock (design review
   S1 and M1). The drain timeout, off after reset, is the only recovery.
 - Two mutants survive at the top (the overflow rule's settling count, and a
@@ -132,7 +128,8 @@ Open:
   better test.
 - The cell list's change after the freeze is checked against its old
   version by a bounded equivalence run of 8 cycles on a reduced cell count
-  (`scripts/equiv/celllist_equiv.sh`), not by an unbounded proof.
+  (`scripts/equiv/celllist_equiv.sh`), not by an unbounded proof. The two
+  changes of this pass are checked by the bench only.
 - Revision B, the late change, is not started.
 
 ## Building and testing
