@@ -112,6 +112,15 @@ E7     1a246c6     amu_slice       ECO, GDS         -22.3     -0.74      +4.8 / 
 W10    1a246c6     amu_slice       whole sign-off   -40.5     -1.61      -8.0 FF        -         0      11,315 core     sixth_pass.rst
 R22    1a246c6     amu_exchange    global route     -77.8     -3.51      0.0 / -12.9    0         -      31,899 core     sixth_pass.rst
 D6     1a246c6     amu_exchange    detail route     -         -          -              -         0      31,899 core     sixth_pass.rst
+P20    1854eb7     amu_slice       placement        -21.7     -          -              -         -      11,315 core     seventh_pass.rst
+C16    1854eb7     amu_slice       clock tree       -16.6     -0.16      -3.4 / -10.2   -         -      11,315 core     seventh_pass.rst
+R23    1854eb7     amu_slice       global route     -30.3     -0.51      +1.3 / -5.8    0         -      11,315 core     seventh_pass.rst
+D7     1854eb7     amu_slice       detail route     -         -          -              -         0      11,315 core     seventh_pass.rst
+E8     1854eb7     amu_slice       ECO, GDS         -29.2     -0.82      +11.7 / -3.3   -         0      11,315 core     seventh_pass.rst
+W11    1854eb7     amu_slice       whole sign-off   -30.5     -0.06      -3.3 FF        -         0      11,315 core     seventh_pass.rst
+P21    1854eb7     amu_exchange    placement        -32.6     -          -              -         -      31,899 core     seventh_pass.rst
+C17    1854eb7     amu_exchange    clock tree       -67.2     -4.22      -1.6 / -7.9    -         -      31,899 core     seventh_pass.rst
+R24    1854eb7     amu_exchange    global route     -89.0     -8.11      -31.7 / -50.4  0         -      31,899 core     seventh_pass.rst
 =====  ==========  ==============  ===============  ========  =========  =============  ========  =====  ==============  ======================
 
 C1 and the placements of P6 are the clock-tree and placement stages of the
@@ -193,3 +202,10 @@ compares with W7's figures). W9 was run with ``--record`` in the checkout
 beside the project, and its figures were not committed, since the flow no
 longer makes its layout. R22 and D6 are the exchange after its tree; its
 ECO stage had not ended when this pass landed.
+
+P20 to E8 are the slice and P21 to R24 the exchange, built by make from a
+clean build folder at 1854eb7 on a new machine; W11 is E8's whole
+sign-off with ``--record``, run in the project's checkout, so its lock
+check compared the locked limits. Its WNS and TNS are sign-off's
+functional setup at SS; its outputs missed by 17.4 ps and its port skew
+by 5.3 ps (``seventh_pass.rst``).

@@ -28,9 +28,9 @@ coordinates, and the steering registers each arrival before its match (two
 RTL changes after the freeze, each with its report in
 [doc/plan.rst](doc/plan.rst)). The slice's ECO alone (E6) took its
 sign-off (W9) to 24 passing checks, with setup -17.3 ps on 3 endpoints and
-hold -0.2 ps on one scan input left. Built again with every change of the pass (E7, W10), the slice passes setup between registers but misses its departure outputs by 40.5 ps and hold by 8.0 ps on 21 scan inputs, both from the gate balance, which the slice now leaves out (a608ee6); that build had reached its detailed route at landing. The exchange was
-built again through its global route and detailed route (R22: -77.8 ps against the fifth pass's -179.7 ps; D6 with no violation), and the top
-not at all, so W6 and W8 stay the latest whole runs of those two levels,
+hold -0.2 ps on one scan input left. Built again with every change of the pass (E7, W10), the slice passed setup between registers but missed its departure outputs by 40.5 ps and hold by 8.0 ps, both from the gate balance. The seventh pass ([runs/seventh_pass.rst](runs/seventh_pass.rst)) built the slice and the exchange again from a clean build folder at 1854eb7, the slice without the gate balance. The slice's whole sign-off (W11) passes 25 checks and misses four items: setup -30.5 ps on one slot-channel input path, outputs -17.4 ps, hold -3.3 ps at FF on 11 scan inputs, and port skew 55.3 ps against 50 (the one failed check, `clocks`). The exchange reached its global route again (R24: -89.0 ps, hold -31.7 / -50.4 ps, no overflow) and was in its detailed route at landing. In the sixth pass the exchange was
+built through its global route and detailed route (R22: -77.8 ps against the fifth pass's -179.7 ps; D6 with no violation), and the top
+not at all in either pass, so W6 and W8 stay the latest whole runs of those two levels,
 on layouts that the flow no longer makes. The project's flat timing, flat
 clock and utilization checks failed on those layouts (F1); the SLVT share,
 the scan shift simulation at every level and the four-state check passed.
@@ -44,12 +44,12 @@ gives the commit of each run.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup at SS with 5% OCV, after placement | -50 ps (about 5% of the period) | slice -21.7 ps, exchange -32.6 ps with this pass's changes; top +1.5 ps on the RTL and views of the fifth pass, -83.9 ps with the steering's input stage (a trial outside make, worst path now in the cell list) | P19, P18, P16, P17 |
-| Setup at SS, after the clock tree | 0 ps | slice -35.8 ps (the departure outputs, whose registers the balanced gates leave late against the lower register mean; -2.7 ps in C7), exchange -65.4 ps (-78.9 ps in C11); top -6.2 ps after its tree and -95.2 ps after its trunk on the fifth pass's views | C15, C14, C13, T8 |
-| Hold at SS and FF, after the clock tree | 0 ps | slice +0.3 / -4.5 ps, exchange -1.6 / -10.0 ps, top +4.5 / -3.5 ps (-3.5 / -57.1 ps after its trunk) | C15, C14, C13, T8 |
-| Setup and hold after global routing and repair | 0 ps | slice -24.7 ps, hold -11.7 / -35.5 ps; exchange -77.8 ps, hold 0.0 / -12.9 ps; top -337.1 ps, hold -63.0 / -33.7 ps on the fifth pass's RTL and the finished partitions' views | R21, R22, R20 |
-| Global routing overflow | none (the exchange may leave 400 to the detailed router) | slice 0, exchange 0, top 0 | R21, R22, R20 |
+| Setup at SS, after the clock tree | 0 ps | slice -16.6 ps without the gate balance (C16), -35.8 ps with it (the departure outputs, whose registers the balanced gates leave late against the lower register mean; -2.7 ps in C7), exchange -65.4 ps (-78.9 ps in C11); top -6.2 ps after its tree and -95.2 ps after its trunk on the fifth pass's views | C16, C15, C14, C13, T8 |
+| Hold at SS and FF, after the clock tree | 0 ps | slice -3.4 / -10.2 ps (C16; +0.3 / -4.5 ps in C15), exchange -1.6 / -7.9 ps (C17; -1.6 / -10.0 ps in C14), top +4.5 / -3.5 ps (-3.5 / -57.1 ps after its trunk) | C16, C17, C15, C14, C13, T8 |
+| Setup and hold after global routing and repair | 0 ps | slice -30.3 ps, hold +1.3 / -5.8 ps (R23; -24.7 ps, hold -11.7 / -35.5 ps with the gate balance in R21); exchange -89.0 ps, hold -31.7 / -50.4 ps (R24; R22 had -77.8 ps, hold 0.0 / -12.9 ps); top -337.1 ps, hold -63.0 / -33.7 ps on the fifth pass's RTL and the finished partitions' views | R23, R24, R21, R22, R20 |
+| Global routing overflow | none (the exchange may leave 400 to the detailed router) | slice 0, exchange 0, top 0 | R23, R24, R20 |
 | Detailed routing and DRC | no violation | every level's routes before and after its ECO end with 0 router violations (exchange E5 after a fresh global route of every net); sign-off's router check passes at every level, and its DRC deck finds nothing it judges on the slice, the exchange (70 of 350 windows) and the top (219 of 1,092 windows) | D2, D3, D4, E3, E4, E5, W6 to W8 |
-| Setup and hold, signed off (extracted, both modes) | 0 ps | slice: between registers passes, outputs -40.5 ps, hold -8.0 ps at FF (W10; W9 on E6: -17.3 ps, hold -0.2 ps); exchange -223.4 ps (node coordinates into the queues' write data), outputs -117.0 ps, hold -23.9 ps at FF (552 scan inputs); top, on the partitions' views, -218.3 ps (the exchange's arrival outputs into the steering), hold -44.3 ps at FF (inputs straight into partition pins) | W10, W9, W6, W8 |
+| Setup and hold, signed off (extracted, both modes) | 0 ps | slice -30.5 ps (one input path), outputs -17.4 ps, hold -3.3 ps at FF (W11; W10 with the gate balance: between registers passes, outputs -40.5 ps, hold -8.0 ps at FF; W9 on E6: -17.3 ps, hold -0.2 ps); exchange -223.4 ps (node coordinates into the queues' write data), outputs -117.0 ps, hold -23.9 ps at FF (552 scan inputs); top, on the partitions' views, -218.3 ps (the exchange's arrival outputs into the steering), hold -44.3 ps at FF (inputs straight into partition pins) | W11, W10, W9, W6, W8 |
 | Port budgets: slot channels, register port, torus | 400 ps, 2.25 ns, 450 ps (550 ps in revision B) | written into the SDC, torus at 550 ps; early sign-off passes at every level | CI |
 | Clock insertion delay and skew, flat | 590 ps, 100 ps | not met: 779.5 ps and 229.7 ps at SS (513.4 and 175.8 ps at FF), from the top's list register files to the exchange's arrival data registers; the exchange's own port skew is 95.4 ps at SS (limit 50), the slice's passes | F1, W6, W7 |
 | SLVT share of cells | at most 28% | 0.0%: 14 SLVT cells (the clock trunk) of 193,668 in the final layouts (`make vt-share`) | F1 |
@@ -73,7 +73,7 @@ gives the commit of each run.
 The top's picture above is P16's placement (on the views of the finished
 partitions); the list register files stand level with the slices they serve,
 and the exchange fills the east edge. The final layouts are
-[runs/amu_slice_routed.png](runs/amu_slice_routed.png) (E3),
+[runs/amu_slice_routed.png](runs/amu_slice_routed.png) (E8),
 [runs/amu_exchange_routed.png](runs/amu_exchange_routed.png) (E5) and
 [runs/amu_routed.png](runs/amu_routed.png) (E4, the partitions drawn as
 their abstracts).
@@ -90,17 +90,23 @@ change in the flow or the RTL that the next full build carries.
 Open:
 
 - Nothing is signed off; the misses stand in [signoff/pending](signoff/pending).
-- Slice: W10 (E7) misses its departure outputs by 40.5 ps (56 of 481) and
-  hold by 8.0 ps at FF on 21 scan inputs; W9 (E6, from 712010a) missed
-  setup by 17.3 ps on 3 endpoints and hold by 0.2 ps. The build without the
-  gate balance (a608ee6) has not finished.
+- Slice: W11 (E8, 1854eb7, without the gate balance) misses setup by
+  30.5 ps on 13 endpoints (`sc_req_valid` into `chan_idle_reg`, 69 ps of
+  wire at its D pin), its departure outputs by 17.4 ps (46 of 481), hold by
+  3.3 ps at FF on 11 scan inputs, and port skew by 5.3 ps (the register
+  port's request registers early). A second ECO round on E8 has not been
+  run. W10 (E7, with the balance) missed its outputs by 40.5 ps and hold by
+  8.0 ps; W9 (E6) setup by 17.3 ps and hold by 0.2 ps.
 - Exchange: its whole run (W6) is on a layout that the flow no longer
-  makes. The rebuild with this pass's changes has reached its ECO stage (R22, D6).
+  makes. Built again at 1854eb7, it reached its global route (R24: -89.0
+  ps, hold -31.7 / -50.4 ps, where the hold repair of the shift paths gave
+  up at the scan inputs of `depart.g_skid[1].head_entry`, whose clock gate
+  the balance moved up the tree) and was in its detailed route at landing.
   Its queues' clocks now stand from 13 ps before to 42 ps after their target
   of 60 ps ahead of the register mean (C14), and the ECO's fresh global route
   still moves the tree's arrivals after the hold repair (W6: -23.9 ps at FF on
   552 scan inputs).
-- Top: not built again in this pass. Its whole run (W8) found LVS shorts
+- Top: not built again in the sixth or seventh pass. Its whole run (W8) found LVS shorts
   into the slices from views that the flow no longer writes, setup -218.3 ps
   on the steering (now registered at its input; -83.9 ps in P17, in the cell
   list), hold -44.3 ps at FF on die inputs that run straight into partitions
@@ -153,8 +159,8 @@ Icarus Verilog, and the stream-out needs KLayout's Python module
 | `make flat-timing`, `make utilization`, `make vt-share` | flat timing and clock across the levels, partition utilization and channel widths, and the SLVT share |
 | `make model` | the Murphi protocol models; `make model-faults` replays their counterexamples |
 
-A clean `make ci` took 13 minutes on this project's 15-core machine at commit
-35c3760, and passed all eight of its steps. `build/` holds every product and
+A clean `make ci` took 14 minutes on this project's 15-core machine at commit
+1854eb7, with an empty HOME, and passed all eight of its steps. `build/` holds every product and
 is not committed. The runs that decided
 something are recorded in [runs/](runs/index.rst).
 
