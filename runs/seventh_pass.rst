@@ -20,8 +20,8 @@ Each stage's own closing lines, at 8 threads::
   place         worst slack max -21.7; worst hold slack ss 28.0, ff 9.5
   cts           worst setup slack ss -16.6 (TNS -157.3 ps); hold ss -3.4, ff -10.2
   global_route  global route overflow 0; setup -30.3 (TNS -507.1 ps); hold ss 1.3, ff -5.8
-  detail_route  router violations 0 (51 minutes)
-  eco           router violations 0; setup -29.2 (TNS -821.3 ps); hold ss 11.7, ff -3.3
+  detail_route  router violations 0 (32 minutes)
+  eco           router violations 0 (60 minutes, 51 of them in its detailed route); setup -29.2 (TNS -821.3 ps); hold ss 11.7, ff -3.3
 
 Without the gate balance the tree came out 19 ps better than C15 (-35.8
 ps) and close to C7 (-2.7 ps at 74f88da, before the ECO's setup repair
