@@ -65,7 +65,11 @@ What the reports show:
 - Hold -3.3 ps at FF on 11 scan inputs inside the FIFO: the ECO's shift
   hold margin of 3 ps, eaten by the ECO's new routes.
 - Port skew 55.3 ps against 50: the register port's request registers
-  are clocked 55 ps before the port registers' mean (24 of 1,572). With
+  are clocked 55 ps before the port registers' mean (24 of 1,572). They
+  hang on the free registers' tree (``clkbuf_leaf_14_clk_regs``, 280.5 ps
+  at SS without derates in a report read on E8's database and SPEF after
+  W11), while most port registers stand behind clock gates, whose
+  branches the tree builder leaves later without the balance. With
   the gate balance (W10) the port skew passed and the outputs missed by
   40.5 ps; without it, in W9 on E6's layout, both passed.
 
