@@ -250,3 +250,309 @@ proc balance_clock_gates { clock_port tolerance delay_buffer loads_per_net } {
   estimate_parasitics -placement
   return $report
 }
+
+# Port registers against the register mean
+#
+# Sign-off holds every register on a port path within 50 ps (5% of the
+# period) of the mean at each corner, and the port budgets count from a
+# register at the mean arrival. In the slice's sign-off W11 the register
+# port's request registers hung on an early leaf of the free tree, 55 ps
+# before the mean, and one departure register stood on a late leaf of its
+# clock gate, 27 ps after the budgets' reference pin, so that its output
+# missed by 17 ps. This step brings each port register into a window round
+# the mean of all registers of its clock: a late one moves its clock pin to
+# an earlier net of its own branch (the same clock gate, or the free tree),
+# which keeps its gating; an early one gets delay buffers ahead of its
+# clock pin, one buffer for the early port registers of each clock net.
+
+# the clock gate or port at the head of a clock net's branch, through
+# buffers and inverters: "gate NAME", "port NAME" or ""
+proc clock_branch { net } {
+  while { [llength [$net getBTerms]] == 0 } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match ICG* $master] } {
+      return "gate [$inst getName]"
+    } elseif { [string match BUF* $master] || [string match INV* $master] } {
+      set net [buffer_input_net $inst]
+      if { $net == "NULL" } {
+        return ""
+      }
+    } else {
+      return ""
+    }
+  }
+  return "port [[lindex [$net getBTerms] 0] getName]"
+}
+
+# clock pins of the registers on port paths, in functional mode: the
+# registers that a data input reaches and those that reach a data output.
+# Clock, test and scan ports are left out.
+proc port_register_pins { clock_port } {
+  set skip_inputs {scan_en test_mode}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend skip_inputs [get_full_name $source]
+    }
+  }
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    if { $name ni $skip_inputs && ![string match scan_in* $name] } {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if { ![string match scan_out* [get_full_name $port]] } {
+      lappend outputs $port
+    }
+  }
+  set insts {}
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    if { [get_property $pin is_port] } {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    dict set insts [$inst getName] $inst
+  }
+  foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+    if { [get_property $pin is_port] } {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    dict set insts [$inst getName] $inst
+  }
+  global macro_masters
+  set pins {}
+  foreach inst [dict values $insts] {
+    set master [$inst getMaster]
+    if { [$master getName] in $macro_masters || [string match ICG* [$master getName]] \
+           || ![$master isSequential] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isClocked] && [$iterm getNet] != "NULL" && [clock_port_of [$iterm getNet]] == $clock_port } {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+# mean clock arrival of every register of a clock port (SRAMs and clock
+# gates left out)
+proc register_mean { clock_port } {
+  global macro_masters
+  set sum 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { [$master getName] in $macro_masters || [string match ICG* [$master getName]] || ![$master isSequential] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isClocked] && [$iterm getNet] != "NULL" && [clock_port_of [$iterm getNet]] == $clock_port } {
+        set sum [expr { $sum + [arrival [get_pins [pin_name $iterm]]] }]
+        incr count
+      }
+    }
+  }
+  if { $count == 0 } {
+    error "no register on the $clock_port tree"
+  }
+  return [expr { $sum / $count }]
+}
+
+proc iterm_arrival { iterm } {
+  return [arrival [get_pins [pin_name $iterm]]]
+}
+
+# Returns the lines of a report. early and late are the window's edges in
+# ps against the register mean; late registers aim at the mean itself.
+proc balance_port_registers { clock_port early late delay_buffer } {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  functional_mode 1
+  set pins [port_register_pins $clock_port]
+  functional_mode 0
+  if { [llength $pins] == 0 } {
+    return [list "no port register on $clock_port"]
+  }
+  set mean [register_mean $clock_port]
+  set values {}
+  foreach iterm $pins {
+    lappend values [iterm_arrival $iterm]
+  }
+  set values [lsort -real $values]
+  set report [list [format "port registers: %d, from %.1f to %.1f ps; register mean %.1f ps" \
+    [llength $pins] [lindex $values 0] [lindex $values end] $mean]]
+
+  # clock nets of each branch that may take a register: driven by a tree
+  # buffer or a clock gate, and clocking no SRAM
+  set branch_nets {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "CLOCK" } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      continue
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if { ![string match BUF* $master] && ![string match ICG* $master] } {
+      continue
+    }
+    set clocks_macro 0
+    foreach iterm [$net getITerms] {
+      if { [[[$iterm getInst] getMaster] isBlock] } {
+        set clocks_macro 1
+      }
+    }
+    if { $clocks_macro } {
+      continue
+    }
+    set branch [clock_branch $net]
+    if { [string match ICG* $master] } {
+      set branch "gate [[$driver getInst] getName]"
+    }
+    if { $branch == "" } {
+      continue
+    }
+    dict lappend branch_nets $branch [list $net {*}[iterm_xy $driver]]
+  }
+
+  # late registers to an earlier net of their branch, 0.5 ps a micron
+  # charged for the longer wire; a move that leaves a register later is
+  # undone
+  set moves {}
+  foreach iterm $pins {
+    set value [iterm_arrival $iterm]
+    if { $value <= $mean + $late } {
+      continue
+    }
+    set feed [$iterm getNet]
+    set branch [clock_branch $feed]
+    if { ![dict exists $branch_nets $branch] } {
+      continue
+    }
+    set through [expr { $value - [driver_arrival $feed] }]
+    lassign [iterm_xy $iterm] x y
+    set best $feed
+    set best_cost [expr { $value - $mean }]
+    foreach entry [dict get $branch_nets $branch] {
+      lassign $entry net net_x net_y
+      if { $net == $feed } {
+        continue
+      }
+      set distance [expr { abs($net_x - $x) + abs($net_y - $y) }]
+      set cost [expr { abs([driver_arrival $net] + $through - $mean) + 0.5 * $distance }]
+      if { $cost < $best_cost } {
+        set best $net
+        set best_cost $cost
+      }
+    }
+    if { $best != $feed } {
+      lappend moves [list $iterm $feed $best $value]
+    }
+  }
+  foreach move $moves {
+    lassign $move iterm feed net
+    $iterm disconnect
+    $iterm connect $net
+  }
+  estimate_parasitics -placement
+  set undone 0
+  foreach move $moves {
+    lassign $move iterm feed net value
+    if { [iterm_arrival $iterm] > $value } {
+      $iterm disconnect
+      $iterm connect $feed
+      incr undone
+    }
+  }
+  if { $undone > 0 } {
+    estimate_parasitics -placement
+  }
+
+  # delay buffers in rounds, one buffer a clock net a round for its early
+  # port registers, as many as the last measured step says the earliest
+  # of them needs
+  set padded 0
+  set steps {}
+  for { set round 0 } { $round < 6 } { incr round } {
+    set groups {}
+    foreach iterm $pins {
+      if { [iterm_arrival $iterm] < $mean - $early } {
+        dict lappend groups [[$iterm getNet] getName] $iterm
+      }
+    }
+    if { [dict size $groups] == 0 } {
+      break
+    }
+    set inserted {}
+    dict for {net_name group} $groups {
+      set first ""
+      set sx 0.0
+      set sy 0.0
+      set load_pins {}
+      foreach iterm $group {
+        set value [iterm_arrival $iterm]
+        if { $first == "" || $value < $first } {
+          set first $value
+        }
+        lassign [iterm_xy $iterm] x y
+        set sx [expr { $sx + $x }]
+        set sy [expr { $sy + $y }]
+        lappend load_pins [get_pins [pin_name $iterm]]
+      }
+      set key [lsort [lmap iterm $group { pin_name $iterm }]]
+      set step [expr { [dict exists $steps $key] ? [dict get $steps $key] : 15.0 }]
+      set count [expr { max(1, int(ceil(($mean - $early / 2.0 - $first) / $step))) }]
+      set n [llength $group]
+      for { set i 0 } { $i < $count } { incr i } {
+        set net [[lindex $group 0] getNet]
+        # a weak buffer for a few pins, a stronger one for more, for the
+        # clock pins' slew limit
+        set cell [expr { $n <= 8 ? $delay_buffer : "BUFx4_ASAP7_75t_L" }]
+        insert_buffer -buffer_cell $cell -net [$net getName] -load_pins $load_pins \
+          -location [list [expr { $sx / $n }] [expr { $sy / $n }]] \
+          -buffer_name clkdelay_port -net_name clkdelay_net_port
+      }
+      lappend inserted [list $key $group $first $count]
+      incr padded $count
+      set load_pins {}
+    }
+    estimate_parasitics -placement
+    foreach entry $inserted {
+      lassign $entry key group first count
+      set next [tcl::mathfunc::min {*}[lmap iterm $group { iterm_arrival $iterm }]]
+      if { $next <= $first } {
+        error "[pin_name [lindex $group 0]]: delay buffers do not move its clock"
+      }
+      dict set steps $key [expr { ($next - $first) / $count }]
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set mean_after [register_mean $clock_port]
+  set values {}
+  set outside 0
+  foreach iterm $pins {
+    set value [iterm_arrival $iterm]
+    lappend values $value
+    if { $value < $mean_after - $early || $value > $mean_after + $late } {
+      incr outside
+    }
+  }
+  set values [lsort -real $values]
+  lappend report [format "late port registers moved: %d (%d of them back); delay buffers: %d" \
+    [llength $moves] $undone $padded]
+  lappend report [format "after: from %.1f to %.1f ps; register mean %.1f ps; %d outside %.0f/+%.0f ps" \
+    [lindex $values 0] [lindex $values end] $mean_after $outside $early $late]
+  return $report
+}

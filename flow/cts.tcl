@@ -315,6 +315,26 @@ if { [llength $sram_buffers] > 0 } {
 }
 detailed_placement
 
+# Port registers into a window round the register mean: 20 ps early to
+# 5 ps late, since an output register takes up to 110 ps of the 120 that
+# its budget leaves after the tree (W11) and sign-off allows 50 ps either
+# way. A level may leave this out.
+if { ![info exists balance_port_registers] } {
+  set balance_port_registers 1
+}
+if { $balance_port_registers } {
+  set ::clock_tree_built 1
+  read_constraints
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set port [get_full_name $source]
+      foreach line [balance_port_registers $port 20.0 5.0 BUFx2_ASAP7_75t_L] {
+        puts "port registers of $port: $line"
+      }
+    }
+  }
+}
+
 # Port budgets now count from the tree's mean arrival, so the constraints
 # are read again with the tree built.
 set ::clock_tree_built 1

@@ -68,12 +68,26 @@ proc net_signatures {} {
 # router from 37,672 violations to 11,999 in four iterations (about 75
 # minutes), where its first route along fresh guides had 23,051 after one
 # iteration and none after 55 minutes (D3).
+#
+# ECO_REROUTE=changed keeps every cell that the repair leaves as it was
+# where it stands (locked through legalization), and routes only the
+# changed nets again, along new guides, keeping every other wire. The
+# slice's routes after a full new detailed route drifted from -16.0 ps to
+# -29.2 ps and took 51 minutes (E8); a first try with only the changed
+# nets' wires removed (second ECO of the slice) let the legalizer move
+# unchanged cells away from their wires, and the router's first iteration
+# ended with over a million violations.
 set reroute $::env(ECO_REROUTE)
-if { $reroute ni {incremental fresh} } {
-  error "ECO_REROUTE must be incremental or fresh, not $reroute"
+if { $reroute ni {changed incremental fresh} } {
+  error "ECO_REROUTE must be changed, incremental or fresh, not $reroute"
 }
 set before [net_signatures]
-if { $reroute == "incremental" } {
+# each cell's master and place before the repair
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+if { $reroute in {incremental changed} } {
   global_route -start_incremental
 }
 # Slew and capacitance first: the slice's first routed database left 90
@@ -97,24 +111,30 @@ repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 160
 repair_timing -setup -setup_margin 30 -skip_buffer_removal -repair_tns 100 \
   -max_utilization $max_utilization
 # hold in functional mode with its margin, then the shift paths, as in
-# repair_setup_and_hold, but with 3 ps on the shift paths too: repaired to
-# zero, one read -0.2 ps in sign-off (W9)
+# repair_setup_and_hold, but with a margin on the shift paths too: repaired
+# to zero, one read -0.2 ps in sign-off (W9); repaired to 3 ps, 11 FIFO
+# scan inputs read -3.3 ps at FF after the new detailed route (W11), so
+# the margin is 8 ps. Only scan inputs take it in practice: their shift
+# paths run at a tenth of the functional clock.
+set shift_hold_margin 8
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
 unset_dont_use $delay_cells
 functional_mode 1
 repair_timing -hold -hold_margin 5 -max_utilization $max_utilization -max_buffer_percent 40
 functional_mode 0
-repair_timing -hold -hold_margin 3 -max_utilization $max_utilization -max_buffer_percent 40
+repair_timing -hold -hold_margin $shift_hold_margin -max_utilization $max_utilization -max_buffer_percent 40
 # The resizer leaves a few shift paths in each round (RSZ-0066), where the
 # flip-flop that drives a scan input also drives functional logic. Those
 # scan inputs get delay cells of their own, one a round: shift mode alone
 # reads them, at a tenth of the functional clock.
-# A scan input within 3 ps counts as short: sign-off's extraction put 8
-# of them 0.6 ps short that this stage's own passed (E2, W3).
+# A scan input within the shift margin counts as short: sign-off's
+# extraction put 8 of them 0.6 ps short that this stage's own passed with
+# 0 (E2, W3), and 11 of them 3.3 ps short with 3 (W11).
 proc pad_scan_inputs { delay_cell rounds } {
   for { set round 0 } { $round < $rounds } { incr round } {
     set pins {}
-    foreach path [find_timing_paths -path_delay min -corner ff -slack_max 3 \
+    global shift_hold_margin
+    foreach path [find_timing_paths -path_delay min -corner ff -slack_max $shift_hold_margin \
                     -group_path_count 10000 -endpoint_path_count 1] {
       set pin [get_property $path endpoint]
       if { [get_property $pin lib_pin_name] == "SI" } {
@@ -134,6 +154,20 @@ proc pad_scan_inputs { delay_cell rounds } {
     }
   }
 }
+# In the changed mode, every cell that the repair left as it was is locked
+# through legalization, so that only new and resized cells move.
+set locked {}
+if { $reroute == "changed" } {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] == "PLACED" && [dict exists $cells_before $name] \
+           && [dict get $cells_before $name] == [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "eco: [llength $locked] cells locked through legalization"
+}
 # insert_buffer legalizes through the detailed placer, which must have run
 # once in the session (a crash in its pointOffMacro otherwise).
 detailed_placement
@@ -141,20 +175,32 @@ pad_scan_inputs HB4xp67_ASAP7_75t_L 4
 set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set moved 0
+foreach inst $locked {
+  if { [dict get $cells_before [$inst getName]] != [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] } {
+    incr moved
+  }
+}
+if { $moved > 0 } {
+  error "eco: $moved locked cells moved"
+}
 
 # Every signal wire then goes, and the detailed router routes the whole
 # level again along the guides: with only
 # the changed nets' wires removed (3,366 in the slice), its first iteration
 # ended with over a million violations (second ECO of the slice).
-set changed 0
+set changed {}
 set after [net_signatures]
 foreach net [$block getNets] {
   set name [$net getName]
   if { ![dict exists $before $name] || [dict get $before $name] != [dict get $after $name] } {
-    incr changed
+    lappend changed $net
   }
 }
-puts "eco: $changed nets changed or new"
+puts "eco: [llength $changed] nets changed or new"
 proc destroy_signal_wires {} {
   foreach net [[ord::get_db_block] getNets] {
     if { ![$net isSpecial] && [$net getWire] != "NULL" } {
@@ -163,7 +209,15 @@ proc destroy_signal_wires {} {
   }
 }
 file delete $reports/congestion_eco.rpt
-if { $reroute == "incremental" } {
+if { $reroute == "changed" } {
+  # the global router routes a net again only once it has lost its wires
+  foreach net $changed {
+    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt -allow_congestion
+} elseif { $reroute == "incremental" } {
   global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt -allow_congestion
   destroy_signal_wires
 } else {
@@ -176,7 +230,17 @@ if { $reroute == "incremental" } {
     -verbose -allow_congestion
 }
 
-route_detailed $reports/eco_route_drc.rpt
+# The router can stop on a pin that it finds no access to (DRT-1231) on a
+# net that kept its wires; every signal wire then goes and the level is
+# routed again along its guides, as in the incremental mode.
+if { $reroute == "changed" && [catch { route_detailed $reports/eco_route_drc.rpt } message] } {
+  puts "eco: the detailed route of the changed nets stopped: $message"
+  puts "eco: every signal wire goes, and the level is routed again along its guides"
+  destroy_signal_wires
+  route_detailed $reports/eco_route_drc.rpt
+} elseif { $reroute != "changed" } {
+  route_detailed $reports/eco_route_drc.rpt
+}
 
 # Fillers of each threshold voltage: the placer fills each gap with the
 # implant of the cells beside it (DPL-0050 with LVT fillers alone).

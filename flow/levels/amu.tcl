@@ -19,6 +19,10 @@ set setup_repair_tns 0
 set trunk_clock clk_core
 set trunk_clock_port clk_core
 set trunk_net_name clk_core_trunk
+# The tree stage's balance of port registers (flow/clock_gates.tcl) has not
+# been tried at the top, whose partition pins take their clock from the
+# trunk after that stage; it stays off here until it is.
+set balance_port_registers 0
 
 # The trunk climbs the top column 3 um west of the exchange, clear of the
 # list register files.
