@@ -426,27 +426,56 @@ proc balance_port_registers { clock_port early late delay_buffer } {
     dict lappend branch_nets $branch [list $net {*}[iterm_xy $driver]]
   }
 
-  # late registers to an earlier net of their branch, 0.5 ps a micron
-  # charged for the longer wire; a move that leaves a register later is
-  # undone
-  set moves {}
+  # Late registers move to an earlier leaf net of their own branch, with
+  # 0.5 ps a micron charged for the longer wire, latest first and one to a
+  # net. A move is undone unless the register gains 2 ps and the other port
+  # registers on its new net stay inside the window. Without the limit and
+  # with upper tree nets allowed, most of the exchange's moved registers
+  # came later, and the loads they joined later still (up to 73 ps after
+  # the mean, trial of this stage at 447f76e).
+  set port_names {}
+  foreach iterm $pins {
+    dict set port_names [pin_name $iterm] 1
+  }
+  set leaf_nets {}
+  dict for {branch entries} $branch_nets {
+    foreach entry $entries {
+      set leaf 1
+      foreach load [[lindex $entry 0] getITerms] {
+        if { [$load isInputSignal] && ![$load isClocked] } {
+          set leaf 0
+        } elseif { [$load isClocked] && [string match ICG* [[[$load getInst] getMaster] getName]] } {
+          set leaf 0
+        }
+      }
+      if { $leaf } {
+        dict lappend leaf_nets $branch $entry
+      }
+    }
+  }
+  set late_pins {}
   foreach iterm $pins {
     set value [iterm_arrival $iterm]
-    if { $value <= $mean + $late } {
-      continue
+    if { $value > $mean + $late } {
+      lappend late_pins [list $iterm $value]
     }
+  }
+  set moves {}
+  set taken {}
+  foreach entry [lsort -real -decreasing -index 1 $late_pins] {
+    lassign $entry iterm value
     set feed [$iterm getNet]
     set branch [clock_branch $feed]
-    if { ![dict exists $branch_nets $branch] } {
+    if { ![dict exists $leaf_nets $branch] } {
       continue
     }
     set through [expr { $value - [driver_arrival $feed] }]
     lassign [iterm_xy $iterm] x y
     set best $feed
     set best_cost [expr { $value - $mean }]
-    foreach entry [dict get $branch_nets $branch] {
-      lassign $entry net net_x net_y
-      if { $net == $feed } {
+    foreach candidate [dict get $leaf_nets $branch] {
+      lassign $candidate net net_x net_y
+      if { $net == $feed || [dict exists $taken [$net getName]] } {
         continue
       }
       set distance [expr { abs($net_x - $x) + abs($net_y - $y) }]
@@ -457,7 +486,14 @@ proc balance_port_registers { clock_port early late delay_buffer } {
       }
     }
     if { $best != $feed } {
-      lappend moves [list $iterm $feed $best $value]
+      set neighbours {}
+      foreach load [$best getITerms] {
+        if { [dict exists $port_names [pin_name $load]] } {
+          lappend neighbours [list $load [iterm_arrival $load]]
+        }
+      }
+      lappend moves [list $iterm $feed $best $value $neighbours]
+      dict set taken [$best getName] 1
     }
   }
   foreach move $moves {
@@ -468,8 +504,16 @@ proc balance_port_registers { clock_port early late delay_buffer } {
   estimate_parasitics -placement
   set undone 0
   foreach move $moves {
-    lassign $move iterm feed net value
-    if { [iterm_arrival $iterm] > $value } {
+    lassign $move iterm feed net value neighbours
+    set keep [expr { [iterm_arrival $iterm] <= $value - 2.0 }]
+    foreach neighbour $neighbours {
+      lassign $neighbour load before
+      set after [iterm_arrival $load]
+      if { $after > $mean + $late && $after > $before } {
+        set keep 0
+      }
+    }
+    if { !$keep } {
       $iterm disconnect
       $iterm connect $feed
       incr undone
@@ -479,12 +523,14 @@ proc balance_port_registers { clock_port early late delay_buffer } {
     estimate_parasitics -placement
   }
 
-  # delay buffers in rounds, one buffer a clock net a round for its early
-  # port registers, as many as the last measured step says the earliest
-  # of them needs
+  # Delay buffers in rounds, one a round ahead of the early port registers
+  # of each clock net, then as many as the largest step yet measured for
+  # the cell allows without taking the group's latest register past the
+  # window. With 15 ps assumed for a first BUFx4 on 8_cts, groups of
+  # 20 registers overshot by up to 30 ps.
   set padded 0
   set steps {}
-  for { set round 0 } { $round < 6 } { incr round } {
+  for { set round 0 } { $round < 8 } { incr round } {
     set groups {}
     foreach iterm $pins {
       if { [iterm_arrival $iterm] < $mean - $early } {
@@ -496,45 +542,56 @@ proc balance_port_registers { clock_port early late delay_buffer } {
     }
     set inserted {}
     dict for {net_name group} $groups {
-      set first ""
+      set values [lmap iterm $group { iterm_arrival $iterm }]
+      set first [tcl::mathfunc::min {*}$values]
+      set last [tcl::mathfunc::max {*}$values]
+      set n [llength $group]
+      # a weak buffer for a few pins, a stronger one for more, for the
+      # clock pins' slew limit
+      set cell [expr { $n <= 8 ? $delay_buffer : "BUFx4_ASAP7_75t_L" }]
+      if { [dict exists $steps $cell] } {
+        set step [dict get $steps $cell]
+        set count [expr { int(($mean - $early / 2.0 - $first) / $step) }]
+        set count [expr { min($count, int(($mean + $late - $last) / $step)) }]
+        if { $count < 1 } {
+          continue
+        }
+      } elseif { $round == 0 } {
+        set count 1
+      } else {
+        continue
+      }
       set sx 0.0
       set sy 0.0
-      set load_pins {}
       foreach iterm $group {
-        set value [iterm_arrival $iterm]
-        if { $first == "" || $value < $first } {
-          set first $value
-        }
         lassign [iterm_xy $iterm] x y
         set sx [expr { $sx + $x }]
         set sy [expr { $sy + $y }]
-        lappend load_pins [get_pins [pin_name $iterm]]
       }
-      set key [lsort [lmap iterm $group { pin_name $iterm }]]
-      set step [expr { [dict exists $steps $key] ? [dict get $steps $key] : 15.0 }]
-      set count [expr { max(1, int(ceil(($mean - $early / 2.0 - $first) / $step))) }]
-      set n [llength $group]
+      set load_pins [lmap iterm $group { get_pins [pin_name $iterm] }]
       for { set i 0 } { $i < $count } { incr i } {
         set net [[lindex $group 0] getNet]
-        # a weak buffer for a few pins, a stronger one for more, for the
-        # clock pins' slew limit
-        set cell [expr { $n <= 8 ? $delay_buffer : "BUFx4_ASAP7_75t_L" }]
         insert_buffer -buffer_cell $cell -net [$net getName] -load_pins $load_pins \
           -location [list [expr { $sx / $n }] [expr { $sy / $n }]] \
           -buffer_name clkdelay_port -net_name clkdelay_net_port
       }
-      lappend inserted [list $key $group $first $count]
+      lappend inserted [list $cell $group $first $count]
       incr padded $count
-      set load_pins {}
+    }
+    if { [llength $inserted] == 0 } {
+      break
     }
     estimate_parasitics -placement
     foreach entry $inserted {
-      lassign $entry key group first count
+      lassign $entry cell group first count
       set next [tcl::mathfunc::min {*}[lmap iterm $group { iterm_arrival $iterm }]]
       if { $next <= $first } {
         error "[pin_name [lindex $group 0]]: delay buffers do not move its clock"
       }
-      dict set steps $key [expr { ($next - $first) / $count }]
+      set step [expr { ($next - $first) / $count }]
+      if { ![dict exists $steps $cell] || $step > [dict get $steps $cell] } {
+        dict set steps $cell $step
+      }
     }
   }
   detailed_placement
