@@ -27,6 +27,21 @@ scan-sim:
 xcheck:
 	bash scripts/xcheck.sh
 
+# Scan capture proof behind the functional SDCs' setup cuts on the scan ports, on every
+# level's final netlist, then its two bad cases, each of which must fail on its own fault
+SCAN_CAPTURE_NETLISTS ?= $(foreach l,$(FLOW_LEVELS),build/$(l)/final.v)
+SCAN_CAPTURE_WORK ?= build/scan-capture
+.PHONY: scan-capture
+scan-capture:
+	bash scripts/proofs/scan_capture.sh WORK=$(SCAN_CAPTURE_WORK)/levels $(SCAN_CAPTURE_NETLISTS)
+	! bash scripts/proofs/scan_capture.sh WORK=$(SCAN_CAPTURE_WORK)/flipped CELL_EDIT=tests/cases/scan_enable_flipped.sed \
+	  $(firstword $(SCAN_CAPTURE_NETLISTS)) > /dev/null
+	grep "SI reaches the state with SE at 0" $(SCAN_CAPTURE_WORK)/flipped/report.txt
+	! bash scripts/proofs/scan_capture.sh WORK=$(SCAN_CAPTURE_WORK)/logic NETLIST_EDIT=tests/cases/scan_enable_logic.tcl \
+	  $(firstword $(SCAN_CAPTURE_NETLISTS)) > /dev/null
+	grep "SE tied to 1" $(SCAN_CAPTURE_WORK)/logic/report.txt
+	grep "SE from OR2x2_ASAP7_75t_L scan_case_or" $(SCAN_CAPTURE_WORK)/logic/report.txt
+
 # Flat timing and clock read the final netlists and parasitics of the
 # levels' whole sign-off runs; FLAT_INPUTS=placed reads netlists and
 # estimated parasitics written from FLAT_STAGE databases instead.

@@ -99,6 +99,7 @@ set_output_delay {*}$reg_clock -min 0 [get_ports "scan_out\[$register_chain\]"]
 # Setup is cut on the scan ports in this mode, and their hold checks stay. Timed, a scan input's wire from the
 # south edge into the exchange read -426 ps in flat timing (F1), and the exchange's scan outputs -101.8 ps (W8).
 # scan_en is 0 here, so no flip-flop takes its scan input.
+# make scan-capture proves it from the scan flops' Liberty and every level's netlist.
 set_false_path -setup -from [get_ports scan_in*]
 # The tester reads scan_out in shift only.
 set_false_path -setup -to [get_ports scan_out*]

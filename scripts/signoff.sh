@@ -34,6 +34,7 @@ done
 # own checks
 step scan-sim make scan-sim
 step xcheck make xcheck
+step scan-capture make scan-capture
 for corner in SS FF TT; do
   step "flat-timing-$corner" make "flat-timing-$corner"
 done
