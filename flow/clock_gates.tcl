@@ -613,3 +613,278 @@ proc balance_port_registers { clock_port early late delay_buffer } {
     [lindex $values 0] [lindex $values end] $mean_after $outside $early $late]
   return $report
 }
+
+# Output registers ahead of the mean
+#
+# An output's budget counts from a register at the mean arrival, which the
+# setup check derates early while the launching register is derated late,
+# about 38 ps apart for two registers of equal clock at 380 ps. A
+# flip-flop's QN through an inverter and the pin's buffer takes 110 to 120
+# ps at SS against the 120 ps that an 850 ps budget leaves, so the slice's
+# outputs missed by 45 ps at its global route with their registers at the
+# mean. Their clocks are brought about lead ps ahead of the mean, inside
+# the 50 ps that sign-off allows a port register: a clock gate whose
+# registers are mostly such outputs moves its clock input up the ungated
+# tree, and the free output registers of each leaf net go to a new leaf
+# buffer fed from the ungated tree. Each unit takes a tree net, two units
+# to a net at most, and gets delay buffers where it lands early; one that
+# ends later than it was goes back. On the slice's tree at 447f76e this
+# put its 249 such registers 12 to 30 ps ahead of the mean, and its worst
+# output went from -28 ps to -8 ps before repair.
+proc advance_output_registers { clock_port ports lead delay_buffer } {
+  global macro_masters
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  functional_mode 1
+  set outputs {}
+  foreach pin [get_fanin -to $ports -startpoints_only -flat] {
+    if { [get_property $pin is_port] } {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [$inst getMaster]
+    if { [$master getName] in $macro_masters || [string match ICG* [$master getName]] || ![$master isSequential] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isClocked] && [$iterm getNet] != "NULL" && [clock_port_of [$iterm getNet]] == $clock_port } {
+        dict set outputs [pin_name $iterm] $iterm
+      }
+    }
+  }
+  functional_mode 0
+  if { [dict size $outputs] == 0 } {
+    return [list "no output register on $clock_port"]
+  }
+  set mean [register_mean $clock_port]
+  set target [expr { $mean - $lead }]
+  set values [lsort -real [lmap iterm [dict values $outputs] { iterm_arrival $iterm }]]
+  set report [list [format "output registers: %d, from %.1f to %.1f ps; register mean %.1f ps, target %.1f ps" \
+    [dict size $outputs] [lindex $values 0] [lindex $values end] $mean $target]]
+
+  # ungated tree nets that may take a unit
+  set tree_nets {}
+  foreach inst [$block getInsts] {
+    if { ![string match clkbuf* [$inst getName]] } {
+      continue
+    }
+    foreach out [$inst getITerms] {
+      if { ![$out isOutputSignal] || [$out getNet] == "NULL" || [ungated_port [$out getNet]] != $clock_port } {
+        continue
+      }
+      set clocks_macro 0
+      foreach iterm [[$out getNet] getITerms] {
+        if { [[[$iterm getInst] getMaster] isBlock] } {
+          set clocks_macro 1
+        }
+      }
+      if { !$clocks_macro } {
+        lappend tree_nets [list [$out getNet] {*}[$inst getLocation]]
+      }
+    }
+  }
+
+  # units: the input pin that moves, the register pins it clocks, and
+  # how to undo it
+  set units {}
+  set taken_pins {}
+  set gate_moves 0
+  foreach inst [$block getInsts] {
+    if { ![string match ICG* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set clock_iterm [$inst findITerm CLK]
+    set gated [[$inst findITerm GCLK] getNet]
+    if { [$clock_iterm getNet] == "NULL" || $gated == "NULL" || [ungated_port [$clock_iterm getNet]] != $clock_port } {
+      continue
+    }
+    set below [registers_below $gated]
+    set hits 0
+    foreach pin $below {
+      if { [dict exists $outputs [pin_name [sta::sta_to_db_pin $pin]]] } {
+        incr hits
+      }
+    }
+    if { [llength $below] == 0 || $hits < 0.5 * [llength $below] } {
+      continue
+    }
+    if { [mean_arrival $below] <= $target + 5.0 } {
+      continue
+    }
+    foreach pin $below {
+      dict set taken_pins [pin_name [sta::sta_to_db_pin $pin]] 1
+    }
+    lappend report [format "clock gate %s: %d registers, %d of them outputs, at %.1f ps" \
+      [$inst getName] [llength $below] $hits [mean_arrival $below]]
+    lappend units [list gate $clock_iterm $below [$clock_iterm getNet] {} {}]
+    incr gate_moves
+  }
+
+  # free output registers by leaf net, which keeps each cluster compact
+  set clusters {}
+  dict for {name iterm} $outputs {
+    if { [dict exists $taken_pins $name] || [ungated_port [$iterm getNet]] != $clock_port } {
+      continue
+    }
+    if { [iterm_arrival $iterm] <= $target + 5.0 } {
+      continue
+    }
+    dict lappend clusters [[$iterm getNet] getName] $iterm
+  }
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set index 0
+  foreach cluster [dict values $clusters] {
+    set sx 0.0
+    set sy 0.0
+    foreach iterm $cluster {
+      lassign [iterm_xy $iterm] x y
+      set sx [expr { $sx + $x }]
+      set sy [expr { $sy + $y }]
+    }
+    set n [llength $cluster]
+    set leaf [[lindex $cluster 0] getNet]
+    set upper [buffer_input_net [[$leaf getFirstOutput] getInst]]
+    set buffer [odb::dbInst_create $block $master clkbuf_output_$index]
+    set net [odb::dbNet_create $block clknet_output_$index]
+    incr index
+    $net setSigType CLOCK
+    $buffer setLocation [expr { int($sx / $n * 1000) }] [expr { int($sy / $n * 1000) }]
+    $buffer setPlacementStatus PLACED
+    set input [$buffer findITerm A]
+    $input connect $upper
+    [$buffer findITerm Y] connect $net
+    set leaves {}
+    foreach iterm $cluster {
+      lappend leaves [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend units [list cluster $input [lmap iterm $cluster { get_pins [pin_name $iterm] }] $upper $cluster $leaves]
+  }
+  estimate_parasitics -placement
+
+  # Each unit tries the six tree nets nearest in estimate, each measured in
+  # place, since the estimate of a new connection's wire misses by tens of
+  # ps, and keeps the one that lands it at the target or just ahead of it;
+  # delay buffers then bring the early ones up. A late landing counts
+  # three times an early one. Nets further up than 60 ps ahead took
+  # enough new load to move the whole tree 16 ps later.
+  set loads {}
+  set placed {}
+  foreach unit $units {
+    lappend placed [list {*}$unit [mean_arrival [lindex $unit 2]]]
+  }
+  set padded 0
+  set step 15.0
+  set target [expr { [register_mean $clock_port] - $lead }]
+  foreach unit $placed {
+    lassign $unit kind input pins original
+    set unit_mean [mean_arrival $pins]
+    set through [expr { $unit_mean - [driver_arrival [$input getNet]] }]
+    lassign [iterm_xy $input] x y
+    set ranked {}
+    foreach entry $tree_nets {
+      lassign $entry net net_x net_y
+      if { [dict exists $loads [$net getName]] && [dict get $loads [$net getName]] >= 2 } {
+        continue
+      }
+      set arrival [driver_arrival $net]
+      if { $arrival + $through < $target - 60.0 } {
+        continue
+      }
+      set distance [expr { (abs($net_x / 1000.0 - $x) + abs($net_y / 1000.0 - $y)) }]
+      lappend ranked [list [expr { abs($arrival + $through - ($target - 10.0)) + 0.5 * $distance }] $net]
+    }
+    set start_net [$input getNet]
+    set best $start_net
+    set best_score [expr { $unit_mean <= $target ? $target - $unit_mean : 3.0 * ($unit_mean - $target) }]
+    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 5] {
+      set net [lindex $candidate 1]
+      if { $net == $start_net } {
+        continue
+      }
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+      set value [mean_arrival $pins]
+      set score [expr { $value <= $target ? $target - $value : 3.0 * ($value - $target) }]
+      if { $score < $best_score } {
+        set best $net
+        set best_score $score
+      }
+    }
+    $input disconnect
+    $input connect $best
+    if { $best != $start_net } {
+      dict incr loads [$best getName]
+    }
+  }
+  estimate_parasitics -placement
+
+  for { set round 0 } { $round < 6 } { incr round } {
+    set target [expr { [register_mean $clock_port] - $lead }]
+    set inserted {}
+    foreach unit $placed {
+      lassign $unit kind input pins
+      set value [mean_arrival $pins]
+      if { $value >= $target - 5.0 } {
+        continue
+      }
+      set count [expr { max(1, int(($target - $value) / $step)) }]
+      lassign [iterm_xy $input] x y
+      for { set i 0 } { $i < $count } { incr i } {
+        insert_buffer -buffer_cell $delay_buffer -net [[$input getNet] getName] \
+          -load_pins [get_pins [pin_name $input]] -location [list $x $y] \
+          -buffer_name clkdelay_output -net_name clkdelay_net_output
+      }
+      lappend inserted [list $pins $value $count]
+      incr padded $count
+    }
+    if { [llength $inserted] == 0 } {
+      break
+    }
+    estimate_parasitics -placement
+    set steps {}
+    foreach entry $inserted {
+      lassign $entry pins value count
+      lappend steps [expr { ([mean_arrival $pins] - $value) / $count }]
+    }
+    set step [tcl::mathfunc::max {*}$steps]
+    if { $step <= 0.0 } {
+      error "delay buffers do not move the output registers' clocks"
+    }
+  }
+
+  # units that ended later than they were go back, unless padded
+  set undone 0
+  foreach unit $placed {
+    lassign $unit kind input pins original cluster leaves before
+    if { [mean_arrival $pins] <= $before || [string match clkdelay_net_output* [[$input getNet] getName]] } {
+      continue
+    }
+    incr undone
+    if { $kind == "gate" } {
+      $input disconnect
+      $input connect $original
+    } else {
+      set buffer [$input getInst]
+      set net [[$buffer findITerm Y] getNet]
+      foreach iterm $cluster leaf $leaves {
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      $input disconnect
+      [$buffer findITerm Y] disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set values [lsort -real [lmap iterm [dict values $outputs] { iterm_arrival $iterm }]]
+  lappend report [format "clock gates moved: %d; clusters on new leaf buffers: %d; delay buffers: %d; undone: %d" \
+    $gate_moves [expr { [llength $units] - $gate_moves }] $padded $undone]
+  lappend report [format "after: from %.1f to %.1f ps; register mean %.1f ps" \
+    [lindex $values 0] [lindex $values end] [register_mean $clock_port]]
+  return $report
+}

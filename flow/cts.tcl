@@ -335,6 +335,21 @@ if { $balance_port_registers } {
   }
 }
 
+# output registers of the level's outputs with long outside delays ahead
+# of the mean (flow/clock_gates.tcl)
+if { [info exists early_output_ports] } {
+  set ::clock_tree_built 1
+  read_constraints
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set port [get_full_name $source]
+      foreach line [advance_output_registers $port [get_ports $early_output_ports] 35.0 BUFx2_ASAP7_75t_L] {
+        puts "output registers of $port: $line"
+      }
+    }
+  }
+}
+
 # Port budgets now count from the tree's mean arrival, so the constraints
 # are read again with the tree built.
 set ::clock_tree_built 1
