@@ -60,11 +60,14 @@ set_input_delay {*}$core_clock -max 350 $boundary_in
 set_input_delay {*}$core_clock -min 0 $boundary_in
 set_output_delay {*}$core_clock -max 850 $boundary_out
 set_output_delay {*}$core_clock -min 0 $boundary_out
-# Setup is cut on the scan ports in this mode, and their hold checks stay. scan_en is held at 0 here, so no
-# flip-flop takes its scan input, which make scan-capture proves from the scan flops' Liberty and the netlist.
-set_false_path -setup -from [get_ports scan_in*]
-# The top takes scan_out straight to its own scan_out ports, which the tester reads in shift only.
-set_false_path -setup -to [get_ports scan_out*]
+# The synthesized netlist has no chains yet, so the scan ports' cuts wait for the stitched ones.
+if { [llength [get_fanout -from [get_ports scan_in*] -endpoints_only -flat]] > 0 } {
+  # Setup is cut on the scan ports in this mode, and their hold checks stay. scan_en is held at 0 here, so no
+  # flip-flop takes its scan input, which make scan-capture proves from the scan flops' Liberty and the netlist.
+  set_false_path -setup -from [get_ports scan_in*]
+  # The top takes scan_out straight to its own scan_out ports, which the tester reads in shift only.
+  set_false_path -setup -to [get_ports scan_out*]
+}
 
 # Torus ports
 # The die's torus pins carry the revision-B budget of 550 ps. The exchange stands against the east edge beside
