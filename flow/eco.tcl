@@ -36,7 +36,14 @@ proc read_extracted { spef } {
   estimate_parasitics -placement
   read_spef $spef
 }
-read_extracted $level_dir/eco_before.spef
+# Extraction drops the router's patches from the wires in memory, which
+# the changed mode keeps and routes around: the slice's first ECO of that
+# kind found broken connectivity on thousands of unchanged nets, and the
+# router crashed. The routed database is extracted in a session of its own.
+set ::env(SPEF) $level_dir/eco_before.spef
+exec openroad -no_init -exit $::env(FLOW_DIR)/extract.tcl >& $level_dir/logs/eco_extract.log
+estimate_parasitics -placement
+read_spef $level_dir/eco_before.spef
 report_stage eco_before_repair
 
 # Each net's pins and where their cells stand, to find what the repair and
