@@ -238,14 +238,52 @@ if { $reroute == "changed" } {
 }
 
 # The router can stop on a pin that it finds no access to (DRT-1231) on a
-# net that kept its wires; every signal wire then goes and the level is
-# routed again along its guides, as in the incremental mode.
-if { $reroute == "changed" && [catch { route_detailed $reports/eco_route_drc.rpt } message] } {
-  puts "eco: the detailed route of the changed nets stopped: $message"
-  puts "eco: every signal wire goes, and the level is routed again along its guides"
-  destroy_signal_wires
-  route_detailed $reports/eco_route_drc.rpt
-} elseif { $reroute != "changed" } {
+# net that kept its wires (the slice's scan enable tree, beside new hold
+# buffers). That net loses its wires too and the route starts again, up to
+# ten times; after that every signal wire goes and the level is routed
+# again along its guides, as in the incremental mode.
+proc net_of_pin { name } {
+  set name [string map {\\ ""} $name]
+  set slash [string last / $name]
+  set inst [[ord::get_db_block] findInst [string range $name 0 [expr { $slash - 1 }]]]
+  if { $inst == "NULL" } {
+    return "NULL"
+  }
+  set iterm [$inst findITerm [string range $name [expr { $slash + 1 }] end]]
+  if { $iterm == "NULL" } {
+    return "NULL"
+  }
+  return [$iterm getNet]
+}
+if { $reroute == "changed" } {
+  set routed 0
+  for { set attempt 0 } { $attempt < 10 && !$routed } { incr attempt } {
+    set attempt_log $reports/eco_route_attempt.log
+    file delete $attempt_log
+    if { ![catch { tee -file $attempt_log { route_detailed $reports/eco_route_drc.rpt } } message] } {
+      set routed 1
+      break
+    }
+    puts "eco: the detailed route of the changed nets stopped: $message"
+    set file [open $attempt_log]
+    set text [read $file]
+    close $file
+    if { ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin] } {
+      break
+    }
+    set net [net_of_pin $pin]
+    if { $net == "NULL" || [$net getWire] == "NULL" } {
+      break
+    }
+    puts "eco: [$net getName] loses its wires too"
+    odb::dbWire_destroy [$net getWire]
+  }
+  if { !$routed } {
+    puts "eco: every signal wire goes, and the level is routed again along its guides"
+    destroy_signal_wires
+    route_detailed $reports/eco_route_drc.rpt
+  }
+} else {
   route_detailed $reports/eco_route_drc.rpt
 }
 
