@@ -456,7 +456,13 @@ Total, the specification's limit                   590 ps           100 ps
 =================================================  ===============  ======
 
 The port registers in each partition stay within 30 ps of the mean clock
-arrival, because the port budgets count from that mean. The split rests on
+arrival, because the port budgets count from that mean. The registers that
+drive outputs with an 850 ps outside delay are the exception: they are
+clocked 12 to 35 ps ahead of the mean. The setup check derates the
+budget's reference register early and the launching register late, which
+costs about 38 ps at a 380 ps insertion delay, and a flip-flop with its
+inverter and pin buffer already takes most of the 120 ps that such a
+budget leaves. The split rests on
 estimates of a 340 um trunk on M7 and a tree of about 5,000 flip-flops per
 slice.
 
