@@ -36,14 +36,7 @@ proc read_extracted { spef } {
   estimate_parasitics -placement
   read_spef $spef
 }
-# Extraction drops the router's patches from the wires in memory, which
-# the changed mode keeps and routes around: the slice's first ECO of that
-# kind found broken connectivity on thousands of unchanged nets, and the
-# router crashed. The routed database is extracted in a session of its own.
-set ::env(SPEF) $level_dir/eco_before.spef
-exec openroad -no_init -exit $::env(FLOW_DIR)/extract.tcl >& $level_dir/logs/eco_extract.log
-estimate_parasitics -placement
-read_spef $level_dir/eco_before.spef
+read_extracted $level_dir/eco_before.spef
 report_stage eco_before_repair
 
 # Each net's pins and where their cells stand, to find what the repair and
@@ -75,26 +68,12 @@ proc net_signatures {} {
 # router from 37,672 violations to 11,999 in four iterations (about 75
 # minutes), where its first route along fresh guides had 23,051 after one
 # iteration and none after 55 minutes (D3).
-#
-# ECO_REROUTE=changed keeps every cell that the repair leaves as it was
-# where it stands (locked through legalization), and routes only the
-# changed nets again, along new guides, keeping every other wire. The
-# slice's routes after a full new detailed route drifted from -16.0 ps to
-# -29.2 ps and took 51 minutes (E8); a first try with only the changed
-# nets' wires removed (second ECO of the slice) let the legalizer move
-# unchanged cells away from their wires, and the router's first iteration
-# ended with over a million violations.
 set reroute $::env(ECO_REROUTE)
-if { $reroute ni {changed incremental fresh} } {
-  error "ECO_REROUTE must be changed, incremental or fresh, not $reroute"
+if { $reroute ni {incremental fresh} } {
+  error "ECO_REROUTE must be incremental or fresh, not $reroute"
 }
 set before [net_signatures]
-# each cell's master and place before the repair
-set cells_before {}
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-if { $reroute in {incremental changed} } {
+if { $reroute == "incremental" } {
   global_route -start_incremental
 }
 # Slew and capacitance first: the slice's first routed database left 90
@@ -161,20 +140,6 @@ proc pad_scan_inputs { delay_cell rounds } {
     }
   }
 }
-# In the changed mode, every cell that the repair left as it was is locked
-# through legalization, so that only new and resized cells move.
-set locked {}
-if { $reroute == "changed" } {
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [$inst getPlacementStatus] == "PLACED" && [dict exists $cells_before $name] \
-           && [dict get $cells_before $name] == [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  puts "eco: [llength $locked] cells locked through legalization"
-}
 # insert_buffer legalizes through the detailed placer, which must have run
 # once in the session (a crash in its pointOffMacro otherwise).
 detailed_placement
@@ -182,32 +147,25 @@ pad_scan_inputs HB4xp67_ASAP7_75t_L 4
 set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set moved 0
-foreach inst $locked {
-  if { [dict get $cells_before [$inst getName]] != [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] } {
-    incr moved
-  }
-}
-if { $moved > 0 } {
-  error "eco: $moved locked cells moved"
-}
 
 # Every signal wire then goes, and the detailed router routes the whole
 # level again along the guides: with only
 # the changed nets' wires removed (3,366 in the slice), its first iteration
-# ended with over a million violations (second ECO of the slice).
-set changed {}
+# ended with over a million violations (second ECO of the slice). With the
+# unchanged cells locked through legalization as well, and the routed
+# database extracted in a session of its own so that the kept wires keep
+# the router's patches, the router found no access point on a scan-enable
+# pin beside new hold buffers (DRT-1231), and a full route after that stayed
+# near 4,500 violations for 28 iterations (eighth pass).
+set changed 0
 set after [net_signatures]
 foreach net [$block getNets] {
   set name [$net getName]
   if { ![dict exists $before $name] || [dict get $before $name] != [dict get $after $name] } {
-    lappend changed $net
+    incr changed
   }
 }
-puts "eco: [llength $changed] nets changed or new"
+puts "eco: $changed nets changed or new"
 proc destroy_signal_wires {} {
   foreach net [[ord::get_db_block] getNets] {
     if { ![$net isSpecial] && [$net getWire] != "NULL" } {
@@ -216,15 +174,7 @@ proc destroy_signal_wires {} {
   }
 }
 file delete $reports/congestion_eco.rpt
-if { $reroute == "changed" } {
-  # the global router routes a net again only once it has lost its wires
-  foreach net $changed {
-    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt -allow_congestion
-} elseif { $reroute == "incremental" } {
+if { $reroute == "incremental" } {
   global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt -allow_congestion
   destroy_signal_wires
 } else {
@@ -237,55 +187,7 @@ if { $reroute == "changed" } {
     -verbose -allow_congestion
 }
 
-# The router can stop on a pin that it finds no access to (DRT-1231) on a
-# net that kept its wires (the slice's scan enable tree, beside new hold
-# buffers). That net loses its wires too and the route starts again, up to
-# ten times; after that every signal wire goes and the level is routed
-# again along its guides, as in the incremental mode.
-proc net_of_pin { name } {
-  set name [string map {\\ ""} $name]
-  set slash [string last / $name]
-  set inst [[ord::get_db_block] findInst [string range $name 0 [expr { $slash - 1 }]]]
-  if { $inst == "NULL" } {
-    return "NULL"
-  }
-  set iterm [$inst findITerm [string range $name [expr { $slash + 1 }] end]]
-  if { $iterm == "NULL" } {
-    return "NULL"
-  }
-  return [$iterm getNet]
-}
-if { $reroute == "changed" } {
-  set routed 0
-  for { set attempt 0 } { $attempt < 10 && !$routed } { incr attempt } {
-    set attempt_log $reports/eco_route_attempt.log
-    file delete $attempt_log
-    if { ![catch { tee -file $attempt_log { route_detailed $reports/eco_route_drc.rpt } } message] } {
-      set routed 1
-      break
-    }
-    puts "eco: the detailed route of the changed nets stopped: $message"
-    set file [open $attempt_log]
-    set text [read $file]
-    close $file
-    if { ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin] } {
-      break
-    }
-    set net [net_of_pin $pin]
-    if { $net == "NULL" || [$net getWire] == "NULL" } {
-      break
-    }
-    puts "eco: [$net getName] loses its wires too"
-    odb::dbWire_destroy [$net getWire]
-  }
-  if { !$routed } {
-    puts "eco: every signal wire goes, and the level is routed again along its guides"
-    destroy_signal_wires
-    route_detailed $reports/eco_route_drc.rpt
-  }
-} else {
-  route_detailed $reports/eco_route_drc.rpt
-}
+route_detailed $reports/eco_route_drc.rpt
 
 # Fillers of each threshold voltage: the placer fills each gap with the
 # implant of the cells beside it (DPL-0050 with LVT fillers alone).

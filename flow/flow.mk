@@ -15,8 +15,8 @@ FLOW_THREADS ?= 4
 FLOW_THREADS_amu_slice := 8
 FLOW_THREADS_amu_exchange := 8
 FLOW_THREADS_amu := 8
-# How the ECO stage routes again (flow/eco.tcl): changed nets only unless
-# named here.
+# How the ECO stage gives its changed nets new guides (flow/eco.tcl):
+# incremental unless named here.
 ECO_REROUTE_amu_exchange := fresh
 CLOCK_PERIOD_PS ?= 1000
 
@@ -114,9 +114,9 @@ build/$(1)/10_detail_route.odb: build/$(1)/keys/detail_route.key | build/$(1)/9_
 	$$(call flow_run,detail_route,$(1),build/$(1)/9_global_route.odb,$$(call openroad_run,detail_route))
 
 build/$(1)/keys/eco.key: build/$(1)/keys/detail_route.key FORCE
-	$$(call flow_key,flow/eco.tcl flow/extract.tcl flow/route_check.tcl flow/repair.tcl flow/setup.tcl flow/levels/$(1).tcl $$(call flow_sdc,$(1)) $$<,$(ECO_REROUTE_$(1)))
+	$$(call flow_key,flow/eco.tcl flow/route_check.tcl flow/repair.tcl flow/setup.tcl flow/levels/$(1).tcl $$(call flow_sdc,$(1)) $$<,$(ECO_REROUTE_$(1)))
 build/$(1)/10_eco.odb: build/$(1)/keys/eco.key | build/$(1)/10_detail_route.odb
-	$$(call flow_run,eco,$(1),build/$(1)/10_detail_route.odb,ECO_REROUTE=$(or $(ECO_REROUTE_$(1)),changed) $$(call openroad_run,eco))
+	$$(call flow_run,eco,$(1),build/$(1)/10_detail_route.odb,ECO_REROUTE=$(or $(ECO_REROUTE_$(1)),incremental) $$(call openroad_run,eco))
 
 build/$(1)/keys/finish.key: build/$(1)/keys/eco.key FORCE
 	$$(call flow_key,flow/finish.tcl flow/repair.tcl flow/setup.tcl $$(call flow_sdc,$(1)) $$<)
