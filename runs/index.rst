@@ -121,6 +121,21 @@ W11    1854eb7     amu_slice       whole sign-off   -30.5     -0.06      -3.3 FF
 P21    1854eb7     amu_exchange    placement        -32.6     -          -              -         -      31,899 core     seventh_pass.rst
 C17    1854eb7     amu_exchange    clock tree       -67.2     -4.22      -1.6 / -7.9    -         -      31,899 core     seventh_pass.rst
 R24    1854eb7     amu_exchange    global route     -89.0     -8.11      -31.7 / -50.4  0         -      31,899 core     seventh_pass.rst
+P22    9f4f9f5     amu_slice       placement        -21.7     -0.05      -              -         -      11,315 core     eighth_pass.rst
+C18    9f4f9f5     amu_slice       clock tree       +4.0      0          -15.7 / -16.8  -         -      11,315 core     eighth_pass.rst
+R25    9f4f9f5     amu_slice       global route     -22.1     -0.32      -16.4 / -19.3  0         -      11,315 core     eighth_pass.rst
+D8     9f4f9f5     amu_slice       detailed route   -         -          -              -         0      11,315 core     eighth_pass.rst
+E9     9f4f9f5     amu_slice       ECO, GDS         -17.4     -0.27      +15.2 / +4.2   -         0      11,315 core     eighth_pass.rst
+W12    9f4f9f5     amu_slice       whole sign-off   -38.1     -0.07      +4.8           -         0      11,315 core     eighth_pass.rst
+C20    80219ec     amu_slice       clock tree       -27.8     -0.73      -3.4 / -9.8    -         -      11,315 core     eighth_pass.rst
+P23    e2e41c3     amu_exchange    placement        -32.6     -2.63      -              -         -      31,899 core     eighth_pass.rst
+C19    e2e41c3     amu_exchange    clock tree       -65.0     -3.91      -1.6 / -8.0    -         -      31,899 core     eighth_pass.rst
+R26    e2e41c3     amu_exchange    global route     -101.3    -7.63      +0.9 / -9.7    0         -      31,899 core     eighth_pass.rst
+D9     e2e41c3     amu_exchange    detailed route   -         -          -              -         0      31,899 core     eighth_pass.rst
+E10    e2e41c3     amu_exchange    ECO, GDS         -220.0    -28.53     -79.3 / -79.9  -         0      31,899 core     eighth_pass.rst
+W13    e2e41c3     amu_exchange    whole sign-off   -220.0    -13.06     -79.3          -         0      31,899 core     eighth_pass.rst
+C21    a9d6e45     amu_exchange    clock tree       -73.2     -1.90      -0.2 / -8.8    -         -      31,899 core     eighth_pass.rst
+R27    a9d6e45     amu_exchange    global route     -110.7    -3.40      -4.2 / -12.9   0         -      31,899 core     eighth_pass.rst
 =====  ==========  ==============  ===============  ========  =========  =============  ========  =====  ==============  ======================
 
 C1 and the placements of P6 are the clock-tree and placement stages of the
@@ -209,3 +224,12 @@ sign-off with ``--record``, run in the project's checkout, so its lock
 check compared the locked limits. Its WNS and TNS are sign-off's
 functional setup at SS; its outputs missed by 17.4 ps and its port skew
 by 5.3 ps (``seventh_pass.rst``).
+
+P22 to W12 are the slice and P23 to W13 the exchange, each built by make
+in a worktree of its own from a clean build folder, with the flow of the
+named commit and the constraints of f045198 (the scan-port cuts came
+after); W12 ran in the project's checkout with ``--record``, W13 without
+it. C20 is the slice's tree again with the 45 ps lead and the 25 um cap
+on feed wires, stopped after the tree. C21 and R27 are the exchange with
+the output lead (a9d6e45); its detailed route and ECO were still running
+when the records were written (``eighth_pass.rst``).

@@ -18,40 +18,40 @@ in [doc/interface.rst](doc/interface.rst), and chip integration notes are in
 
 Nothing is signed off. The fifth pass ([runs/fifth_pass.rst](runs/fifth_pass.rst))
 took every level to GDS and a whole `signoff run` in both modes (W6 to W8),
-and the sixth pass ([runs/sixth_pass.rst](runs/sixth_pass.rst)) read their
-misses down to causes and put a fix for each into the flow or the RTL: the
-ECO stage now repairs setup and splits nets of over 32 loads; the tree
-stage balances every clock gate against the free registers and places each
-SRAM's clock buffer by trial; the power grid has its M8 and M9 mesh at a
-5.4 um pitch and M5 straps nearly twice as wide; the exchange registers the node
-coordinates, and the steering registers each arrival before its match (two
-RTL changes after the freeze, each with its report in
-[doc/plan.rst](doc/plan.rst)). The slice's ECO alone (E6) took its
-sign-off (W9) to 24 passing checks, with setup -17.3 ps on 3 endpoints and
-hold -0.2 ps on one scan input left. Built again with every change of the pass (E7, W10), the slice passed setup between registers but missed its departure outputs by 40.5 ps and hold by 8.0 ps, both from the gate balance. The seventh pass ([runs/seventh_pass.rst](runs/seventh_pass.rst)) built the slice and the exchange again from a clean build folder at 1854eb7, the slice without the gate balance. The slice's whole sign-off (W11) passes 25 checks and misses four items: setup -30.5 ps on one slot-channel input path, outputs -17.4 ps, hold -3.3 ps at FF on 11 scan inputs, and port skew 55.3 ps against 50 (the one failed check, `clocks`). The exchange reached its global route again (R24: -89.0 ps, hold -31.7 / -50.4 ps, no overflow) and was in its detailed route at landing. In the sixth pass the exchange was
-built through its global route and detailed route (R22: -77.8 ps against the fifth pass's -179.7 ps; D6 with no violation), and the top
-not at all in either pass, so W6 and W8 stay the latest whole runs of those two levels,
-on layouts that the flow no longer makes. The project's flat timing, flat
-clock and utilization checks failed on those layouts (F1); the SLVT share,
-the scan shift simulation at every level and the four-state check passed.
-The misses stand in [signoff/pending](signoff/pending) with their figures.
-The RTL is frozen at d4e16c1 ([doc/plan.rst](doc/plan.rst), RTL freeze),
-with three changes after it: b03d33e (cell list and register block),
-874b361 (exchange node coordinates) and b0b9641 (steering input stage).
-Each figure below names its run, and [runs/index.rst](runs/index.rst)
-gives the commit of each run.
+and the passes since have worked on the partitions' misses. In the eighth
+pass ([runs/eighth_pass.rst](runs/eighth_pass.rst)) the tree stage brings
+each port register into a window round the register mean and clocks the
+registers of outputs with an 850 ps outside delay ahead of it, since the
+setup check derates the budgets' reference register early and the
+launching one late. The slice's whole sign-off (W12, flow of 9f4f9f5)
+passes 25 checks and is open on two items only: setup -38.1 ps on 7
+endpoints into `chan_idle_reg` and port skew 68.6 ps against 50, both from
+two output registers whose new leaves the routes put about 70 ps ahead of
+the mean. Its outputs and hold now pass. The exchange's whole run on its
+rebuilt layout (W13, flow of e2e41c3) is worse than W6: setup -220.0 ps,
+outputs -58.5 ps, hold -79.3 ps, port skew 172 ps, after an ECO whose fresh
+global route undid its repair. The top was not built again after the
+fifth pass, so W8 stays its latest whole run, on a layout that the flow no
+longer makes, and the flat checks (F1) stand on the fifth pass's layouts.
+The partitions' functional SDCs now cut setup on the scan ports, as the
+top's does, with `make scan-capture` as the proof. The misses stand in
+[signoff/pending](signoff/pending) with their figures. The RTL is frozen at
+d4e16c1 ([doc/plan.rst](doc/plan.rst), RTL freeze), with three changes after
+it: b03d33e (cell list and register block), 874b361 (exchange node
+coordinates) and b0b9641 (steering input stage). Each figure below names
+its run, and [runs/index.rst](runs/index.rst) gives the commit of each run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup at SS with 5% OCV, after placement | -50 ps (about 5% of the period) | slice -21.7 ps, exchange -32.6 ps with this pass's changes; top +1.5 ps on the RTL and views of the fifth pass, -83.9 ps with the steering's input stage (a trial outside make, worst path now in the cell list) | P19, P18, P16, P17 |
-| Setup at SS, after the clock tree | 0 ps | slice -16.6 ps without the gate balance (C16), -35.8 ps with it (the departure outputs, whose registers the balanced gates leave late against the lower register mean; -2.7 ps in C7), exchange -65.4 ps (-78.9 ps in C11); top -6.2 ps after its tree and -95.2 ps after its trunk on the fifth pass's views | C16, C15, C14, C13, T8 |
-| Hold at SS and FF, after the clock tree | 0 ps | slice -3.4 / -10.2 ps (C16; +0.3 / -4.5 ps in C15), exchange -1.6 / -7.9 ps (C17; -1.6 / -10.0 ps in C14), top +4.5 / -3.5 ps (-3.5 / -57.1 ps after its trunk) | C16, C17, C15, C14, C13, T8 |
-| Setup and hold after global routing and repair | 0 ps | slice -30.3 ps, hold +1.3 / -5.8 ps (R23; -24.7 ps, hold -11.7 / -35.5 ps with the gate balance in R21); exchange -89.0 ps, hold -31.7 / -50.4 ps (R24; R22 had -77.8 ps, hold 0.0 / -12.9 ps); top -337.1 ps, hold -63.0 / -33.7 ps on the fifth pass's RTL and the finished partitions' views | R23, R24, R21, R22, R20 |
-| Global routing overflow | none (the exchange may leave 400 to the detailed router) | slice 0, exchange 0, top 0 | R23, R24, R20 |
+| Setup at SS, after the clock tree | 0 ps | slice +4.0 ps with the port and output registers' steps (C18), -16.6 ps without them (C16), -35.8 ps with it (the departure outputs, whose registers the balanced gates leave late against the lower register mean; -2.7 ps in C7), exchange -65.4 ps (-78.9 ps in C11); top -6.2 ps after its tree and -95.2 ps after its trunk on the fifth pass's views | C18, C16, C15, C14, C13, T8 |
+| Hold at SS and FF, after the clock tree | 0 ps | slice -15.7 / -16.8 ps on scan inputs (C18), -3.4 / -10.2 ps (C16; +0.3 / -4.5 ps in C15), exchange -1.6 / -7.9 ps (C17; -1.6 / -10.0 ps in C14), top +4.5 / -3.5 ps (-3.5 / -57.1 ps after its trunk) | C18, C16, C17, C15, C14, C13, T8 |
+| Setup and hold after global routing and repair | 0 ps | slice -22.1 ps, hold -16.4 / -19.3 ps (R25), -30.3 ps, hold +1.3 / -5.8 ps (R23; -24.7 ps, hold -11.7 / -35.5 ps with the gate balance in R21); exchange -101.3 ps, hold +0.9 / -9.7 ps (R26), -89.0 ps, hold -31.7 / -50.4 ps (R24; R22 had -77.8 ps, hold 0.0 / -12.9 ps); top -337.1 ps, hold -63.0 / -33.7 ps on the fifth pass's RTL and the finished partitions' views | R25, R26, R23, R24, R21, R22, R20 |
+| Global routing overflow | none (the exchange may leave 400 to the detailed router) | slice 0, exchange 0, top 0 | R25, R26, R20 |
 | Detailed routing and DRC | no violation | every level's routes before and after its ECO end with 0 router violations (exchange E5 after a fresh global route of every net); sign-off's router check passes at every level, and its DRC deck finds nothing it judges on the slice, the exchange (70 of 350 windows) and the top (219 of 1,092 windows) | D2, D3, D4, E3, E4, E5, W6 to W8 |
-| Setup and hold, signed off (extracted, both modes) | 0 ps | slice -30.5 ps (one input path), outputs -17.4 ps, hold -3.3 ps at FF (W11; W10 with the gate balance: between registers passes, outputs -40.5 ps, hold -8.0 ps at FF; W9 on E6: -17.3 ps, hold -0.2 ps); exchange -223.4 ps (node coordinates into the queues' write data), outputs -117.0 ps, hold -23.9 ps at FF (552 scan inputs); top, on the partitions' views, -218.3 ps (the exchange's arrival outputs into the steering), hold -44.3 ps at FF (inputs straight into partition pins) | W11, W10, W9, W6, W8 |
+| Setup and hold, signed off (extracted, both modes) | 0 ps | slice -38.1 ps (one input path), outputs and hold pass (W12); -30.5 ps, outputs -17.4 ps, hold -3.3 ps at FF (W11; W10 with the gate balance: between registers passes, outputs -40.5 ps, hold -8.0 ps at FF; W9 on E6: -17.3 ps, hold -0.2 ps); exchange -220.0 ps, outputs -58.5 ps, hold -79.3 ps (W13; W6: -223.4 ps, outputs -117.0 ps, hold -23.9 ps at FF); top, on the partitions' views, -218.3 ps (the exchange's arrival outputs into the steering), hold -44.3 ps at FF (inputs straight into partition pins) | W12, W13, W11, W10, W9, W6, W8 |
 | Port budgets: slot channels, register port, torus | 400 ps, 2.25 ns, 450 ps (550 ps in revision B) | written into the SDC, torus at 550 ps; early sign-off passes at every level | CI |
-| Clock insertion delay and skew, flat | 590 ps, 100 ps | not met: 779.5 ps and 229.7 ps at SS (513.4 and 175.8 ps at FF), from the top's list register files to the exchange's arrival data registers; the exchange's own port skew is 95.4 ps at SS (limit 50), the slice's passes | F1, W6, W7 |
+| Clock insertion delay and skew, flat | 590 ps, 100 ps | not met: 779.5 ps and 229.7 ps at SS (513.4 and 175.8 ps at FF), from the top's list register files to the exchange's arrival data registers; port skew at SS against 50: slice 68.6 ps (W12), exchange 172.1 ps (W13) | F1, W12, W13 |
 | SLVT share of cells | at most 28% | 0.0%: 14 SLVT cells (the clock trunk) of 193,668 in the final layouts (`make vt-share`) | F1 |
 | Utilization: slices, exchange | 54%, 52% | 54.0%, 52.0% at the floorplan; on the final layouts 61.7% and 60.9% of the cores, 54.7% and 52.8% without repair buffers, so `make utilization` fails (3 points allowed) | P6, F1 |
 | Outline and keep-out | 1.6:1, a fifth of the width | top 259.2 x 414.72 um (107,495 um2), slice 123.984 x 95.04 um, exchange 95.04 x 345.6 um, keep-out 51.84 um square at the south-east | P6 |
@@ -73,8 +73,8 @@ gives the commit of each run.
 The top's picture above is P16's placement (on the views of the finished
 partitions); the list register files stand level with the slices they serve,
 and the exchange fills the east edge. The final layouts are
-[runs/amu_slice_routed.png](runs/amu_slice_routed.png) (E8),
-[runs/amu_exchange_routed.png](runs/amu_exchange_routed.png) (E5) and
+[runs/amu_slice_routed.png](runs/amu_slice_routed.png) (E9),
+[runs/amu_exchange_routed.png](runs/amu_exchange_routed.png) (E10) and
 [runs/amu_routed.png](runs/amu_routed.png) (E4, the partitions drawn as
 their abstracts).
 
@@ -90,23 +90,26 @@ change in the flow or the RTL that the next full build carries.
 Open:
 
 - Nothing is signed off; the misses stand in [signoff/pending](signoff/pending).
-- Slice: W11 (E8, 1854eb7, without the gate balance) misses setup by
-  30.5 ps on 13 endpoints (`sc_req_valid` into `chan_idle_reg`, 69 ps of
-  wire at its D pin), its departure outputs by 17.4 ps (46 of 481), hold by
-  3.3 ps at FF on 11 scan inputs, and port skew by 5.3 ps (the register
-  port's request registers early). A second ECO round on E8 has not been
-  run. W10 (E7, with the balance) missed its outputs by 40.5 ps and hold by
-  8.0 ps; W9 (E6) setup by 17.3 ps and hold by 0.2 ps.
-- Exchange: its whole run (W6) is on a layout that the flow no longer
-  makes. Built again at 1854eb7, it reached its global route (R24: -89.0
-  ps, hold -31.7 / -50.4 ps, where the hold repair of the shift paths gave
-  up at the scan inputs of `depart.g_skid[1].head_entry`, whose clock gate
-  the balance moved up the tree) and was in its detailed route at landing.
-  Its queues' clocks now stand from 13 ps before to 42 ps after their target
-  of 60 ps ahead of the register mean (C14), and the ECO's fresh global route
-  still moves the tree's arrivals after the hold repair (W6: -23.9 ps at FF on
-  552 scan inputs).
-- Top: not built again in the sixth or seventh pass. Its whole run (W8) found LVS shorts
+- Slice: W12 (E9, flow of 9f4f9f5) misses setup by 38.1 ps on 7
+  endpoints (`sc_req_op[0]` into `chan_idle_reg`) and port skew by 18.6
+  ps (`err_write_refused_reg` 69 ps ahead of the mean). Both registers
+  drive outputs that the tree stage clocks ahead of the mean, and their
+  new leaf buffers, fed over long wires from early tree nets, came about
+  70 ps ahead once routed, against the 35 ps aimed at. `chan_idle_reg`
+  also captures a slot-channel input. A cap of 25 um on those feed wires
+  (80219ec) left the outputs unadvanced and was stopped at its tree (C20).
+- Exchange: W13 (E10, flow of e2e41c3) misses setup by 220.0 ps, its
+  outputs by 58.5 ps, hold by 79.3 ps on skid-entry scan inputs, port skew
+  (172.1 ps) and clock slew (192 ps at TT on 20 skid-entry clock pins), and
+  154 pins break the slew limit at SS. Its global route stood at -101.3
+  ps, hold +0.9 / -9.7 ps (R26); the ECO stage's fresh global route of
+  every net after its repair lost what the repair had found. The build
+  with the output lead (a9d6e45) reached its global route at -110.7 ps
+  (TNS -3.40 ns against -7.63) and was in its detailed route at landing.
+- ECO stage: routing only the changed nets, with unchanged cells locked,
+  was tried and taken out (DRT-1231 on a scan-enable pin, then a route
+  that did not converge); every signal wire is still routed again.
+- Top: not built again since the fifth pass. Its whole run (W8) found LVS shorts
   into the slices from views that the flow no longer writes, setup -218.3 ps
   on the steering (now registered at its input; -83.9 ps in P17, in the cell
   list), hold -44.3 ps at FF on die inputs that run straight into partitions
@@ -123,8 +126,6 @@ Open:
 - Utilization: 61.7% of the slice's core and 60.9% of the exchange's in the
   fifth pass's layouts, the repair buffers included, against 54% and 52%;
   the design holds 193,668 cells against about 115,000.
-- The partitions' functional SDCs still time setup on their scan ports,
-  which the top's now cuts (the exchange's scan outputs missed in W6).
 - Two boxes that are both full and exchange atoms can deadlock (design review
   S1 and M1). The drain timeout, off after reset, is the only recovery.
 - Two mutants survive at the top (the overflow rule's settling count, and a
@@ -156,6 +157,7 @@ Icarus Verilog, and the stream-out needs KLayout's Python module
 | `make abstract` | LEF and Liberty views of the partitions for the top, one corner a session |
 | `make signoff` | every level to GDS, `signoff run` at every level, and the own checks below; it takes hours |
 | `make scan-sim-LEVEL`, `make xcheck` | the scan shift simulation through every chain of a level, and the four-state reset simulation in Icarus |
+| `make scan-capture` | the proof behind the scan ports' setup cuts: no scan flip-flop takes SI with SE at 0, and every SE comes from `scan_en` through buffers |
 | `make flat-timing`, `make utilization`, `make vt-share` | flat timing and clock across the levels, partition utilization and channel widths, and the SLVT share |
 | `make model` | the Murphi protocol models; `make model-faults` replays their counterexamples |
 
