@@ -161,8 +161,8 @@ Icarus Verilog, and the stream-out needs KLayout's Python module
 | `make flat-timing`, `make utilization`, `make vt-share` | flat timing and clock across the levels, partition utilization and channel widths, and the SLVT share |
 | `make model` | the Murphi protocol models; `make model-faults` replays their counterexamples |
 
-A clean `make ci` took 14 minutes on this project's 15-core machine at commit
-1854eb7, with an empty HOME, and passed all eight of its steps. `build/` holds every product and
+A clean `.ci/run` (which installs make and runs `make ci`) took 9 minutes on this project's 15-core machine at commit
+1b436b9, with an empty HOME, and passed all eight of its steps. `build/` holds every product and
 is not committed. The runs that decided
 something are recorded in [runs/](runs/index.rst).
 
