@@ -527,14 +527,17 @@ proc balance_port_registers { clock_port early late delay_buffer } {
   # of each clock net, then as many as the largest step yet measured for
   # the cell allows without taking the group's latest register past the
   # window. With 15 ps assumed for a first BUFx4 on 8_cts, groups of
-  # 20 registers overshot by up to 30 ps.
+  # 20 registers overshot by up to 30 ps. A group also stays within a
+  # 10 um square: one BUFx2 for seven skid registers spread over 35 fF of
+  # wire put them 172 ps after the exchange's mean once routed (W13).
   set padded 0
   set steps {}
   for { set round 0 } { $round < 8 } { incr round } {
     set groups {}
     foreach iterm $pins {
       if { [iterm_arrival $iterm] < $mean - $early } {
-        dict lappend groups [[$iterm getNet] getName] $iterm
+        lassign [iterm_xy $iterm] x y
+        dict lappend groups [list [[$iterm getNet] getName] [expr { int($x / 10.0) }] [expr { int($y / 10.0) }]] $iterm
       }
     }
     if { [dict size $groups] == 0 } {
