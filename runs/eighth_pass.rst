@@ -185,13 +185,19 @@ E10's layout, without ``--record``::
   PASS  lvs, drc, ir, routing, equiv, crossings, bench, gatesim, mutants and 15 more
   SIGNOFF FAIL amu_exchange (not signed off): 24 passed; failed: record; open: slack, clocks, electrical
 
+The skid entries' clock was traced after the run on E10's database: the
+port-register step had put one BUFx2 (``clkdelay_port18534``) ahead of
+seven early skid registers spread over 35 fF of wire, which made them
+late, not early (slew 104 ps at FF at the buffer, 159 ps at the pins).
+Delay-buffer groups now stay within a 10 um square as well as on one
+clock net (the commit after this record); that change has only been run
+on the slice's tree database as a trial.
+
 The record check failed because the run was compared with W6's recorded
 figures without ``--record`` (hold, area, wire length and the two new
 exceptions). W13 is worse than W6 in setup, hold and port skew. The
-skid entries' clocks, 172 ps after the mean with a 192 ps slew, were not
-traced to their cause in this pass; the exchange's ECO stage (a fresh
-global route of every net) is the first suspect, since its tree and
-global route stood at -65.0 and -101.3 ps.
+exchange's ECO stage (a fresh global route of every net) lost most of
+its setup, since its tree and global route stood at -65.0 and -101.3 ps.
 
 The exchange with the output lead (C21, R27) reached its global route
 at -110.7 ps (TNS -3.40 ns against R26's -7.63 ns), hold -4.2 / -12.9 ps,
