@@ -190,7 +190,7 @@ port-register step had put one BUFx2 (``clkdelay_port18534``) ahead of
 seven early skid registers spread over 35 fF of wire, which made them
 late, not early (slew 104 ps at FF at the buffer, 159 ps at the pins).
 Delay-buffer groups now stay within a 10 um square as well as on one
-clock net (the commit after this record); that change has only been run
+clock net (1e2ceb8); that change has only been run
 on the slice's tree database as a trial.
 
 The record check failed because the run was compared with W6's recorded
