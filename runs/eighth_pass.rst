@@ -199,11 +199,16 @@ exceptions). W13 is worse than W6 in setup, hold and port skew. The
 exchange's ECO stage (a fresh global route of every net) lost most of
 its setup, since its tree and global route stood at -65.0 and -101.3 ps.
 
-The exchange with the output lead (C21, R27) reached its global route
-at -110.7 ps (TNS -3.40 ns against R26's -7.63 ns), hold -4.2 / -12.9 ps,
-and its detailed route was running when this pass landed. Its output
-step moved all six arrival head gates up the tree but left one register
-at 492 ps against a mean of 423.
+The exchange with the output lead (C21 to E11) reached its global
+route at -110.7 ps (TNS -3.40 ns against R26's -7.63 ns), hold -4.2 /
+-12.9 ps. Its output step moved all six arrival head gates up the tree
+but left one register at 492 ps against a mean of 423. Its ECO stage
+went the way of E10's, from -150.1 ps (TNS -9.17 ns), hold -10.9 / -23.1
+ps on the extracted routes to -290.9 ps (TNS -43.81 ns), hold -75.3 /
+-86.5 ps after its fresh route, worst on the skid gates' enables
+(``depart.g_skid[3].spare_gate.icg/ENA``). Its layout was not signed off.
+Until the exchange's ECO keeps its repair, its later stages say little
+about the tree.
 
 Not run in this pass
 ====================

@@ -136,6 +136,7 @@ E10    e2e41c3     amu_exchange    ECO, GDS         -220.0    -28.53     -79.3 /
 W13    e2e41c3     amu_exchange    whole sign-off   -220.0    -13.06     -79.3          -         0      31,899 core     eighth_pass.rst
 C21    a9d6e45     amu_exchange    clock tree       -73.2     -1.90      -0.2 / -8.8    -         -      31,899 core     eighth_pass.rst
 R27    a9d6e45     amu_exchange    global route     -110.7    -3.40      -4.2 / -12.9   0         -      31,899 core     eighth_pass.rst
+E11    a9d6e45     amu_exchange    ECO              -290.9    -43.81     -75.3 / -86.5  -         0      31,899 core     eighth_pass.rst
 =====  ==========  ==============  ===============  ========  =========  =============  ========  =====  ==============  ======================
 
 C1 and the placements of P6 are the clock-tree and placement stages of the
@@ -231,5 +232,5 @@ named commit and the constraints of f045198 (the scan-port cuts came
 after); W12 ran in the project's checkout with ``--record``, W13 without
 it. C20 is the slice's tree again with the 45 ps lead and the 25 um cap
 on feed wires, stopped after the tree. C21 and R27 are the exchange with
-the output lead (a9d6e45); its detailed route and ECO were still running
-when the records were written (``eighth_pass.rst``).
+the output lead (a9d6e45), and E11 its ECO stage, whose layout was not
+signed off (``eighth_pass.rst``).

@@ -105,7 +105,10 @@ Open:
   ps, hold +0.9 / -9.7 ps (R26); the ECO stage's fresh global route of
   every net after its repair lost what the repair had found. The build
   with the output lead (a9d6e45) reached its global route at -110.7 ps
-  (TNS -3.40 ns against -7.63) and was in its detailed route at landing.
+  (TNS -3.40 ns against -7.63), and its ECO stage went the same way
+  (-290.9 ps, hold -86.5 ps, E11). The exchange's late skid clocks came from
+  one delay buffer of the port-register step, which 1e2ceb8 keeps from
+  recurring; no build has used that yet.
 - ECO stage: routing only the changed nets, with unchanged cells locked,
   was tried and taken out (DRT-1231 on a scan-enable pin, then a route
   that did not converge); every signal wire is still routed again.
