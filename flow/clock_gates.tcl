@@ -544,7 +544,7 @@ proc balance_port_registers { clock_port early late delay_buffer } {
       break
     }
     set inserted {}
-    dict for {net_name group} $groups {
+    dict for {key group} $groups {
       set values [lmap iterm $group { iterm_arrival $iterm }]
       set first [tcl::mathfunc::min {*}$values]
       set last [tcl::mathfunc::max {*}$values]
