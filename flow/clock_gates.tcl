@@ -771,10 +771,7 @@ proc advance_output_registers { clock_port ports lead delay_buffer } {
   # ps, and keeps the one that lands it at the target or just ahead of it;
   # delay buffers then bring the early ones up. A late landing counts
   # three times an early one. Nets further up than 60 ps ahead took
-  # enough new load to move the whole tree 16 ps later. Nets further than
-  # 25 um stay out: the tree is balanced on the platform's clock wire
-  # estimate, and routed, chan_idle_reg's new leaf fed over a long wire
-  # from the root's first net came 75 ps ahead of the mean (E9).
+  # enough new load to move the whole tree 16 ps later.
   set loads {}
   set placed {}
   foreach unit $units {
@@ -799,9 +796,6 @@ proc advance_output_registers { clock_port ports lead delay_buffer } {
         continue
       }
       set distance [expr { (abs($net_x / 1000.0 - $x) + abs($net_y / 1000.0 - $y)) }]
-      if { $distance > 25.0 } {
-        continue
-      }
       lappend ranked [list [expr { abs($arrival + $through - ($target - 10.0)) + 0.5 * $distance }] $net]
     }
     set start_net [$input getNet]

@@ -336,16 +336,14 @@ if { $balance_port_registers } {
 }
 
 # output registers of the level's outputs with long outside delays ahead
-# of the mean (flow/clock_gates.tcl); 45 ps at the tree, since the
-# slice's departure registers, placed 35 ps ahead here, stood only 10 ps
-# ahead once routed (E9)
+# of the mean (flow/clock_gates.tcl)
 if { [info exists early_output_ports] } {
   set ::clock_tree_built 1
   read_constraints
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
       set port [get_full_name $source]
-      foreach line [advance_output_registers $port [get_ports $early_output_ports] 45.0 BUFx2_ASAP7_75t_L] {
+      foreach line [advance_output_registers $port [get_ports $early_output_ports] 35.0 BUFx2_ASAP7_75t_L] {
         puts "output registers of $port: $line"
       }
     }
