@@ -164,7 +164,7 @@ channel's input, whose 500 ps budget then leaves too little for its
 logic and the 62 ps wire to its D pin. A cap of 25 um on the feed wires
 with a 45 ps lead (80219ec, C20) left five of the seven leaf clusters
 without a net to take them, and the tree stage ended at -27.8 ps on the
-list outputs, so it was stopped there. The next try must place these
+list outputs, so it was stopped there and the change reverted. The next try must place these
 clusters from the routed clock, or keep registers that capture an input
 out of the lead.
 

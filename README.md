@@ -97,7 +97,8 @@ Open:
   new leaf buffers, fed over long wires from early tree nets, came about
   70 ps ahead once routed, against the 35 ps aimed at. `chan_idle_reg`
   also captures a slot-channel input. A cap of 25 um on those feed wires
-  (80219ec) left the outputs unadvanced and was stopped at its tree (C20).
+  (80219ec) left the outputs unadvanced, was stopped at its tree (C20) and
+  was reverted.
 - Exchange: W13 (E10, flow of e2e41c3) misses setup by 220.0 ps, its
   outputs by 58.5 ps, hold by 79.3 ps on skid-entry scan inputs, port skew
   (172.1 ps) and clock slew (192 ps at TT on 20 skid-entry clock pins), and
