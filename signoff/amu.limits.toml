@@ -88,3 +88,9 @@ max = 7
 [[goal]]
 figure = "bench_list_latency"
 max = 700
+
+# Outline: the die that the utilization targets give, from the frozen netlist's cell and SRAM area
+# with scan cells and about 10% for trees and repair, at 54% in each slice and 52% in the exchange
+[[goal]]
+figure = "die_area_um2"
+max = 110500
