@@ -25,17 +25,20 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # Drivers and loads
 set torus_in [get_ports {rx*_valid rx*_data* tx*_credit}]
 set torus_out [get_ports {tx*_valid tx*_data* rx*_credit}]
-set boundary_in [get_ports {rst_n scan_in*
-  dep*_valid dep*_port* dep*_dest* dep*_data* arr*_ready
-  node_x* node_y* node_z* step* send_markers}]
+set boundary_in [get_ports {rst_n scan_in* arr*_ready node_x* node_y* node_z* step* send_markers}]
+set departure_in [get_ports {dep*_valid dep*_port* dep*_dest* dep*_data*}]
 set boundary_out [get_ports {scan_out*
-  dep*_ready arr*_valid arr*_data*
   markers_sent marker_set* rx_atom* tx_atom* err_bad_header* err_wrong_step* err_parity* tx_credits*}]
+set arrival_out [get_ports {arr*_valid arr*_data*}]
+set dep_ready_out [get_ports dep*_ready]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $torus_in
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $boundary_in
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $departure_in
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {scan_en test_mode}]
 set_load 5 $torus_out
 set_load 5 $boundary_out
+set_load 5 $arrival_out
+set_load 5 $dep_ready_out
 
 # The clock's driver is left out while the flow writes this partition's timing views, because
 # write_timing_model would count it into every arc and the top would read hold that much better.
@@ -47,19 +50,26 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]
 
 # Partition budgets
-# Every signal between partitions leaves a flip-flop and enters one, so a crossing path has the core period less
-# the 30 ps setup uncertainty, 970 ps, for four parts: the launching flip-flop and its buffer to the pin, the top's
-# wire, the clock skew between the two partitions' registers, and the capturing partition's logic. The longest top
-# wire, from slice 3 at the north-west corner to the sequencer in the south strip or the far end of the exchange,
-# is about 300 um. On M6 (12 ohm/um, 0.18 fF/um) with one repeater it takes about 130 ps at the slow corner with
-# the late derate, and we hold 100 ps for skew, the tree's own limit. A flip-flop and one buffer take about 100 ps
-# at the slow corner, so the capturing side keeps 970 - 100 - 130 - 100 = 640 ps. An outside delay of 350 ps on
-# each boundary input leaves it 620 ps after uncertainty, and one of 850 ps on each boundary output leaves the
-# launching side 120 ps, which only a flip-flop driving the pin through a buffer meets.
+# Every signal between levels leaves a flip-flop and enters one, and a crossing has the core period less the
+# 30 ps setup uncertainty, 970 ps, for the launching side, the top's wire, the clock skew between the two
+# registers (100 ps, the tree's limit) and the capturing side. The arrival outputs end on the steering's input
+# stage, beside this partition at mid-height, about 200 um from the farthest port: an outside delay of 650 ps
+# leaves this side 320 ps, and the top 650 ps for 90 ps of wire, the skew and the stage's setup. The other
+# outputs end on the sequencer's and registers' logic in the top, and take 750 ps outside, as the slices' do.
+# The departure bus comes straight across the top column from the slices, level with each slice, over wires
+# under 60 um: the slices keep 220 ps for their side and this side keeps 520 ps (450 outside), which leaves
+# 230 ps for the wire and the skew. dep_ready ends on the slices' slot free logic, which keeps 670 ps (300
+# outside), so this side keeps 170 ps (800 outside), and 130 ps remain for the wire and the skew.
 set_input_delay {*}$core_clock -max 350 $boundary_in
 set_input_delay {*}$core_clock -min 0 $boundary_in
-set_output_delay {*}$core_clock -max 850 $boundary_out
+set_input_delay {*}$core_clock -max 450 $departure_in
+set_input_delay {*}$core_clock -min 0 $departure_in
+set_output_delay {*}$core_clock -max 750 $boundary_out
 set_output_delay {*}$core_clock -min 0 $boundary_out
+set_output_delay {*}$core_clock -max 650 $arrival_out
+set_output_delay {*}$core_clock -min 0 $arrival_out
+set_output_delay {*}$core_clock -max 800 $dep_ready_out
+set_output_delay {*}$core_clock -min 0 $dep_ready_out
 # The synthesized netlist has no chains yet, so the scan ports' cuts wait for the stitched ones.
 if { [llength [get_fanout -from [get_ports scan_in*] -endpoints_only -flat]] > 0 } {
   # Setup is cut on the scan ports in this mode, and their hold checks stay. scan_en is held at 0 here, so no

@@ -27,7 +27,8 @@ set channel_in [get_ports {sc_req_valid sc_req_op* sc_req_addr* sc_req_data* sc_
 set channel_out [get_ports {sc_req_ready sc_rsp_valid sc_rsp_data* sc_rsp_mask*}]
 set boundary_in [get_ports {rst_n scan_in*
   phase* scan_go count_go scatter_go settle_go settle halo*
-  arr_valid arr_data* dep_ready lrd_rsp_valid lrd_rsp_data*}]
+  arr_valid arr_data* lrd_rsp_valid lrd_rsp_data*}]
+set dep_ready_in [get_ports dep_ready]
 set boundary_out [get_ports {scan_out*
   arr_credit dep_valid dep_port* dep_dest* dep_data* lrd_valid lrd_table lrd_addr*
   chan_idle scan_done dep_empty fifo_empty no_free_slot count_ready arr_written
@@ -35,6 +36,7 @@ set boundary_out [get_ports {scan_out*
   err_write_parity err_write_refused err_range err_parity}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $channel_in
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $boundary_in
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $dep_ready_in
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {scan_en test_mode}]
 set_load 5 $channel_out
 set_load 5 $boundary_out
@@ -49,18 +51,21 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]
 
 # Partition budgets
-# Every signal between partitions leaves a flip-flop and enters one, so a crossing path has the core period less
-# the 30 ps setup uncertainty, 970 ps, for four parts: the launching flip-flop and its buffer to the pin, the top's
-# wire, the clock skew between the two partitions' registers, and the capturing partition's logic. The longest top
-# wire, from slice 3 at the north-west corner to the sequencer in the south strip or the far end of the exchange,
-# is about 300 um. On M6 (12 ohm/um, 0.18 fF/um) with one repeater it takes about 130 ps at the slow corner with
-# the late derate, and we hold 100 ps for skew, the tree's own limit. A flip-flop and one buffer take about 100 ps
-# at the slow corner, so the capturing side keeps 970 - 100 - 130 - 100 = 640 ps. An outside delay of 350 ps on
-# each boundary input leaves it 620 ps after uncertainty, and one of 850 ps on each boundary output leaves the
-# launching side 120 ps, which only a flip-flop driving the pin through a buffer meets.
+# Every signal between levels leaves a flip-flop and enters one, and a crossing has the core period less the
+# 30 ps setup uncertainty, 970 ps, for the launching side, the top's wire, the clock skew between the two
+# registers (100 ps, the tree's limit) and the capturing side. The departure bus runs straight across the top
+# column into the exchange, whose departure pins stand level with each slice's, so its wires are under 60 um
+# (about 30 ps). Every other output ends on a top register or the top's own logic. An outside delay of 750 ps
+# on the outputs leaves this side 220 ps, a flip-flop and a wire across the slice, and the top 750 ps, of
+# which its longest wire (slice 3 to the south strip, about 300 um on M6 with a repeater) takes 130 ps and the
+# skew 100. The inputs keep 350 ps outside. dep_ready comes from the exchange, which keeps 170 ps for it, and
+# ends on the slot free logic here, so it gets 300 ps outside: 800 + 300 - 970 = 130 ps for its short wire
+# and the skew.
 set_input_delay {*}$core_clock -max 350 $boundary_in
 set_input_delay {*}$core_clock -min 0 $boundary_in
-set_output_delay {*}$core_clock -max 850 $boundary_out
+set_input_delay {*}$core_clock -max 300 $dep_ready_in
+set_input_delay {*}$core_clock -min 0 $dep_ready_in
+set_output_delay {*}$core_clock -max 750 $boundary_out
 set_output_delay {*}$core_clock -min 0 $boundary_out
 # The synthesized netlist has no chains yet, so the scan ports' cuts wait for the stitched ones.
 if { [llength [get_fanout -from [get_ports scan_in*] -endpoints_only -flat]] > 0 } {

@@ -316,9 +316,8 @@ if { [llength $sram_buffers] > 0 } {
 detailed_placement
 
 # Port registers into a window round the register mean: 20 ps early to
-# 5 ps late, since an output register takes up to 110 ps of the 120 that
-# its budget leaves after the tree (W11) and sign-off allows 50 ps either
-# way. A level may leave this out.
+# 5 ps late, since output paths are the tighter side of the port budgets and
+# sign-off allows 50 ps either way. A level may leave this out.
 if { ![info exists balance_port_registers] } {
   set balance_port_registers 1
 }
@@ -330,21 +329,6 @@ if { $balance_port_registers } {
       set port [get_full_name $source]
       foreach line [balance_port_registers $port 20.0 5.0 BUFx2_ASAP7_75t_L] {
         puts "port registers of $port: $line"
-      }
-    }
-  }
-}
-
-# output registers of the level's outputs with long outside delays ahead
-# of the mean (flow/clock_gates.tcl)
-if { [info exists early_output_ports] } {
-  set ::clock_tree_built 1
-  read_constraints
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      set port [get_full_name $source]
-      foreach line [advance_output_registers $port [get_ports $early_output_ports] 35.0 BUFx2_ASAP7_75t_L] {
-        puts "output registers of $port: $line"
       }
     }
   }

@@ -22,12 +22,6 @@ set setup_repair_tns 100
 # The detailed router is left to detour round them, and its own violation
 # count judges the result.
 set grt_overflow_limit 400
-# Outputs with the 850 ps outside delay take their registers' clocks ahead
-# of the mean after the tree (flow/clock_gates.tcl); the arrival outputs
-# missed by 69.5 ps at the global route of this pass without it. The
-# torus outputs have 600 ps outside and need no lead.
-set early_output_ports {dep*_ready arr*_valid arr*_data* markers_sent marker_set* rx_atom* tx_atom*
-  err_bad_header* err_wrong_step* err_parity* tx_credits*}
 
 # The height is what the top leaves above the keep-out, and the width
 # follows from the area at the target utilization.

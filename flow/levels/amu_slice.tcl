@@ -16,13 +16,6 @@ set scan_chains 6
 # after the tree, against C7's -2.7 ps) and skewed the shift paths between
 # gate groups (E7: hold -9.6 ps at FF on scan inputs).
 set balance_clock_gates 0
-# Outputs with the 850 ps outside delay take their registers' clocks
-# ahead of the mean after the tree (flow/clock_gates.tcl). The slot
-# channel's outputs have 500 ps outside and need no lead.
-set early_output_ports {arr_credit dep_valid dep_port* dep_dest* dep_data* lrd_valid lrd_table lrd_addr*
-  chan_idle scan_done dep_empty fifo_empty no_free_slot count_ready arr_written
-  cnt_valid cnt_cell* cnt_value* lst_valid lst_slot* lst_cell*
-  err_write_parity err_write_refused err_range err_parity}
 
 # The shape stays near that of the first cut (125 x 96 um), because four
 # slices and their channels make up the top's height. The height is a whole
