@@ -104,6 +104,15 @@ module xchg_depart
     end
   end
 
+  // step register
+  // The step pins stand at the north end of the partition, and the step reaches every queue's header
+  // and every skid entry, so we take it through a flip-flop first. It changes only between steps.
+  logic [15:0] step_q;
+
+  always_ff @(posedge clk) begin
+    step_q <= step;
+  end
+
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_skid
     logic [1:0] remaining;
     logic [1:0] count_next;
@@ -119,7 +128,7 @@ module xchg_depart
 
     // An atom carries the step in which it left its slot, even if it is queued after a
     // drain timeout has moved STEP on.
-    assign incoming = {dep_port[slice], step, dep_dest[slice], dep_data[slice]};
+    assign incoming = {dep_port[slice], step_q, dep_dest[slice], dep_data[slice]};
 
     always_comb begin
       remaining = skid_count[slice] - 2'(pop[slice]);
@@ -299,7 +308,7 @@ module xchg_depart
   always_ff @(posedge clk) begin
     for (int port = 0; port < PORTS; port++) begin
       write_dest_q[port] <= marker_dest(port, marker_index[port]);
-      write_step_q[port] <= step;
+      write_step_q[port] <= step_q;
       for (int slice = 0; slice < SLICES; slice++) begin
         if (grant[port][slice]) begin
           write_dest_q[port] <= skid_head[slice][RECORD_BITS+:6];

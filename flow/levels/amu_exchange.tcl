@@ -70,7 +70,9 @@ proc place_macros {} {
 # lowest band. The arrivals for the steering, port 5 first so that each
 # port's arrivals stand near the height of its torus band, then reset,
 # scan and the sequencer's signals fill the rest of the edge from the
-# bottom up. The clock pin alone stands between the arrivals of ports 3
+# bottom up. Each port's event and error flags and credit count go with its
+# arrivals: at the north end with the sequencer's signals, tx5's flag
+# register stood 240 um from its logic and missed setup by 220 ps (W13). The clock pin alone stands between the arrivals of ports 3
 # and 2, near the middle of the edge: at the north end, the partition's own
 # tree averaged 383 ps at the slow corner and set the level that the top's
 # trunk balanced every partition to (run T2). With reset, scan and the
@@ -83,6 +85,18 @@ proc place_macros {} {
 # route of this partition did not converge with half the west pins on M4.
 # On M6 each one runs straight over the queues and comes down on the port
 # logic's side.
+# A port's arrivals, then its event and error flags and its credit count
+proc port_outputs { port } {
+  set flags {}
+  foreach name {rx_atom tx_atom err_bad_header err_wrong_step err_parity} {
+    lappend flags "${name}\[$port\]"
+  }
+  for { set bit [expr { 5 * $port }] } { $bit < 5 * $port + 5 } { incr bit } {
+    lappend flags "tx_credits\[$bit\]"
+  }
+  return [concat [ports_matching "^arr${port}_"] $flags]
+}
+
 proc place_level_pins {} {
   global pin_layers
   set block [ord::get_db_block]
@@ -121,11 +135,11 @@ proc place_level_pins {} {
 
   # the rest in the gaps, in order, each gap taking its share by length
   set rest [concat \
-    [ports_matching {^arr5_}] [ports_matching {^arr4_}] [ports_matching {^arr3_}] \
+    [port_outputs 5] [port_outputs 4] [port_outputs 3] \
     [ports_matching {^clk$}] \
-    [ports_matching {^arr2_}] [ports_matching {^arr1_}] [ports_matching {^arr0_}] \
+    [port_outputs 2] [port_outputs 1] [port_outputs 0] \
     [ports_matching {^(rst_n|scan_en|test_mode|scan_in|scan_out)}] \
-    [ports_matching {^(node_|step|send_markers|markers_sent|marker_set|rx_atom|tx_atom|err_|tx_credits)}]]
+    [ports_matching {^(node_|step|send_markers|markers_sent|marker_set)}]]
   set gaps {}
   set free 0.0
   set low $bottom
