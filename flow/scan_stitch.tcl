@@ -55,6 +55,11 @@ proc clock_port_of { inst } {
   error "no clock port found for [$inst getName]"
 }
 
+# The net on a flop's clock pin: a gate's output or the free clock
+proc clock_group { inst } {
+  return [[[$inst findITerm CLK] getNet] getName]
+}
+
 # flops by clock domain
 set flops_by_clock [dict create]
 foreach inst [$block getInsts] {
@@ -161,14 +166,50 @@ dict for {clock chains} [scan_chain_ports] {
   foreach chain $chains {
     lappend by_pin [list $chain [lindex [pin_location "scan_in\[$chain\]"] [expr { $across_index - 1 }]]]
   }
-  set pool [lsort -integer -index $across_index $pool]
+  # Flops of one clock group (one gate's bank, or the free registers) stay
+  # together in a chain, groups in the order of their centres across the
+  # edge. Chained across groups by location alone, a free register's QN
+  # reached a gated bank's SI about 90 ps ahead of that bank's clock at FF,
+  # and hold repair put a delay buffer ahead of 3,341 of the slice's 5,955
+  # scan inputs and 7,649 of the exchange's 13,492 (E9, E10).
+  set centres [dict create]
+  foreach entry $pool {
+    set group [clock_group [lindex $entry 0]]
+    dict lappend centres $group [lindex $entry $across_index]
+  }
+  set group_rank [dict create]
+  set rank 0
+  set keyed {}
+  dict for {group values} $centres {
+    set sum 0
+    foreach value $values {
+      incr sum $value
+    }
+    lappend keyed [list $group [expr { $sum / [llength $values] }]]
+  }
+  foreach entry [lsort -integer -index 1 $keyed] {
+    dict set group_rank [lindex $entry 0] $rank
+    incr rank
+  }
+  set ranked {}
+  foreach entry $pool {
+    lappend ranked [list {*}$entry [dict get $group_rank [clock_group [lindex $entry 0]]]]
+  }
+  set pool [lsort -integer -index 3 [lsort -integer -index $across_index $ranked]]
   set per_chain [expr { int(ceil([llength $pool] / double([llength $chains]))) }]
   set band_index 0
   foreach entry [lsort -integer -index 1 $by_pin] {
     set chain [lindex $entry 0]
     set band [lrange $pool [expr { $band_index * $per_chain }] [expr { ($band_index + 1) * $per_chain - 1 }]]
-    set ordered [concat [lindex [dict get $first $chain] 0] \
-      [band_order $band $across_index $along_index $edge] [lindex [dict get $last $chain] 0]]
+    set ordered [lindex [dict get $first $chain] 0]
+    set runs [dict create]
+    foreach flop $band {
+      dict lappend runs [lindex $flop 3] [lrange $flop 0 2]
+    }
+    foreach rank [lsort -integer [dict keys $runs]] {
+      lappend ordered {*}[band_order [dict get $runs $rank] $across_index $along_index $edge]
+    }
+    lappend ordered [lindex [dict get $last $chain] 0]
     dict set order $chain $ordered
     incr band_index
   }
