@@ -65,6 +65,24 @@ utilization:
 vt-share:
 	STAGE=$(OWN_STAGE) openroad -no_init -exit scripts/vt_share.tcl
 
+# Revision B's disturbance against revision A at each level, and the script's own cases:
+# an unchanged copy must pass and 7 of 200 cells touched must fail the 3% limit
+.PHONY: disturbance disturbance-cases
+disturbance:
+	@status=0; for level in $(FLOW_LEVELS); do \
+	  LEVEL=$$level BASE=build/$$level/final.odb REVISED=build/$${level}_b/final.odb \
+	    openroad -no_init -exit scripts/disturbance.tcl 2>&1 | grep '^DISTURBANCE' || status=1; done; exit $$status
+disturbance-cases:
+	rm -rf build/disturbance-cases && mkdir -p build/disturbance-cases
+	WORK=build/disturbance-cases openroad -no_init -exit tests/cases/disturbance_base.tcl > build/disturbance-cases/base.log 2>&1
+	WORK=build/disturbance-cases openroad -no_init -exit tests/cases/disturbance_moved.tcl > build/disturbance-cases/moved.log 2>&1
+	LEVEL=amu_slice BASE=build/disturbance-cases/base.odb REVISED=build/disturbance-cases/same.odb \
+	  openroad -no_init -exit scripts/disturbance.tcl | grep '^DISTURBANCE PASS'
+	! LEVEL=amu_slice BASE=build/disturbance-cases/base.odb REVISED=build/disturbance-cases/moved.odb \
+	  openroad -no_init -exit scripts/disturbance.tcl > build/disturbance-cases/moved.txt
+	grep 'touched 7 of 200 standard cells, 3.50% against 3.0%' build/disturbance-cases/moved.txt
+	grep '^DISTURBANCE FAIL$$' build/disturbance-cases/moved.txt
+
 -include tb/tb.mk
 -include model/model.mk
 -include flow/flow.mk

@@ -17,14 +17,26 @@ Ports, registers and bit layouts are specified in Lamballe-AMU interface.
 Levels
 ======
 
-==================  ================  ===============  ================  =====================================  ========
-Level               Module            Placed           Cells (estimate)  Macros                                 Layers
-==================  ================  ===============  ================  =====================================  ========
-Slice partition     ``amu_slice``     4 times, all R0  21,000            three ``fakeram_256x64``,              M1 to M5
-                                                                         one ``fakeram7_256x32``
-Exchange partition  ``amu_exchange``  once             19,000            six ``fakeram7_64x256``                M1 to M6
-Top                 ``amu``           once             12,000            two ``fakeregfile_128x64``             M1 to M7
-==================  ================  ===============  ================  =====================================  ========
+==================  ================  ===============  ================  ==========  =====================================  ========
+Level               Module            Placed           Cells (first)     Corrected   Macros                                 Layers
+==================  ================  ===============  ================  ==========  =====================================  ========
+Slice partition     ``amu_slice``     4 times, all R0  21,000            23,600      three ``fakeram_256x64``,              M1 to M5
+                                                                                     one ``fakeram7_256x32``
+Exchange partition  ``amu_exchange``  once             19,000            43,200      six ``fakeram7_64x256``                M1 to M6
+Top                 ``amu``           once             12,000            20,300      two ``fakeregfile_128x64``             M1 to M7
+Total                                                  115,000           158,000
+==================  ================  ===============  ================  ==========  =====================================  ========
+
+The first estimates were made before the receive buffers were sized. The
+first synthesis counted 21,418 cells in a slice, 39,253 in the exchange and
+18,480 in the top (143,405 in all, with ``ARRIVAL_DEPTH`` at 6, the smallest
+depth that keeps four arrivals a cycle). The exchange holds the storage that
+the plan fixes: six receive buffers of five records, the two-flit transmit
+buffers, the departure skid buffers and the pin registers, 13,242 flip-flops
+in all. The top carries the steering's input stage and crossbar and the
+cell-list cursors. The corrected figures are those counts with about 10% for
+the clock trees, port buffers and repair, and they count placed cells. The
+function is neither cut nor padded to meet either figure.
 
 The top contains the steering (``amu_steer``), the cell-list builder
 (``amu_celllist``), the phase sequencer (``amu_seq``) and the register port
@@ -456,15 +468,46 @@ Total, the specification's limit                   590 ps           100 ps
 =================================================  ===============  ======
 
 The port registers in each partition stay within 30 ps of the mean clock
-arrival, because the port budgets count from that mean. The registers that
-drive outputs with an 850 ps outside delay are the exception: they are
-clocked 12 to 35 ps ahead of the mean. The setup check derates the
-budget's reference register early and the launching register late, which
-costs about 38 ps at a 380 ps insertion delay, and a flip-flop with its
-inverter and pin buffer already takes most of the 120 ps that such a
-budget leaves. The split rests on
+arrival, because the port budgets count from that mean. The split rests on
 estimates of a 340 um trunk on M7 and a tree of about 5,000 flip-flops per
 slice.
+
+Port budgets
+------------
+
+Every signal between levels leaves a flip-flop and enters one. A crossing
+has the period less the 30 ps setup uncertainty, 970 ps, for the launching
+side, the top's wire, the skew between the two registers (100 ps, the
+tree's limit) and the capturing side. The partitions' constraints give each
+side its share as an outside delay, counted from the partition's mean
+register clock.
+
+=====================================  ==============  ==============  ============================
+Crossing                               Launching side  Capturing side  Left for wire and skew
+=====================================  ==============  ==============  ============================
+Slice or exchange output to the top    220 ps (750)    the top's own   750 ps, of which the longest
+                                                                       wire (300 um) takes 130
+Exchange arrivals to the steering      320 ps (650)    input stage     650 ps, about 90 of wire
+Top to a slice or the exchange         the top's own   620 ps (350)    350 ps with the top's logic
+Slice departures to the exchange       220 ps (750)    520 ps (450)    230 ps, under 60 um of wire
+Exchange ``dep_ready`` to a slice      170 ps (800)    670 ps (300)    130 ps, under 60 um of wire
+Torus ports, revision B at the die     370 ps (600)    370 ps (600)    50 ps in the top
+Slot channels at the die               470 ps (500)    470 ps (500)    100 ps in the top
+=====================================  ==============  ==============  ============================
+
+Outside delays are in parentheses. The departure bus and ``dep_ready`` run
+straight across the top column between pins that stand level with each
+other, so their wires are short, and the exchange's ``dep_ready`` logic
+and the slices' slot-free logic can keep most of the cycle. The steering
+registers each arrival in an input stage, so the exchange's arrivals can
+take a third of the cycle inside the partition. A first split gave every
+partition output 850 ps outside, which left 120 ps inside. A flip-flop,
+its inverter and the pin's buffer take 110 to 120 ps at SS, and the setup
+check derates the budget's reference register early and the launching one
+late, about 38 ps apart at a 380 ps insertion delay. The tree stage then
+had to clock those output registers ahead of the mean, and the early
+leaves broke the 50 ps port skew limit (slice 68.6 ps, exchange 172.1 ps,
+runs W12 and W13).
 
 Power
 -----
@@ -514,6 +557,14 @@ scanner, cursor tables, port buffers), not single flip-flops. The two stages
 of each reset synchronizer have an asynchronous reset, so they stay out of the
 chains, and the tester holds both reset pins high while shifting. The longest
 chain sets the shift time.
+
+Each chain is stitched after global placement. Its ends are the flip-flops
+nearest its ports, and in between it takes the flip-flops of one clock group
+(one gate's bank, or the free registers) before it moves to the next, groups
+in the order of their centres along the pin edge. A gated bank's clock
+arrives up to 90 ps after the free registers' at FF before the tree is
+routed, so a chain that changes group at every step needs a hold buffer at
+nearly every scan input.
 
 Protocol models
 ===============

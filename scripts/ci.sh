@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Continuous integration: bench, placement of the slice partition, early sign-off of every level, floorplan check
+# Continuous integration: bench, placement of the slice partition, early sign-off of every level, floorplan check,
+# disturbance cases
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
@@ -81,6 +82,9 @@ step early-amu signoff run signoff/amu.toml --early build/amu/1_synth.v -j 4
 
 # Floorplan and scan targets on the placed partition
 step floorplan-amu_slice floorplan_check amu_slice build/amu_slice/7_place.odb
+
+# Revision B's disturbance count on its own cases
+step disturbance-cases make disturbance-cases
 
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
