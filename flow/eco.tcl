@@ -1,12 +1,12 @@
 # ECO on the routed database: slew, setup and hold repair on the extracted
-# parasitics, then a new detailed route along the global-route guides
+# parasitics, then a detailed route of what the repair changed
 #
 # The tree is balanced on estimated wires. Once routed, a partition's gated
 # groups run later than its free registers (the slice's by about 80 ps at
 # the slow corner, third_pass.rst), and a fresh global route after a repair
 # undoes what the repair found. This stage repairs what the routed layout
-# shows, gives the changed nets new guides, keeps every other guide, and
-# routes the level again along them.
+# shows and gives the changed nets new guides. How much of the rest it
+# routes again depends on ECO_REROUTE (below).
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/repair.tcl
 source $::env(FLOW_DIR)/route_check.tcl
@@ -36,7 +36,15 @@ proc read_extracted { spef } {
   estimate_parasitics -placement
   read_spef $spef
 }
-read_extracted $level_dir/eco_before.spef
+# Extraction drops the router's patches from the wires in memory, and the
+# changed mode keeps those wires: the slice's first ECO of that kind found
+# broken connectivity on thousands of unchanged nets, and the router
+# crashed (eighth pass). The routed database is extracted in a session of
+# its own.
+set ::env(SPEF) $level_dir/eco_before.spef
+exec openroad -no_init -exit $::env(FLOW_DIR)/extract.tcl >& $level_dir/logs/eco_extract.log
+estimate_parasitics -placement
+read_spef $level_dir/eco_before.spef
 report_stage eco_before_repair
 
 # Each net's pins and where their cells stand, to find what the repair and
@@ -61,19 +69,102 @@ proc net_signatures {} {
   return $signatures
 }
 
-# The changed nets get new guides: by default from an incremental route of
-# those nets alone, with every other guide kept. A level may route every
-# net afresh instead (ECO_REROUTE=fresh, set per level in flow.mk): the
-# exchange's incremental guides for its 8,661 changed nets led the detailed
-# router from 37,672 violations to 11,999 in four iterations (about 75
-# minutes), where its first route along fresh guides had 23,051 after one
-# iteration and none after 55 minutes (D3).
+proc cell_signature { inst } {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# The cells that the repair added or resized
+proc changed_cells {} {
+  global cells_before
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] != "PLACED" } {
+      continue
+    }
+    if { ![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] != [[$inst getMaster] getName] } {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# In the changed mode the cells that the repair left alone are locked
+# through legalization, and the new and resized ones keep a site clear on
+# each side. Abutted to an unchanged flip-flop, new hold buffers left its
+# scan-enable pin without an access point, and the router stopped
+# (DRT-1231, eighth pass).
+proc hold_unchanged_cells {} {
+  global reroute cells_before
+  if { $reroute != "changed" } {
+    return
+  }
+  set changed [changed_cells]
+  set names {}
+  foreach inst $changed {
+    lappend names [$inst getName]
+  }
+  set changed_names [dict create]
+  foreach name $names {
+    dict set changed_names $name 1
+  }
+  set locked 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [$inst getPlacementStatus] == "PLACED" && ![dict exists $changed_names [$inst getName]] } {
+      $inst setPlacementStatus LOCKED
+      incr locked
+    }
+  }
+  if { [llength $names] > 0 } {
+    set_placement_padding -instances [get_cells $names] -left 1 -right 1
+  }
+  puts "eco: [llength $names] cells added or resized, $locked locked through legalization"
+}
+
+proc release_unchanged_cells {} {
+  global reroute cells_before
+  if { $reroute != "changed" } {
+    return
+  }
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [$inst getPlacementStatus] == "LOCKED" } {
+      $inst setPlacementStatus PLACED
+      if { [dict get $cells_before [$inst getName]] != [cell_signature $inst] } {
+        incr moved
+      }
+    }
+  }
+  if { $moved > 0 } {
+    error "eco: $moved locked cells moved"
+  }
+}
+
+# ECO_REROUTE, set per level in flow.mk:
+# - changed: every cell that the repair leaves as it was stays where it
+#   stands, and only the changed nets lose their wires and are routed
+#   again, along new guides. Every other wire stays. On the slice's D8
+#   routes (3,696 changed nets) the router stopped on a pin without access
+#   (DRT-1231) with padded new cells too, and once the nets round that cell
+#   had lost their wires it stayed at 4,289 violations from its 12th
+#   iteration to its 18th (ninth pass), so no level uses it yet.
+# - incremental: the changed nets get new guides and every other guide is
+#   kept, but every signal wire goes and the level is routed again.
+# - fresh: every net is routed again from the global route up. The
+#   exchange used it after its incremental guides for 8,661 changed nets
+#   led the detailed router from 37,672 violations to 11,999 in four
+#   iterations (D3), but its fresh global route took it from -148.7 ps to
+#   -220.0 ps (E10), so it is back on the incremental mode.
 set reroute $::env(ECO_REROUTE)
-if { $reroute ni {incremental fresh} } {
-  error "ECO_REROUTE must be incremental or fresh, not $reroute"
+if { $reroute ni {changed incremental fresh} } {
+  error "ECO_REROUTE must be changed, incremental or fresh, not $reroute"
 }
 set before [net_signatures]
-if { $reroute == "incremental" } {
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_signature $inst]
+}
+if { $reroute in {changed incremental} } {
   global_route -start_incremental
 }
 # Slew and capacitance first: the slice's first routed database left 90
@@ -142,30 +233,28 @@ proc pad_scan_inputs { delay_cell rounds } {
 }
 # insert_buffer legalizes through the detailed placer, which must have run
 # once in the session (a crash in its pointOffMacro otherwise).
+hold_unchanged_cells
 detailed_placement
 pad_scan_inputs HB4xp67_ASAP7_75t_L 4
 set_dont_use $delay_cells
+hold_unchanged_cells
 detailed_placement
 check_placement -verbose
+release_unchanged_cells
 
-# Every signal wire then goes, and the detailed router routes the whole
-# level again along the guides: with only
-# the changed nets' wires removed (3,366 in the slice), its first iteration
-# ended with over a million violations (second ECO of the slice). With the
-# unchanged cells locked through legalization as well, and the routed
-# database extracted in a session of its own so that the kept wires keep
-# the router's patches, the router found no access point on a scan-enable
-# pin beside new hold buffers (DRT-1231), and a full route after that stayed
-# near 4,500 violations for 28 iterations (eighth pass).
-set changed 0
+# The changed nets: new ones, and those whose pins changed or moved. With
+# only their wires removed and unchanged cells free to move in
+# legalization, the slice's router began with over a million violations
+# (second ECO of the slice), so the changed mode locks those cells.
+set changed {}
 set after [net_signatures]
 foreach net [$block getNets] {
   set name [$net getName]
   if { ![dict exists $before $name] || [dict get $before $name] != [dict get $after $name] } {
-    incr changed
+    lappend changed $net
   }
 }
-puts "eco: $changed nets changed or new"
+puts "eco: [llength $changed] nets changed or new"
 proc destroy_signal_wires {} {
   foreach net [[ord::get_db_block] getNets] {
     if { ![$net isSpecial] && [$net getWire] != "NULL" } {
@@ -174,7 +263,15 @@ proc destroy_signal_wires {} {
   }
 }
 file delete $reports/congestion_eco.rpt
-if { $reroute == "incremental" } {
+if { $reroute == "changed" } {
+  # the global router routes a net again only once it has lost its wires
+  foreach net $changed {
+    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt -allow_congestion
+} elseif { $reroute == "incremental" } {
   global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt -allow_congestion
   destroy_signal_wires
 } else {
@@ -187,7 +284,63 @@ if { $reroute == "incremental" } {
     -verbose -allow_congestion
 }
 
-route_detailed $reports/eco_route_drc.rpt
+# In the changed mode the router can stop on a pin that it finds no access
+# to (DRT-1231): the slice's stopped on the scan-enable pin of an unchanged
+# flip-flop whose net the repair had split, with every wire round the cell
+# kept. The wires of every net on that cell and on the cells within 2 um go
+# too, their guides stay, and the route starts again, up to five times.
+proc cell_of_pin { name } {
+  set slash [string last / $name]
+  set inst [[ord::get_db_block] findInst [string range $name 0 [expr { $slash - 1 }]]]
+  return $inst
+}
+proc clear_round { inst } {
+  set box [$inst getBBox]
+  set reach 2000
+  set cleared 0
+  foreach other [[ord::get_db_block] getInsts] {
+    set other_box [$other getBBox]
+    if { [$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach
+         || [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach } {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+  return $cleared
+}
+if { $reroute == "changed" } {
+  set routed 0
+  for { set attempt 0 } { $attempt < 5 } { incr attempt } {
+    set attempt_log $reports/eco_route_attempt.log
+    file delete $attempt_log
+    if { ![catch { tee -file $attempt_log { route_detailed $reports/eco_route_drc.rpt } } message] } {
+      set routed 1
+      break
+    }
+    set file [open $attempt_log]
+    set text [read $file]
+    close $file
+    if { ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin] } {
+      error "eco: the detailed route stopped: $message"
+    }
+    set inst [cell_of_pin $pin]
+    if { $inst == "NULL" } {
+      error "eco: no cell found for $pin"
+    }
+    puts "eco: no access to $pin, [clear_round $inst] nets round [$inst getName] lose their wires"
+  }
+  if { !$routed } {
+    error "eco: the detailed route stopped on pins without access five times"
+  }
+} else {
+  route_detailed $reports/eco_route_drc.rpt
+}
 
 # Fillers of each threshold voltage: the placer fills each gap with the
 # implant of the cells beside it (DPL-0050 with LVT fillers alone).
