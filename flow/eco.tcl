@@ -174,8 +174,17 @@ if { $reroute in {changed incremental} } {
 # 359 ps (E2, W3), so the margin is 30%.
 # The fanout limit splits nets whose far pins the driver's slew does not
 # show: the slice's sign-off found all of its 46 slow pins on one BUFx24
-# net of 92 AO21 inputs, 367 ps at the far end (W5).
-set_max_fanout 32 [current_design]
+# net of 92 AO21 inputs, 367 ps at the far end (W5). A level may leave it
+# out (ECO_MAX_FANOUT=0): in the exchange it split 537 nets with 1,362
+# buffers, and its route along the guides then stood at 25,433 violations
+# after three iterations (ninth pass).
+set max_fanout 32
+if { [info exists ::env(ECO_MAX_FANOUT)] && $::env(ECO_MAX_FANOUT) != "" } {
+  set max_fanout $::env(ECO_MAX_FANOUT)
+}
+if { $max_fanout > 0 } {
+  set_max_fanout $max_fanout [current_design]
+}
 repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 160
 
 # Setup, with a margin for sign-off's extraction and the new detailed

@@ -16,7 +16,8 @@ FLOW_THREADS_amu_slice := 8
 FLOW_THREADS_amu_exchange := 8
 FLOW_THREADS_amu := 8
 # How the ECO stage routes what it changed (flow/eco.tcl): incremental
-# unless named here.
+# unless named here. Its fanout limit is 32 unless named here (0: none).
+ECO_MAX_FANOUT_amu_exchange := 0
 CLOCK_PERIOD_PS ?= 1000
 
 RTL_FILES ?= rtl/amu_pkg.sv $(sort $(filter-out rtl/amu_pkg.sv,$(wildcard rtl/*.sv)))
@@ -113,9 +114,9 @@ build/$(1)/10_detail_route.odb: build/$(1)/keys/detail_route.key | build/$(1)/9_
 	$$(call flow_run,detail_route,$(1),build/$(1)/9_global_route.odb,$$(call openroad_run,detail_route))
 
 build/$(1)/keys/eco.key: build/$(1)/keys/detail_route.key FORCE
-	$$(call flow_key,flow/eco.tcl flow/extract.tcl flow/route_check.tcl flow/repair.tcl flow/setup.tcl flow/levels/$(1).tcl $$(call flow_sdc,$(1)) $$<,$(ECO_REROUTE_$(1)))
+	$$(call flow_key,flow/eco.tcl flow/extract.tcl flow/route_check.tcl flow/repair.tcl flow/setup.tcl flow/levels/$(1).tcl $$(call flow_sdc,$(1)) $$<,$(ECO_REROUTE_$(1))$(ECO_MAX_FANOUT_$(1)))
 build/$(1)/10_eco.odb: build/$(1)/keys/eco.key | build/$(1)/10_detail_route.odb
-	$$(call flow_run,eco,$(1),build/$(1)/10_detail_route.odb,ECO_REROUTE=$(or $(ECO_REROUTE_$(1)),incremental) $$(call openroad_run,eco))
+	$$(call flow_run,eco,$(1),build/$(1)/10_detail_route.odb,ECO_REROUTE=$(or $(ECO_REROUTE_$(1)),incremental) ECO_MAX_FANOUT=$(ECO_MAX_FANOUT_$(1)) $$(call openroad_run,eco))
 
 build/$(1)/keys/finish.key: build/$(1)/keys/eco.key FORCE
 	$$(call flow_key,flow/finish.tcl flow/repair.tcl flow/setup.tcl $$(call flow_sdc,$(1)) $$<)
