@@ -164,6 +164,10 @@ set cells_before {}
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [cell_signature $inst]
 }
+# The layers and their capacity adjustment as in the global route stage,
+# which a new session does not keep
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
 if { $reroute in {changed incremental} } {
   global_route -start_incremental
 }
@@ -287,8 +291,6 @@ if { $reroute == "changed" } {
   # The wires go first: the global router leaves a net that has wires as it
   # is (1,527 of 64,720 nets routed in the first try, the new ones).
   destroy_signal_wires
-  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-  set_global_routing_layer_adjustment M2-$top_layer 0.25
   global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_eco.rpt \
     -verbose -allow_congestion
 }
