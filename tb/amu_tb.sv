@@ -727,9 +727,13 @@ module amu_tb;
       return (pick == 0) ? -1 : (pick == 1) ? -BOX : -1 - int'($urandom_range(BOX / 8));
     endfunction
 
+    // Identities are spread over all 24 bits by an odd multiplier, so they stay distinct and
+    // the upper identity field of word 2 carries ones as often as zeros.
     function automatic record_t atom_at(int x, int y, int z);
+      int spread;
       next_identity++;
-      return make_record(x, y, z, int'($urandom), int'($urandom), int'($urandom), next_identity,
+      spread = (next_identity * 32'h009e_3779) & 32'h00ff_ffff;
+      return make_record(x, y, z, int'($urandom), int'($urandom), int'($urandom), spread,
                          int'($urandom_range(255)));
     endfunction
 
