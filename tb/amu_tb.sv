@@ -513,12 +513,25 @@ module amu_tb;
   response_t chan_writes [int][$];
   bit chan_hold [SLICE_COUNT];
   bit rsp_hold [SLICE_COUNT];
+  bit rsp_offered [SLICE_COUNT];
+  logic [191:0] rsp_offered_data [SLICE_COUNT];
+  logic [31:0] rsp_offered_mask [SLICE_COUNT];
 
   always @(posedge clk_core) begin
     for (int k = 0; k < SLICE_COUNT; k++) begin
       request_t head;
       response_t entry;
       bit taken;
+
+      // a response not taken stays offered and unchanged
+      if (rsp_offered[k] && rst_core_n && (!sc_rsp_valid[k] || sc_rsp_data[k] != rsp_offered_data[k]
+                                           || sc_rsp_mask[k] != rsp_offered_mask[k])) begin
+        fail($sformatf("channel %0d: response withdrawn or changed before it was taken", k));
+      end
+      rsp_offered[k] = sc_rsp_valid[k] && !sc_rsp_ready[k] && rst_core_n;
+      rsp_offered_data[k] = sc_rsp_data[k];
+      rsp_offered_mask[k] = sc_rsp_mask[k];
+
       taken = sc_req_valid[k] && sc_req_ready[k] && rst_core_n;
       if (taken) begin
         head = chan_queue[k].pop_front();
@@ -562,7 +575,10 @@ module amu_tb;
 
   // responses in flight are lost with the core reset
   always @(negedge rst_core_n) begin
-    for (int k = 0; k < SLICE_COUNT; k++) chan_wait[k].delete();
+    for (int k = 0; k < SLICE_COUNT; k++) begin
+      chan_wait[k].delete();
+      rsp_offered[k] = 0;
+    end
   end
 
   // ---------------------------------------------------------------------------------------
@@ -2653,6 +2669,73 @@ module amu_tb;
     endtask
 
     // ---------------------------------------------------------------------------------------
+    // slot reads whose responses the engine holds back, then takes in a ragged pattern
+
+    task automatic reads_with_held_responses();
+      localparam int READS = 48;
+      int held [SLICE_COUNT];
+      int waited;
+      bit pending;
+
+      clear_responses();
+      for (int k = 0; k < SLICE_COUNT; k++) begin
+        rsp_hold[k] = 1;
+        for (int i = 0; i < READS; i++) request(k, OP_READ, (5 * i + 3 * k) % 64, '0);
+      end
+      wait_cycles(40);
+      for (int k = 0; k < SLICE_COUNT; k++) begin
+        held[k] = chan_wait[k].size();
+        if (sc_req_ready[k]) fail($sformatf("channel %0d: still takes reads 40 cycles into held responses", k));
+        if (held[k] == 0) fail($sformatf("channel %0d: no read taken while responses are held", k));
+      end
+      $display("reads taken before ready fell with the responses held: %0d %0d %0d %0d", held[0], held[1], held[2], held[3]);
+
+      // The reads that fill the channel with its responses held are its whole room, so after
+      // one response is taken it may take one read more and no others.
+      for (int k = 0; k < SLICE_COUNT; k++) rsp_hold[k] = 0;
+      @(posedge clk_core);
+      for (int k = 0; k < SLICE_COUNT; k++) rsp_hold[k] = 1;
+      repeat (30) begin
+        @(posedge clk_core);
+        for (int k = 0; k < SLICE_COUNT; k++) begin
+          if (chan_wait[k].size() > held[k]) fail($sformatf("channel %0d: %0d reads unanswered with the responses held, room for %0d", k, chan_wait[k].size(), held[k]));
+        end
+      end
+
+      // responses taken in a ragged pattern
+      waited = 0;
+      do begin
+        for (int k = 0; k < SLICE_COUNT; k++) rsp_hold[k] = ($urandom_range(2) == 0);
+        @(posedge clk_core);
+        waited++;
+        pending = 0;
+        for (int k = 0; k < SLICE_COUNT; k++) begin
+          if (chan_wait[k].size() > held[k]) fail($sformatf("channel %0d: %0d reads unanswered, room for %0d", k, chan_wait[k].size(), held[k]));
+          pending |= chan_done[k].size() < READS;
+        end
+      end while (pending && waited < 3000);
+      for (int k = 0; k < SLICE_COUNT; k++) rsp_hold[k] = 0;
+
+      for (int k = 0; k < SLICE_COUNT; k++) begin
+        wait_responses(k, READS, "reads with held responses");
+        foreach (chan_done[k][i]) begin
+          response_t entry;
+          logic [191:0] expected;
+          entry = chan_done[k][i];
+          expected = box_used[k][entry.address] ? box_record[k][entry.address] : '0;
+          if (entry.data != expected) begin
+            fail($sformatf("channel %0d: held response %0d for slot %0d returned %h, expected %h", k, i,
+                           entry.address, entry.data, expected));
+          end else if (entry.data != 0) begin
+            check_word(k, entry.address, entry.data, entry.mask);
+          end
+        end
+        if (chan_done[k].size() != READS) fail($sformatf("channel %0d: %0d responses to %0d reads", k, chan_done[k].size(), READS));
+      end
+      clear_responses();
+    endtask
+
+    // ---------------------------------------------------------------------------------------
     // step_start in a burst, reset with a request, next-step atoms while idle
 
     task automatic test_channel();
@@ -2721,6 +2804,7 @@ module amu_tb;
         if (chan_done[k].size() != 64) fail($sformatf("channel %0d: %0d responses to 64 reads", k, chan_done[k].size()));
       end
       close_step(0, "step started in a burst");
+      reads_with_held_responses();
       expect_counter(REG_CNT_WRITE_REFUSED, refused, "CNT_WRITE_REFUSED after the burst");
 
       // a core reset in the cycle of a channel request
