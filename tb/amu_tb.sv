@@ -1250,7 +1250,7 @@ module amu_tb;
       if (!step_done) begin
         fail($sformatf("%s: step_done not raised within %0d cycles", when, limit));
       end else begin
-        step_number++;
+        step_number = (step_number + 1) % 65536;
         words_final = 1;
       end
     endtask
@@ -2091,6 +2091,36 @@ module amu_tb;
       reg_write_word(REG_ERRORS, 32'h1 << ERR_FORCED);
       reg_expect(REG_ERRORS, 32'h0, 32'hffff_ffff, "ERRORS after writing its bit");
       reg_expect(REG_STATUS, 32'h0000_000e, 32'hffff_ffff, "STATUS after clearing ERRORS");
+
+      // two steps across the wrap of STEP, with traffic on every port
+      reg_write_word(REG_STEP, 32'h0000_fffe);
+      step_number = 16'hfffe;
+      for (int i = 0; i < 2; i++) begin
+        logic [25:0] skip;
+        string when;
+        when = $sformatf("step %h", step_number);
+        skip = '0;
+        skip[8] = (i == 0);
+        predict_step(step_number);
+        send_arrivals(24, step_number);
+        send_markers(step_number, skip);
+        pulse_step_start();
+
+        // Neighbor 8, (+1, +1, -1), holds its marker back in the first step, and the markers
+        // of the other 25 must leave its MARKERS bit clear.
+        if (i == 0) begin
+          wait_channels_open(3000);
+          wait_links_idle(2000, when);
+          wait_cycles(100);
+          expect_phase(PHASE_DRAIN, $sformatf("%s without the marker of neighbor 8", when));
+          reg_expect(REG_MARKERS, {6'b0, ~skip}, 32'hffff_ffff, $sformatf("%s: MARKERS without neighbor 8", when));
+          send_marker(8, step_number);
+        end
+        wait_step_done(4000, when);
+        close_step(0, when);
+      end
+      reg_expect(REG_STEP, 32'h0, 32'hffff_ffff, "STEP after 0xffff");
+      reg_expect(REG_ERRORS, 32'h0, 32'hffff_ffff, "ERRORS after the steps across the wrap");
 
       // a counter saturates and clears on write
       for (int i = 0; i < 65540; i++) begin
