@@ -2506,6 +2506,38 @@ module amu_tb;
     endtask
 
     // ---------------------------------------------------------------------------------------
+    // two free slots in every group of 16, one in each half, filled by arrivals
+
+    // Slice k leaves slots 2k + j and 8 + 2k + (g + j) % 2 of group g free, with j = g / 8.
+    // Across the four slices every pair, quad and octet of a group holds one of the last two
+    // free slots, so the allocator has to see each of them to fill the box.
+    task automatic two_free_per_group();
+      int free_slots;
+      free_slots = 0;
+      for (int slot = 0; slot < SLOT_COUNT; slot++) begin
+        for (int k = 0; k < SLICE_COUNT; k++) begin
+          int g;
+          int b;
+          int j;
+          g = slot / 16;
+          b = slot % 16;
+          j = g / 8;
+          if (b == 2 * k + j || b == 8 + 2 * k + (g + j) % 2) free_slots++;
+          else write_slot(k, slot, stayer());
+        end
+      end
+      wait_requests_taken();
+      predict_step(step_number);
+      send_arrivals(free_slots, step_number);
+      send_markers(step_number, '0);
+      pulse_step_start();
+      wait_step_done(4000, "two free slots per group");
+      close_step(0, "two free slots per group");
+      expect_counter(REG_CNT_OVERFLOW, 0, "CNT_OVERFLOW with two free slots per group");
+      if (box_count() != SLICE_COUNT * SLOT_COUNT) fail($sformatf("box holds %0d atoms after filling two free slots per group", box_count()));
+    endtask
+
+    // ---------------------------------------------------------------------------------------
     // slot 255 as the only free slots, last atom and last marker back to back
 
     task automatic test_ordering();
@@ -2517,6 +2549,7 @@ module amu_tb;
 
       cycle_limit = 60000;
       bring_up();
+      two_free_per_group();
       for (int k = 0; k < SLICE_COUNT; k++) begin
         for (int slot = 0; slot < SLOT_COUNT; slot++) planned[k][slot] = 0;
       end
@@ -2526,9 +2559,9 @@ module amu_tb;
       plan[3][255] = leaver(-1, 1, -1);
       for (int k = 0; k < SLICE_COUNT; k++) planned[k][255] = 1;
       write_full_box(plan, planned);
-      predict_step(0);
-      send_arrivals(4, 0);
-      send_markers(0, '0);
+      predict_step(step_number);
+      send_arrivals(4, step_number);
+      send_markers(step_number, '0);
       wait_cycles(20);
       pulse_step_start();
       wait_step_done(4000, "full box, slot 255");
@@ -2542,19 +2575,19 @@ module amu_tb;
         write_slot(k, 33, leaver(-1, 0, 0));
       end
       wait_requests_taken();
-      predict_step(1);
+      predict_step(step_number);
       source = port_sources[2][0];
       skip = '0;
       skip[source] = 1'b1;
-      send_markers(1, skip);
+      send_markers(step_number, skip);
       pulse_step_start();
       wait_channels_open(3000);
       wait_links_idle(2000, "before the last atom");
       wait_cycles(40);
       last = atom_at(int'($urandom_range(BOX / 4 - 1)), int'($urandom_range(BOX / 4 - 1)),
                      int'($urandom_range(BOX / 4 - 1)));
-      send_atom(source, last, 1);
-      send_marker(source, 1);
+      send_atom(source, last, step_number);
+      send_marker(source, step_number);
       wait_step_done(2000, "last atom and marker back to back");
       close_step(0, "last atom and marker back to back");
       check_credits_settled("ordering");
