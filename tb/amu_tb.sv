@@ -2444,15 +2444,19 @@ module amu_tb;
       check_credits_settled("backpressure");
       tx_delay[0] = ROUTER_TURNAROUND;
 
-      // Every departure queue full, four in one step and two in the next. Each slice sends 100
-      // leavers to one port against 8 router credits and 64 queue entries, the rest pending. A
-      // slice sends one direction only, so no queue waits behind another full one.
-      for (int round = 0; round < 2; round++) begin
+      // Every departure queue full, four in one step and two in each of the next two. Each slice
+      // sends 100 leavers to one port against 8 router credits and 64 queue entries, the rest
+      // pending. A slice sends one direction only, so no queue waits behind another full one.
+      // The last round takes its leavers from slots 100 to 199, so that the retries run through
+      // the upper groups of the pending vector too.
+      for (int round = 0; round < 3; round++) begin
+        int first;
+        first = (round == 2) ? 100 : 0;
         for (int k = 0; k < SLICE_COUNT; k++) begin
           int port;
           port = (round == 0) ? k : 4 + k % 2;
           for (int slot = 0; slot < SLOT_COUNT; slot++) begin
-            planned[k][slot] = slot < 100;
+            planned[k][slot] = slot >= first && slot < first + 100;
             case (port)
               0: plan[k][slot] = leaver(1, int'($urandom_range(2)) - 1, int'($urandom_range(2)) - 1);
               1: plan[k][slot] = leaver(-1, int'($urandom_range(2)) - 1, int'($urandom_range(2)) - 1);
@@ -2485,7 +2489,7 @@ module amu_tb;
         read_box();
         for (int k = 0; k < SLICE_COUNT; k++) begin
           taken[k] = 0;
-          for (int slot = 0; slot < 100; slot++) taken[k] += int'(!box_used[k][slot]);
+          for (int slot = first; slot < first + 100; slot++) taken[k] += int'(!box_used[k][slot]);
         end
         $display("round %0d: leavers taken by the exchange from slices 0 to 3: %0d %0d %0d %0d", round, taken[0],
                  taken[1], taken[2], taken[3]);
