@@ -2631,6 +2631,49 @@ module amu_tb;
     // ---------------------------------------------------------------------------------------
     // drain timeout with +x blocked, then a step that must duplicate nothing
 
+    // Slot reads of the stayers in slots first to last (from 128 in slices 2 and 3) are kept
+    // queued on every channel until done, through the drain and the settle after the timeout,
+    // and each response is checked with its mask word.
+    task automatic read_stayers_until_done(int first, int last);
+      int next [SLICE_COUNT];
+      int waited;
+      int shown;
+
+      clear_responses();
+      for (int k = 0; k < SLICE_COUNT; k++) next[k] = first;
+      waited = 0;
+      while (!step_done && waited < 8000) begin
+        for (int k = 0; k < SLICE_COUNT; k++) begin
+          if (chan_queue[k].size() < 2) begin
+            request(k, OP_READ, ((k < 2) ? 0 : 128) + next[k], '0);
+            next[k] = (next[k] == last) ? first : next[k] + 1;
+          end
+        end
+        @(posedge clk_core);
+        waited++;
+      end
+      wait_requests_taken();
+
+      shown = 0;
+      for (int k = 0; k < SLICE_COUNT; k++) begin
+        wait_responses(k, chan_done[k].size() + chan_wait[k].size(), "the stayer reads");
+        foreach (chan_done[k][i]) begin
+          response_t entry;
+          entry = chan_done[k][i];
+          if (entry.data != box_record[k][entry.address]) begin
+            if (shown++ < 8) fail($sformatf("slice %0d slot %0d read at cycle %0d returned %h, expected %h", k,
+                                            entry.address, entry.answered, entry.data, box_record[k][entry.address]));
+            else fail("");
+          end else begin
+            check_word(k, entry.address, entry.data, entry.mask);
+          end
+        end
+      end
+      $display("stayer reads through the drain and settle: %0d %0d %0d %0d", chan_done[0].size(), chan_done[1].size(),
+               chan_done[2].size(), chan_done[3].size());
+      clear_responses();
+    endtask
+
     task automatic test_timeout();
       int kept;
       int stay [record_t];
@@ -2643,11 +2686,15 @@ module amu_tb;
       cycle_limit = 80000;
       bring_up();
       reg_write_word(REG_TIMEOUT, 32'd1500);
+
+      // slices 2 and 3 hold their atoms in the upper half of their slots
       for (int slot = 0; slot < 75; slot++) begin
         for (int k = 0; k < SLICE_COUNT; k++) begin
-          if (slot < 38) write_slot(k, slot, leaver(1, int'($urandom_range(2)) - 1, 0));
-          else if (slot < 41) write_slot(k, slot, leaver(0, 1, -1));
-          else write_slot(k, slot, stayer());
+          int base;
+          base = (k < 2) ? 0 : 128;
+          if (slot < 38) write_slot(k, base + slot, leaver(1, int'($urandom_range(2)) - 1, 0));
+          else if (slot < 41) write_slot(k, base + slot, leaver(0, 1, -1));
+          else write_slot(k, base + slot, stayer());
         end
       end
       wait_requests_taken();
@@ -2656,6 +2703,8 @@ module amu_tb;
       send_markers(0, '0);
       tx_blocked[0] = 1;
       pulse_step_start();
+      wait_channels_open(3000);
+      read_stayers_until_done(41, 74);
       wait_step_done(8000, "drain timeout");
       reg_expect(REG_ERRORS, 32'h1 << ERR_TIMEOUT, 32'hffff_ffff, "ERRORS after the drain timeout");
       reg_expect(REG_STATUS, 32'h0000_001e, 32'hffff_ffff, "STATUS after the drain timeout");
