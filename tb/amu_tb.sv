@@ -2603,6 +2603,7 @@ module amu_tb;
     task automatic test_overflow();
       record_t plan [SLICE_COUNT][SLOT_COUNT];
       bit planned [SLICE_COUNT][SLOT_COUNT];
+      int waited;
 
       cycle_limit = 60000;
       bring_up();
@@ -2626,6 +2627,35 @@ module amu_tb;
       if (box_count() != SLICE_COUNT * SLOT_COUNT) fail($sformatf("box holds %0d atoms after overflow", box_count()));
       tx_delay[0] = ROUTER_TURNAROUND;
       check_credits_settled("overflow");
+
+      // A full box whose last leavers wait in the slices' departure buffers behind a blocked +x
+      // port. The exchange holds 82 of the 88 leavers (8 sent, 66 in its output buffer and
+      // queue, 8 in its skid buffers), so no overflow may be declared until the port opens.
+      reg_write_word(REG_CNT_OVERFLOW, 32'h0);
+      reg_write_word(REG_ERRORS, 32'h1ff);
+      for (int slot = 0; slot < 22; slot++) begin
+        for (int k = 0; k < SLICE_COUNT; k++) write_slot(k, 30 + slot, leaver(1, 0, 0));
+      end
+      wait_requests_taken();
+      predict_step(step_number);
+      send_arrivals(SLICE_COUNT * 22 + 4, step_number);
+      send_markers(step_number, '0);
+      tx_blocked[0] = 1;
+      pulse_step_start();
+      wait_channels_open(3000);
+      waited = 0;
+      while (tx_withheld[0] < ROUTER_DEPTH && waited < 4000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      wait_cycles(400);
+      expect_phase(PHASE_DRAIN, "with leavers held behind a blocked port");
+      expect_counter(REG_CNT_OVERFLOW, 0, "CNT_OVERFLOW with leavers held behind a blocked port");
+      tx_blocked[0] = 0;
+      wait_step_done(20000, "leavers held behind a blocked port");
+      close_step(4, "leavers held behind a blocked port");
+      expect_counter(REG_CNT_OVERFLOW, 4, "CNT_OVERFLOW after the blocked port opened");
+      check_credits_settled("leavers held behind a blocked port");
     endtask
 
     // ---------------------------------------------------------------------------------------
