@@ -2394,6 +2394,27 @@ module amu_tb;
       close_step(0, "credits, departures");
       tx_delay[3] = ROUTER_TURNAROUND;
       check_credits_settled("credits, departures");
+
+      // Slice 0 alone fills the blocked +x port, 8 leavers sent, 66 in the output buffer and
+      // queue and the last two in its skid buffer. The markers fall due with those two still
+      // there, and they must follow them out.
+      for (int slot = 0; slot < 76; slot++) write_slot(0, slot, leaver(1, 0, 0));
+      wait_requests_taken();
+      predict_step(step_number);
+      send_markers(step_number, '0);
+      tx_blocked[0] = 1;
+      pulse_step_start();
+      waited = 0;
+      while (tx_withheld[0] < ROUTER_DEPTH && waited < 4000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      wait_cycles(300);
+      expect_phase(PHASE_DRAIN, "skid entries behind a full queue");
+      tx_blocked[0] = 0;
+      wait_step_done(6000, "skid entries behind a full queue");
+      close_step(0, "skid entries behind a full queue");
+      check_credits_settled("skid entries behind a full queue");
     endtask
 
     // ---------------------------------------------------------------------------------------
