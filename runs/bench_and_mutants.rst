@@ -76,3 +76,119 @@ Two mutants still survive, and both are open.
   returns as it was and which that read consumes, so the fault may change
   nothing that reaches a pin. This was reasoned from the RAM model and
   not proved.
+
+Survivors of the level runs
+===========================
+
+The last mutant runs of the slice and the exchange left nine and four
+survivors, and the top still had the two above. We planted each of the
+fifteen by hand in a scratch copy of ``rtl/`` and built the bench from it
+with ``RTL_DIR`` (``make -f tb/tb.mk test-quick``, Verilator 5.046). All
+fifteen passed every run before the bench changes on branch
+``bench-mutants``. After them eleven fail the runs below, and the bench
+passes on the unchanged RTL, also when built with ``--x-initial unique``
+and started from all ones and from random values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 16 36
+
+   * - Level, draw
+     - Mutant
+     - Run that fails
+     - First failure seen
+   * - slice 0, all
+     - ``scan.depart.dropped_slot[7]`` stuck at 0
+     - ``timeout``
+     - The leavers that slice 2 kept from slot 152 on read back with a zero
+       mask word after the drain timeout.
+   * - slice 27, all
+     - ``any_set[i] | any_set[i + width]`` stuck at 0 in ``several_plain``
+       (slots 84 to 87)
+     - ``ordering``
+     - With two free slots per group, two arrivals are never written and
+       ``step_done`` never rises.
+   * - slice 28, all
+     - ``clear_group[11]`` inverted in ``pending_d``
+     - ``backpressure``
+     - The third every-queue-full round never reaches done, and leavers of
+       that round are never sent on port 4.
+   * - slice 99, control
+     - ``mask_write`` stuck at 0 in ``mask_busy``
+     - ``timeout``
+     - Stayer reads during the settle return a mask word of 0 instead of the
+       stayer's word.
+   * - slice 100, control
+     - ``buffer_count == 3'd0`` stuck at 1 in ``dep_empty_q``
+     - ``overflow``
+     - ``CNT_OVERFLOW`` reads 10 while the last leavers wait behind the
+       blocked +x port, and 10 arrivals are lost where 4 are due.
+   * - slice 104, control
+     - ``sc_rsp_ready`` stuck at 1 in ``rsp_valid_q``
+     - ``channel``
+     - A response is withdrawn before the engine takes it.
+   * - slice 106, control
+     - bit 2 of ``outstanding_d - 3'd1`` stuck at 0
+     - ``channel``
+     - After one held response is taken, the channel holds 6 unanswered
+       reads where it had room for 5.
+   * - exchange 1, all
+     - ``skid_count[0] == 2'd0`` stuck at 1 in ``skids_empty``
+     - ``credits``
+     - Two +x atoms follow their step's end markers.
+   * - exchange 6, all
+     - bit 8 of ``marker_hits`` inverted for port 2
+     - ``regs``
+     - ``MARKERS`` reads 0x3ffffff while neighbor 8 holds its marker back,
+       and the drain ends without it.
+   * - exchange 8, all
+     - ``rx3.step_q[8]`` stuck at 0
+     - ``regs``
+     - At ``STEP`` 0xfffe the markers of port 3 are dropped as wrong step,
+       and the step never ends.
+   * - exchange 13, all
+     - ``rx1.g_store[1].entry_record[178]`` stuck at 0
+     - ``workload``, ``reset_core``, ``regs``, ``backpressure``,
+       ``ordering``, ``overflow``
+     - Atoms read back from the slots with bad parity.
+
+The sign-off tool's design and bench checks pass with the new bench at all
+three levels (``signoff run signoff/amu_slice.toml --only design,bench``, and
+the same for ``amu_exchange`` and ``amu``). The tool's mutant check was not
+run again. The bench changes behind these kills are small. Atom identities now use all
+24 bits, every channel checks that a response stays offered and unchanged
+until it is taken, and the runs gained the steps that the table names. The
+slice and exchange benches run the same eleven runs without
+``model_cases``, so no kill rests on that run.
+
+Four mutants still pass every run, and we hold that the specification
+leaves them unseen.
+
+- Slice 20 moves the scan's parity flag from scan reads to retry and settle
+  reads. A record enters a slot only through a channel write or an
+  arrival, and both are dropped when their parity is bad (slot write,
+  receive check 3), so every record that the slice reads back has good
+  parity and the flag is never raised, with or without the fault. The
+  same argument covers the slice's choice to leave or stay, which does
+  not look at parity although the plan says a record with bad parity
+  stays.
+- Slice 97 removes the reset of the 64 cell counters. They are cleared at
+  ``scan_go``, nothing is counted before that, and they are read only by
+  the count stream that follows the scan of the same step. A core reset
+  returns the unit to idle, so the next step clears them before they are
+  read. Built with ``--x-initial unique``, the bench passed ``workload``,
+  ``timeout``, ``reset_core`` and ``model_cases`` with this mutant from
+  all ones and from random values.
+- The top's ``steer.box_full_cycles_q[1]`` inverted makes the settling
+  counter reach 8 after ten cycles instead of eight. In drain the overflow
+  condition cannot clear once it holds, because slots are freed only by
+  departures and channel writes are refused, so the fault only moves the
+  drops two cycles later. The interface gives no cycle for a drop at the
+  pins, and a test of it would take its timing from the RTL.
+- The top's ``write_valid_q[5]`` stuck at 1 at the -z queue's write enable
+  adds a write to every read of that queue, into the word being read. The
+  RAM model returns the old word in such a cycle, the read pointer moves
+  past the entry, and the queue reads an entry only while its count is
+  nonzero, so the entry is written anew before it is read again. Nothing
+  of the stray write reaches ``tx5_data``. This rests on the RAM model in
+  ``tb/models`` and on the queue's pointers, and it was not proved.
