@@ -48,7 +48,7 @@ First round
        done, and an atom of the wrong step is dropped and counted. The plan
        states the machine rule that keeps next-step flits away until
        ``step_done``.
-     - ``errors`` (wrong-parity atom), ``channel`` (next-step atoms while idle)
+     - ``errors`` (wrong-step atom and marker), ``channel`` (next-step atoms while idle)
    * - R4
      - Ready is still high from its flip-flop when reset asserts, so a request
        is taken and lost. A gated buffer keeps its valid bit through reset.
@@ -67,7 +67,7 @@ First round
      - Markers are kept in a 26-bit mask by source, so repeats change
        nothing. A bad header is dropped and counted. The drain timeout and
        ``FORCE_END`` end the step with an error flag.
-     - ``errors`` (corrupted marker header), ``timeout`` and ``FORCE_END``
+     - ``errors`` (corrupted marker header), ``timeout``, ``regs`` (``FORCE_END``)
    * - R6
      - Neighbors start 150 cycles earlier. An arrival at scan cycle 20 is
        written near cycle 258 against a bound of 7, and the list bound is
@@ -89,7 +89,7 @@ First round
        with all markers in and nothing pending. Overflow needs the scan over,
        nothing pending or buffered, no free slot, and those reports stable for
        8 cycles.
-     - ``ordering``
+     - ``ordering``, ``overflow``
    * - R8
      - A two-flit receive buffer against a 5 to 7 cycle router loop gives 1.7
        to 2.4 arrivals per cycle, and a FIFO of 4 against a 5-cycle slice loop
@@ -121,7 +121,7 @@ First round
        because synthesis settings alone move the count by half. The size is
        held by the first-synthesis cell count, the ``ARRIVAL_DEPTH`` rule and
        the utilization targets.
-     - first-synthesis cell counts in runs/
+     - first synthesis at 70c9e9b and 7672909 (runs/first_synthesis.rst)
 
 Second round
 ============
