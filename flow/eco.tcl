@@ -150,11 +150,13 @@ proc release_unchanged_cells {} {
 #   iteration to its 18th (ninth pass), so no level uses it yet.
 # - incremental: the changed nets get new guides and every other guide is
 #   kept, but every signal wire goes and the level is routed again.
-# - fresh: every net is routed again from the global route up. The
-#   exchange used it after its incremental guides for 8,661 changed nets
-#   led the detailed router from 37,672 violations to 11,999 in four
-#   iterations (D3), but its fresh global route took it from -148.7 ps to
-#   -220.0 ps (E10), so it is back on the incremental mode.
+# - fresh: every signal net but the clock nets is routed again from the
+#   global route up. The exchange's incremental guides for 8,661 changed
+#   nets led the detailed router from 37,672 violations to 11,999 in four
+#   iterations (D3), and for 12,504 changed nets from 42,856 to 19,320 in
+#   three (ninth pass), where a fresh route converged in under an hour.
+#   With the clock nets routed again as well, the fresh route took it from
+#   -148.7 ps to -220.0 ps (E10).
 set reroute $::env(ECO_REROUTE)
 if { $reroute ni {changed incremental fresh} } {
   error "ECO_REROUTE must be changed, incremental or fresh, not $reroute"
@@ -268,8 +270,11 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: [llength $changed] nets changed or new"
-proc destroy_signal_wires {} {
+proc destroy_signal_wires { { keep_clocks 0 } } {
   foreach net [[ord::get_db_block] getNets] {
+    if { $keep_clocks && [$net getSigType] == "CLOCK" } {
+      continue
+    }
     if { ![$net isSpecial] && [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }
@@ -289,8 +294,11 @@ if { $reroute == "changed" } {
   destroy_signal_wires
 } else {
   # The wires go first: the global router leaves a net that has wires as it
-  # is (1,527 of 64,720 nets routed in the first try, the new ones).
-  destroy_signal_wires
+  # is (1,527 of 64,720 nets routed in the first try, the new ones). The
+  # clock nets keep theirs, so that the tree stays as the repair measured
+  # it: routed again, the exchange's hold went from -18.8 ps to -79.9 ps
+  # (E10).
+  destroy_signal_wires 1
   global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_eco.rpt \
     -verbose -allow_congestion
 }

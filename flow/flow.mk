@@ -18,6 +18,7 @@ FLOW_THREADS_amu := 8
 # How the ECO stage routes what it changed (flow/eco.tcl): incremental
 # unless named here. Its fanout limit is 32 unless named here (0: none).
 ECO_MAX_FANOUT_amu_exchange := 0
+ECO_REROUTE_amu_exchange := fresh
 CLOCK_PERIOD_PS ?= 1000
 
 RTL_FILES ?= rtl/amu_pkg.sv $(sort $(filter-out rtl/amu_pkg.sv,$(wildcard rtl/*.sv)))
