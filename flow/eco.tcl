@@ -299,6 +299,14 @@ if { $reroute == "changed" } {
   # it: routed again, the exchange's hold went from -18.8 ps to -79.9 ps
   # (E10).
   destroy_signal_wires 1
+  # a clock net whose pins moved in legalization is routed again: kept, the
+  # wire of a port-register delay buffer that had moved stopped the router
+  # (DRT-0206, checkConnectivity, ninth pass)
+  foreach net $changed {
+    if { [$net getSigType] == "CLOCK" && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_eco.rpt \
     -verbose -allow_congestion
 }
