@@ -58,8 +58,32 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 [[timing.port]]
+name = ["arr*_valid", "arr*_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.65]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["dep*_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.80]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["dep*_valid", "dep*_port*", "dep*_dest*", "dep*_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.75]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
 name = ["*"]
 input_ns = [0.0, 0.35]
-output_ns = [0.0, 0.85]
+output_ns = [0.0, 0.75]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0

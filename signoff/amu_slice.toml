@@ -66,8 +66,16 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 [[timing.port]]
+name = ["dep_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.30]
+output_ns = [0.0, 0.75]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
 name = ["*"]
 input_ns = [0.0, 0.35]
-output_ns = [0.0, 0.85]
+output_ns = [0.0, 0.75]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
