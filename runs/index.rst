@@ -137,6 +137,24 @@ W13    e2e41c3     amu_exchange    whole sign-off   -220.0    -13.06     -79.3  
 C21    a9d6e45     amu_exchange    clock tree       -73.2     -1.90      -0.2 / -8.8    -         -      31,899 core     eighth_pass.rst
 R27    a9d6e45     amu_exchange    global route     -110.7    -3.40      -4.2 / -12.9   0         -      31,899 core     eighth_pass.rst
 E11    a9d6e45     amu_exchange    ECO              -290.9    -43.81     -75.3 / -86.5  -         0      31,899 core     eighth_pass.rst
+X1     f9570d8     amu_slice       ECO, stopped     -         -          -              -         -      11,315 core     ninth_pass.rst
+X2     f9570d8     amu_slice       ECO, stopped     -         -          -              -         4,289  11,315 core     ninth_pass.rst
+P24    dfd853f     amu_slice       placement        +11.7     0          -              -         -      11,315 core     ninth_pass.rst
+C22    dfd853f     amu_slice       clock tree       +1.8      0          +2.4 / -6.5    -         -      11,315 core     ninth_pass.rst
+R28    dfd853f     amu_slice       global route     -68.0     -0.24      -33.3 / -46.3  0         -      11,315 core     ninth_pass.rst
+D10    dfd853f     amu_slice       detailed route   -69.7     -          -32.0 / -43.8  -         0      11,315 core     ninth_pass.rst
+E12    f9570d8     amu_slice       ECO, stopped     -         -          -              -         974    11,315 core     ninth_pass.rst
+P25    dfd853f     amu_exchange    placement        -51.8     -0.09      -              -         -      31,899 core     ninth_pass.rst
+C23    dfd853f     amu_exchange    clock tree       +1.1      0          +5.8 / -6.9    -         -      31,899 core     ninth_pass.rst
+R29    dfd853f     amu_exchange    global route     -29.0     -0.05      +10.1 / +0.2   0         -      31,899 core     ninth_pass.rst
+D11    dfd853f     amu_exchange    detailed route   -59.3     -          -0.6 / -13.6   -         0      31,899 core     ninth_pass.rst
+E13    f9570d8     amu_exchange    ECO, stopped     -         -          -              -         25,433 31,899 core     ninth_pass.rst
+E14    659870a     amu_exchange    ECO, stopped     -         -          -              -         19,320 31,899 core     ninth_pass.rst
+E15    b202811     amu_exchange    ECO, stopped     -         -          -              149       -      31,899 core     ninth_pass.rst
+E16    173aeb3     amu_slice       ECO, stopped     -         -          -              -         -      11,315 core     ninth_pass.rst
+E17    3675073     amu_slice       ECO, GDS         -38.4     -0.14      +25.7 / +0.1   -         30     11,315 core     ninth_pass.rst
+W14    3675073     amu_slice       whole sign-off   -103.0    -1.73      +3.4           -         36     11,315 core     ninth_pass.rst
+E18    3675073     amu_exchange    ECO, GDS         -93.3     -0.81      +1.8 / -13.4   190       0      31,899 core     ninth_pass.rst
 =====  ==========  ==============  ===============  ========  =========  =============  ========  =====  ==============  ======================
 
 C1 and the placements of P6 are the clock-tree and placement stages of the
@@ -234,3 +252,15 @@ it. C20 is the slice's tree again with the 45 ps lead and the 25 um cap
 on feed wires, stopped after the tree. C21 and R27 are the exchange with
 the output lead (a9d6e45), and E11 its ECO stage, whose layout was not
 signed off (``eighth_pass.rst``).
+
+X1 and X2 are the ECO stage's changed-nets mode on D8's routes, outside
+make at 4 threads; their DRC column is the router's count when stopped.
+P24 to W14 are the slice and P25 to E18 the exchange, built by make in
+worktrees of their own from the commit named in each row (the stages up
+to the detailed route from dfd853f, each ECO from its own commit); E12 to
+E16 were stopped and their layouts not kept. E17 and E18 are the fresh
+route with the clock wires kept; E18's overflow column is its ECO
+global route's, left to the detailed router. W14 ran in the project's
+checkout with ``--record``; its DRC column is sign-off's router check
+(36 shorts on M4).
+

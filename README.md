@@ -18,40 +18,38 @@ in [doc/interface.rst](doc/interface.rst), and chip integration notes are in
 
 Nothing is signed off. The fifth pass ([runs/fifth_pass.rst](runs/fifth_pass.rst))
 took every level to GDS and a whole `signoff run` in both modes (W6 to W8),
-and the passes since have worked on the partitions' misses. In the eighth
-pass ([runs/eighth_pass.rst](runs/eighth_pass.rst)) the tree stage brings
-each port register into a window round the register mean and clocks the
-registers of outputs with an 850 ps outside delay ahead of it, since the
-setup check derates the budgets' reference register early and the
-launching one late. The slice's whole sign-off (W12, flow of 9f4f9f5)
-passes 25 checks and is open on two items only: setup -38.1 ps on 7
-endpoints into `chan_idle_reg` and port skew 68.6 ps against 50, both from
-two output registers whose new leaves the routes put about 70 ps ahead of
-the mean. Its outputs and hold now pass. The exchange's whole run on its
-rebuilt layout (W13, flow of e2e41c3) is worse than W6: setup -220.0 ps,
-outputs -58.5 ps, hold -79.3 ps, port skew 172 ps, after an ECO whose fresh
-global route undid its repair. The top was not built again after the
-fifth pass, so W8 stays its latest whole run, on a layout that the flow no
-longer makes, and the flat checks (F1) stand on the fifth pass's layouts.
-The partitions' functional SDCs now cut setup on the scan ports, as the
-top's does, with `make scan-capture` as the proof. The misses stand in
-[signoff/pending](signoff/pending) with their figures. The RTL is frozen at
-d4e16c1 ([doc/plan.rst](doc/plan.rst), RTL freeze), with three changes after
-it: b03d33e (cell list and register block), 874b361 (exchange node
-coordinates) and b0b9641 (steering input stage). Each figure below names
-its run, and [runs/index.rst](runs/index.rst) gives the commit of each run.
+and the passes since have worked on the partitions' misses. The ninth pass
+([runs/ninth_pass.rst](runs/ninth_pass.rst)) shares the port budgets by
+where each crossing ends, so no output register is clocked ahead of the
+mean any more; moves the exchange's flag outputs beside their ports and
+registers its step input (an RTL change after the freeze); and keeps each
+clock group together in its scan chains, which took the hold buffers ahead
+of scan inputs from 1,929 to 242 in the slice and from 4,234 to 212 in the
+exchange after the tree. With these the exchange came out of its global
+route at -29.0 ps (R29; -101.3 ps in R26), and the slice out of its tree at
++1.8 ps (C22). The ECO stage's route after repair is the open problem of
+this pass: along the kept guides it converged too slowly on both
+partitions, and both now route fresh with the clock wires kept. The top
+was not built again after the fifth pass, so W8 stays its latest whole
+run, and the flat checks (F1) stand on the fifth pass's layouts. The
+misses stand in [signoff/pending](signoff/pending) with their figures. The
+RTL is frozen at d4e16c1 ([doc/plan.rst](doc/plan.rst), RTL freeze), with
+four changes after it: b03d33e (cell list and register block), 874b361
+(exchange node coordinates), b0b9641 (steering input stage) and c81ad78
+(exchange step register). Each figure below names its run, and
+[runs/index.rst](runs/index.rst) gives the commit of each run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS with 5% OCV, after placement | -50 ps (about 5% of the period) | slice -21.7 ps, exchange -32.6 ps with this pass's changes; top +1.5 ps on the RTL and views of the fifth pass, -83.9 ps with the steering's input stage (a trial outside make, worst path now in the cell list) | P19, P18, P16, P17 |
-| Setup at SS, after the clock tree | 0 ps | slice +4.0 ps with the port and output registers' steps (C18), -16.6 ps without them (C16), -35.8 ps with it (the departure outputs, whose registers the balanced gates leave late against the lower register mean; -2.7 ps in C7), exchange -65.4 ps (-78.9 ps in C11); top -6.2 ps after its tree and -95.2 ps after its trunk on the fifth pass's views | C18, C16, C15, C14, C13, T8 |
-| Hold at SS and FF, after the clock tree | 0 ps | slice -15.7 / -16.8 ps on scan inputs (C18), -3.4 / -10.2 ps (C16; +0.3 / -4.5 ps in C15), exchange -1.6 / -7.9 ps (C17; -1.6 / -10.0 ps in C14), top +4.5 / -3.5 ps (-3.5 / -57.1 ps after its trunk) | C18, C16, C17, C15, C14, C13, T8 |
-| Setup and hold after global routing and repair | 0 ps | slice -22.1 ps, hold -16.4 / -19.3 ps (R25), -30.3 ps, hold +1.3 / -5.8 ps (R23; -24.7 ps, hold -11.7 / -35.5 ps with the gate balance in R21); exchange -101.3 ps, hold +0.9 / -9.7 ps (R26), -89.0 ps, hold -31.7 / -50.4 ps (R24; R22 had -77.8 ps, hold 0.0 / -12.9 ps); top -337.1 ps, hold -63.0 / -33.7 ps on the fifth pass's RTL and the finished partitions' views | R25, R26, R23, R24, R21, R22, R20 |
-| Global routing overflow | none (the exchange may leave 400 to the detailed router) | slice 0, exchange 0, top 0 | R25, R26, R20 |
-| Detailed routing and DRC | no violation | every level's routes before and after its ECO end with 0 router violations (exchange E5 after a fresh global route of every net); sign-off's router check passes at every level, and its DRC deck finds nothing it judges on the slice, the exchange (70 of 350 windows) and the top (219 of 1,092 windows) | D2, D3, D4, E3, E4, E5, W6 to W8 |
-| Setup and hold, signed off (extracted, both modes) | 0 ps | slice -38.1 ps (one input path), outputs and hold pass (W12); -30.5 ps, outputs -17.4 ps, hold -3.3 ps at FF (W11; W10 with the gate balance: between registers passes, outputs -40.5 ps, hold -8.0 ps at FF; W9 on E6: -17.3 ps, hold -0.2 ps); exchange -220.0 ps, outputs -58.5 ps, hold -79.3 ps (W13; W6: -223.4 ps, outputs -117.0 ps, hold -23.9 ps at FF); top, on the partitions' views, -218.3 ps (the exchange's arrival outputs into the steering), hold -44.3 ps at FF (inputs straight into partition pins) | W12, W13, W11, W10, W9, W6, W8 |
+| Setup at SS with 5% OCV, after placement | -50 ps (about 5% of the period) | slice +11.7 ps, exchange -51.8 ps on one flag output that the tree stage then repaired; top +1.5 ps on the RTL and views of the fifth pass, -83.9 ps with the steering's input stage (a trial outside make, worst path in the cell list) | P24, P25, P16, P17 |
+| Setup at SS, after the clock tree | 0 ps | slice +1.8 ps, exchange +1.1 ps (C19: -65.0 ps); top -6.2 ps after its tree and -95.2 ps after its trunk on the fifth pass's views | C22, C23, T8 |
+| Hold at SS and FF, after the clock tree | 0 ps | slice +2.4 / -6.5 ps, exchange +5.8 / -6.9 ps; top +4.5 / -3.5 ps (-3.5 / -57.1 ps after its trunk) | C22, C23, T8 |
+| Setup and hold after global routing and repair | 0 ps | exchange -29.0 ps, TNS -0.05 ns, hold +10.1 / +0.2 ps (R29; R26 had -101.3 ps, TNS -7.63 ns); slice -68.0 ps, hold -33.3 / -46.3 ps, the scanner's code registers into the allocator, launched 64 ps late (R28; R25 had -22.1 ps); top -337.1 ps, hold -63.0 / -33.7 ps on the fifth pass's RTL and views | R29, R28, R26, R25, R20 |
+| Global routing overflow | none (the exchange may leave 400 to the detailed router) | slice 0, exchange 0, top 0 | R28, R29, R20 |
+| Detailed routing and DRC | no violation | slice and exchange detailed routes end with 0 router violations (D10, D11); the slice's fresh route after its ECO ends with 30 shorts on M4 east of the mask SRAM (E17); sign-off's router check and DRC deck passed on every level in the fifth pass | D10, D11, E17, W6 to W8 |
+| Setup and hold, signed off (extracted, both modes) | 0 ps | slice -103.0 ps (`sc_req_op[1]` into `chan_idle_reg`) and -33.4 ps on 135 endpoints from `dep_ready`, hold +3.4 ps (W14; W12: -38.1 ps with the output lead); exchange -220.0 ps, outputs -58.5 ps, hold -79.3 ps on E10 (W13), and -93.3 ps, hold +1.8 / -13.4 ps in E18's own report, on the departure clock-gate enables; top, on the partitions' views, -218.3 ps, hold -44.3 ps at FF (W8) | W14, W13, E18, W8 |
 | Port budgets: slot channels, register port, torus | 400 ps, 2.25 ns, 450 ps (550 ps in revision B) | written into the SDC, torus at 550 ps; early sign-off passes at every level | CI |
-| Clock insertion delay and skew, flat | 590 ps, 100 ps | not met: 779.5 ps and 229.7 ps at SS (513.4 and 175.8 ps at FF), from the top's list register files to the exchange's arrival data registers; port skew at SS against 50: slice 68.6 ps (W12), exchange 172.1 ps (W13) | F1, W12, W13 |
+| Clock insertion delay and skew, flat | 590 ps, 100 ps | not met: 779.5 ps and 229.7 ps at SS (513.4 and 175.8 ps at FF), from the top's list register files to the exchange's arrival data registers; port skew at SS against 50: slice 63.7 ps on one late register (W14; 68.6 ps on 20 early ones in W12), exchange 172.1 ps (W13) | F1, W14, W12, W13 |
 | SLVT share of cells | at most 28% | 0.0%: 14 SLVT cells (the clock trunk) of 193,668 in the final layouts (`make vt-share`) | F1 |
 | Utilization: slices, exchange | 54%, 52% | 54.0%, 52.0% at the floorplan; on the final layouts 61.7% and 60.9% of the cores, 54.7% and 52.8% without repair buffers, so `make utilization` fails (3 points allowed) | P6, F1 |
 | Outline and keep-out | 1.6:1, a fifth of the width | top 259.2 x 414.72 um (107,495 um2), slice 123.984 x 95.04 um, exchange 95.04 x 345.6 um, keep-out 51.84 um square at the south-east | P6 |
@@ -67,14 +65,14 @@ its run, and [runs/index.rst](runs/index.rst) gives the commit of each run.
 | SRAM macros | 24 | 24 | S1 |
 | Scan chains under 1,000 flip-flops, one clock each | | 44 chains, at most 993 flip-flops; the scan shift simulation passes on every level's final netlist (slice 6 chains, exchange 14, top its own 6 and the partitions' through their pins) | E3, E5, E4 |
 | No control output unknown after reset (four-state) | | none of 22 in 636 cycles, on the RTL of b0b9641 (`make xcheck` at fd2a64d) | - |
-| Mutants caught (sign-off tool) | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | B3 |
+| Mutants caught (sign-off tool) | 26 of 30, 14 of 20 in control | top 28 of 30, 20 of 20 (CI at 100bf89); the two survivors have written reasons (runs/bench_and_mutants.rst); of the partitions' 13 survivors in W12 and W13, 11 now fail the bench when planted by hand and 2 have written reasons, with the tool's own check not run again on the partitions | CI, B3 |
 | Coverage of lines and branches | 90% | 100% of lines, 99.8% of branches | B3 |
 
 The top's picture above is P16's placement (on the views of the finished
 partitions); the list register files stand level with the slices they serve,
 and the exchange fills the east edge. The final layouts are
-[runs/amu_slice_routed.png](runs/amu_slice_routed.png) (E9),
-[runs/amu_exchange_routed.png](runs/amu_exchange_routed.png) (E10) and
+[runs/amu_slice_routed.png](runs/amu_slice_routed.png) (E17),
+[runs/amu_exchange_routed.png](runs/amu_exchange_routed.png) (E18) and
 [runs/amu_routed.png](runs/amu_routed.png) (E4, the partitions drawn as
 their abstracts).
 
@@ -90,29 +88,24 @@ change in the flow or the RTL that the next full build carries.
 Open:
 
 - Nothing is signed off; the misses stand in [signoff/pending](signoff/pending).
-- Slice: W12 (E9, flow of 9f4f9f5) misses setup by 38.1 ps on 7
-  endpoints (`sc_req_op[0]` into `chan_idle_reg`) and port skew by 18.6
-  ps (`err_write_refused_reg` 69 ps ahead of the mean). Both registers
-  drive outputs that the tree stage clocks ahead of the mean, and their
-  new leaf buffers, fed over long wires from early tree nets, came about
-  70 ps ahead once routed, against the 35 ps aimed at. `chan_idle_reg`
-  also captures a slot-channel input. A cap of 25 um on those feed wires
-  (80219ec) left the outputs unadvanced, was stopped at its tree (C20) and
-  was reverted.
-- Exchange: W13 (E10, flow of e2e41c3) misses setup by 220.0 ps, its
-  outputs by 58.5 ps, hold by 79.3 ps on skid-entry scan inputs, port skew
-  (172.1 ps) and clock slew (192 ps at TT on 20 skid-entry clock pins), and
-  154 pins break the slew limit at SS. Its global route stood at -101.3
-  ps, hold +0.9 / -9.7 ps (R26); the ECO stage's fresh global route of
-  every net after its repair lost what the repair had found. The build
-  with the output lead (a9d6e45) reached its global route at -110.7 ps
-  (TNS -3.40 ns against -7.63), and its ECO stage went the same way
-  (-290.9 ps, hold -86.5 ps, E11). The exchange's late skid clocks came from
-  one delay buffer of the port-register step, which 1e2ceb8 keeps from
-  recurring; no build has used that yet.
-- ECO stage: routing only the changed nets, with unchanged cells locked,
-  was tried and taken out (DRT-1231 on a scan-enable pin, then a route
-  that did not converge); every signal wire is still routed again.
+- Slice: W14 (E17, flow of 3675073) passes 22 checks. It misses setup by
+  103.0 ps into `chan_idle_reg` (two hold buffers on the channel input and
+  a long wire to the register at the output pin) and by 33.4 ps on 135
+  endpoints behind `dep_ready`, whose 300 ps input budget proved too tight;
+  port skew by 13.7 ps on one register; 23 slew pins; and 36 M4 shorts
+  against SRAM supply shapes (one LVS short) that the ECO stage's fresh
+  route left.
+- Exchange: W13 (E10) is its latest whole run. The rebuild of this pass
+  came out of its global route at -29.0 ps (R29) and out of its ECO at
+  -93.3 ps, hold +1.8 / -13.4 ps (E18), on the departure clock-gate
+  enables, whose gates are clocked about 240 ps ahead of the registers
+  that compute their enables.
+- ECO stage: its route after repair is not right yet. Along the kept
+  guides it converged too slowly once the repair changed 7,000 to 13,000
+  nets (E12 to E14); a fresh route with the clock wires kept converges but
+  lost about 60 ps against the repair's estimate (E17, E18); the
+  changed-nets mode stopped on DRT-1231 and then on 4,289 violations it
+  could not clear (X1, X2).
 - Top: not built again since the fifth pass. Its whole run (W8) found LVS shorts
   into the slices from views that the flow no longer writes, setup -218.3 ps
   on the steering (now registered at its input; -83.9 ps in P17, in the cell
@@ -132,16 +125,19 @@ Open:
   the design holds 193,668 cells against about 115,000.
 - Two boxes that are both full and exchange atoms can deadlock (design review
   S1 and M1). The drain timeout, off after reset, is the only recovery.
-- Two mutants survive at the top (the overflow rule's settling count, and a
-  stuck write enable on one departure queue), and three in each partition's
-  own draw ([runs/bench_and_mutants.rst](runs/bench_and_mutants.rst),
-  [runs/first_full_pass.rst](runs/first_full_pass.rst)). Each is owed a
-  better test.
+- Four mutants stay unseen at the bench, each with a written reason from
+  the specification ([runs/bench_and_mutants.rst](runs/bench_and_mutants.rst)):
+  the overflow rule's settling count (the interface gives no cycle for a
+  drop at the pins), a stuck write enable on one departure queue (argued
+  from the RAM model, not proved), the slice's scan parity flag, and the
+  cell counters' reset.
 - The cell list's change after the freeze is checked against its old
   version by a bounded equivalence run of 8 cycles on a reduced cell count
   (`scripts/equiv/celllist_equiv.sh`), not by an unbounded proof. The two
   changes of this pass are checked by the bench only.
-- Revision B, the late change, is not started.
+- Revision B, the late change, is not started beyond its disturbance
+  count (`scripts/disturbance.tcl`, with `make disturbance-cases` in CI);
+  it needs the top's routed database.
 
 ## Building and testing
 
@@ -164,9 +160,11 @@ Icarus Verilog, and the stream-out needs KLayout's Python module
 | `make scan-capture` | the proof behind the scan ports' setup cuts: no scan flip-flop takes SI with SE at 0, and every SE comes from `scan_en` through buffers |
 | `make flat-timing`, `make utilization`, `make vt-share` | flat timing and clock across the levels, partition utilization and channel widths, and the SLVT share |
 | `make model` | the Murphi protocol models; `make model-faults` replays their counterexamples |
+| `make disturbance`, `make disturbance-cases` | revision B's cells added, resized, moved or removed against revision A at each level, and that count's own pass and fail cases |
+| `LEVEL=... openroad -no_init -exit scripts/cell_growth.tcl` | the standard cells that the flow added to the scan netlist, by kind, with the hold buffers by what they end on |
 
-A clean `.ci/run` (which installs make and runs `make ci`) took 9 minutes on this project's 15-core machine at commit
-1b436b9, with an empty HOME, and passed all eight of its steps. `build/` holds every product and
+A clean `.ci/run` (which installs make and runs `make ci`) passed all nine of its steps on this project's 15-core machine at commit
+100bf89, with an empty HOME, in 11 minutes. `build/` holds every product and
 is not committed. The runs that decided
 something are recorded in [runs/](runs/index.rst).
 
