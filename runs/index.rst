@@ -155,6 +155,7 @@ E16    173aeb3     amu_slice       ECO, stopped     -         -          -      
 E17    3675073     amu_slice       ECO, GDS         -38.4     -0.14      +25.7 / +0.1   -         30     11,315 core     ninth_pass.rst
 W14    3675073     amu_slice       whole sign-off   -103.0    -1.73      +3.4           -         36     11,315 core     ninth_pass.rst
 E18    3675073     amu_exchange    ECO, GDS         -93.3     -0.81      +1.8 / -13.4   190       0      31,899 core     ninth_pass.rst
+W15    3675073     amu_exchange    whole sign-off   -93.3     -0.78      -21.6          -         0      31,899 core     ninth_pass.rst
 =====  ==========  ==============  ===============  ========  =========  =============  ========  =====  ==============  ======================
 
 C1 and the placements of P6 are the clock-tree and placement stages of the
@@ -262,5 +263,5 @@ E16 were stopped and their layouts not kept. E17 and E18 are the fresh
 route with the clock wires kept; E18's overflow column is its ECO
 global route's, left to the detailed router. W14 ran in the project's
 checkout with ``--record``; its DRC column is sign-off's router check
-(36 shorts on M4).
+(36 shorts on M4). W15 is E18's whole sign-off, also with ``--record``.
 

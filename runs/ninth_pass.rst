@@ -219,6 +219,14 @@ their enables, so those paths have a quarter of the cycle less than a
 register path. The next step there is in the RTL or the tree: a gate per
 part of each bank, or the enable computed a cycle early.
 
+W15 (``signoff run --record`` on E18) is SIGNOFF OPEN with 24 checks
+passed. Setup -93.3 ps on 31 endpoints, the clock-gate enables above
+(W13: -220.0 ps on 184); outputs -34.4 ps on 9, ``dep0_ready`` and its
+kind; hold -21.6 ps at FF on 116 endpoints, departure inputs into the
+skid entries; port skew 137.4 ps on 194 of 6,090 port registers (skid
+entries clocked late, W13: 172.1 ps); one clock pin at 106 ps of slew at
+TT; and 154 slew pins at SS, the same count as W13.
+
 Not run in this pass: the top (so no flat timing, flat clock, utilization
-or IR figures on the new layouts), the exchange's whole sign-off if it is
-not listed below, and the changed-nets ECO with the layer adjustment.
+or IR figures on the new layouts) and the changed-nets ECO with the layer
+adjustment.

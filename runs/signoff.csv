@@ -17,23 +17,23 @@ amu,setup_slack_ns,-1.9173
 amu,synth_cells,18750
 amu,timed_endpoints,32864
 amu,wire_length_um,515750
-amu_exchange,bench_arrival_latency,4
+amu_exchange,bench_arrival_latency,5
 amu_exchange,bench_arrival_rate,4
-amu_exchange,bench_list_latency,613
+amu_exchange,bench_list_latency,614
 amu_exchange,bench_read_latency,4
 amu_exchange,bench_scan_cycles,256
-amu_exchange,cell_area_um2,9977.39
+amu_exchange,cell_area_um2,9550
 amu_exchange,core_area_um2,31898.7
 amu_exchange,die_area_um2,32845.8
-amu_exchange,excepted_endpoints,0
-amu_exchange,exceptions,4
-amu_exchange,hold_slack_ns,-0.023859
+amu_exchange,excepted_endpoints,28
+amu_exchange,exceptions,6
+amu_exchange,hold_slack_ns,-0.02158
 amu_exchange,period_ns,1
-amu_exchange,power_mw,53.4847
-amu_exchange,setup_slack_ns,-0.223442
-amu_exchange,synth_cells,40578
-amu_exchange,timed_endpoints,62554
-amu_exchange,wire_length_um,808683
+amu_exchange,power_mw,53.6277
+amu_exchange,setup_slack_ns,-0.093322
+amu_exchange,synth_cells,40606
+amu_exchange,timed_endpoints,62626
+amu_exchange,wire_length_um,855082
 amu_slice,bench_arrival_latency,5
 amu_slice,bench_arrival_rate,4
 amu_slice,bench_list_latency,614

@@ -47,9 +47,9 @@ four changes after it: b03d33e (cell list and register block), 874b361
 | Setup and hold after global routing and repair | 0 ps | exchange -29.0 ps, TNS -0.05 ns, hold +10.1 / +0.2 ps (R29; R26 had -101.3 ps, TNS -7.63 ns); slice -68.0 ps, hold -33.3 / -46.3 ps, the scanner's code registers into the allocator, launched 64 ps late (R28; R25 had -22.1 ps); top -337.1 ps, hold -63.0 / -33.7 ps on the fifth pass's RTL and views | R29, R28, R26, R25, R20 |
 | Global routing overflow | none (the exchange may leave 400 to the detailed router) | slice 0, exchange 0, top 0 | R28, R29, R20 |
 | Detailed routing and DRC | no violation | slice and exchange detailed routes end with 0 router violations (D10, D11); the slice's fresh route after its ECO ends with 30 shorts on M4 east of the mask SRAM (E17); sign-off's router check and DRC deck passed on every level in the fifth pass | D10, D11, E17, W6 to W8 |
-| Setup and hold, signed off (extracted, both modes) | 0 ps | slice -103.0 ps (`sc_req_op[1]` into `chan_idle_reg`) and -33.4 ps on 135 endpoints from `dep_ready`, hold +3.4 ps (W14; W12: -38.1 ps with the output lead); exchange -220.0 ps, outputs -58.5 ps, hold -79.3 ps on E10 (W13), and -93.3 ps, hold +1.8 / -13.4 ps in E18's own report, on the departure clock-gate enables; top, on the partitions' views, -218.3 ps, hold -44.3 ps at FF (W8) | W14, W13, E18, W8 |
+| Setup and hold, signed off (extracted, both modes) | 0 ps | slice -103.0 ps (`sc_req_op[1]` into `chan_idle_reg`) and -33.4 ps on 135 endpoints from `dep_ready`, hold +3.4 ps (W14; W12: -38.1 ps with the output lead); exchange -93.3 ps on the departure clock-gate enables, outputs -34.4 ps, hold -21.6 ps at FF (W15; W13: -220.0 ps, outputs -58.5 ps, hold -79.3 ps); top, on the partitions' views, -218.3 ps, hold -44.3 ps at FF (W8) | W14, W15, W13, W8 |
 | Port budgets: slot channels, register port, torus | 400 ps, 2.25 ns, 450 ps (550 ps in revision B) | written into the SDC, torus at 550 ps; early sign-off passes at every level | CI |
-| Clock insertion delay and skew, flat | 590 ps, 100 ps | not met: 779.5 ps and 229.7 ps at SS (513.4 and 175.8 ps at FF), from the top's list register files to the exchange's arrival data registers; port skew at SS against 50: slice 63.7 ps on one late register (W14; 68.6 ps on 20 early ones in W12), exchange 172.1 ps (W13) | F1, W14, W12, W13 |
+| Clock insertion delay and skew, flat | 590 ps, 100 ps | not met: 779.5 ps and 229.7 ps at SS (513.4 and 175.8 ps at FF), from the top's list register files to the exchange's arrival data registers; port skew at SS against 50: slice 63.7 ps on one late register (W14; 68.6 ps on 20 early ones in W12), exchange 137.4 ps (W15; 172.1 ps in W13) | F1, W14, W12, W15 |
 | SLVT share of cells | at most 28% | 0.0%: 14 SLVT cells (the clock trunk) of 193,668 in the final layouts (`make vt-share`) | F1 |
 | Utilization: slices, exchange | 54%, 52% | 54.0%, 52.0% at the floorplan; on the final layouts 61.7% and 60.9% of the cores, 54.7% and 52.8% without repair buffers, so `make utilization` fails (3 points allowed) | P6, F1 |
 | Outline and keep-out | 1.6:1, a fifth of the width | top 259.2 x 414.72 um (107,495 um2), slice 123.984 x 95.04 um, exchange 95.04 x 345.6 um, keep-out 51.84 um square at the south-east | P6 |
@@ -95,11 +95,11 @@ Open:
   port skew by 13.7 ps on one register; 23 slew pins; and 36 M4 shorts
   against SRAM supply shapes (one LVS short) that the ECO stage's fresh
   route left.
-- Exchange: W13 (E10) is its latest whole run. The rebuild of this pass
-  came out of its global route at -29.0 ps (R29) and out of its ECO at
-  -93.3 ps, hold +1.8 / -13.4 ps (E18), on the departure clock-gate
-  enables, whose gates are clocked about 240 ps ahead of the registers
-  that compute their enables.
+- Exchange: W15 (E18, flow of 3675073) passes 24 checks and is open on
+  setup -93.3 ps (the departure clock-gate enables, whose gates are clocked
+  about 240 ps ahead of the registers that compute them), outputs -34.4 ps,
+  hold -21.6 ps at FF, port skew 137.4 ps, one clock pin's slew and 154
+  slew pins. Its global route stood at -29.0 ps (R29).
 - ECO stage: its route after repair is not right yet. Along the kept
   guides it converged too slowly once the repair changed 7,000 to 13,000
   nets (E12 to E14); a fresh route with the clock wires kept converges but
