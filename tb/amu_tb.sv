@@ -1255,6 +1255,16 @@ module amu_tb;
       end
     endtask
 
+    // the bench router holds as many flits of a blocked port as it has room for
+    task automatic wait_router_full(int port, int limit);
+      int waited;
+      waited = 0;
+      while (tx_withheld[port] < ROUTER_DEPTH && waited < limit) begin
+        @(posedge clk_core);
+        waited++;
+      end
+    endtask
+
     task automatic wait_cycles(int count);
       repeat (count) @(posedge clk_core);
     endtask
@@ -2404,11 +2414,7 @@ module amu_tb;
       send_markers(step_number, '0);
       tx_blocked[0] = 1;
       pulse_step_start();
-      waited = 0;
-      while (tx_withheld[0] < ROUTER_DEPTH && waited < 4000) begin
-        @(posedge clk_core);
-        waited++;
-      end
+      wait_router_full(0, 4000);
       wait_cycles(300);
       expect_phase(PHASE_DRAIN, "skid entries behind a full queue");
       tx_blocked[0] = 0;
@@ -2624,7 +2630,6 @@ module amu_tb;
     task automatic test_overflow();
       record_t plan [SLICE_COUNT][SLOT_COUNT];
       bit planned [SLICE_COUNT][SLOT_COUNT];
-      int waited;
 
       cycle_limit = 60000;
       bring_up();
@@ -2664,11 +2669,7 @@ module amu_tb;
       tx_blocked[0] = 1;
       pulse_step_start();
       wait_channels_open(3000);
-      waited = 0;
-      while (tx_withheld[0] < ROUTER_DEPTH && waited < 4000) begin
-        @(posedge clk_core);
-        waited++;
-      end
+      wait_router_full(0, 4000);
       wait_cycles(400);
       expect_phase(PHASE_DRAIN, "with leavers held behind a blocked port");
       expect_counter(REG_CNT_OVERFLOW, 0, "CNT_OVERFLOW with leavers held behind a blocked port");
