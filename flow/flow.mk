@@ -18,7 +18,8 @@ FLOW_THREADS_amu := 8
 # How the ECO stage routes what it changed (flow/eco.tcl): incremental
 # unless named here. The slice's route along kept guides after a repair
 # that changed 7,685 nets took 18 minutes on one hot region in its 19th
-# iteration, with 974 violations left (E12), so it routes fresh too. Its fanout limit is 32 unless named here (0: none).
+# iteration, with 974 violations left (E12), so it routes fresh too. The
+# stage's fanout limit is 32 unless named here (0: none).
 ECO_MAX_FANOUT_amu_exchange := 0
 ECO_REROUTE_amu_exchange := fresh
 ECO_REROUTE_amu_slice := fresh
