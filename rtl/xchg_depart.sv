@@ -91,6 +91,7 @@ module xchg_depart
   logic [SLICES-1:0] ready_q;
   logic [SLICES-1:0] accept;
   logic [SLICES-1:0] pop;
+  logic [SLICES-1:0][PORTS-1:0] head_request;
   logic any_accept;
   logic skids_empty;
 
@@ -125,6 +126,8 @@ module xchg_depart
     logic spare_clock;
     logic [ENTRY_BITS-1:0] head_entry;
     logic [ENTRY_BITS-1:0] spare_entry;
+    logic [2:0] next_head_port;
+    logic [PORTS-1:0] request_next;
 
     // An atom carries the step in which it left its slot, even if it is queued after a
     // drain timeout has moved STEP on.
@@ -137,13 +140,31 @@ module xchg_depart
       spare_load = accept[slice] && remaining == 2'd1;
     end
 
+    // head request per port
+    // The arbiters read which queue each head wants from this register, which follows the
+    // head entry's port field, so the grant does not wait for the entry's decode.
+    assign next_head_port = (skid_count[slice] == 2'd2) ? spare_entry[ENTRY_BITS-1-:3] : dep_port[slice];
+
+    always_comb begin
+      request_next = head_request[slice];
+      if (count_next == 2'd0) begin
+        request_next = '0;
+      end else if (head_load) begin
+        for (int port = 0; port < PORTS; port++) begin
+          request_next[port] = next_head_port == 3'(port);
+        end
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         skid_count[slice] <= '0;
         ready_q[slice] <= 1'b0;
+        head_request[slice] <= '0;
       end else begin
         skid_count[slice] <= count_next;
         ready_q[slice] <= count_next != 2'd2;
+        head_request[slice] <= request_next;
       end
     end
 
@@ -260,7 +281,7 @@ module xchg_depart
       grant[port] = '0;
       for (int step_ahead = 1; step_ahead <= SLICES; step_ahead++) begin
         candidate = last_grant[port] + 2'(step_ahead);
-        if (!found && skid_count[candidate] != 2'd0 && skid_head[candidate][ENTRY_BITS-1-:3] == 3'(port)) begin
+        if (!found && head_request[candidate][port]) begin
           found = 1'b1;
           grant[port][candidate] = 1'b1;
         end
