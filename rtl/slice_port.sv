@@ -74,6 +74,7 @@ module slice_port
   logic ready_d;
   logic idle_d;
   logic queue_room_accept;
+  logic ready_hold;
   logic queue_room_hold;
   logic queue_empty_hold;
   logic response_room;
@@ -210,7 +211,11 @@ module slice_port
   end
 
   assign ready_d = open_in & (accept ? queue_room_accept : queue_room_hold) & response_room;
-  assign idle_d = !ready_d & !accept & queue_empty_hold & (deliver ? (outstanding_q == 3'd1) : (outstanding_q == 3'd0));
+
+  // An accepted request clears idle on its own, so idle reads ready as it would be without one.
+  // The request's op then never reaches chan_idle_q, and valid meets it in the last gate.
+  assign ready_hold = open_in & queue_room_hold & (deliver | (outstanding_q < 3'(RESPONSES + 1)));
+  assign idle_d = !accept & !ready_hold & queue_empty_hold & (deliver ? (outstanding_q == 3'd1) : (outstanding_q == 3'd0));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
