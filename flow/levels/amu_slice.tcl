@@ -17,21 +17,25 @@ set scan_chains 6
 # gate groups (E7: hold -9.6 ps at FF on scan inputs).
 set balance_clock_gates 0
 
-# The shape stays near that of the first cut (125 x 96 um), because four
-# slices and their channels make up the top's height. The height is a whole
-# number of 4.32 um (rows and M4 tracks), so copies stacked 8.64 um apart
-# stay on the top's grid, and the width, a whole number of 0.432 um, takes
-# up the rest of the area.
+# The outline is frozen with the RTL at 123.984 x 95.04 um, the die that the
+# utilization target gave the netlist then: the height a whole number of
+# 4.32 um (rows and M4 tracks), so copies stacked 8.64 um apart stay on the
+# top's grid, and the width a whole number of 0.432 um at a shape near that
+# of the first cut (125 x 96 um). A later change of logic must fit it, so
+# the exchange's and the top's floorplans stand. Cell area past a point over
+# the target stops the floorplan.
 proc derive_outline { cell_area macro_area } {
   global utilization
   set margin 1.08
-  set ratio [expr { 125.0 / 96.0 }]
-  set core_area [expr { ($cell_area + $macro_area) / $utilization }]
-  set core_height [expr { sqrt($core_area / $ratio) }]
-  set die_height [expr { round(($core_height + 2 * $margin) / 4.32) * 4.32 }]
-  set core_width [expr { $core_area / ($die_height - 2 * $margin) }]
-  set die_width [expr { ceil(($core_width + 2 * $margin) / 0.432) * 0.432 }]
-  return [dict create die [list $die_width $die_height] margin $margin]
+  set die [list 123.984 95.040]
+  lassign $die die_width die_height
+  set core_area [expr { ($die_width - 2 * $margin) * ($die_height - 2 * $margin) }]
+  set used [expr { ($cell_area + $macro_area) / $core_area }]
+  puts [format "slice outline: %.1f%% of the core at synthesis, against %.0f%%" [expr { 100 * $used }] [expr { 100 * $utilization }]]
+  if { $used > $utilization + 0.01 } {
+    error "the synthesized slice needs more than the frozen outline"
+  }
+  return [dict create die $die margin $margin]
 }
 
 # SRAMs along the north edge in two facing pairs: record words 0 and 1,
