@@ -13,6 +13,9 @@ source $::env(FLOW_DIR)/route_check.tcl
 source $::env(FLOW_DIR)/levels/$level.tcl
 
 read_checkpoint $::env(INPUT)
+# A second round starts from a database with fillers, which leave no room
+# for new cells.
+remove_fillers
 suppress_message STA 1111
 read_timing_libraries {ss ff}
 set_flow_dont_use
@@ -21,6 +24,10 @@ set ::clock_tree_built 1
 read_constraints
 set reports $level_dir/reports
 file mkdir $reports
+set stage eco
+if { [info exists ::env(ECO_STAGE)] } {
+  set stage $::env(ECO_STAGE)
+}
 set block [ord::get_db_block]
 if { ![grt::have_routes] } {
   error "no global routes in the database"
@@ -41,11 +48,11 @@ proc read_extracted { spef } {
 # broken connectivity on thousands of unchanged nets, and the router
 # crashed (eighth pass). The routed database is extracted in a session of
 # its own.
-set ::env(SPEF) $level_dir/eco_before.spef
-exec openroad -no_init -exit $::env(FLOW_DIR)/extract.tcl >& $level_dir/logs/eco_extract.log
+set ::env(SPEF) $level_dir/${stage}_before.spef
+exec openroad -no_init -exit $::env(FLOW_DIR)/extract.tcl >& $level_dir/logs/${stage}_extract.log
 estimate_parasitics -placement
-read_spef $level_dir/eco_before.spef
-report_stage eco_before_repair
+read_spef $level_dir/${stage}_before.spef
+report_stage ${stage}_before_repair
 
 # Each net's pins and where their cells stand, to find what the repair and
 # the legalizer change.
@@ -270,6 +277,23 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: [llength $changed] nets changed or new"
+
+# A net that the route before left with violations gets new guides too. The
+# slice's first round left three nets on M4 over the mask SRAM, along the
+# guides of its congested fresh global route (23 shorts after a second
+# round that kept those guides, tenth pass).
+set flagged {}
+if { [info exists ::env(ECO_PREVIOUS_DRC)] && $::env(ECO_PREVIOUS_DRC) != "" } {
+  set file [open $::env(ECO_PREVIOUS_DRC)]
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
+    set net [$block findNet $name]
+    if { $net != "NULL" && ![$net isSpecial] && [lsearch -exact $flagged $net] < 0 } {
+      lappend flagged $net
+    }
+  }
+  close $file
+  puts "eco: [llength $flagged] nets with violations in the route before"
+}
 proc destroy_signal_wires { { keep_clocks 0 } } {
   foreach net [[ord::get_db_block] getNets] {
     if { $keep_clocks && [$net getSigType] == "CLOCK" } {
@@ -280,17 +304,22 @@ proc destroy_signal_wires { { keep_clocks 0 } } {
     }
   }
 }
-file delete $reports/congestion_eco.rpt
+file delete $reports/congestion_${stage}.rpt
 if { $reroute == "changed" } {
   # the global router routes a net again only once it has lost its wires
-  foreach net $changed {
+  foreach net [concat $changed $flagged] {
     if { ![$net isSpecial] && [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt -allow_congestion
+  global_route -end_incremental -congestion_report_file $reports/congestion_${stage}.rpt -allow_congestion
 } elseif { $reroute == "incremental" } {
-  global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt -allow_congestion
+  foreach net $flagged {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/congestion_${stage}.rpt -allow_congestion
   destroy_signal_wires
 } else {
   # The wires go first: the global router leaves a net that has wires as it
@@ -307,7 +336,7 @@ if { $reroute == "changed" } {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_eco.rpt \
+  global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_${stage}.rpt \
     -verbose -allow_congestion
 }
 
@@ -344,9 +373,9 @@ proc clear_round { inst } {
 if { $reroute == "changed" } {
   set routed 0
   for { set attempt 0 } { $attempt < 5 } { incr attempt } {
-    set attempt_log $reports/eco_route_attempt.log
+    set attempt_log $reports/${stage}_route_attempt.log
     file delete $attempt_log
-    if { ![catch { tee -file $attempt_log { route_detailed $reports/eco_route_drc.rpt } } message] } {
+    if { ![catch { tee -file $attempt_log { route_detailed $reports/${stage}_route_drc.rpt } } message] } {
       set routed 1
       break
     }
@@ -366,7 +395,7 @@ if { $reroute == "changed" } {
     error "eco: the detailed route stopped on pins without access five times"
   }
 } else {
-  route_detailed $reports/eco_route_drc.rpt
+  route_detailed $reports/${stage}_route_drc.rpt
 }
 
 # Fillers of each threshold voltage: the placer fills each gap with the
@@ -379,11 +408,11 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-count_router_violations $reports/eco_route_drc.rpt
+count_router_violations $reports/${stage}_route_drc.rpt
 
 # The database is written before the extraction, which drops the router's
 # patches: written after it, the slice's first routed database lost them
 # all, and sign-off found 9,166 minimum-area misses on M2 to M4.
 write_db $::env(OUTPUT)
-read_extracted $level_dir/eco_after.spef
-report_stage eco
+read_extracted $level_dir/${stage}_after.spef
+report_stage $stage

@@ -121,12 +121,17 @@ build/$(1)/10_detail_route.odb: build/$(1)/keys/detail_route.key | build/$(1)/9_
 build/$(1)/keys/eco.key: build/$(1)/keys/detail_route.key FORCE
 	$$(call flow_key,flow/eco.tcl flow/extract.tcl flow/route_check.tcl flow/repair.tcl flow/setup.tcl flow/levels/$(1).tcl $$(call flow_sdc,$(1)) $$<,$(ECO_REROUTE_$(1))$(ECO_MAX_FANOUT_$(1)))
 build/$(1)/10_eco.odb: build/$(1)/keys/eco.key | build/$(1)/10_detail_route.odb
-	$$(call flow_run,eco,$(1),build/$(1)/10_detail_route.odb,ECO_REROUTE=$(or $(ECO_REROUTE_$(1)),incremental) ECO_MAX_FANOUT=$(ECO_MAX_FANOUT_$(1)) $$(call openroad_run,eco))
+	$$(call flow_run,eco,$(1),build/$(1)/10_detail_route.odb,ECO_STAGE=eco ECO_REROUTE=$(or $(ECO_REROUTE_$(1)),incremental) ECO_MAX_FANOUT=$(ECO_MAX_FANOUT_$(1)) $$(call openroad_run,eco))
 
-build/$(1)/keys/finish.key: build/$(1)/keys/eco.key FORCE
+build/$(1)/keys/eco_round2.key: build/$(1)/keys/eco.key FORCE
+	$$(call flow_key,flow/eco.tcl flow/extract.tcl flow/route_check.tcl flow/repair.tcl flow/setup.tcl flow/levels/$(1).tcl $$(call flow_sdc,$(1)) $$<,incremental$(ECO_MAX_FANOUT_$(1)))
+build/$(1)/10_eco_round2.odb: build/$(1)/keys/eco_round2.key | build/$(1)/10_eco.odb
+	$$(call flow_run,eco_round2,$(1),build/$(1)/10_eco.odb,ECO_STAGE=eco_round2 ECO_PREVIOUS_DRC=build/$(1)/reports/eco_route_drc.rpt ECO_REROUTE=incremental ECO_MAX_FANOUT=$(ECO_MAX_FANOUT_$(1)) $$(call openroad_run,eco))
+
+build/$(1)/keys/finish.key: build/$(1)/keys/eco_round2.key FORCE
 	$$(call flow_key,flow/finish.tcl flow/repair.tcl flow/setup.tcl $$(call flow_sdc,$(1)) $$<)
-build/$(1)/11_finish.txt: build/$(1)/keys/finish.key | build/$(1)/10_eco.odb
-	$$(call flow_run,finish,$(1),build/$(1)/10_eco.odb,$$(call openroad_run,finish))
+build/$(1)/11_finish.txt: build/$(1)/keys/finish.key | build/$(1)/10_eco_round2.odb
+	$$(call flow_run,finish,$(1),build/$(1)/10_eco_round2.odb,$$(call openroad_run,finish))
 
 build/$(1)/keys/gds.key: build/$(1)/keys/finish.key $$(GDS_KEYS_$(1)) FORCE
 	$$(call flow_key,flow/gds.py $$< $$(GDS_KEYS_$(1)))
@@ -144,7 +149,7 @@ build/$(1)/placed.png: build/$(1)/keys/picture.key | build/$(1)/7_place.odb
 	$$(call flow_run,picture,$(1),build/$(1)/7_place.odb,QT_QPA_PLATFORM=offscreen $$(call openroad_run,picture))
 
 .PHONY: synth-$(1) scan_swap-$(1) floorplan-$(1) pdn-$(1) global_place-$(1) scan_stitch-$(1) place-$(1) picture-$(1) \
-  cts-$(1) global_route-$(1) detail_route-$(1) eco-$(1) route-$(1) gds-$(1)
+  cts-$(1) global_route-$(1) detail_route-$(1) eco-$(1) eco_round2-$(1) route-$(1) gds-$(1)
 synth-$(1): build/$(1)/1_synth.v
 scan_swap-$(1): build/$(1)/2_scan_swap.odb
 floorplan-$(1): build/$(1)/3_floorplan.odb
@@ -157,6 +162,7 @@ cts-$(1): build/$(1)/8_cts.odb
 global_route-$(1): build/$(1)/9_global_route.odb
 detail_route-$(1): build/$(1)/10_detail_route.odb
 eco-$(1): build/$(1)/10_eco.odb
+eco_round2-$(1): build/$(1)/10_eco_round2.odb
 route-$(1): build/$(1)/11_finish.txt
 gds-$(1): build/$(1)/final.gds build/$(1)/routed.png
 
@@ -234,3 +240,4 @@ abstract: $(addprefix abstract-,$(FLOW_PARTITIONS))
 place: $(addprefix place-,$(FLOW_LEVELS))
 route: $(addprefix route-,$(FLOW_LEVELS))
 gds: $(addprefix gds-,$(FLOW_LEVELS))
+
