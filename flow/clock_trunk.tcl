@@ -29,11 +29,15 @@ set block [ord::get_db_block]
 set reports $level_dir/reports
 file mkdir $reports
 
-# The trunk and tap buffers are SLVT, the fastest of the kit's buffers:
-# the port at the south edge is 380 um below slice 3's clock pin, and the
-# flat insertion delay is limited to 590 ps.
-set trunk_buffer BUFx16f_ASAP7_75t_SL
-set tap_buffer BUFx12_ASAP7_75t_SL
+# The trunk and tap buffers are LVT, as are the partitions' trees and the
+# top's own, so that a balance at SS holds at FF too. An SLVT trunk took
+# 316 ps at SS to the exchange's pin and 217 ps at FF, where the LVT trees
+# fall to about 47% of their SS delay: balanced at SS, the exchange's
+# registers stood 45 ps after the top's at FF, and the torus inputs missed
+# hold by 51.7 ps at the top's global route (tenth pass). LVT costs
+# insertion delay on the 380 um from the port to slice 3's clock pin.
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set tap_buffer BUFx12_ASAP7_75t_L
 set delay_buffer BUFx2_ASAP7_75t_L
 # pins closer than this in height share a trunk stop (um)
 set stop_span 20.0
