@@ -627,3 +627,25 @@ other pins unchanged. It may touch at most 3% of each partition's cells (about
 630 in a slice, 570 in the exchange) and 10% of the top's (about 1,200). Slice
 3 at the north-west corner, channels without top-level flip-flops and torus
 paths designed for 550 ps keep it inside those limits.
+
+``make eco-b`` runs it in two steps on ``build/amu/final.odb``, each a script
+of its own under ``flow/eco_b``:
+
+#. ``pins.tcl`` places the 430 channel-3 pins on the north edge over slice 3.
+   They follow slice 3's channel pins, which stand on its west edge: the pin
+   whose slice pin is highest goes westmost, M5 and M7 take turns at 0.384 um
+   each, and the row starts 1.152 um east of the slice's west edge. The router
+   can then take each wire down on M7 over the slice, west on M6 and down to the
+   slice's M4 pin in the 4.32 um strip west of it, without crossing another.
+#. ``route.tcl`` takes the wires off those nets only, gives them new guides by
+   an incremental global route, and routes them in detail with every other
+   wire kept.
+
+The top's finishing stage and stream-out then run as for revision A, into
+``build/amu_b``. No cell is added, moved or resized, so the partitions are
+revision A's and have no configuration of their own. The torus ports were
+timed at 550 ps in revision A already, so revision B's constraints are revision
+A's files. ``signoff/amu_b.toml`` freezes the netlist, the clock tree, the
+outline, the placement and every pin but channel 3's against revision A's
+final database, and ``make disturbance`` counts the cells touched at each
+level.

@@ -241,3 +241,35 @@ place: $(addprefix place-,$(FLOW_LEVELS))
 route: $(addprefix route-,$(FLOW_LEVELS))
 gds: $(addprefix gds-,$(FLOW_LEVELS))
 
+# Revision B: a script on revision A's routed top (flow/eco_b), one
+# stage a step: channel 3's pins to the north edge, the route of their
+# nets, then the final database and GDS as for any level
+LEVEL_ENV_amu_b = $(LEVEL_ENV_amu)
+
+build/amu_b/keys/pins.key: build/amu/keys/finish.key FORCE
+	$(call flow_key,flow/eco_b/pins.tcl flow/setup.tcl flow/levels/amu.tcl flow/levels/amu_b.tcl $<)
+build/amu_b/1_pins.odb: build/amu_b/keys/pins.key | build/amu/11_finish.txt
+	$(call flow_run,eco_b_pins,amu_b,build/amu/final.odb,openroad -no_init -exit flow/eco_b/pins.tcl)
+
+build/amu_b/keys/route.key: build/amu_b/keys/pins.key FORCE
+	$(call flow_key,flow/eco_b/route.tcl flow/route_check.tcl flow/setup.tcl $<)
+build/amu_b/2_route.odb: build/amu_b/keys/route.key | build/amu_b/1_pins.odb
+	$(call flow_run,eco_b_route,amu_b,build/amu_b/1_pins.odb,openroad -no_init -exit flow/eco_b/route.tcl)
+
+build/amu_b/keys/finish.key: build/amu_b/keys/route.key FORCE
+	$(call flow_key,flow/finish.tcl flow/repair.tcl flow/setup.tcl constraints/amu_b_func.sdc constraints/amu_func.sdc $<)
+build/amu_b/11_finish.txt: build/amu_b/keys/finish.key | build/amu_b/2_route.odb
+	$(call flow_run,finish,amu_b,build/amu_b/2_route.odb,openroad -no_init -exit flow/finish.tcl)
+
+build/amu_b/keys/gds.key: build/amu_b/keys/finish.key $(GDS_KEYS_amu) FORCE
+	$(call flow_key,flow/gds.py $< $(GDS_KEYS_amu))
+build/amu_b/final.gds: build/amu_b/keys/gds.key | build/amu_b/11_finish.txt $(GDS_NEEDS_amu)
+	$(call flow_run,gds,amu_b,build/amu_b/final.def,DESIGN=amu $(GDS_ENV_amu) $(PYTHON_EXE) flow/gds.py)
+
+build/amu_b/keys/routed_picture.key: build/amu_b/keys/finish.key FORCE
+	$(call flow_key,flow/picture.tcl $<)
+build/amu_b/routed.png: build/amu_b/keys/routed_picture.key | build/amu_b/11_finish.txt
+	$(call flow_run,routed_picture,amu_b,build/amu_b/final.odb,SHOW_WIRES=1 QT_QPA_PLATFORM=offscreen $(call openroad_run,picture))
+
+.PHONY: eco-b
+eco-b: build/amu_b/final.gds build/amu_b/routed.png

@@ -6,7 +6,8 @@ import sys
 import pya
 
 platform = os.environ["PLATFORM_DIR"]
-level = os.environ["LEVEL"]
+# revision B keeps the design name of revision A
+level = os.environ.get("DESIGN", os.environ["LEVEL"])
 level_dir = os.environ["LEVEL_DIR"].rstrip("/")
 definition = os.path.abspath(os.environ["INPUT"])
 output = os.environ["OUTPUT"]
