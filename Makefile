@@ -83,6 +83,11 @@ disturbance-cases:
 	grep 'touched 7 of 200 standard cells, 3.50% against 3.0%' build/disturbance-cases/moved.txt
 	grep '^DISTURBANCE FAIL$$' build/disturbance-cases/moved.txt
 
+# Hand-off views of revisions A and B (build/handoff/A, build/handoff/B)
+.PHONY: handoff
+handoff: gds abstract eco-b
+	bash scripts/handoff.sh
+
 -include tb/tb.mk
 -include model/model.mk
 -include flow/flow.mk

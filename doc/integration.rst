@@ -12,10 +12,10 @@ block. The ports and registers are specified in Lamballe-AMU interface.
 Outline and pins
 ================
 
-The outline is a first cut of 216 x 345.6 um (width by height), derived in
-Lamballe-AMU plan, Floorplan, and it is fixed at RTL freeze. A 43.2 um square
-at the south-east corner is kept free on all layers for the chip's process
-monitor. Signals use M1 to M7, and M8 and M9 carry only the supply mesh.
+The outline is 259.2 x 414.72 um (width by height), derived in Lamballe-AMU
+plan, Floorplan, and the same in both revisions. A 51.84 um square at the
+south-east corner is kept free on all layers for the chip's process monitor.
+Signals use M1 to M7, and M8 and M9 carry only the supply mesh.
 
 ======  ===================================================================  ==========
 Edge    Pins                                                                 Layers
@@ -27,7 +27,11 @@ South   register port, clocks, resets, ``step_start``, ``step_done``, scan   M5,
 ======  ===================================================================  ==========
 
 Each revision has its own pin order file. In revision B only channel 3's pins
-move, and every other pin stays where it is in revision A.
+move, and every other pin stays where it is in revision A. On the north edge
+they follow slice 3's own channel pins, so that the wires in the block never
+cross: the pin whose slice pin stands highest is the westmost. They start at
+x = 5.472 um and take M5 and M7 in turn, each layer at a 0.384 um pitch, which
+puts the 430 pins between x = 5.472 and 87.84 um.
 
 Clocks and resets
 =================
@@ -41,9 +45,11 @@ Clock         ``func``                     ``shift``                         Unc
               ``clk_core``                                                   hold 8 ps
 ============  ===========================  ================================  ===================
 
-The block's clock tree has an insertion delay of at most 590 ps and a skew of
-at most 100 ps, and the port budgets below rest on it. The tree is frozen for
-revision B, so both revisions present the same clock arrival.
+The specification limits the block's clock insertion delay to 590 ps and its
+skew to 100 ps, and the port budgets below rest on that tree. The built tree
+does not meet the insertion limit yet; the README gives the measured figures.
+The tree is frozen for revision B, so both revisions present the same clock
+arrival.
 
 ``rst_core_n`` and ``rst_reg_n`` are active low and may be asserted at any
 time. The unit synchronizes their release in its own domain, so no timing
@@ -137,16 +143,22 @@ gives the switching activity for the power analysis.
 Hand-off
 ========
 
-Each revision is handed off with the same set of views, built by the Makefile
-from that revision's routed database:
+Each revision is handed off with the same set of views, which ``make
+handoff`` builds from the routed databases into ``build/handoff/A`` and
+``build/handoff/B``, for the top and each partition:
 
-- GDS of the block,
-- the Verilog netlist of the top and its partitions,
+- GDS (``amu.gds``, ``amu_slice.gds``, ``amu_exchange.gds``),
+- the Verilog netlist,
 - a LEF abstract,
-- Liberty timing views at the slow and fast corners,
-- SPEF parasitics,
-- SDC for ``func`` and ``shift``,
-- the pin order.
+- Liberty timing views at SS, TT and FF, each written in a session of its own,
+- SPEF at SS, TT and FF (the kit has one extraction model, so the three files
+  hold the same parasitics),
+- SDC for ``func`` and ``shift``, with the port budgets' reference pins
+  resolved as sign-off reads them,
+- the pin order of every edge (``amu_pins.txt``: edge, order, pin, layer and
+  centre).
+
+Revision B changes only the top, so its partition views are revision A's.
 
 Revision B is a script on the routed revision-A database and keeps its clock
 tree, macros, outline and partition pins. The README of the repository gives
