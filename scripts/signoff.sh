@@ -21,12 +21,13 @@ step() {
   fi
 }
 
-# layout of every level, and the partitions' views for the top
+# layout of every level, the partitions' views for the top, and revision B
 step build make gds abstract
+step eco-b make eco-b
 
 # Partitions first: the top's levels check reads their verdicts. Each run
 # empties its own folder, so the flat checks read them only after all three.
-for level in amu_slice amu_exchange amu; do
+for level in amu_slice amu_exchange amu amu_b; do
   step "signoff-$level" signoff run "signoff/$level.toml" -j 8
   grep -E "^SIGNOFF" "$logs/signoff-$level.log" || echo "no verdict line in $logs/signoff-$level.log"
 done
@@ -40,6 +41,8 @@ for corner in SS FF TT; do
 done
 step utilization make utilization
 step vt-share make vt-share
+step disturbance make disturbance
+step handoff bash scripts/handoff.sh
 
 if [ ${#failed[@]} -gt 0 ]; then
   echo "failed: ${failed[*]}"
