@@ -151,23 +151,6 @@ proc place_pin_beside { port inst pin } {
   place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
 }
 
-# A port that meets a partition pin needs no buffer of its own: the
-# partition registers it behind its own port buffer, and the wire is the
-# 4.32 um stub from the die edge. There is no row under it either, so a
-# buffer would have to sit a slice's width away.
-proc unbuffered_nets {} {
-  set nets {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    set iterms [$net getITerms]
-    if { [llength $iterms] == 1 && [llength [$net getBTerms]] == 1
-         && [[[[lindex $iterms 0] getInst] getMaster] getName] in {amu_slice amu_exchange} } {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-
 # Outputs whose driver also reads rst_core_n, directly or through
 # buffers: the reset gates of the transfer outputs and step_done
 proc reset_gates {} {
@@ -200,8 +183,11 @@ proc reset_gates {} {
   return $gates
 }
 
-# Each reset gate drives its pin straight, so it is moved beside the pin
-# once the rest is placed; legalization then puts it on the nearest row.
+# Each reset gate is moved beside its pin once the rest is placed, and
+# legalization then puts it on the nearest row. The global placement stage
+# keeps its output net out of buffer_ports, so the gate gets its port
+# buffer here, between it and the pin: sign-off wants a buffer at every
+# digital port (W17).
 proc place_reset_gates {} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -214,7 +200,11 @@ proc place_reset_gates {} {
     set y [expr { min(max($y, [$die yMin] + 4320), [$die yMax] - 4320 - $height) }]
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
-    puts "reset gate [$gate getName] ([[$gate getMaster] getName]) placed at $port"
+    set net [[$block findBTerm $port] getNet]
+    $net setDoNotTouch 0
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
+      -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]] -buffer_name port_reset -net_name port_reset_net
+    puts "reset gate [$gate getName] ([[$gate getMaster] getName]) placed at $port, with a port buffer"
   }
 }
 
