@@ -39,6 +39,39 @@ proc exchange {} {
   return [lindex [insts_of amu_exchange] 0]
 }
 
+# the input pins on a net and behind the port buffers on it
+proc loads_through_buffers { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [string match BUF* [[$inst getMaster] getName]] } {
+      lappend loads {*}[loads_through_buffers [[$inst findITerm Y] getNet]]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# The top's own scan outputs stay bare through buffer_ports: the RTL ties
+# them low, and the scan stitch puts the port's buffer in for the tie.
+proc unbuffered_nets {} {
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if { ![string match scan_out* [$bterm getName]] } {
+      continue
+    }
+    set driver [[$bterm getNet] getFirstOutput]
+    if { $driver != "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]] } {
+      lappend nets [$bterm getNet]
+    }
+  }
+  return $nets
+}
+
 # The top's own chains are the scan_in bits that reach no partition, and
 # the last of them is the register-domain chain.
 proc scan_chain_ports {} {
@@ -48,7 +81,7 @@ proc scan_chain_ports {} {
       continue
     }
     set own 1
-    foreach iterm [[$bterm getNet] getITerms] {
+    foreach iterm [loads_through_buffers [$bterm getNet]] {
       if { [[[$iterm getInst] getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]] } {
         set own 0
       }
