@@ -239,6 +239,11 @@ proc place_reset_gates {} {
       -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]] -buffer_name port_reset -net_name port_reset_net
     puts "reset gate [$gate getName] ([[$gate getMaster] getName]) placed at $port, with a port buffer"
   }
+  # buffer_ports has passed by now, and the scan stitch must be free to
+  # take the ties off the own scan outputs' nets.
+  foreach net [unbuffered_nets] {
+    $net setDoNotTouch 0
+  }
 }
 
 # Slot channel K on the west edge level with slice K, torus ports on the
