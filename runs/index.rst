@@ -6,157 +6,181 @@ Every run that decided something, newest last. Placement runs are at the SS
 corner with ideal clocks and estimated wires, so hold, overflow and DRC figures
 appear only once a level is routed. A dash is a figure the run does not give.
 
-=====  ==========  ==============  ===============  ========  =========  =============  ========  =====  ==============  ======================
-Run    Commit      Level           Stage reached    WNS (ps)  TNS (ns)   Hold (ps)      Overflow  DRC    Area (um2)      Record
-=====  ==========  ==============  ===============  ========  =========  =============  ========  =====  ==============  ======================
-S1     70c9e9b     all             synthesis        -         -          -              -         -      see record      first_synthesis.rst
-P1     f527639     amu_slice       placement        -269      -64.8      -              -         -      11,537 core     placement.rst
-P1     f527639     amu_exchange    placement        -233      -56.2      -              -         -      32,398 core     placement.rst
-P1     f527639     amu             placement        -423      -10.9      -              -         -      107,495 die     placement.rst
-P2     9528511     amu_slice       placement        -15.5     -0.05      -              -         -      11,537 core     placement.rst
-P3     9dc4e76     amu_slice       placement        -22.8     -0.10      +9.5 FF        -         -      11,742 core     placement.rst
-P3     9dc4e76     amu_exchange    placement        -76.0     -13.3      +9.0 FF        -         -      32,846 core     placement.rst
-P3     a834ea0     amu             placement        -58.0     -1.48      +10.0 FF       -         -      107,495 die     placement.rst
-P4     2b36c2b     amu             placement        -58.0     -2.89      +10.2 FF       -         -      107,495 die     placement.rst
-P5     2b36c2b     amu_exchange    placement        -68.6     -32.2      +9.3 FF        -         -      32,846 core     placement.rst
-B1     aba705a     amu             bench            -         -          -              -         -      -               bench_and_mutants.rst
-B2     c32ef2c     amu             bench, mutants   -         -          -              -         -      -               bench_and_mutants.rst
-S2     d4e16c1     all             synthesis        -         -          -              -         -      see record      first_full_pass.rst
-B3     5aaabe2     amu             bench, coverage  -         -          -              -         -      -               first_full_pass.rst
-P6     3051bdd     amu_slice       placement        -21.7     -0.05      -              -         -      11,315 core     first_full_pass.rst
-P6     51f6e86     amu_exchange    placement        -141.8    -8.39      -              -         -      31,902 core     first_full_pass.rst
-P6     3051bdd     amu             placement        -64.1     -11.2      -              -         -      107,495 die     first_full_pass.rst
-C1     3051bdd     amu_slice       clock tree       -20.3     -0.09      -1.5 FF        -         -      11,315 core     first_full_pass.rst
-C1     51f6e86     amu_exchange    clock tree       -107.5    -1.41      -7.2 FF        -         -      31,902 core     first_full_pass.rst
-C1     3051bdd     amu             clock tree       -99.0     -45.4      -21.6 SS       -         -      107,495 die     first_full_pass.rst
-R1     0103b56     amu_slice       global route     -         -          -              3,025     -      11,315 core     first_full_pass.rst
-R2     3051bdd     amu_slice       global route     -101.4    -4.61      -61.7 FF       0         -      11,315 core     first_full_pass.rst
-R2     51f6e86     amu_exchange    global route     -         -          -              yes       -      31,902 core     first_full_pass.rst
-R2     3051bdd     amu             global route     -         -          -              yes       -      107,495 die     first_full_pass.rst
-W1     5aaabe2     all             whole sign-off   -         -          -              -         -      -               first_full_pass.rst
-P7     fec363a     amu_exchange    placement        -142.2    -5.37      -              -         -      31,899 core     second_pass.rst
-C2     fec363a     amu_exchange    clock tree       -53.3     -9.75      +0.6 / -3.8    -         -      31,899 core     second_pass.rst
-R3     fec363a     amu_exchange    global route     -         -          -              5         -      31,899 core     second_pass.rst
-P7     7889de1     amu             placement        -46.0     -3.58      -              -         -      107,495 die     second_pass.rst
-T1     7889de1     amu             clock trunk      -174.3    -29.96     -37.9 / -57.2  -         -      107,495 die     second_pass.rst
-R6     7889de1     amu             global route     -520.7    -          -78.2 FF       0         -      107,495 die     second_pass.rst
-R4     e523008     amu_slice       global route     -44.2     -2.70      -50.9          0         -      11,315 core     second_pass.rst
-R5     b96530e     amu_slice       global route     -28.0     -2.10      0.0            0         -      11,315 core     second_pass.rst
-P8     ec09ce2     amu_exchange    placement        -87.9     -1.15      -              -         -      31,899 core     second_pass.rst
-C3     ec09ce2     amu_exchange    clock tree       -55.8     -9.79      +1.0 / -2.8    -         -      31,899 core     second_pass.rst
-P9     ec09ce2     amu             placement        -80.8     -4.42      -              -         -      107,495 die     second_pass.rst
-R7     ec09ce2     amu_exchange    global route     -         -          -              22        -      31,899 core     second_pass.rst
-R8     37546d3     amu_slice       global route     -33.3     -1.42      -38.7          667       -      11,315 core     second_pass.rst
-T2     ec09ce2     amu             clock trunk      -196.3    -51.98     -38.3 / -59.0  -         -      107,495 die     second_pass.rst
-R9     ec09ce2     amu             global route     -682.9    -          -169.8/-153.6  0         -      107,495 die     second_pass.rst
-C4     75d8d90     amu_slice       clock tree       -9.1      -0.08      +6.0 / -5.8    -         -      11,315 core     third_pass.rst
-C5     98b80f7     amu_exchange    clock tree       -44.1     -          +0.7 / -9.5    -         -      31,899 core     third_pass.rst
-R10    5764b9f     amu_slice       global route     -72.9     -          -28.3 / -48.1  0         -      11,315 core     third_pass.rst
-D1     5764b9f     amu_slice       detailed route   -         -          -              -         0      11,315 core     third_pass.rst
-R11    98b80f7     amu_exchange    global route     -         -          -              522       -      31,899 core     third_pass.rst
-P10    5764b9f     amu             placement        -91.8     -0.96      -              -         -      107,495 die     third_pass.rst
-T3     5764b9f     amu             clock trunk      -161.1    -          +1.7 / -36.5   -         -      107,495 die     third_pass.rst
-R12    5764b9f     amu             global route     -859.5    -          -256.9/-222.4  0         -      107,495 die     third_pass.rst
-C7     74f88da     amu_slice       clock tree       -2.7      -0.01      -0.5 / -4.0    -         -      11,315 core     third_pass.rst
-R13    74f88da     amu_slice       global route     -28.9     -0.57      -9.7 / -21.1   0         -      11,315 core     third_pass.rst
-C8     c17e5bb     amu_exchange    clock tree       -63.0     -11.28     -3.5 / -5.5    -         -      31,899 core     third_pass.rst
-D2     74f88da     amu_slice       detailed route   -         -          -              -         0      11,315 core     third_pass.rst
-E1     97506e3     amu_slice       hold ECO, GDS    -46.1     -1.60      +3.0 / -2.2    -         0      11,315 core     third_pass.rst
-W2     4581219     amu_slice       whole sign-off   -59.9     -3.40      -1.3 FF        -         13,590 11,315 core    third_pass.rst
-R14    c17e5bb     amu_exchange    global route     -         -          -              145       -      31,899 core     third_pass.rst
-P11    c17e5bb     amu             placement        -130.1    -9.55      -              -         -      107,495 die     third_pass.rst
-C9     c17e5bb     amu             clock tree       -209.4    -11.32     +1.8 / -1.7    -         -      107,495 die     third_pass.rst
-T4     c17e5bb     amu             clock trunk      -201.4    -44.50     -35.6 / -49.7  -         -      107,495 die     third_pass.rst
-R15    c17e5bb     amu             global route     -303.9    -85.92     -89.5 / -53.8  0         -      107,495 die     third_pass.rst
-E2     968c1a5     amu_slice       hold ECO, GDS    -50.7     -2.01      +3.7 / -0.9    -         0      11,315 core     third_pass.rst
-W3     13f5d33     amu_slice       sign-off, part   -61.7     -3.87      -0.6 FF        -         0      11,315 core     third_pass.rst
-P12    3cb869d     amu_exchange    placement        -142.7    -1.55      -              -         -      31,899 core     third_pass.rst
-C10    3cb869d     amu_exchange    clock tree       -65.3     -5.09      +0.0 / -8.2    -         -      31,899 core     third_pass.rst
-R16    3cb869d     amu_exchange    global route     -         -          -              -         -      31,899 core     third_pass.rst
-R17    2a7d571     amu_exchange    global route     -         -          -              241       -      31,899 core     fourth_pass.rst
-W4     2a7d571+    amu_slice       whole sign-off   -61.7     -3.87      -0.6 FF        -         0      11,315 core     fourth_pass.rst
-P13    65acaef+    amu             placement        -77.1     -1.80      -              -         -      107,495 die     fourth_pass.rst
-T5     65acaef     amu             clock trunk      -         -          -              -         -      107,495 die     fourth_pass.rst
-P14    48bd281     amu_exchange    placement        -31.7     -2.34      -              -         -      31,899 core     fourth_pass.rst
-C11    48bd281     amu_exchange    clock tree       -78.9     -17.33     -0.9 / -5.5    -         -      31,899 core     fourth_pass.rst
-E3     06c1343     amu_slice       hold ECO, GDS    -43.0     -1.14      +8.8 / +0.6    -         0      11,315 core     fourth_pass.rst
-T6     4cc34c1     amu             clock trunk      -         -          -              -         -      107,495 die     fourth_pass.rst
-P15    4cc34c1     amu             placement        -33.7     -2.48      -              -         -      107,495 die     fourth_pass.rst
-C12    4cc34c1     amu             clock tree       -48.2     -2.81      +4.0 / -3.9    -         -      107,495 die     fourth_pass.rst
-R18    48bd281     amu_exchange    global route     -179.7    -17.40     +0.6 / -15.8   0         -      31,899 core     fourth_pass.rst
-T7     4cc34c1     amu             clock trunk      -85.0     -12.49     -10.4 / -55.7  -         -      107,495 die     fourth_pass.rst
-W5     4cc34c1     amu_slice       whole sign-off   -55.8     -2.58      +1.2 FF        -         0      11,315 core     fourth_pass.rst
-D3     48bd281     amu_exchange    detailed route   -         -          -              -         0      31,899 core     fourth_pass.rst
-R19    4cc34c1     amu             global route     -152.5    -30.38     -1.1 / -24.4   0         -      107,495 die     fourth_pass.rst
-D4     4cc34c1     amu             detailed route   -         -          -              -         0      107,495 die     fourth_pass.rst
-E4     4cc34c1     amu             hold ECO, final  -218.3    -53.21     +2.8 / -31.0   -         0      107,495 die     fourth_pass.rst
-E5     ddf4c6e     amu_exchange    hold ECO, GDS    -237.2    -20.99     -19.4 / -23.2  0         0      31,899 core     fifth_pass.rst
-W6     ddf4c6e     amu_exchange    whole sign-off   -223.4    -1.62      -23.9 FF       -         0      31,899 core     fifth_pass.rst
-W7     ddf4c6e     amu_slice       whole sign-off   -55.8     -2.58      +1.2 FF        -         0      11,315 core     fifth_pass.rst
-W8     261eae8     amu             whole sign-off   -218.3    -53.11     -44.3 FF       -         0      107,495 die     fifth_pass.rst
-F1     261eae8     all             flat timing      -426.3    -79.57     -27.4 / -25.5  -         -      107,495 die     fifth_pass.rst
-P16    06cd1ae     amu             placement        +1.5      0.00       -              -         -      107,495 die     fifth_pass.rst
-C13    06cd1ae     amu             clock tree       -6.2      -0.06      +4.5 / -3.5    -         -      107,495 die     fifth_pass.rst
-T8     06cd1ae     amu             clock trunk      -95.2     -30.65     -3.5 / -57.1   -         -      107,495 die     fifth_pass.rst
-R20    66ac40a     amu             global route     -337.1    -152.22    -63.0 / -33.7  0         -      107,495 die     sixth_pass.rst
-E6     712010a     amu_slice       ECO, GDS         -9.7      -0.07      +9.6 / -0.9    -         0      11,315 core     sixth_pass.rst
-W9     712010a     amu_slice       whole sign-off   -17.3     -0.02      -0.2 FF        -         0      11,315 core     sixth_pass.rst
-P17    d3a0237     amu             placement        -83.9     -3.14      -              -         -      107,495 die     sixth_pass.rst
-P18    bf76eeb     amu_exchange    placement        -32.6     -2.63      -              -         -      31,899 core     sixth_pass.rst
-C14    1a246c6     amu_exchange    clock tree       -65.4     -4.28      -1.6 / -10.0   -         -      31,899 core     sixth_pass.rst
-P19    449cd93     amu_slice       placement        -21.7     -0.05      -              -         -      11,315 core     sixth_pass.rst
-C15    1a246c6     amu_slice       clock tree       -35.8     -2.17      +0.3 / -4.5    -         -      11,315 core     sixth_pass.rst
-R21    1a246c6     amu_slice       global route     -24.7     -1.07      -11.7 / -35.5  0         -      11,315 core     sixth_pass.rst
-D5     1a246c6     amu_slice       detail route     -         -          -              -         0      11,315 core     sixth_pass.rst
-E7     1a246c6     amu_slice       ECO, GDS         -22.3     -0.74      +4.8 / -9.6    -         0      11,315 core     sixth_pass.rst
-W10    1a246c6     amu_slice       whole sign-off   -40.5     -1.61      -8.0 FF        -         0      11,315 core     sixth_pass.rst
-R22    1a246c6     amu_exchange    global route     -77.8     -3.51      0.0 / -12.9    0         -      31,899 core     sixth_pass.rst
-D6     1a246c6     amu_exchange    detail route     -         -          -              -         0      31,899 core     sixth_pass.rst
-P20    1854eb7     amu_slice       placement        -21.7     -          -              -         -      11,315 core     seventh_pass.rst
-C16    1854eb7     amu_slice       clock tree       -16.6     -0.16      -3.4 / -10.2   -         -      11,315 core     seventh_pass.rst
-R23    1854eb7     amu_slice       global route     -30.3     -0.51      +1.3 / -5.8    0         -      11,315 core     seventh_pass.rst
-D7     1854eb7     amu_slice       detail route     -         -          -              -         0      11,315 core     seventh_pass.rst
-E8     1854eb7     amu_slice       ECO, GDS         -29.2     -0.82      +11.7 / -3.3   -         0      11,315 core     seventh_pass.rst
-W11    1854eb7     amu_slice       whole sign-off   -30.5     -0.06      -3.3 FF        -         0      11,315 core     seventh_pass.rst
-P21    1854eb7     amu_exchange    placement        -32.6     -          -              -         -      31,899 core     seventh_pass.rst
-C17    1854eb7     amu_exchange    clock tree       -67.2     -4.22      -1.6 / -7.9    -         -      31,899 core     seventh_pass.rst
-R24    1854eb7     amu_exchange    global route     -89.0     -8.11      -31.7 / -50.4  0         -      31,899 core     seventh_pass.rst
-P22    9f4f9f5     amu_slice       placement        -21.7     -0.05      -              -         -      11,315 core     eighth_pass.rst
-C18    9f4f9f5     amu_slice       clock tree       +4.0      0          -15.7 / -16.8  -         -      11,315 core     eighth_pass.rst
-R25    9f4f9f5     amu_slice       global route     -22.1     -0.32      -16.4 / -19.3  0         -      11,315 core     eighth_pass.rst
-D8     9f4f9f5     amu_slice       detailed route   -         -          -              -         0      11,315 core     eighth_pass.rst
-E9     9f4f9f5     amu_slice       ECO, GDS         -17.4     -0.27      +15.2 / +4.2   -         0      11,315 core     eighth_pass.rst
-W12    9f4f9f5     amu_slice       whole sign-off   -38.1     -0.07      +4.8           -         0      11,315 core     eighth_pass.rst
-C20    80219ec     amu_slice       clock tree       -27.8     -0.73      -3.4 / -9.8    -         -      11,315 core     eighth_pass.rst
-P23    e2e41c3     amu_exchange    placement        -32.6     -2.63      -              -         -      31,899 core     eighth_pass.rst
-C19    e2e41c3     amu_exchange    clock tree       -65.0     -3.91      -1.6 / -8.0    -         -      31,899 core     eighth_pass.rst
-R26    e2e41c3     amu_exchange    global route     -101.3    -7.63      +0.9 / -9.7    0         -      31,899 core     eighth_pass.rst
-D9     e2e41c3     amu_exchange    detailed route   -         -          -              -         0      31,899 core     eighth_pass.rst
-E10    e2e41c3     amu_exchange    ECO, GDS         -220.0    -28.53     -79.3 / -79.9  -         0      31,899 core     eighth_pass.rst
-W13    e2e41c3     amu_exchange    whole sign-off   -220.0    -13.06     -79.3          -         0      31,899 core     eighth_pass.rst
-C21    a9d6e45     amu_exchange    clock tree       -73.2     -1.90      -0.2 / -8.8    -         -      31,899 core     eighth_pass.rst
-R27    a9d6e45     amu_exchange    global route     -110.7    -3.40      -4.2 / -12.9   0         -      31,899 core     eighth_pass.rst
-E11    a9d6e45     amu_exchange    ECO              -290.9    -43.81     -75.3 / -86.5  -         0      31,899 core     eighth_pass.rst
-X1     f9570d8     amu_slice       ECO, stopped     -         -          -              -         -      11,315 core     ninth_pass.rst
-X2     f9570d8     amu_slice       ECO, stopped     -         -          -              -         4,289  11,315 core     ninth_pass.rst
-P24    dfd853f     amu_slice       placement        +11.7     0          -              -         -      11,315 core     ninth_pass.rst
-C22    dfd853f     amu_slice       clock tree       +1.8      0          +2.4 / -6.5    -         -      11,315 core     ninth_pass.rst
-R28    dfd853f     amu_slice       global route     -68.0     -0.24      -33.3 / -46.3  0         -      11,315 core     ninth_pass.rst
-D10    dfd853f     amu_slice       detailed route   -69.7     -          -32.0 / -43.8  -         0      11,315 core     ninth_pass.rst
-E12    f9570d8     amu_slice       ECO, stopped     -         -          -              -         974    11,315 core     ninth_pass.rst
-P25    dfd853f     amu_exchange    placement        -51.8     -0.09      -              -         -      31,899 core     ninth_pass.rst
-C23    dfd853f     amu_exchange    clock tree       +1.1      0          +5.8 / -6.9    -         -      31,899 core     ninth_pass.rst
-R29    dfd853f     amu_exchange    global route     -29.0     -0.05      +10.1 / +0.2   0         -      31,899 core     ninth_pass.rst
-D11    dfd853f     amu_exchange    detailed route   -59.3     -          -0.6 / -13.6   -         0      31,899 core     ninth_pass.rst
-E13    f9570d8     amu_exchange    ECO, stopped     -         -          -              -         25,433 31,899 core     ninth_pass.rst
-E14    659870a     amu_exchange    ECO, stopped     -         -          -              -         19,320 31,899 core     ninth_pass.rst
-E15    b202811     amu_exchange    ECO, stopped     -         -          -              149       -      31,899 core     ninth_pass.rst
-E16    173aeb3     amu_slice       ECO, stopped     -         -          -              -         -      11,315 core     ninth_pass.rst
-E17    3675073     amu_slice       ECO, GDS         -38.4     -0.14      +25.7 / +0.1   -         30     11,315 core     ninth_pass.rst
-W14    3675073     amu_slice       whole sign-off   -103.0    -1.73      +3.4           -         36     11,315 core     ninth_pass.rst
-E18    3675073     amu_exchange    ECO, GDS         -93.3     -0.81      +1.8 / -13.4   190       0      31,899 core     ninth_pass.rst
-W15    3675073     amu_exchange    whole sign-off   -93.3     -0.78      -21.6          -         0      31,899 core     ninth_pass.rst
-=====  ==========  ==============  ===============  ========  =========  =============  ========  =====  ==============  ======================
+=====  ==========  ==============  ===============  ========  =========  =============  ========  ======  ==============  ======================
+Run    Commit      Level           Stage reached    WNS (ps)  TNS (ns)   Hold (ps)      Overflow  DRC     Area (um2)      Record
+=====  ==========  ==============  ===============  ========  =========  =============  ========  ======  ==============  ======================
+S1     70c9e9b     all             synthesis        -         -          -              -         -       see record      first_synthesis.rst
+P1     f527639     amu_slice       placement        -269      -64.8      -              -         -       11,537 core     placement.rst
+P1     f527639     amu_exchange    placement        -233      -56.2      -              -         -       32,398 core     placement.rst
+P1     f527639     amu             placement        -423      -10.9      -              -         -       107,495 die     placement.rst
+P2     9528511     amu_slice       placement        -15.5     -0.05      -              -         -       11,537 core     placement.rst
+P3     9dc4e76     amu_slice       placement        -22.8     -0.10      +9.5 FF        -         -       11,742 core     placement.rst
+P3     9dc4e76     amu_exchange    placement        -76.0     -13.3      +9.0 FF        -         -       32,846 core     placement.rst
+P3     a834ea0     amu             placement        -58.0     -1.48      +10.0 FF       -         -       107,495 die     placement.rst
+P4     2b36c2b     amu             placement        -58.0     -2.89      +10.2 FF       -         -       107,495 die     placement.rst
+P5     2b36c2b     amu_exchange    placement        -68.6     -32.2      +9.3 FF        -         -       32,846 core     placement.rst
+B1     aba705a     amu             bench            -         -          -              -         -       -               bench_and_mutants.rst
+B2     c32ef2c     amu             bench, mutants   -         -          -              -         -       -               bench_and_mutants.rst
+S2     d4e16c1     all             synthesis        -         -          -              -         -       see record      first_full_pass.rst
+B3     5aaabe2     amu             bench, coverage  -         -          -              -         -       -               first_full_pass.rst
+P6     3051bdd     amu_slice       placement        -21.7     -0.05      -              -         -       11,315 core     first_full_pass.rst
+P6     51f6e86     amu_exchange    placement        -141.8    -8.39      -              -         -       31,902 core     first_full_pass.rst
+P6     3051bdd     amu             placement        -64.1     -11.2      -              -         -       107,495 die     first_full_pass.rst
+C1     3051bdd     amu_slice       clock tree       -20.3     -0.09      -1.5 FF        -         -       11,315 core     first_full_pass.rst
+C1     51f6e86     amu_exchange    clock tree       -107.5    -1.41      -7.2 FF        -         -       31,902 core     first_full_pass.rst
+C1     3051bdd     amu             clock tree       -99.0     -45.4      -21.6 SS       -         -       107,495 die     first_full_pass.rst
+R1     0103b56     amu_slice       global route     -         -          -              3,025     -       11,315 core     first_full_pass.rst
+R2     3051bdd     amu_slice       global route     -101.4    -4.61      -61.7 FF       0         -       11,315 core     first_full_pass.rst
+R2     51f6e86     amu_exchange    global route     -         -          -              yes       -       31,902 core     first_full_pass.rst
+R2     3051bdd     amu             global route     -         -          -              yes       -       107,495 die     first_full_pass.rst
+W1     5aaabe2     all             whole sign-off   -         -          -              -         -       -               first_full_pass.rst
+P7     fec363a     amu_exchange    placement        -142.2    -5.37      -              -         -       31,899 core     second_pass.rst
+C2     fec363a     amu_exchange    clock tree       -53.3     -9.75      +0.6 / -3.8    -         -       31,899 core     second_pass.rst
+R3     fec363a     amu_exchange    global route     -         -          -              5         -       31,899 core     second_pass.rst
+P7     7889de1     amu             placement        -46.0     -3.58      -              -         -       107,495 die     second_pass.rst
+T1     7889de1     amu             clock trunk      -174.3    -29.96     -37.9 / -57.2  -         -       107,495 die     second_pass.rst
+R6     7889de1     amu             global route     -520.7    -          -78.2 FF       0         -       107,495 die     second_pass.rst
+R4     e523008     amu_slice       global route     -44.2     -2.70      -50.9          0         -       11,315 core     second_pass.rst
+R5     b96530e     amu_slice       global route     -28.0     -2.10      0.0            0         -       11,315 core     second_pass.rst
+P8     ec09ce2     amu_exchange    placement        -87.9     -1.15      -              -         -       31,899 core     second_pass.rst
+C3     ec09ce2     amu_exchange    clock tree       -55.8     -9.79      +1.0 / -2.8    -         -       31,899 core     second_pass.rst
+P9     ec09ce2     amu             placement        -80.8     -4.42      -              -         -       107,495 die     second_pass.rst
+R7     ec09ce2     amu_exchange    global route     -         -          -              22        -       31,899 core     second_pass.rst
+R8     37546d3     amu_slice       global route     -33.3     -1.42      -38.7          667       -       11,315 core     second_pass.rst
+T2     ec09ce2     amu             clock trunk      -196.3    -51.98     -38.3 / -59.0  -         -       107,495 die     second_pass.rst
+R9     ec09ce2     amu             global route     -682.9    -          -169.8/-153.6  0         -       107,495 die     second_pass.rst
+C4     75d8d90     amu_slice       clock tree       -9.1      -0.08      +6.0 / -5.8    -         -       11,315 core     third_pass.rst
+C5     98b80f7     amu_exchange    clock tree       -44.1     -          +0.7 / -9.5    -         -       31,899 core     third_pass.rst
+R10    5764b9f     amu_slice       global route     -72.9     -          -28.3 / -48.1  0         -       11,315 core     third_pass.rst
+D1     5764b9f     amu_slice       detailed route   -         -          -              -         0       11,315 core     third_pass.rst
+R11    98b80f7     amu_exchange    global route     -         -          -              522       -       31,899 core     third_pass.rst
+P10    5764b9f     amu             placement        -91.8     -0.96      -              -         -       107,495 die     third_pass.rst
+T3     5764b9f     amu             clock trunk      -161.1    -          +1.7 / -36.5   -         -       107,495 die     third_pass.rst
+R12    5764b9f     amu             global route     -859.5    -          -256.9/-222.4  0         -       107,495 die     third_pass.rst
+C7     74f88da     amu_slice       clock tree       -2.7      -0.01      -0.5 / -4.0    -         -       11,315 core     third_pass.rst
+R13    74f88da     amu_slice       global route     -28.9     -0.57      -9.7 / -21.1   0         -       11,315 core     third_pass.rst
+C8     c17e5bb     amu_exchange    clock tree       -63.0     -11.28     -3.5 / -5.5    -         -       31,899 core     third_pass.rst
+D2     74f88da     amu_slice       detailed route   -         -          -              -         0       11,315 core     third_pass.rst
+E1     97506e3     amu_slice       hold ECO, GDS    -46.1     -1.60      +3.0 / -2.2    -         0       11,315 core     third_pass.rst
+W2     4581219     amu_slice       whole sign-off   -59.9     -3.40      -1.3 FF        -         13,590  11,315 core    third_pass.rst
+R14    c17e5bb     amu_exchange    global route     -         -          -              145       -       31,899 core     third_pass.rst
+P11    c17e5bb     amu             placement        -130.1    -9.55      -              -         -       107,495 die     third_pass.rst
+C9     c17e5bb     amu             clock tree       -209.4    -11.32     +1.8 / -1.7    -         -       107,495 die     third_pass.rst
+T4     c17e5bb     amu             clock trunk      -201.4    -44.50     -35.6 / -49.7  -         -       107,495 die     third_pass.rst
+R15    c17e5bb     amu             global route     -303.9    -85.92     -89.5 / -53.8  0         -       107,495 die     third_pass.rst
+E2     968c1a5     amu_slice       hold ECO, GDS    -50.7     -2.01      +3.7 / -0.9    -         0       11,315 core     third_pass.rst
+W3     13f5d33     amu_slice       sign-off, part   -61.7     -3.87      -0.6 FF        -         0       11,315 core     third_pass.rst
+P12    3cb869d     amu_exchange    placement        -142.7    -1.55      -              -         -       31,899 core     third_pass.rst
+C10    3cb869d     amu_exchange    clock tree       -65.3     -5.09      +0.0 / -8.2    -         -       31,899 core     third_pass.rst
+R16    3cb869d     amu_exchange    global route     -         -          -              -         -       31,899 core     third_pass.rst
+R17    2a7d571     amu_exchange    global route     -         -          -              241       -       31,899 core     fourth_pass.rst
+W4     2a7d571+    amu_slice       whole sign-off   -61.7     -3.87      -0.6 FF        -         0       11,315 core     fourth_pass.rst
+P13    65acaef+    amu             placement        -77.1     -1.80      -              -         -       107,495 die     fourth_pass.rst
+T5     65acaef     amu             clock trunk      -         -          -              -         -       107,495 die     fourth_pass.rst
+P14    48bd281     amu_exchange    placement        -31.7     -2.34      -              -         -       31,899 core     fourth_pass.rst
+C11    48bd281     amu_exchange    clock tree       -78.9     -17.33     -0.9 / -5.5    -         -       31,899 core     fourth_pass.rst
+E3     06c1343     amu_slice       hold ECO, GDS    -43.0     -1.14      +8.8 / +0.6    -         0       11,315 core     fourth_pass.rst
+T6     4cc34c1     amu             clock trunk      -         -          -              -         -       107,495 die     fourth_pass.rst
+P15    4cc34c1     amu             placement        -33.7     -2.48      -              -         -       107,495 die     fourth_pass.rst
+C12    4cc34c1     amu             clock tree       -48.2     -2.81      +4.0 / -3.9    -         -       107,495 die     fourth_pass.rst
+R18    48bd281     amu_exchange    global route     -179.7    -17.40     +0.6 / -15.8   0         -       31,899 core     fourth_pass.rst
+T7     4cc34c1     amu             clock trunk      -85.0     -12.49     -10.4 / -55.7  -         -       107,495 die     fourth_pass.rst
+W5     4cc34c1     amu_slice       whole sign-off   -55.8     -2.58      +1.2 FF        -         0       11,315 core     fourth_pass.rst
+D3     48bd281     amu_exchange    detailed route   -         -          -              -         0       31,899 core     fourth_pass.rst
+R19    4cc34c1     amu             global route     -152.5    -30.38     -1.1 / -24.4   0         -       107,495 die     fourth_pass.rst
+D4     4cc34c1     amu             detailed route   -         -          -              -         0       107,495 die     fourth_pass.rst
+E4     4cc34c1     amu             hold ECO, final  -218.3    -53.21     +2.8 / -31.0   -         0       107,495 die     fourth_pass.rst
+E5     ddf4c6e     amu_exchange    hold ECO, GDS    -237.2    -20.99     -19.4 / -23.2  0         0       31,899 core     fifth_pass.rst
+W6     ddf4c6e     amu_exchange    whole sign-off   -223.4    -1.62      -23.9 FF       -         0       31,899 core     fifth_pass.rst
+W7     ddf4c6e     amu_slice       whole sign-off   -55.8     -2.58      +1.2 FF        -         0       11,315 core     fifth_pass.rst
+W8     261eae8     amu             whole sign-off   -218.3    -53.11     -44.3 FF       -         0       107,495 die     fifth_pass.rst
+F1     261eae8     all             flat timing      -426.3    -79.57     -27.4 / -25.5  -         -       107,495 die     fifth_pass.rst
+P16    06cd1ae     amu             placement        +1.5      0.00       -              -         -       107,495 die     fifth_pass.rst
+C13    06cd1ae     amu             clock tree       -6.2      -0.06      +4.5 / -3.5    -         -       107,495 die     fifth_pass.rst
+T8     06cd1ae     amu             clock trunk      -95.2     -30.65     -3.5 / -57.1   -         -       107,495 die     fifth_pass.rst
+R20    66ac40a     amu             global route     -337.1    -152.22    -63.0 / -33.7  0         -       107,495 die     sixth_pass.rst
+E6     712010a     amu_slice       ECO, GDS         -9.7      -0.07      +9.6 / -0.9    -         0       11,315 core     sixth_pass.rst
+W9     712010a     amu_slice       whole sign-off   -17.3     -0.02      -0.2 FF        -         0       11,315 core     sixth_pass.rst
+P17    d3a0237     amu             placement        -83.9     -3.14      -              -         -       107,495 die     sixth_pass.rst
+P18    bf76eeb     amu_exchange    placement        -32.6     -2.63      -              -         -       31,899 core     sixth_pass.rst
+C14    1a246c6     amu_exchange    clock tree       -65.4     -4.28      -1.6 / -10.0   -         -       31,899 core     sixth_pass.rst
+P19    449cd93     amu_slice       placement        -21.7     -0.05      -              -         -       11,315 core     sixth_pass.rst
+C15    1a246c6     amu_slice       clock tree       -35.8     -2.17      +0.3 / -4.5    -         -       11,315 core     sixth_pass.rst
+R21    1a246c6     amu_slice       global route     -24.7     -1.07      -11.7 / -35.5  0         -       11,315 core     sixth_pass.rst
+D5     1a246c6     amu_slice       detail route     -         -          -              -         0       11,315 core     sixth_pass.rst
+E7     1a246c6     amu_slice       ECO, GDS         -22.3     -0.74      +4.8 / -9.6    -         0       11,315 core     sixth_pass.rst
+W10    1a246c6     amu_slice       whole sign-off   -40.5     -1.61      -8.0 FF        -         0       11,315 core     sixth_pass.rst
+R22    1a246c6     amu_exchange    global route     -77.8     -3.51      0.0 / -12.9    0         -       31,899 core     sixth_pass.rst
+D6     1a246c6     amu_exchange    detail route     -         -          -              -         0       31,899 core     sixth_pass.rst
+P20    1854eb7     amu_slice       placement        -21.7     -          -              -         -       11,315 core     seventh_pass.rst
+C16    1854eb7     amu_slice       clock tree       -16.6     -0.16      -3.4 / -10.2   -         -       11,315 core     seventh_pass.rst
+R23    1854eb7     amu_slice       global route     -30.3     -0.51      +1.3 / -5.8    0         -       11,315 core     seventh_pass.rst
+D7     1854eb7     amu_slice       detail route     -         -          -              -         0       11,315 core     seventh_pass.rst
+E8     1854eb7     amu_slice       ECO, GDS         -29.2     -0.82      +11.7 / -3.3   -         0       11,315 core     seventh_pass.rst
+W11    1854eb7     amu_slice       whole sign-off   -30.5     -0.06      -3.3 FF        -         0       11,315 core     seventh_pass.rst
+P21    1854eb7     amu_exchange    placement        -32.6     -          -              -         -       31,899 core     seventh_pass.rst
+C17    1854eb7     amu_exchange    clock tree       -67.2     -4.22      -1.6 / -7.9    -         -       31,899 core     seventh_pass.rst
+R24    1854eb7     amu_exchange    global route     -89.0     -8.11      -31.7 / -50.4  0         -       31,899 core     seventh_pass.rst
+P22    9f4f9f5     amu_slice       placement        -21.7     -0.05      -              -         -       11,315 core     eighth_pass.rst
+C18    9f4f9f5     amu_slice       clock tree       +4.0      0          -15.7 / -16.8  -         -       11,315 core     eighth_pass.rst
+R25    9f4f9f5     amu_slice       global route     -22.1     -0.32      -16.4 / -19.3  0         -       11,315 core     eighth_pass.rst
+D8     9f4f9f5     amu_slice       detailed route   -         -          -              -         0       11,315 core     eighth_pass.rst
+E9     9f4f9f5     amu_slice       ECO, GDS         -17.4     -0.27      +15.2 / +4.2   -         0       11,315 core     eighth_pass.rst
+W12    9f4f9f5     amu_slice       whole sign-off   -38.1     -0.07      +4.8           -         0       11,315 core     eighth_pass.rst
+C20    80219ec     amu_slice       clock tree       -27.8     -0.73      -3.4 / -9.8    -         -       11,315 core     eighth_pass.rst
+P23    e2e41c3     amu_exchange    placement        -32.6     -2.63      -              -         -       31,899 core     eighth_pass.rst
+C19    e2e41c3     amu_exchange    clock tree       -65.0     -3.91      -1.6 / -8.0    -         -       31,899 core     eighth_pass.rst
+R26    e2e41c3     amu_exchange    global route     -101.3    -7.63      +0.9 / -9.7    0         -       31,899 core     eighth_pass.rst
+D9     e2e41c3     amu_exchange    detailed route   -         -          -              -         0       31,899 core     eighth_pass.rst
+E10    e2e41c3     amu_exchange    ECO, GDS         -220.0    -28.53     -79.3 / -79.9  -         0       31,899 core     eighth_pass.rst
+W13    e2e41c3     amu_exchange    whole sign-off   -220.0    -13.06     -79.3          -         0       31,899 core     eighth_pass.rst
+C21    a9d6e45     amu_exchange    clock tree       -73.2     -1.90      -0.2 / -8.8    -         -       31,899 core     eighth_pass.rst
+R27    a9d6e45     amu_exchange    global route     -110.7    -3.40      -4.2 / -12.9   0         -       31,899 core     eighth_pass.rst
+E11    a9d6e45     amu_exchange    ECO              -290.9    -43.81     -75.3 / -86.5  -         0       31,899 core     eighth_pass.rst
+X1     f9570d8     amu_slice       ECO, stopped     -         -          -              -         -       11,315 core     ninth_pass.rst
+X2     f9570d8     amu_slice       ECO, stopped     -         -          -              -         4,289   11,315 core     ninth_pass.rst
+P24    dfd853f     amu_slice       placement        +11.7     0          -              -         -       11,315 core     ninth_pass.rst
+C22    dfd853f     amu_slice       clock tree       +1.8      0          +2.4 / -6.5    -         -       11,315 core     ninth_pass.rst
+R28    dfd853f     amu_slice       global route     -68.0     -0.24      -33.3 / -46.3  0         -       11,315 core     ninth_pass.rst
+D10    dfd853f     amu_slice       detailed route   -69.7     -          -32.0 / -43.8  -         0       11,315 core     ninth_pass.rst
+E12    f9570d8     amu_slice       ECO, stopped     -         -          -              -         974     11,315 core     ninth_pass.rst
+P25    dfd853f     amu_exchange    placement        -51.8     -0.09      -              -         -       31,899 core     ninth_pass.rst
+C23    dfd853f     amu_exchange    clock tree       +1.1      0          +5.8 / -6.9    -         -       31,899 core     ninth_pass.rst
+R29    dfd853f     amu_exchange    global route     -29.0     -0.05      +10.1 / +0.2   0         -       31,899 core     ninth_pass.rst
+D11    dfd853f     amu_exchange    detailed route   -59.3     -          -0.6 / -13.6   -         0       31,899 core     ninth_pass.rst
+E13    f9570d8     amu_exchange    ECO, stopped     -         -          -              -         25,433  31,899 core     ninth_pass.rst
+E14    659870a     amu_exchange    ECO, stopped     -         -          -              -         19,320  31,899 core     ninth_pass.rst
+E15    b202811     amu_exchange    ECO, stopped     -         -          -              149       -       31,899 core     ninth_pass.rst
+E16    173aeb3     amu_slice       ECO, stopped     -         -          -              -         -       11,315 core     ninth_pass.rst
+E17    3675073     amu_slice       ECO, GDS         -38.4     -0.14      +25.7 / +0.1   -         30      11,315 core     ninth_pass.rst
+W14    3675073     amu_slice       whole sign-off   -103.0    -1.73      +3.4           -         36      11,315 core     ninth_pass.rst
+E18    3675073     amu_exchange    ECO, GDS         -93.3     -0.81      +1.8 / -13.4   190       0       31,899 core     ninth_pass.rst
+W15    3675073     amu_exchange    whole sign-off   -93.3     -0.78      -21.6          -         0       31,899 core     ninth_pass.rst
+X3     7817dda     amu_slice       ECO, round 2     -2.4      -0.005     +22.0 / +3.4   -         23      11,315 core     tenth_pass.rst
+P26    03cd513     amu             placement        +6.7      0.0        -              -         -       107,495 die     tenth_pass.rst
+C24    03cd513     amu             clock tree       +6.7      0.0        +11.1 / -0.9   -         -       107,495 die     tenth_pass.rst
+T9     03cd513     amu             clock trunk      -3.5      -0.004     -7.0 / -35.7   -         -       107,495 die     tenth_pass.rst
+R30    03cd513     amu             global route     -81.6     -1.18      -8.5 / -51.7   0         -       107,495 die     tenth_pass.rst
+D12    03cd513     amu             detailed route   -         -          -              -         0       107,495 die     tenth_pass.rst
+E19    03cd513     amu             ECO, GDS         -140.9    -1.83      -10.6 / -51.8  -         0       107,495 die     tenth_pass.rst
+B4     21fd1c5     amu_b           ECO B, GDS       -140.9    -1.86      -10.6 / -51.8  -         0       107,495 die     tenth_pass.rst
+W16    21fd1c5     amu             sign-off, part   -         -          -              -         -       107,495 die     tenth_pass.rst
+W17    21fd1c5     amu_b           sign-off, part   -140.9    -1.87      -37.4          -         0       107,495 die     tenth_pass.rst
+P27    8ac0cc9     amu_exchange    placement        -14.2     -0.02      -              -         -       31,899 core     tenth_pass.rst
+C25    8ac0cc9     amu_exchange    clock tree       -10.8     -0.05      +6.8 / -7.8    -         -       31,899 core     tenth_pass.rst
+R31    8ac0cc9     amu_exchange    global route     -11.9     -0.04      +1.8 / -3.7    0         -       31,899 core     tenth_pass.rst
+D13    8ac0cc9     amu_exchange    detailed route   -42.0     -0.34      -10.4 / -20.4  -         0       31,899 core     tenth_pass.rst
+E20    7817dda     amu_exchange    ECO, round 1     -54.8     -0.32      +3.6 / -14.8   -         0       31,899 core     tenth_pass.rst
+E21    6313baf     amu_exchange    ECO, round 2     -27.2     -0.08      +15.9 / -0.1   -         0       31,899 core     tenth_pass.rst
+W19    6313baf     amu_exchange    whole sign-off   -24.8     -0.31      +2.1           -         0       31,899 core     tenth_pass.rst
+P28    4ad7915     amu_slice       placement        +9.6      0.0        -              -         -       11,315 core     tenth_pass.rst
+C26    4ad7915     amu_slice       clock tree       +2.2      0.0        +10.4 / -18.4  -         -       11,315 core     tenth_pass.rst
+R32    4ad7915     amu_slice       global route     -65.6     -1.04      -24.0 / -40.4  0         -       11,315 core     tenth_pass.rst
+D14    4ad7915     amu_slice       detailed route   -79.3     -1.49      -9.2 / -30.8   -         2       11,315 core     tenth_pass.rst
+E22    7817dda     amu_slice       ECO, round 1     -24.6     -0.38      +23.7 / +1.1   -         5       11,315 core     tenth_pass.rst
+E23    6313baf     amu_slice       ECO, round 2     -52.2     -0.09      +20.6 / +6.3   -         9       11,315 core     tenth_pass.rst
+W18    6313baf     amu_slice       whole sign-off   -52.2     -0.08      -0.6           -         9       11,315 core     tenth_pass.rst
+=====  ==========  ==============  ===============  ========  =========  =============  ========  ======  ==============  ======================
 
 C1 and the placements of P6 are the clock-tree and placement stages of the
 same runs that reached R2. W1 is the whole ``signoff run`` at each level,
@@ -265,3 +289,13 @@ global route's, left to the detailed router. W14 ran in the project's
 checkout with ``--record``; its DRC column is sign-off's router check
 (36 shorts on M4). W15 is E18's whole sign-off, also with ``--record``.
 
+X3 is the ECO stage's second round on E17's routed database, outside make
+at 4 threads. P26 to E19 are the top built by make at 03cd513 on E17's and
+E18's views; B4 is revision B's two scripts and finishing on E19, run by
+hand with the make targets' commands. W16 named the power, IR, clock,
+constraint and LVS checks only, and W17 the frozen, layout and timing
+checks, so their columns are left to the record. P27 to W19 are the
+exchange and P28 to W18 the slice, each built by make in a worktree of its
+own; the commit column names the last change that its stage read. W18 and
+W19 are whole runs with ``--record``; their DRC column is sign-off's router
+check.

@@ -22,32 +22,32 @@ amu_exchange,bench_arrival_rate,4
 amu_exchange,bench_list_latency,614
 amu_exchange,bench_read_latency,4
 amu_exchange,bench_scan_cycles,256
-amu_exchange,cell_area_um2,9550
+amu_exchange,cell_area_um2,9586.93
 amu_exchange,core_area_um2,31898.7
 amu_exchange,die_area_um2,32845.8
 amu_exchange,excepted_endpoints,28
 amu_exchange,exceptions,6
-amu_exchange,hold_slack_ns,-0.02158
+amu_exchange,hold_slack_ns,0.002139
 amu_exchange,period_ns,1
-amu_exchange,power_mw,53.6277
-amu_exchange,setup_slack_ns,-0.093322
-amu_exchange,synth_cells,40606
-amu_exchange,timed_endpoints,62626
-amu_exchange,wire_length_um,855082
+amu_exchange,power_mw,53.8827
+amu_exchange,setup_slack_ns,-0.024842
+amu_exchange,synth_cells,40603
+amu_exchange,timed_endpoints,62674
+amu_exchange,wire_length_um,849250
 amu_slice,bench_arrival_latency,5
 amu_slice,bench_arrival_rate,4
 amu_slice,bench_list_latency,614
 amu_slice,bench_read_latency,4
 amu_slice,bench_scan_cycles,256
-amu_slice,cell_area_um2,4383.07
+amu_slice,cell_area_um2,4362.38
 amu_slice,core_area_um2,11315
 amu_slice,die_area_um2,11783.4
 amu_slice,excepted_endpoints,12
 amu_slice,exceptions,6
-amu_slice,hold_slack_ns,0.003359
+amu_slice,hold_slack_ns,-0.000562
 amu_slice,period_ns,1
-amu_slice,power_mw,28.3104
-amu_slice,setup_slack_ns,-0.103029
-amu_slice,synth_cells,22206
+amu_slice,power_mw,28.2181
+amu_slice,setup_slack_ns,-0.052219
+amu_slice,synth_cells,22475
 amu_slice,timed_endpoints,25340
-amu_slice,wire_length_um,259320
+amu_slice,wire_length_um,259233
