@@ -470,7 +470,10 @@ Total, the specification's limit                   590 ps           100 ps
 The port registers in each partition stay within 30 ps of the mean clock
 arrival, because the port budgets count from that mean. The split rests on
 estimates of a 340 um trunk on M7 and a tree of about 5,000 flip-flops per
-slice.
+slice. The trunk uses the same LVT buffers as the partitions' trees, so that
+its balance at SS also holds at FF: an SLVT trunk keeps more of its SS delay
+at FF than the trees do, and put the exchange 45 ps behind the top's
+registers there (tenth pass).
 
 Port budgets
 ------------

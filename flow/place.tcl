@@ -24,7 +24,13 @@ repair_timing -setup -setup_margin 0 -repair_tns $setup_repair_tns -max_utilizat
 functional_mode 0
 
 # hold repair, FF and SS
-repair_timing -hold -hold_margin 10 -max_utilization $max_utilization
+# A level may leave hold to its tree stage (place_hold_repair 0, the top).
+if { ![info exists place_hold_repair] } {
+  set place_hold_repair 1
+}
+if { $place_hold_repair } {
+  repair_timing -hold -hold_margin 10 -max_utilization $max_utilization
+}
 
 # legalization
 detailed_placement

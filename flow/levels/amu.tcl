@@ -14,6 +14,12 @@ set place_options {}
 # before its own cells grow.
 set max_utilization 95
 set setup_repair_tns 0
+# Hold waits for the trunk. The placement stage times with ideal clocks, and
+# under them the partitions' fast views can put an output before the clock
+# edge: the exchange's arr2_data[74] read -47.8 ps on E21's view against
+# +45.6 ps on E18's, and the placement's hold repair ran out of buffers on
+# 2,709 such endpoints (tenth pass).
+set place_hold_repair 0
 
 # The clock trunk to the partitions (flow/clock_split.tcl, clock_trunk.tcl)
 set trunk_clock clk_core
