@@ -126,8 +126,9 @@ the exchange (24 to 37), five for the top's core logic (38 to 42) and one for
 the register port (43). No chain mixes the two clock domains. In ``shift`` both
 clocks run at 100 MHz, ``scan_en`` and ``test_mode`` are 1, and both resets
 are held high. In ``func`` ``scan_en`` and ``test_mode`` are 0. The longest
-chain holds 993 flip-flops in the final layouts of the fifth pass, and it sets
-the shift time. The reset synchronizers are not scanned.
+chains are the top's five core chains, 1,135 or 1,136 flip-flops each since
+the steering's input stage, and they set the shift time. The reset
+synchronizers are not scanned.
 
 Power
 =====
