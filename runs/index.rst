@@ -62,7 +62,7 @@ R13    74f88da     amu_slice       global route     -28.9     -0.57      -9.7 / 
 C8     c17e5bb     amu_exchange    clock tree       -63.0     -11.28     -3.5 / -5.5    -         -       31,899 core     third_pass.rst
 D2     74f88da     amu_slice       detailed route   -         -          -              -         0       11,315 core     third_pass.rst
 E1     97506e3     amu_slice       hold ECO, GDS    -46.1     -1.60      +3.0 / -2.2    -         0       11,315 core     third_pass.rst
-W2     4581219     amu_slice       whole sign-off   -59.9     -3.40      -1.3 FF        -         13,590  11,315 core    third_pass.rst
+W2     4581219     amu_slice       whole sign-off   -59.9     -3.40      -1.3 FF        -         13,590  11,315 core     third_pass.rst
 R14    c17e5bb     amu_exchange    global route     -         -          -              145       -       31,899 core     third_pass.rst
 P11    c17e5bb     amu             placement        -130.1    -9.55      -              -         -       107,495 die     third_pass.rst
 C9     c17e5bb     amu             clock tree       -209.4    -11.32     +1.8 / -1.7    -         -       107,495 die     third_pass.rst
@@ -180,6 +180,10 @@ D14    4ad7915     amu_slice       detailed route   -79.3     -1.49      -9.2 / 
 E22    7817dda     amu_slice       ECO, round 1     -24.6     -0.38      +23.7 / +1.1   -         5       11,315 core     tenth_pass.rst
 E23    6313baf     amu_slice       ECO, round 2     -52.2     -0.09      +20.6 / +6.3   -         9       11,315 core     tenth_pass.rst
 W18    6313baf     amu_slice       whole sign-off   -52.2     -0.08      -0.6           -         9       11,315 core     tenth_pass.rst
+P29    73a1570     amu             placement        +4.5      0.0        -              -         -       107,495 die     tenth_pass.rst
+C27    73a1570     amu             clock tree       +1.2      0.0        +8.0 / -2.1    -         -       107,495 die     tenth_pass.rst
+T10    73a1570     amu             clock trunk      +0.9      0.0        +5.8 / -19.6   -         -       107,495 die     tenth_pass.rst
+R33    73a1570     amu             global route     -3,727    -479       +5.9 / -10.0   0         -       107,495 die     tenth_pass.rst
 =====  ==========  ==============  ===============  ========  =========  =============  ========  ======  ==============  ======================
 
 C1 and the placements of P6 are the clock-tree and placement stages of the
@@ -299,3 +303,6 @@ exchange and P28 to W18 the slice, each built by make in a worktree of its
 own; the commit column names the last change that its stage read. W18 and
 W19 are whole runs with ``--record``; their DRC column is sign-off's router
 check.
+P29 to R33 are the top on E21's and E23's views, by make with
+``FLOW_PARTITIONS=`` on the command line so that make did not walk the
+partitions' stages; R33 was stopped after its global route.

@@ -216,3 +216,46 @@ What was not run
   top's bench and mutants were not run again here.
 - W16 and W17 named only some checks; neither is a whole run.
 - No ECO round was run a third time.
+
+The top on the new partitions (P29 to R33)
+==========================================
+
+The top was then built on E21's and E23's views with the LVT trunk and a
+buffer at every port, by make at 73a1570 with ``FLOW_PARTITIONS=`` on the
+command line, so that make read the partitions' views without walking
+their stages again (``place.tcl`` had changed in a branch that only the top
+takes). Three tries stopped before placement ended, each on its own cause:
+
+- the scan stitch took every chain for the top's own, since a scan_in
+  port's net now ended on its buffer (chains are now found through
+  buffers, c71141d and its parent);
+- the stitch could not take the tie off an untouchable scan_out net
+  (ODB-0372; freed after buffer_ports);
+- the placement stage's hold repair ran out of buffers (RSZ-0060) on 2,709
+  endpoints behind the exchange's outputs. Under the placement's ideal
+  clocks, E21's fast view put ``arr2_data[74]`` at -47.8 ps, where E18's
+  read +45.6 ps on the same top netlist. The top now leaves hold to its
+  tree and trunk stages (73a1570).
+
+The fourth try::
+
+  P29  placement      +4.5 ps
+  C27  tree           +1.2 ps, hold +8.0 / -2.1 ps
+  T10  trunk          +0.9 ps, hold +5.8 / -19.6 ps (T9: -3.5 ps, hold -7.0 / -35.7 ps)
+  R33  global route   before repair -108.0 ps, TNS -3.82 ns, hold -44.8 / -40.8 ps;
+                      after it -3,727 ps, TNS -479 ns, hold +5.9 / -10.0 ps, no overflow
+
+The LVT trunk balanced every partition and the top's registers to 768 to
+780 ps at SS (T9: 711 to 731 ps with SLVT), and it took the trunk's hold at
+FF from -35.7 ps to -19.6 ps. The global route's repair then put 1,676
+hold buffers on the top's nets, most of them on the torus inputs in the
+4.32 um strip between the exchange and the east edge, where the port
+buffers of 3,096 torus pins already stand. Rerouted, the nets of that strip
+went round the exchange: the reset net to the torus reset gates ran down
+the strip on M2 and M3, west along y = 59 um to the exchange's west edge
+and back, 185 fF and 3.8 ns behind one BUFx16f. The run was stopped there.
+With the port buffers alone the global route read -108.0 ps before its
+repair, near R30's -81.6 ps, but the hold buffers that the top's edge
+paths need at FF do not fit beside them. Those belong inside the partitions:
+their input pins need a minimum delay that they repair against, the
+closure's item 5, and the top's east strip must not take them.

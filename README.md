@@ -102,12 +102,17 @@ Open:
   new clock slew misses into both partitions; it should keep their wires
   as the first round does. Its repair's wire-length bound (160 um) leaves
   the exchange's 100 um packing nets unsplit.
-- Top: built only on E17's and E18's views so far (E19). On that layout
+- Top: its only finished layout is on E17's and E18's views (E19). On it
   setup misses by 140.9 ps (the steering's stage registers into the
   arr_data registers, with 92 ps of clock skew against the path) and
-  hold by 37.4 ps at FF on the torus inputs. The LVT trunk (2160867) and
-  a buffer at every port (90914af, d947cbb, then the scan fixes) answer
-  the hold miss and sign-off's 4,893 bare ports; they are not yet built.
+  hold by 37.4 ps at FF on the torus inputs (W17). The build on E21's and
+  E23's views with the LVT trunk and a buffer at every port (P29 to R33)
+  took the trunk's hold at FF from -35.7 to -19.6 ps, and then its global
+  route's hold repair put 1,676 buffers into the 4.32 um strip between the
+  exchange and the east edge, whose nets then went round the exchange
+  (-3,727 ps); it was stopped there. The edge hold belongs inside the
+  partitions, as a minimum delay on their input pins that they repair
+  against, which is not built yet.
 - Flat (F1, fifth pass, not run again): insertion 779.5 ps and skew
   229.7 ps at SS against 590 and 100; the trunk alone now takes slice 3's
   partition pin to about 320 ps at SS.
@@ -128,8 +133,9 @@ Open:
   exchange's head requests are proved equal to the old arbiters by yosys
   at all but the 24 grant points, which rest on the bench; the slice's idle
   change is proved at every point.
-- Revision B: signed off only in part (W17, on E19); `make handoff` is
-  written but has not built both revisions' views yet.
+- Revision B: signed off only in part (W17, on E19), and not built again on
+  the new partitions; `make handoff` is written but has not built both
+  revisions' views yet.
 
 ## Building and testing
 
