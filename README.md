@@ -134,8 +134,11 @@ Open:
   at all but the 24 grant points, which rest on the bench; the slice's idle
   change is proved at every point.
 - Revision B: signed off only in part (W17, on E19), and not built again on
-  the new partitions; `make handoff` is written but has not built both
-  revisions' views yet.
+  the new partitions. `scripts/handoff.sh`, the body of `make handoff`,
+  wrote both revisions' views (39 files each, revision B's pin file with
+  channel 3's 430 pins on the north edge) from E17, E18, E19 and B4 at
+  fe2a2f4; `make handoff` itself, which first builds every level, was not
+  run.
 
 ## Building and testing
 
@@ -164,7 +167,7 @@ Icarus Verilog, and the stream-out needs KLayout's Python module
 | `LEVEL=... openroad -no_init -exit scripts/cell_growth.tcl` | the standard cells that the flow added to the scan netlist, by kind, with the hold buffers by what they end on |
 
 A clean `.ci/run` (which installs make and runs `make ci`) passed all nine of its steps on this project's 15-core machine at commit
-2070d94, with an empty HOME, in 9 minutes. `build/` holds every product and
+fe2a2f4, with an empty HOME, in 9 minutes. `build/` holds every product and
 is not committed. The runs that decided
 something are recorded in [runs/](runs/index.rst).
 
