@@ -208,6 +208,18 @@ BUFx4 into five OA222 inputs, 651 ps at the far pin) that neither round's
 repair split: ``-max_wire_length 160`` does not reach them, and a bound
 near 60 um would.
 
+Hand-off views
+==============
+
+``scripts/handoff.sh`` (the body of ``make handoff``) ran at fe2a2f4 on the
+E17, E18, E19 and B4 layouts, at 2 threads, and wrote 39 files for each
+revision: GDS, netlist, LEF and Liberty at SS, TT and FF, SPEF, SDC of each
+mode and pin order for every level, and each view's mean clock arrival.
+Revision B's pin file has channel 3's 430 pins on the north edge, from
+``sc3_rsp_valid`` on M5 at x = 5.484 um, and revision A's none. The SDC
+step checks that every port delay names its reference register; with the
+clock tree left ideal it stopped on the first one, as it should.
+
 What was not run
 ================
 
