@@ -63,7 +63,7 @@ gives the commit of each run.
 | Cell lists after the last arrival | at most 700 cycles | 614 | W18 |
 | Placed cells | about 115,000 (158,000 in the corrected plan) | 190,686 (slice 26,403 x 4, exchange 59,161, top 25,913 on E19) | W18, W19, E19 |
 | SRAM macros | 24 | 24 | S1 |
-| Scan chains, one clock each | | 44 chains; the top's five core chains hold 1,135 to 1,136 flip-flops each on the new top placement, over the stitch's warning at 1,000 | E4, tenth pass |
+| Scan chains, one clock each | | 44 chains; the top's five core chains hold 1,135 to 1,136 flip-flops each on the new top placement, over the stitch's warning at 1,000 | E4, P29 |
 | No control output unknown after reset (four-state) | | none of 22 in 636 cycles, on the RTL of b0b9641 (`make xcheck` at fd2a64d) | - |
 | Mutants caught (sign-off tool) | 26 of 30, 14 of 20 in control | slice 29 of 30 and 18 of 20, exchange 30 of 30 and 20 of 20 (W18, W19); top 28 of 30, 20 of 20 (CI at 100bf89), its two survivors with written reasons | W18, W19, CI |
 | Coverage of lines and branches | 90% | passed on both partitions (W18, W19); top 100% of lines, 99.8% of branches (B3) | W18, W19, B3 |
