@@ -54,6 +54,112 @@ estimate_parasitics -placement
 read_spef $level_dir/${stage}_before.spef
 report_stage ${stage}_before_repair
 
+# Clock leaf nets that are slow at their far pins (a third round names the
+# limit, ECO_CLOCK_SLEW, in ps at SS). After the detailed route, the
+# exchange's port-register leaves reached 150 to 166 ps of slew at TT at
+# their far pins, against 60: their sinks span up to 40 x 90 um, and the
+# BUFx12 that drives them had 15 to 23 ps at its output. The slice's worst
+# (164 ps at TT) had its nine sinks within 22 x 10 um, and its wire ran
+# 35 um south and back on M2 and M3 (the E23 layout). A net whose sinks
+# spread over more than ECO_CLOCK_SPAN um is split in two by location and
+# the far group gets a buffer of the tree's own kind at its centre; every
+# other slow net loses its wires and is routed again along new guides.
+proc clock_sink_pins { net } {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [[$iterm getMTerm] getIoType] == "INPUT" } {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+proc iterm_pin { iterm } {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc slow_clock_nets { limit_ps } {
+  set slow {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] != "CLOCK" || [$net isSpecial] } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      continue
+    }
+    set worst 0
+    foreach iterm [clock_sink_pins $net] {
+      set slew [expr { [get_property [iterm_pin $iterm] slew_max] }]
+      set worst [expr { max($worst, $slew) }]
+    }
+    if { $worst > $limit_ps } {
+      lappend slow [list $net $worst]
+    }
+  }
+  return $slow
+}
+# two groups of sinks by location, seeded with the two sinks farthest apart
+proc split_by_location { iterms } {
+  set points {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list $iterm $x $y]
+  }
+  set far 0
+  set seeds [list [lindex $points 0] [lindex $points 1]]
+  foreach a $points {
+    foreach b $points {
+      set d [expr { abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2]) }]
+      if { $d > $far } {
+        set far $d
+        set seeds [list $a $b]
+      }
+    }
+  }
+  set centres {}
+  foreach seed $seeds {
+    lappend centres [lrange $seed 1 2]
+  }
+  for { set pass 0 } { $pass < 6 } { incr pass } {
+    set groups [list {} {}]
+    foreach point $points {
+      lassign $point iterm x y
+      set best 0
+      set best_d ""
+      foreach centre $centres index {0 1} {
+        set d [expr { abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]) }]
+        if { $best_d == "" || $d < $best_d } {
+          set best_d $d
+          set best $index
+        }
+      }
+      lset groups $best [concat [lindex $groups $best] [list $point]]
+    }
+    set centres {}
+    foreach group $groups {
+      set sx 0
+      set sy 0
+      foreach point $group {
+        set sx [expr { $sx + [lindex $point 1] }]
+        set sy [expr { $sy + [lindex $point 2] }]
+      }
+      set n [expr { max(1, [llength $group]) }]
+      lappend centres [list [expr { $sx / $n }] [expr { $sy / $n }]]
+    }
+  }
+  return [list $groups $centres]
+}
+proc span_um { iterms } {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [expr { ([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / 1000.0 }]
+}
 # Each net's pins and where their cells stand, to find what the repair and
 # the legalizer change.
 proc net_signatures {} {
@@ -168,6 +274,12 @@ set reroute $::env(ECO_REROUTE)
 if { $reroute ni {changed incremental fresh} } {
   error "ECO_REROUTE must be changed, incremental or fresh, not $reroute"
 }
+# insert_buffer legalizes through the detailed placer, which must have run
+# once in the session; on the routed database it moves no cell, and one
+# that it did move would count as changed below.
+if { [info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) != "" } {
+  detailed_placement
+}
 set before [net_signatures]
 set cells_before {}
 foreach inst [$block getInsts] {
@@ -179,6 +291,52 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 if { $reroute in {changed incremental} } {
   global_route -start_incremental
+}
+
+set clock_reroute {}
+if { [info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) != "" } {
+  set span_limit $::env(ECO_CLOCK_SPAN)
+  set split 0
+  foreach entry [slow_clock_nets $::env(ECO_CLOCK_SLEW)] {
+    lassign $entry net worst
+    set sinks [clock_sink_pins $net]
+    set driver_inst [[$net getFirstOutput] getInst]
+    lassign [$driver_inst getLocation] dx dy
+    set span [span_um $sinks]
+    if { [llength $sinks] < 2 || $span <= $span_limit } {
+      puts [format "eco: clock net %s, %.1f ps at SS, sinks within %.1f um: routed again" [$net getName] $worst $span]
+      lappend clock_reroute $net
+      continue
+    }
+    lassign [split_by_location $sinks] groups centres
+    # the group farther from the driver gets the new buffer
+    set far_index 0
+    set far_d -1
+    foreach centre $centres index {0 1} {
+      set d [expr { abs([lindex $centre 0] - $dx) + abs([lindex $centre 1] - $dy) }]
+      if { $d > $far_d } {
+        set far_d $d
+        set far_index $index
+      }
+    }
+    set pins {}
+    foreach point [lindex $groups $far_index] {
+      lappend pins [iterm_pin [lindex $point 0]]
+    }
+    lassign [lindex $centres $far_index] cx cy
+    set buffer_name "clksplit_[incr split]"
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_full_name [get_nets [$net getName]]] \
+      -load_pins $pins -location [list [expr { $cx / 1000.0 }] [expr { $cy / 1000.0 }]] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net
+    puts [format "eco: clock net %s, %.1f ps at SS over %.1f um: %d of %d sinks behind %s" \
+      [$net getName] $worst $span [llength $pins] [llength $sinks] $buffer_name]
+  }
+  foreach net [$block getNets] {
+    if { [string match clksplit_* [$net getName]] } {
+      $net setSigType CLOCK
+    }
+  }
+  puts "eco: $split slow clock nets split, [llength $clock_reroute] routed again"
 }
 # Slew and capacitance first: the slice's first routed database left 90
 # pins over the 320 ps slew limit at SS in sign-off's extraction. Sign-off
@@ -198,7 +356,14 @@ if { [info exists ::env(ECO_MAX_FANOUT)] && $::env(ECO_MAX_FANOUT) != "" } {
 if { $max_fanout > 0 } {
   set_max_fanout $max_fanout [current_design]
 }
-repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 160
+# A third round bounds wire length harder (ECO_MAX_WIRE_LENGTH): the
+# exchange's 80 slow pins after its second round sat on vertical nets of
+# 90 to 110 um that the bound of 160 left whole (W19).
+set max_wire_length 160
+if { [info exists ::env(ECO_MAX_WIRE_LENGTH)] && $::env(ECO_MAX_WIRE_LENGTH) != "" } {
+  set max_wire_length $::env(ECO_MAX_WIRE_LENGTH)
+}
+repair_design -slew_margin 30 -cap_margin 20 -max_wire_length $max_wire_length
 
 # Setup, with a margin for sign-off's extraction and the new detailed
 # route. Sign-off read the slice's worst path 12.8 ps below this stage's
@@ -218,10 +383,34 @@ repair_timing -setup -setup_margin 30 -skip_buffer_removal -repair_tns 100 \
 set shift_hold_margin 8
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
 unset_dont_use $delay_cells
+# Edge hold (a third round names ECO_EDGE_INPUTS and ECO_EDGE_HOLD_MARGIN):
+# the partition inputs that the top feeds straight from its own input ports
+# are repaired against a minimum input delay below the constraints' 0 ps.
+# The top balances its trunk at SS, and at FF its partition pins came out
+# up to 41 ps late against the top's mean after its global route (R33);
+# the hold buffers that the top then needed, 1,676 of them, crowded the
+# 4.32 um strip between the exchange and the east edge, where the nets
+# went round the exchange. The delay belongs inside the partition, beside
+# its input registers. The minimum delays are set back to 0 after the
+# repair, as the constraints have them.
+set edge_inputs {}
+if { [info exists ::env(ECO_EDGE_INPUTS)] && $::env(ECO_EDGE_INPUTS) != "" } {
+  set edge_inputs [get_ports $::env(ECO_EDGE_INPUTS)]
+  set chosen [array get ::clock_arrival::chosen clk_core,*]
+  if { [llength $chosen] != 2 } {
+    error "eco: the constraints chose no single reference register for clk_core"
+  }
+  set edge_reference [list -clock clk_core -reference_pin [lindex $chosen 1]]
+  puts "eco: [llength $edge_inputs] edge inputs repaired against -$::env(ECO_EDGE_HOLD_MARGIN) ps"
+  set_input_delay {*}$edge_reference -min [expr { -$::env(ECO_EDGE_HOLD_MARGIN) }] $edge_inputs
+}
 functional_mode 1
 repair_timing -hold -hold_margin 5 -max_utilization $max_utilization -max_buffer_percent 40
 functional_mode 0
 repair_timing -hold -hold_margin $shift_hold_margin -max_utilization $max_utilization -max_buffer_percent 40
+if { [llength $edge_inputs] > 0 } {
+  set_input_delay {*}$edge_reference -min 0 $edge_inputs
+}
 # The resizer leaves a few shift paths in each round (RSZ-0066), where the
 # flip-flop that drives a scan input also drives functional logic. Those
 # scan inputs get delay cells of their own, one a round: shift mode alone
@@ -307,7 +496,7 @@ proc destroy_signal_wires { { keep_clocks 0 } } {
 file delete $reports/congestion_${stage}.rpt
 if { $reroute == "changed" } {
   # the global router routes a net again only once it has lost its wires
-  foreach net [concat $changed $flagged] {
+  foreach net [concat $changed $flagged $clock_reroute] {
     if { ![$net isSpecial] && [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }

@@ -23,6 +23,17 @@ FLOW_THREADS_amu := 8
 ECO_MAX_FANOUT_amu_exchange := 0
 ECO_REROUTE_amu_exchange := fresh
 ECO_REROUTE_amu_slice := fresh
+# The partitions take a third ECO round on their second round's routes,
+# which routes again only the nets it changed (flow/eco.tcl): it splits or
+# reroutes slow clock leaves, bounds signal wires at 80 um, and repairs the
+# inputs that the top feeds from its own ports against a minimum delay
+# 40 ps under the constraints' 0 ps. The top ends with its second round.
+ECO_LAST_amu_slice := eco_round3
+ECO_LAST_amu_exchange := eco_round3
+ECO_LAST_amu := eco_round2
+ECO_ROUND3_COMMON := ECO_CLOCK_SLEW=70 ECO_CLOCK_SPAN=50 ECO_MAX_WIRE_LENGTH=80 ECO_EDGE_HOLD_MARGIN=40
+ECO_ROUND3_amu_slice := $(ECO_ROUND3_COMMON) ECO_EDGE_INPUTS="sc_req_valid sc_req_op* sc_req_addr* sc_req_data* sc_rsp_ready"
+ECO_ROUND3_amu_exchange := $(ECO_ROUND3_COMMON) ECO_EDGE_INPUTS="rx*_valid rx*_data* tx*_credit"
 CLOCK_PERIOD_PS ?= 1000
 
 RTL_FILES ?= rtl/amu_pkg.sv $(sort $(filter-out rtl/amu_pkg.sv,$(wildcard rtl/*.sv)))
@@ -128,10 +139,15 @@ build/$(1)/keys/eco_round2.key: build/$(1)/keys/eco.key FORCE
 build/$(1)/10_eco_round2.odb: build/$(1)/keys/eco_round2.key | build/$(1)/10_eco.odb
 	$$(call flow_run,eco_round2,$(1),build/$(1)/10_eco.odb,ECO_STAGE=eco_round2 ECO_PREVIOUS_DRC=build/$(1)/reports/eco_route_drc.rpt ECO_REROUTE=incremental ECO_MAX_FANOUT=$(ECO_MAX_FANOUT_$(1)) $$(call openroad_run,eco))
 
-build/$(1)/keys/finish.key: build/$(1)/keys/eco_round2.key FORCE
+build/$(1)/keys/eco_round3.key: build/$(1)/keys/eco_round2.key FORCE
+	$$(call flow_key,flow/eco.tcl flow/extract.tcl flow/route_check.tcl flow/repair.tcl flow/setup.tcl flow/levels/$(1).tcl $$(call flow_sdc,$(1)) $$<,changed$(ECO_MAX_FANOUT_$(1))$(ECO_ROUND3_$(1)))
+build/$(1)/10_eco_round3.odb: build/$(1)/keys/eco_round3.key | build/$(1)/10_eco_round2.odb
+	$$(call flow_run,eco_round3,$(1),build/$(1)/10_eco_round2.odb,ECO_STAGE=eco_round3 ECO_PREVIOUS_DRC=build/$(1)/reports/eco_round2_route_drc.rpt ECO_REROUTE=changed ECO_MAX_FANOUT=$(ECO_MAX_FANOUT_$(1)) $(ECO_ROUND3_$(1)) $$(call openroad_run,eco))
+
+build/$(1)/keys/finish.key: build/$(1)/keys/$(ECO_LAST_$(1)).key FORCE
 	$$(call flow_key,flow/finish.tcl flow/repair.tcl flow/setup.tcl $$(call flow_sdc,$(1)) $$<)
-build/$(1)/11_finish.txt: build/$(1)/keys/finish.key | build/$(1)/10_eco_round2.odb
-	$$(call flow_run,finish,$(1),build/$(1)/10_eco_round2.odb,$$(call openroad_run,finish))
+build/$(1)/11_finish.txt: build/$(1)/keys/finish.key | build/$(1)/10_$(ECO_LAST_$(1)).odb
+	$$(call flow_run,finish,$(1),build/$(1)/10_$(ECO_LAST_$(1)).odb,$$(call openroad_run,finish))
 
 build/$(1)/keys/gds.key: build/$(1)/keys/finish.key $$(GDS_KEYS_$(1)) FORCE
 	$$(call flow_key,flow/gds.py $$< $$(GDS_KEYS_$(1)))
@@ -149,7 +165,7 @@ build/$(1)/placed.png: build/$(1)/keys/picture.key | build/$(1)/7_place.odb
 	$$(call flow_run,picture,$(1),build/$(1)/7_place.odb,QT_QPA_PLATFORM=offscreen $$(call openroad_run,picture))
 
 .PHONY: synth-$(1) scan_swap-$(1) floorplan-$(1) pdn-$(1) global_place-$(1) scan_stitch-$(1) place-$(1) picture-$(1) \
-  cts-$(1) global_route-$(1) detail_route-$(1) eco-$(1) eco_round2-$(1) route-$(1) gds-$(1)
+  cts-$(1) global_route-$(1) detail_route-$(1) eco-$(1) eco_round2-$(1) eco_round3-$(1) route-$(1) gds-$(1)
 synth-$(1): build/$(1)/1_synth.v
 scan_swap-$(1): build/$(1)/2_scan_swap.odb
 floorplan-$(1): build/$(1)/3_floorplan.odb
@@ -163,6 +179,7 @@ global_route-$(1): build/$(1)/9_global_route.odb
 detail_route-$(1): build/$(1)/10_detail_route.odb
 eco-$(1): build/$(1)/10_eco.odb
 eco_round2-$(1): build/$(1)/10_eco_round2.odb
+eco_round3-$(1): build/$(1)/10_eco_round3.odb
 route-$(1): build/$(1)/11_finish.txt
 gds-$(1): build/$(1)/final.gds build/$(1)/routed.png
 
