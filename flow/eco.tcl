@@ -503,7 +503,7 @@ if { $reroute == "changed" } {
   }
   global_route -end_incremental -congestion_report_file $reports/congestion_${stage}.rpt -allow_congestion
 } elseif { $reroute == "incremental" } {
-  foreach net $flagged {
+  foreach net [concat $flagged $clock_reroute] {
     if { [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }

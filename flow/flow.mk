@@ -23,11 +23,15 @@ FLOW_THREADS_amu := 8
 ECO_MAX_FANOUT_amu_exchange := 0
 ECO_REROUTE_amu_exchange := fresh
 ECO_REROUTE_amu_slice := fresh
-# The partitions take a third ECO round on their second round's routes,
-# which routes again only the nets it changed (flow/eco.tcl): it splits or
-# reroutes slow clock leaves, bounds signal wires at 80 um, and repairs the
-# inputs that the top feeds from its own ports against a minimum delay
-# 40 ps under the constraints' 0 ps. The top ends with its second round.
+# The partitions take a third ECO round on their second round's routes
+# (flow/eco.tcl): it splits or reroutes slow clock leaves, bounds signal
+# wires at 80 um, and repairs the inputs that the top feeds from its own
+# ports against a minimum delay 40 ps under the constraints' 0 ps. It
+# routes along the kept guides, as the second round does: routing only
+# the changed nets left the slice at 422 violations in its 19th iteration
+# (373 shorts on M4), and the exchange's route stopped twice on pins
+# without access (DRT-1231) and stood at 14,660 violations in its second
+# iteration (X5, X6). The top ends with its second round.
 ECO_LAST_amu_slice := eco_round3
 ECO_LAST_amu_exchange := eco_round3
 ECO_LAST_amu := eco_round2
@@ -140,9 +144,9 @@ build/$(1)/10_eco_round2.odb: build/$(1)/keys/eco_round2.key | build/$(1)/10_eco
 	$$(call flow_run,eco_round2,$(1),build/$(1)/10_eco.odb,ECO_STAGE=eco_round2 ECO_PREVIOUS_DRC=build/$(1)/reports/eco_route_drc.rpt ECO_REROUTE=incremental ECO_MAX_FANOUT=$(ECO_MAX_FANOUT_$(1)) $$(call openroad_run,eco))
 
 build/$(1)/keys/eco_round3.key: build/$(1)/keys/eco_round2.key FORCE
-	$$(call flow_key,flow/eco.tcl flow/extract.tcl flow/route_check.tcl flow/repair.tcl flow/setup.tcl flow/levels/$(1).tcl $$(call flow_sdc,$(1)) $$<,changed$(ECO_MAX_FANOUT_$(1))$(ECO_ROUND3_$(1)))
+	$$(call flow_key,flow/eco.tcl flow/extract.tcl flow/route_check.tcl flow/repair.tcl flow/setup.tcl flow/levels/$(1).tcl $$(call flow_sdc,$(1)) $$<,incremental$(ECO_MAX_FANOUT_$(1))$(ECO_ROUND3_$(1)))
 build/$(1)/10_eco_round3.odb: build/$(1)/keys/eco_round3.key | build/$(1)/10_eco_round2.odb
-	$$(call flow_run,eco_round3,$(1),build/$(1)/10_eco_round2.odb,ECO_STAGE=eco_round3 ECO_PREVIOUS_DRC=build/$(1)/reports/eco_round2_route_drc.rpt ECO_REROUTE=changed ECO_MAX_FANOUT=$(ECO_MAX_FANOUT_$(1)) $(ECO_ROUND3_$(1)) $$(call openroad_run,eco))
+	$$(call flow_run,eco_round3,$(1),build/$(1)/10_eco_round2.odb,ECO_STAGE=eco_round3 ECO_PREVIOUS_DRC=build/$(1)/reports/eco_round2_route_drc.rpt ECO_REROUTE=incremental ECO_MAX_FANOUT=$(ECO_MAX_FANOUT_$(1)) $(ECO_ROUND3_$(1)) $$(call openroad_run,eco))
 
 build/$(1)/keys/finish.key: build/$(1)/keys/$(ECO_LAST_$(1)).key FORCE
 	$$(call flow_key,flow/finish.tcl flow/repair.tcl flow/setup.tcl $$(call flow_sdc,$(1)) $$<)
