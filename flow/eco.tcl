@@ -208,8 +208,8 @@ proc changed_cells {} {
 # scan-enable pin without an access point, and the router stopped
 # (DRT-1231, eighth pass).
 proc hold_unchanged_cells {} {
-  global reroute cells_before
-  if { $reroute != "changed" } {
+  global lock_unchanged cells_before
+  if { !$lock_unchanged } {
     return
   }
   set changed [changed_cells]
@@ -235,8 +235,8 @@ proc hold_unchanged_cells {} {
 }
 
 proc release_unchanged_cells {} {
-  global reroute cells_before
-  if { $reroute != "changed" } {
+  global lock_unchanged cells_before
+  if { !$lock_unchanged } {
     return
   }
   set moved 0
@@ -273,6 +273,16 @@ proc release_unchanged_cells {} {
 set reroute $::env(ECO_REROUTE)
 if { $reroute ni {changed incremental fresh} } {
   error "ECO_REROUTE must be changed, incremental or fresh, not $reroute"
+}
+# The changed mode always locks the unchanged cells through legalization;
+# a round in another mode does so with ECO_LOCK_UNCHANGED=1. Left free, the
+# legalizer moved enough cells round the exchange's third-round repair
+# (2,623 new and resized cells) that 15,898 nets changed, against 5,315
+# with them locked, and its route along the guides stood at 43,338
+# violations after three iterations of 9 minutes each (X7).
+set lock_unchanged [expr { $reroute == "changed" }]
+if { [info exists ::env(ECO_LOCK_UNCHANGED)] && $::env(ECO_LOCK_UNCHANGED) == 1 } {
+  set lock_unchanged 1
 }
 # insert_buffer legalizes through the detailed placer, which must have run
 # once in the session; on the routed database it moves no cell, and one

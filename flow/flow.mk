@@ -31,13 +31,14 @@ ECO_REROUTE_amu_slice := fresh
 # the changed nets left the slice at 422 violations in its 19th iteration
 # (373 shorts on M4), and the exchange's route stopped twice on pins
 # without access (DRT-1231) and stood at 14,660 violations in its second
-# iteration (X5, X6). The top ends with its second round.
+# iteration (X5, X6). The exchange's round keeps its unchanged cells
+# where they stand (X7, flow/eco.tcl). The top ends with its second round.
 ECO_LAST_amu_slice := eco_round3
 ECO_LAST_amu_exchange := eco_round3
 ECO_LAST_amu := eco_round2
 ECO_ROUND3_COMMON := ECO_CLOCK_SLEW=70 ECO_CLOCK_SPAN=50 ECO_MAX_WIRE_LENGTH=80 ECO_EDGE_HOLD_MARGIN=40
 ECO_ROUND3_amu_slice := $(ECO_ROUND3_COMMON) ECO_EDGE_INPUTS="sc_req_valid sc_req_op* sc_req_addr* sc_req_data* sc_rsp_ready"
-ECO_ROUND3_amu_exchange := $(ECO_ROUND3_COMMON) ECO_EDGE_INPUTS="rx*_valid rx*_data* tx*_credit"
+ECO_ROUND3_amu_exchange := $(ECO_ROUND3_COMMON) ECO_LOCK_UNCHANGED=1 ECO_EDGE_INPUTS="rx*_valid rx*_data* tx*_credit"
 CLOCK_PERIOD_PS ?= 1000
 
 RTL_FILES ?= rtl/amu_pkg.sv $(sort $(filter-out rtl/amu_pkg.sv,$(wildcard rtl/*.sv)))
