@@ -1,0 +1,98 @@
+==========================================================
+Eleventh pass: a third ECO round on the partitions
+==========================================================
+
+This pass found where the partitions' clock slew misses come from, moved
+the hold at the hierarchy's edges into the partitions, and added a third
+ECO round that does both and splits long signal wires. Figures are at SS
+with the 5% derates and 30 ps setup uncertainty, hold at SS and FF, from
+each stage's own report unless a sign-off run is named. Builds ran at 8
+threads, two or three at a time on the 15 cores.
+
+Where the clock slew comes from
+===============================
+
+The tenth pass put the new clock slew misses down to the ECO stage's
+second round, which routes the clock nets again, and X4 (the second round
+with the clock wires kept) did not remove them. A probe read every
+register clock pin at TT on the extracted parasitics of each stage's
+database (pins over 60 ps)::
+
+                   detailed route   ECO round 1   ECO round 2
+  exchange         13 (D13)         17 (E20)      15 (E21)
+  slice            22 (D14)         22 (E22)      22 (E23)
+
+So the misses are there before any ECO round; they come from the tree and
+the detailed route. Two kinds:
+
+- Exchange: leaf nets of the port-register tree whose sinks spread over up
+  to 40 x 90 um, most of them within a few um of each other and one or two
+  far away. ``clknet_leaf_147_clk_regs`` has 14 sinks between x = 52.9 and
+  91.0 um and y = 35.4 and 127.7 um; its BUFx12 has 15.5 ps at its output
+  and the far pin ``rx5.header[45]_reg/CLK`` 166.3 ps at TT. The same
+  registers are the late ones in W19's port skew (537 ps against a mean of
+  474 ps).
+- Slice: ``clknet_3_7_0_port.lrd_rsp_clk`` has its nine sinks within
+  22 x 10 um beside the east edge, 11.5 ps at its driver and 164.0 ps at
+  ``port.lrd_rsp_data_q[36]_reg/CLK``. Its routed wire (E23's DEF) runs from
+  y = 66 um south to y = 32 um and back north to y = 79 um on M2 and M3, a
+  detour of about 80 um; the extracted net has 23.7 fF and 4.6 kohm.
+
+The fix is in the ECO stage rather than the tree stage, so that the
+partitions' placement and trees stand: a third round (3eba48d) finds the
+clock nets with a sink over 70 ps at SS; a net whose sinks span more than
+50 um is split in two by location, with a BUFx12 (the tree's own buffer)
+at the far group's centre; any other slow net loses its wires and gets a
+new guide.
+
+Hold at the hierarchy's edges
+=============================
+
+R33, the top's global route on E21's and E23's views, found 2,692
+endpoints short of hold, the worst -40.8 ps at FF from the slot-channel
+inputs into slice 0 (the slice's clock pin plus its own hold arc came to
+426 ps against the top's mean of 373 ps at FF), and its repair put 1,676
+buffers into the 4.32 um strip between the exchange and the east edge.
+The inputs that the top feeds straight from its own ports now get their
+margin inside the partition: the third round repairs them against a
+minimum input delay of -40 ps from the constraints' reference register
+(``ECO_EDGE_INPUTS``, ``ECO_EDGE_HOLD_MARGIN``), and sets the delay back to
+0 ps afterwards, as the constraints have it. The slice's 204 channel
+inputs took 32 hold buffers (the worst was -30.9 ps against the margin).
+
+Routing the third round
+=======================
+
+The third round first routed only the nets that it changed, with every
+other wire kept (the changed mode):
+
+- X5, slice: 1,279 nets changed; the router went from 14,922 violations to
+  291 in 16 iterations and then rose to 422, 373 of them shorts on M4.
+  Stopped.
+- X6, exchange: 5,315 nets changed (1,096 buffers of the 80 um wire bound,
+  1,416 hold buffers, 18 clock splits); the route stopped on a pin without
+  access (DRT-1231) in its first iteration and again in its second, after
+  14,660 violations. Stopped.
+
+Along the kept guides with every signal wire routed again (the mode of the
+second round, bd4b6ee):
+
+- E24, slice: 3,975 nets changed; 22,429 violations after the first
+  iteration, 5 after the 16th, 1 at the end.
+- X7, exchange, with the unchanged cells free to move in legalization:
+  15,898 nets changed, and the route stood at 43,338 violations after its
+  third iteration, 9 minutes each. Stopped. The exchange's third round now
+  keeps its unchanged cells in place as the changed mode does
+  (``ECO_LOCK_UNCHANGED``, 218d47a).
+
+The key files of the first two ECO rounds were written again for the new
+script at each of these commits, with their databases kept: the new
+options are read only by the third round.
+
+Slice, E24 (third round on E23)::
+
+                        E23 (round 2)       E24 (round 3)
+  setup                 -52.2 ps            +5.6 ps
+  TNS                   -0.09 ns            0.0 ns
+  hold SS / FF          +20.6 / +6.3 ps     +27.9 / +4.5 ps
+  router violations     9                   1 (M3 spacing to VDD)
