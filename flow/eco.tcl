@@ -319,7 +319,8 @@ if { [info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) != "" } {
       # the east edge from a buffer west of the SRAM, and a new guide took
       # the same way round the SRAM's south end (E24). Those sinks get a
       # buffer of their own at their centre, so that only one input pin
-      # hangs on the long wire.
+      # hangs on the long wire (ECO_CLOCK_REACH, in um; tried in X8, set by
+      # no level now).
       set sx 0
       set sy 0
       foreach iterm $sinks {
@@ -411,9 +412,10 @@ repair_design -slew_margin 30 -cap_margin 20 -max_wire_length $max_wire_length
 # -17.3 ps (E6, W9). Buffer removal stays off: on global-route parasitics
 # its unbuffering move crashed the resizer (signal 11, first ECO of the
 # slice).
-# A round may leave setup and hold alone (ECO_REPAIR_TIMING=0): the slice's
-# fourth round mends only its clock leaves and slow pins on a layout that
-# meets timing.
+# A round may leave setup and hold alone (ECO_REPAIR_TIMING=0). A fourth
+# round on the slice used it to mend only its clock leaves and slow pins,
+# routing only those nets, and its route did not finish (X8); no level
+# sets it now.
 set repair_timing 1
 if { [info exists ::env(ECO_REPAIR_TIMING)] && $::env(ECO_REPAIR_TIMING) == 0 } {
   set repair_timing 0
@@ -614,7 +616,7 @@ if { $reroute == "changed" } {
   for { set attempt 0 } { $attempt < 5 } { incr attempt } {
     set attempt_log $reports/${stage}_route_attempt.log
     file delete $attempt_log
-    if { ![catch { tee -file $attempt_log { route_detailed $reports/${stage}_route_drc.rpt } } message] } {
+    if { ![catch { tee -file $attempt_log [list route_detailed $reports/${stage}_route_drc.rpt] } message] } {
       set routed 1
       break
     }

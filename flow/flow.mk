@@ -33,17 +33,15 @@ ECO_REROUTE_amu_slice := fresh
 # without access (DRT-1231) and stood at 14,660 violations in its second
 # iteration (X5, X6). The exchange's round keeps its unchanged cells
 # where they stand (X7, flow/eco.tcl). The top ends with its second round.
-ECO_LAST_amu_slice := eco_round4
+ECO_LAST_amu_slice := eco_round3
 ECO_LAST_amu_exchange := eco_round3
 ECO_LAST_amu := eco_round2
 ECO_ROUND3_COMMON := ECO_CLOCK_SLEW=70 ECO_CLOCK_SPAN=50 ECO_MAX_WIRE_LENGTH=80 ECO_EDGE_HOLD_MARGIN=40
 ECO_ROUND3_amu_slice := $(ECO_ROUND3_COMMON) ECO_EDGE_INPUTS="sc_req_valid sc_req_op* sc_req_addr* sc_req_data* sc_rsp_ready"
-# The slice's fourth round routes only what it changes, and changes only
-# its slow clock leaves (a buffer beside sinks that stand far from their
-# driver) and slow pins (W20: 21 clock pins in the pocket east of the mask
-# SRAM, and 7 signal pins), with setup and hold left as the third round
-# ended (+5.6 ps, hold +4.5 ps at FF).
-ECO_ROUND4_amu_slice := ECO_CLOCK_SLEW=70 ECO_CLOCK_SPAN=50 ECO_CLOCK_REACH=10 ECO_MAX_WIRE_LENGTH=80 ECO_REPAIR_TIMING=0
+# A fourth round on the slice, which changed only its slow clock leaves
+# and slow pins and routed only those nets, stopped on pins without access
+# (DRT-1231) four times and ended at 3,374 violations (X8), so the slice
+# ends with its third round.
 ECO_ROUND3_amu_exchange := $(ECO_ROUND3_COMMON) ECO_LOCK_UNCHANGED=1 ECO_EDGE_INPUTS="rx*_valid rx*_data* tx*_credit"
 CLOCK_PERIOD_PS ?= 1000
 
@@ -155,11 +153,6 @@ build/$(1)/keys/eco_round3.key: build/$(1)/keys/eco_round2.key FORCE
 build/$(1)/10_eco_round3.odb: build/$(1)/keys/eco_round3.key | build/$(1)/10_eco_round2.odb
 	$$(call flow_run,eco_round3,$(1),build/$(1)/10_eco_round2.odb,ECO_STAGE=eco_round3 ECO_PREVIOUS_DRC=build/$(1)/reports/eco_round2_route_drc.rpt ECO_REROUTE=incremental ECO_MAX_FANOUT=$(ECO_MAX_FANOUT_$(1)) $(ECO_ROUND3_$(1)) $$(call openroad_run,eco))
 
-build/$(1)/keys/eco_round4.key: build/$(1)/keys/eco_round3.key FORCE
-	$$(call flow_key,flow/eco.tcl flow/extract.tcl flow/route_check.tcl flow/repair.tcl flow/setup.tcl flow/levels/$(1).tcl $$(call flow_sdc,$(1)) $$<,changed$(ECO_MAX_FANOUT_$(1))$(ECO_ROUND4_$(1)))
-build/$(1)/10_eco_round4.odb: build/$(1)/keys/eco_round4.key | build/$(1)/10_eco_round3.odb
-	$$(call flow_run,eco_round4,$(1),build/$(1)/10_eco_round3.odb,ECO_STAGE=eco_round4 ECO_PREVIOUS_DRC=build/$(1)/reports/eco_round3_route_drc.rpt ECO_REROUTE=changed ECO_MAX_FANOUT=$(ECO_MAX_FANOUT_$(1)) $(ECO_ROUND4_$(1)) $$(call openroad_run,eco))
-
 build/$(1)/keys/finish.key: build/$(1)/keys/$(ECO_LAST_$(1)).key FORCE
 	$$(call flow_key,flow/finish.tcl flow/repair.tcl flow/setup.tcl $$(call flow_sdc,$(1)) $$<)
 build/$(1)/11_finish.txt: build/$(1)/keys/finish.key | build/$(1)/10_$(ECO_LAST_$(1)).odb
@@ -181,7 +174,7 @@ build/$(1)/placed.png: build/$(1)/keys/picture.key | build/$(1)/7_place.odb
 	$$(call flow_run,picture,$(1),build/$(1)/7_place.odb,QT_QPA_PLATFORM=offscreen $$(call openroad_run,picture))
 
 .PHONY: synth-$(1) scan_swap-$(1) floorplan-$(1) pdn-$(1) global_place-$(1) scan_stitch-$(1) place-$(1) picture-$(1) \
-  cts-$(1) global_route-$(1) detail_route-$(1) eco-$(1) eco_round2-$(1) eco_round3-$(1) eco_round4-$(1) route-$(1) gds-$(1)
+  cts-$(1) global_route-$(1) detail_route-$(1) eco-$(1) eco_round2-$(1) eco_round3-$(1) route-$(1) gds-$(1)
 synth-$(1): build/$(1)/1_synth.v
 scan_swap-$(1): build/$(1)/2_scan_swap.odb
 floorplan-$(1): build/$(1)/3_floorplan.odb
@@ -196,7 +189,6 @@ detail_route-$(1): build/$(1)/10_detail_route.odb
 eco-$(1): build/$(1)/10_eco.odb
 eco_round2-$(1): build/$(1)/10_eco_round2.odb
 eco_round3-$(1): build/$(1)/10_eco_round3.odb
-eco_round4-$(1): build/$(1)/10_eco_round4.odb
 route-$(1): build/$(1)/11_finish.txt
 gds-$(1): build/$(1)/final.gds build/$(1)/routed.png
 
