@@ -96,3 +96,49 @@ Slice, E24 (third round on E23)::
   TNS                   -0.09 ns            0.0 ns
   hold SS / FF          +20.6 / +6.3 ps     +27.9 / +4.5 ps
   router violations     9                   1 (M3 spacing to VDD)
+
+The slice's third round split 16 slow clock leaves and routed 6 again,
+inserted 172 buffers on 189 nets for slew and the 80 um wire bound, and
+took 85 hold buffers (32 of them for the edge margin); setup repair
+found 19 endpoints short and left them to the route, which then met
+setup.
+
+W20, E24's whole sign-off (``--record``, at 218d47a). Make finished the
+same database again at 3d1a196, whose changes are to options that the
+slice's rounds do not set; every cell's place and the count of route
+segments in its DEF equal those of the DEF that W20 exported::
+
+                          W18 (E23)                W20 (E24)
+  setup at SS             -52.2 ps, 5 endpoints    +5.6 ps
+  hold at FF              -0.6 ps                  +3.6 ps
+  port skew               met                      met, 48.8 ps at FF (at most 50)
+  clock slew at TT        164 ps on 21 pins        168.6 ps on 21 pins
+  slew pins at SS         9                        7 (worst 398.7 ps)
+  routing                 9 violations             1 (M3 spacing to VDD)
+  LVS, DRC                3 shorts, 2 DRC errors   pass
+  placed cells            26,403                   27,021
+  static drop             0.55%                    0.56% VDD, 0.45% VSS
+  mutants                 29 of 30, 18 of 20       29 of 30, 18 of 20
+
+Its verdict was FAIL only because three pending rows (slack, LVS, DRC)
+no longer failed; they are removed. What stays open:
+
+- Clock slew: the 21 pins are the two leaves of ``port.lrd_rsp_data_q``,
+  whose registers stand in the pocket between the mask SRAM and the east
+  edge. The SRAM's LEF blocks M1 to M4, and the slice's M5 runs north and
+  south, so a wire from the leaf buffers west of the SRAM can reach the
+  pocket only round the SRAM's south end; the third round routed both
+  again and the new guides took the same way.
+- Slew: one BUFx3 net of 74 um along the south side of the SRAM row
+  (``net4751``, four loads at its east end) and two nets into the same
+  pocket.
+
+X8 was a fourth round for these alone: a buffer at the centre of any slow
+leaf whose sinks stand together but more than 10 um from their driver (10
+leaves), repair of slew with setup and hold left alone, and a route of
+only the 65 changed nets with every other wire kept. The router stopped
+on a pin without access four times (DRT-1231, each on an unchanged
+flip-flop beside a changed net), and its fifth try ended at 3,374
+violations and then failed to write its marker file: the retry passed the
+report's path to the router unsubstituted (fixed in 3d1a196). The slice
+ends with its third round.

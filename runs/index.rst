@@ -184,6 +184,12 @@ P29    73a1570     amu             placement        +4.5      0.0        -      
 C27    73a1570     amu             clock tree       +1.2      0.0        +8.0 / -2.1    -         -       107,495 die     tenth_pass.rst
 T10    73a1570     amu             clock trunk      +0.9      0.0        +5.8 / -19.6   -         -       107,495 die     tenth_pass.rst
 R33    73a1570     amu             global route     -3,727    -479       +5.9 / -10.0   0         -       107,495 die     tenth_pass.rst
+X5     3eba48d     amu_slice       ECO, round 3     -         -          -              -         422     11,315 core     eleventh_pass.rst
+X6     3eba48d     amu_exchange    ECO, round 3     -         -          -              -         14,660  31,899 core     eleventh_pass.rst
+X7     bd4b6ee     amu_exchange    ECO, round 3     -         -          -              -         43,338  31,899 core     eleventh_pass.rst
+E24    bd4b6ee     amu_slice       ECO, round 3     +5.6      0.0        +27.9 / +4.5   -         1       11,315 core     eleventh_pass.rst
+W20    218d47a     amu_slice       whole sign-off   +5.6      0.0        +3.6           -         1       11,315 core     eleventh_pass.rst
+X8     ca0e844     amu_slice       ECO, round 4     -         -          -              -         3,374   11,315 core     eleventh_pass.rst
 =====  ==========  ==============  ===============  ========  =========  =============  ========  ======  ==============  ======================
 
 C1 and the placements of P6 are the clock-tree and placement stages of the
@@ -306,3 +312,9 @@ check.
 P29 to R33 are the top on E21's and E23's views, by make with
 ``FLOW_PARTITIONS=`` on the command line so that make did not walk the
 partitions' stages; R33 was stopped after its global route.
+
+X5 to X8 and E24 are ECO rounds run by make in the partitions' worktrees
+of the tenth pass, on E23's and E21's databases; the X runs were stopped
+or failed, and their DRC column is the router's count when they ended.
+W20 is E24's whole sign-off with ``--record``, in a checkout of the
+commit named; its DRC column is sign-off's router check.

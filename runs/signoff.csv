@@ -39,15 +39,15 @@ amu_slice,bench_arrival_rate,4
 amu_slice,bench_list_latency,614
 amu_slice,bench_read_latency,4
 amu_slice,bench_scan_cycles,256
-amu_slice,cell_area_um2,4362.38
+amu_slice,cell_area_um2,4439.99
 amu_slice,core_area_um2,11315
 amu_slice,die_area_um2,11783.4
 amu_slice,excepted_endpoints,12
 amu_slice,exceptions,6
-amu_slice,hold_slack_ns,-0.000562
+amu_slice,hold_slack_ns,0.003615
 amu_slice,period_ns,1
-amu_slice,power_mw,28.2181
-amu_slice,setup_slack_ns,-0.052219
+amu_slice,power_mw,28.2585
+amu_slice,setup_slack_ns,0.005568
 amu_slice,synth_cells,22475
 amu_slice,timed_endpoints,25340
-amu_slice,wire_length_um,259233
+amu_slice,wire_length_um,260781
