@@ -228,8 +228,18 @@ proc hold_unchanged_cells {} {
       incr locked
     }
   }
-  if { [llength $names] > 0 } {
-    set_placement_padding -instances [get_cells $names] -left 1 -right 1
+  # get_cells takes one name at a time here: handed the list, it escapes
+  # the brackets of names such as rx5.header\[8\]_reg once more and finds
+  # nothing (STA-0349), and those cells went without padding (E25).
+  set padded {}
+  foreach name $names {
+    lappend padded {*}[get_cells $name]
+  }
+  if { [llength $padded] != [llength $names] } {
+    error "eco: [expr { [llength $names] - [llength $padded] }] changed cells not found by name"
+  }
+  if { [llength $padded] > 0 } {
+    set_placement_padding -instances $padded -left 1 -right 1
   }
   puts "eco: [llength $names] cells added or resized, $locked locked through legalization"
 }
