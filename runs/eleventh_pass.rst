@@ -142,3 +142,56 @@ flip-flop beside a changed net), and its fifth try ended at 3,374
 violations and then failed to write its marker file: the retry passed the
 report's path to the router unsubstituted (fixed in 3d1a196). The slice
 ends with its third round.
+
+Exchange, E25 (third round on E21, unchanged cells locked, 218d47a)
+===================================================================
+
+The round split 18 slow clock nets (one or two far sinks behind a BUFx12
+in most of them) and routed 3 again, inserted 1,096 buffers on 1,126 nets
+for slew and the 80 um bound, and took 1,416 hold buffers, most of them on
+the 1,548 torus inputs under the 40 ps margin; the repair stopped short of
+the margin (RSZ-0064) with rx5's header inputs still 50.1 ps short of it.
+5,315 nets changed, and the route went from 38,900 violations after its
+first iteration to 5 after its 27th (about 2 minutes an iteration by
+then, 9 at first; 109 minutes for the stage)::
+
+                        E21 (round 2)       E25 (round 3)
+  setup                 -27.2 ps            -52.4 ps
+  TNS                   -0.08 ns            -9.23 ns
+  hold SS / FF          +15.9 / -0.1 ps     -2.5 / -25.2 ps
+  router violations     0                   5
+
+The worst setup endpoints are the torus input registers
+(``rx4.pin_flit[180]_reg`` -52.4 ps, then rx3, rx5 and rx0): the hold
+delay that the margin put on their inputs is taken from a window that the
+constraints already make narrow. A torus input may arrive from 0 to
+600 ps after the reference register's clock, so its path inside must take
+between the hold need at FF and 370 ps at SS, and a delay cell gives about
+2.5 times at SS what it gives at FF: in E25, rx5_data[45] crosses three
+HB4 cells and two buffers to its register. The worst hold miss is a
+shift path between two skid entries (``depart.g_skid[1].spare_entry``),
+whose capturing register now stands 114 ps later at FF than the launching
+one; this round split that skid's clock net, and the path was not traced
+further.
+
+Make's check after the stage failed it as well: the padding step had
+named 38 changed cells that ``get_cells`` could not find (STA-0349), since
+handed a list it escapes the brackets of a name such as
+``rx5.header\[8\]_reg`` once more. Those cells were legalized without
+padding. The step now looks up each name on its own and fails if one is
+missing (1fccc74). The database was kept outside the build folder and not
+signed off, and the exchange ends with its second round (E21, W19).
+
+Hold at the hierarchy's edges, so far:
+
+1. The top repairs it (R33): 1,676 buffers in the 4.32 um strip between
+   the exchange and the east edge, whose nets then went round the
+   exchange (-3,727 ps).
+2. The partitions repair their inputs against a 40 ps margin (E24, E25):
+   the slice's 204 channel inputs took 32 buffers and met setup; the
+   exchange's torus inputs lost their setup (E25).
+
+What is left for the exchange is its budget: a wider window for the torus
+inputs (their minimum delay, or the split of the 550 ps between the top
+and the partition), or the registers' clocks placed within the window at
+both corners.

@@ -190,6 +190,7 @@ X7     bd4b6ee     amu_exchange    ECO, round 3     -         -          -      
 E24    bd4b6ee     amu_slice       ECO, round 3     +5.6      0.0        +27.9 / +4.5   -         1       11,315 core     eleventh_pass.rst
 W20    218d47a     amu_slice       whole sign-off   +5.6      0.0        +3.6           -         1       11,315 core     eleventh_pass.rst
 X8     ca0e844     amu_slice       ECO, round 4     -         -          -              -         3,374   11,315 core     eleventh_pass.rst
+E25    218d47a     amu_exchange    ECO, round 3     -52.4     -9.23      -2.5 / -25.2   -         5       31,899 core     eleventh_pass.rst
 =====  ==========  ==============  ===============  ========  =========  =============  ========  ======  ==============  ======================
 
 C1 and the placements of P6 are the clock-tree and placement stages of the
@@ -313,8 +314,10 @@ P29 to R33 are the top on E21's and E23's views, by make with
 ``FLOW_PARTITIONS=`` on the command line so that make did not walk the
 partitions' stages; R33 was stopped after its global route.
 
-X5 to X8 and E24 are ECO rounds run by make in the partitions' worktrees
+X5 to X8, E24 and E25 are ECO rounds run by make in the partitions' worktrees
 of the tenth pass, on E23's and E21's databases; the X runs were stopped
-or failed, and their DRC column is the router's count when they ended.
+or failed, and their DRC column is the router's count when they ended;
+E25's database failed make's check after the stage and was not kept in
+the flow.
 W20 is E24's whole sign-off with ``--record``, in a checkout of the
 commit named; its DRC column is sign-off's router check.

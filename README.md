@@ -16,19 +16,21 @@ in [doc/interface.rst](doc/interface.rst), and chip integration notes are in
 
 ## Status
 
-Nothing is signed off. The tenth pass ([runs/tenth_pass.rst](runs/tenth_pass.rst))
-adds a second ECO round, which repairs what the first round's new routes
-show and routes along the kept guides; it builds both partitions again
-with two RTL fixes (the exchange's departure arbiters read a registered
-request, and the slice's `chan_idle` no longer waits on the request's op);
-it builds the top on the ninth pass's partitions for the first time since
-the fifth pass; and it runs revision B on that top. The exchange's whole
-run W19 is open on setup (-24.8 ps), port skew and slew only, and the
-slice's W18 misses setup by 52.2 ps on five SRAM pins and fails on nine
-router violations. The top built on E17 and E18 (E19) passes LVS and IR
-drop (1.76%), and it showed two causes that the flow now fixes but has
-not built: the SLVT clock trunk, which left the exchange 45 ps late at FF,
-and the ports that it kept without a buffer. Revision B's scripts
+Nothing is signed off. The eleventh pass ([runs/eleventh_pass.rst](runs/eleventh_pass.rst))
+adds a third ECO round, which splits slow clock leaves, bounds signal
+wires at 80 um and repairs the partition inputs that the top feeds from
+its own ports against a 40 ps hold margin. On the slice (E24) it took
+setup from -52.2 to +5.6 ps with hold met, and the slice's whole run W20
+is open on three items only: clock slew on the 21 registers in the pocket
+east of the mask SRAM, 7 slew pins and one router violation; LVS and DRC
+pass. On the exchange the margin cost the torus inputs their setup (E25,
+-52.4 ps), so the exchange keeps its second round (E21, W19: open on
+setup -24.8 ps, port skew, clock slew and slew). The clock slew misses
+turned out to be there from the detailed route, not from the ECO rounds.
+The top was last finished on E17 and E18 (E19): LVS and IR drop pass
+(1.76%), setup misses by 140.9 ps and hold by 37.4 ps at FF (W17). Its
+build on E24's and E21's views was started at 1fccc74 and had not
+finished when this README was written. Revision B's scripts
 (`make eco-b`) moved channel 3 to the north edge on E19 with no cell
 touched, and its frozen check passed (W17). The misses stand in
 [signoff/pending](signoff/pending) with their figures. The RTL is frozen at
@@ -46,34 +48,34 @@ gives the commit of each run.
 | Hold at SS and FF, after the clock tree | 0 ps | slice +10.4 / -18.4 ps, exchange +6.8 / -7.8 ps; top +11.1 / -0.9 ps (-7.0 / -35.7 ps after its trunk) | C26, C25, C24, T9 |
 | Setup and hold after global routing and repair | 0 ps | exchange -11.9 ps, TNS -0.04 ns, hold +1.8 / -3.7 ps (R29 had -29.0 ps); slice -65.6 ps, TNS -1.04 ns, hold -24.0 / -40.4 ps; top -81.6 ps, hold -8.5 / -51.7 ps | R31, R32, R30 |
 | Global routing overflow | none (the exchange may leave 400 to the detailed router) | slice 0, exchange 0, top 0 | R32, R31, R30 |
-| Detailed routing and DRC | no violation | exchange and top: no router violation and DRC and LVS pass (W19, E19, W16); slice: 9 router violations after the ECO stage's second round, 3 LVS shorts and 2 DRC errors (M4.AUX.3) at one spot | E21, W19, E19, W16, E23, W18 |
-| Setup and hold, signed off (extracted, both modes) | 0 ps | slice -52.2 ps on 5 write-data pins of one record SRAM, hold -0.6 ps on one input (W18; W14: -103.0 ps); exchange -24.8 ps on 33 endpoints, outputs -5.4 ps, hold met (W19; W15: -93.3 ps, hold -21.6 ps); top, on E17's and E18's views, -140.9 ps, hold -37.4 ps at FF (W17) | W18, W19, W17 |
-| Port budgets: slot channels, register port, torus | 400 ps, 2.25 ns, 450 ps (550 ps in revision B) | written into the SDC, torus at 550 ps in both revisions; sign-off's constraint check passes at every level | W16, W18, W19 |
-| Clock insertion delay and skew, flat | 590 ps, 100 ps | not met: 779.5 ps and 229.7 ps at SS on the fifth pass's layouts (F1, not run again); the top's trunk balanced every partition's mean register arrival to 718 ps at SS (T9). Port skew at SS against 50: slice met, exchange 63.2 ps (W19; 137.4 ps in W15). Clock slew at TT against 60: slice 164 ps on 21 pins, exchange 152 ps on 13, top 74 ps on one | F1, T9, W18, W19, W16 |
+| Detailed routing and DRC | no violation | exchange and top: no router violation and DRC and LVS pass (W19, E19, W16); slice: DRC and LVS pass, one router violation (M3 spacing to VDD) after the third ECO round | E21, W19, E19, W16, E24, W20 |
+| Setup and hold, signed off (extracted, both modes) | 0 ps | slice met: +5.6 ps, hold +3.6 ps (W20; W18: -52.2 ps); exchange -24.8 ps on 33 endpoints, outputs -5.4 ps, hold met (W19; W15: -93.3 ps, hold -21.6 ps); top, on E17's and E18's views, -140.9 ps, hold -37.4 ps at FF (W17) | W20, W19, W17 |
+| Port budgets: slot channels, register port, torus | 400 ps, 2.25 ns, 450 ps (550 ps in revision B) | written into the SDC, torus at 550 ps in both revisions; sign-off's constraint check passes at every level | W16, W20, W19 |
+| Clock insertion delay and skew, flat | 590 ps, 100 ps | not met: 779.5 ps and 229.7 ps at SS on the fifth pass's layouts (F1, not run again); the top's trunk balanced every partition's mean register arrival to 718 ps at SS (T9). Port skew against 50: slice met (48.8 ps at FF), exchange 63.2 ps at SS (W19; 137.4 ps in W15). Clock slew at TT against 60: slice 168.6 ps on 21 pins, exchange 152 ps on 13, top 74 ps on one | F1, T9, W20, W19, W16 |
 | SLVT share of cells | at most 28% | 0.0% in F1 (14 SLVT cells, the clock trunk); the trunk is now LVT | F1 |
-| Utilization: slices, exchange | 54%, 52% | 54.0%, 52.0% at the floorplan; on the final layouts 60.8% and 59.7% of the cores (W18, W19), over the 3 points that `make utilization` allows | P6, W18, W19 |
-| Outline and keep-out | 1.6:1, a fifth of the width | top 259.2 x 414.72 um (107,495 um2, goal at most 110,500), slice 123.984 x 95.04 um (frozen), exchange 95.04 x 345.6 um, keep-out 51.84 um square at the south-east | W16, W18, W19 |
+| Utilization: slices, exchange | 54%, 52% | 54.0%, 52.0% at the floorplan; on the final layouts 61.5% and 59.7% of the cores (the utilization script on E24 and E21 at 1fccc74), over the 3 points that `make utilization` allows | P6, E24, E21 |
+| Outline and keep-out | 1.6:1, a fifth of the width | top 259.2 x 414.72 um (107,495 um2, goal at most 110,500), slice 123.984 x 95.04 um (frozen), exchange 95.04 x 345.6 um, keep-out 51.84 um square at the south-east | W16, W20, W19 |
 | Plain channels between partitions | at most 12 um | 8.64 um, the widest of 12 on the final layout | F1 |
-| Static IR drop per rail | 3% (2% top, 1% partitions) | slice 0.55%, exchange 0.31%, top 1.76% on VDD and 1.71% on VSS with the bump points of the 5.4 um mesh | W18, W19, W16 |
-| Power at TT, workload run | | slice 28.22 mW, exchange 53.88 mW | W18, W19 |
-| Scan of a full box | 256 cycles | 256 | W18 |
-| Arrivals absorbed | 4 per cycle | 4.000 | W18 |
-| Slot-channel read latency, both revisions | at most 6 cycles | 4, the worst of the four channels; revision B's netlist is revision A's (frozen check, W17) | W18, W17 |
-| Arrival latency | at most 7 cycles | 5 | W18 |
-| Cell lists after the last arrival | at most 700 cycles | 614 | W18 |
-| Placed cells | about 115,000 (158,000 in the corrected plan) | 190,686 (slice 26,403 x 4, exchange 59,161, top 25,913 on E19) | W18, W19, E19 |
+| Static IR drop per rail | 3% (2% top, 1% partitions) | slice 0.56%, exchange 0.31%, top 1.76% on VDD and 1.71% on VSS with the bump points of the 5.4 um mesh | W20, W19, W16 |
+| Power at TT, workload run | | slice 28.26 mW, exchange 53.88 mW | W20, W19 |
+| Scan of a full box | 256 cycles | 256 | W20 |
+| Arrivals absorbed | 4 per cycle | 4.000 | W20 |
+| Slot-channel read latency, both revisions | at most 6 cycles | 4, the worst of the four channels; revision B's netlist is revision A's (frozen check, W17) | W20, W17 |
+| Arrival latency | at most 7 cycles | 5 | W20 |
+| Cell lists after the last arrival | at most 700 cycles | 614 | W20 |
+| Placed cells | about 115,000 (158,000 in the corrected plan) | 193,158 (slice 27,021 x 4, exchange 59,161, top 25,913 on E19) | E24, W19, E19 |
 | SRAM macros | 24 | 24 | S1 |
 | Scan chains, one clock each | | 44 chains; the top's five core chains hold 1,135 to 1,136 flip-flops each on the new top placement, over the stitch's warning at 1,000 | E4, P29 |
 | No control output unknown after reset (four-state) | | none of 22 in 636 cycles, on the RTL of b0b9641 (`make xcheck` at fd2a64d) | - |
-| Mutants caught (sign-off tool) | 26 of 30, 14 of 20 in control | slice 29 of 30 and 18 of 20, exchange 30 of 30 and 20 of 20 (W18, W19); top 28 of 30, 20 of 20 (CI at 100bf89), its two survivors with written reasons | W18, W19, CI |
-| Coverage of lines and branches | 90% | passed on both partitions (W18, W19); top 100% of lines, 99.8% of branches (B3) | W18, W19, B3 |
+| Mutants caught (sign-off tool) | 26 of 30, 14 of 20 in control | slice 29 of 30 and 18 of 20, exchange 30 of 30 and 20 of 20 (W20, W19); top 28 of 30, 20 of 20 (CI at 100bf89), its two survivors with written reasons | W18, W19, CI |
+| Coverage of lines and branches | 90% | passed on both partitions (W20, W19); top 100% of lines, 99.8% of branches (B3) | W20, W19, B3 |
 | Revision B disturbance | 3% of each partition's cells, 10% of the top's | top 0 of 25,913 standard cells; the partitions are revision A's databases, untouched | B4 |
 | Revision B frozen items | clock tree, outline, placement, pins but channel 3's | frozen check passes, with channel 3's 430 pin changes allowed | W17 |
 
 The top's picture above is P16's placement (on the views of the finished
 partitions); the list register files stand level with the slices they serve,
 and the exchange fills the east edge. The routed layouts are
-[runs/amu_slice_routed.png](runs/amu_slice_routed.png) (E23),
+[runs/amu_slice_routed.png](runs/amu_slice_routed.png) (E24),
 [runs/amu_exchange_routed.png](runs/amu_exchange_routed.png) (E21),
 [runs/amu_routed.png](runs/amu_routed.png) (E19, the partitions drawn as
 their abstracts) and [runs/amu_b_routed.png](runs/amu_b_routed.png)
@@ -81,43 +83,47 @@ their abstracts) and [runs/amu_b_routed.png](runs/amu_b_routed.png)
 
 ## Open items
 
-Closed in the tenth pass: the ECO stage's route (a second round along the
-kept guides), the exchange's departure enables, the slice's `chan_idle`
-path and port skew, the top's LVS shorts into the slices, the top's IR
-drop, and revision B's scripts, frozen check and disturbance count on the
-top of E19.
+Closed in the eleventh pass: the slice's setup and hold (W20, +5.6 ps),
+its LVS shorts and DRC errors, and the cause of the clock slew misses
+(the tree and the detailed route, not the ECO rounds). Closed in the tenth
+pass: the ECO stage's route along the kept guides, the exchange's
+departure enables, the slice's port skew, the top's LVS shorts into the
+slices, the top's IR drop, and revision B's scripts, frozen check and
+disturbance count on the top of E19.
 
 Open:
 
 - Nothing is signed off; the misses stand in [signoff/pending](signoff/pending).
-- Slice (W18, E23): setup -52.2 ps on five write-data pins of record SRAM
-  2, hold -0.6 ps on one input, 9 router violations (3 LVS shorts, 2 DRC
-  errors) at one spot by the slot-free logic, clock slew on 21 pins and 9
-  slew pins.
+- Slice (W20, E24): clock slew 168.6 ps at TT on the 21 registers of
+  `port.lrd_rsp_data_q` in the pocket between the mask SRAM and the east
+  edge, whose leaf buffers stand west of the SRAM, so that their wires go
+  round the SRAM's south end; 7 slew pins on a 74 um net and two nets into
+  the same pocket; one router violation. A fourth ECO round for these
+  alone, routing only its changed nets, did not finish its route (X8).
 - Exchange (W19, E21): setup -24.8 ps on port 5's input registers, two
   `dep_ready` outputs -5.4 ps behind a late register clock, port skew
-  63.2 ps, clock slew on 13 pins and 80 slew pins on long vertical nets of
-  the flit packing.
-- ECO stage: the second round routes the clock nets again, which put the
-  new clock slew misses into both partitions; it should keep their wires
-  as the first round does. Its repair's wire-length bound (160 um) leaves
-  the exchange's 100 um packing nets unsplit.
+  63.2 ps, clock slew on 13 pins (port-register leaves with one or two far
+  sinks, there since the detailed route) and 80 slew pins on long
+  vertical nets of the flit packing. The third ECO round that splits
+  those leaves and wires (E25) lost setup to its edge hold margin and was
+  not kept.
+- Hold at the hierarchy's edges: two attempts so far. The top's own repair
+  (R33) crowded the 4.32 um strip east of the exchange with 1,676 buffers;
+  a 40 ps margin inside the partitions served the slice (32 buffers) but
+  not the exchange, whose torus inputs have a window of 0 to 600 ps and
+  already carry several delay cells each (E25). The exchange's torus
+  budget is the next thing to change.
 - Top: its only finished layout is on E17's and E18's views (E19). On it
   setup misses by 140.9 ps (the steering's stage registers into the
-  arr_data registers, with 92 ps of clock skew against the path) and
-  hold by 37.4 ps at FF on the torus inputs (W17). The build on E21's and
-  E23's views with the LVT trunk and a buffer at every port (P29 to R33)
-  took the trunk's hold at FF from -35.7 to -19.6 ps, and then its global
-  route's hold repair put 1,676 buffers into the 4.32 um strip between the
-  exchange and the east edge, whose nets then went round the exchange
-  (-3,727 ps); it was stopped there. The edge hold belongs inside the
-  partitions, as a minimum delay on their input pins that they repair
-  against, which is not built yet.
+  arr_data registers, with 92 ps of clock skew against the path) and hold
+  by 37.4 ps at FF on the torus inputs (W17). Its build on E24's and E21's
+  views was started at 1fccc74 and had not finished when this README was
+  written.
 - Flat (F1, fifth pass, not run again): insertion 779.5 ps and skew
   229.7 ps at SS against 590 and 100; the trunk alone now takes slice 3's
   partition pin to about 320 ps at SS.
-- Utilization: 60.8% of the slice's core and 59.7% of the exchange's on the
-  final layouts, against 54% and 52%; the design holds 190,686 cells
+- Utilization: 61.5% of the slice's core and 59.7% of the exchange's on the
+  final layouts, against 54% and 52%; the design holds 193,158 cells
   against about 115,000 (158,000 in the corrected plan).
 - Two boxes that are both full and exchange atoms can deadlock (design review
   S1 and M1). The drain timeout, off after reset, is the only recovery.
@@ -154,7 +160,7 @@ Icarus Verilog, and the stream-out needs KLayout's Python module
 | `make ci` | the test command: bench, coverage and mutants through `signoff`, the slice partition from RTL through placement, the early sign-off of every level, and the floorplan check |
 | `make -f tb/tb.mk test-quick` | the twelve bench runs built directly with Verilator |
 | `make place` | every level from RTL through placement (`build/<level>/7_place.odb`) |
-| `make route-LEVEL`, `make gds-LEVEL` | a level through clock tree, global and detailed routing, the two ECO rounds on the routed database and finishing (`build/<level>/final.odb`, `.def`, `.v`, `.spef`), and its GDS and routed picture; the top's tree stands between its `clock_split` and `clock_trunk` stages |
+| `make route-LEVEL`, `make gds-LEVEL` | a level through clock tree, global and detailed routing, the ECO rounds on the routed database (three on the slice, two on the exchange and the top) and finishing (`build/<level>/final.odb`, `.def`, `.v`, `.spef`), and its GDS and routed picture; the top's tree stands between its `clock_split` and `clock_trunk` stages |
 | `make abstract` | LEF and Liberty views of the partitions for the top, one corner a session |
 | `make signoff` | every level of both revisions to GDS, `signoff run` at every level, the own checks below, the disturbance count and the hand-off views; it takes hours |
 | `make scan-sim-LEVEL`, `make xcheck` | the scan shift simulation through every chain of a level, and the four-state reset simulation in Icarus |
