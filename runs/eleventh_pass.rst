@@ -195,3 +195,28 @@ What is left for the exchange is its budget: a wider window for the torus
 inputs (their minimum delay, or the split of the 550 ps between the top
 and the partition), or the registers' clocks placed within the window at
 both corners.
+
+The top on E24 and E21 (P30 to R34)
+===================================
+
+Make built the top at 1fccc74 on the slice's E24 and the exchange's E21
+views, from its scan netlist on::
+
+  P30  placement         +5.2 ps
+  C28  tree              -24.0 ps, hold +1.2 / -49.6 ps
+  T11  trunk             -6.6 ps, hold +4.6 / -22.8 ps (the top's cell lists,
+                         celllist.g_list[0].cursor_q into entry_cursor_q)
+  R34  global route      before repair: -373.2 ps, TNS -12.7 ns,
+                         hold -170.2 / -197.4 ps, no overflow
+
+R34's global route needed extra iterations to clear its overflow, and
+after it some of the top's own registers were clocked far later than
+the trunk had balanced them: ``csr.node_y[2]_reg`` at 918 ps of clock
+latency at SS, where the trunk stage had put every partition's mean
+register arrival and the top's register mean at 764 to 782 ps. The worst setup path runs
+from ``csr.halo[21]_reg`` (920 ps) into slice 3's pin over a BUFx16f
+whose wire took 467 ps. The hold repair found 2,366 endpoints short and
+was stopped while it ran, so its figures and the cause of the late clock
+(the routed clock nets of the top's own tree, against the trunk stage's
+estimate) were not read further. The top's last finished layout stays
+E19.

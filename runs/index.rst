@@ -191,6 +191,10 @@ E24    bd4b6ee     amu_slice       ECO, round 3     +5.6      0.0        +27.9 /
 W20    218d47a     amu_slice       whole sign-off   +5.6      0.0        +3.6           -         1       11,315 core     eleventh_pass.rst
 X8     ca0e844     amu_slice       ECO, round 4     -         -          -              -         3,374   11,315 core     eleventh_pass.rst
 E25    218d47a     amu_exchange    ECO, round 3     -52.4     -9.23      -2.5 / -25.2   -         5       31,899 core     eleventh_pass.rst
+P30    1fccc74     amu             placement        +5.2      0.0        -              -         -       107,495 die     eleventh_pass.rst
+C28    1fccc74     amu             clock tree       -24.0     -0.10      +1.2 / -49.6   -         -       107,495 die     eleventh_pass.rst
+T11    1fccc74     amu             clock trunk      -6.6      -0.01      +4.6 / -22.8   -         -       107,495 die     eleventh_pass.rst
+R34    1fccc74     amu             global route     -373.2    -12.7      -170.2/-197.4  0         -       107,495 die     eleventh_pass.rst
 =====  ==========  ==============  ===============  ========  =========  =============  ========  ======  ==============  ======================
 
 C1 and the placements of P6 are the clock-tree and placement stages of the
@@ -318,6 +322,7 @@ X5 to X8, E24 and E25 are ECO rounds run by make in the partitions' worktrees
 of the tenth pass, on E23's and E21's databases; the X runs were stopped
 or failed, and their DRC column is the router's count when they ended;
 E25's database failed make's check after the stage and was not kept in
-the flow.
+the flow. P30 to R34 are the top by make at 1fccc74 on E24's and E21's
+views; R34's figures are from before its repair, which was stopped.
 W20 is E24's whole sign-off with ``--record``, in a checkout of the
 commit named; its DRC column is sign-off's router check.

@@ -29,8 +29,9 @@ setup -24.8 ps, port skew, clock slew and slew). The clock slew misses
 turned out to be there from the detailed route, not from the ECO rounds.
 The top was last finished on E17 and E18 (E19): LVS and IR drop pass
 (1.76%), setup misses by 140.9 ps and hold by 37.4 ps at FF (W17). Its
-build on E24's and E21's views was started at 1fccc74 and had not
-finished when this README was written. Revision B's scripts
+build on E24's and E21's views (P30 to R34) was stopped in its global
+route's repair, with the top's own registers clocked up to 918 ps at SS
+against a trunk balance near 770 ps. Revision B's scripts
 (`make eco-b`) moved channel 3 to the north edge on E19 with no cell
 touched, and its frozen check passed (W17). The misses stand in
 [signoff/pending](signoff/pending) with their figures. The RTL is frozen at
@@ -117,8 +118,10 @@ Open:
   setup misses by 140.9 ps (the steering's stage registers into the
   arr_data registers, with 92 ps of clock skew against the path) and hold
   by 37.4 ps at FF on the torus inputs (W17). Its build on E24's and E21's
-  views was started at 1fccc74 and had not finished when this README was
-  written.
+  views (P30 to R34, 1fccc74) met setup at placement and after its trunk
+  (-6.6 ps), and its global route then clocked some of its own registers
+  up to 918 ps at SS against a trunk balance near 770 ps (-373.2 ps, hold
+  -197.4 ps before repair); it was stopped in that repair.
 - Flat (F1, fifth pass, not run again): insertion 779.5 ps and skew
   229.7 ps at SS against 590 and 100; the trunk alone now takes slice 3's
   partition pin to about 320 ps at SS.
