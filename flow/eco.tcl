@@ -324,36 +324,6 @@ if { [info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) != "" } {
     lassign [$driver_inst getLocation] dx dy
     set span [span_um $sinks]
     if { [llength $sinks] < 2 || $span <= $span_limit } {
-      # Sinks close together but far from their driver: the slice's two
-      # slow leaves drive registers in the pocket between the mask SRAM and
-      # the east edge from a buffer west of the SRAM, and a new guide took
-      # the same way round the SRAM's south end (E24). Those sinks get a
-      # buffer of their own at their centre, so that only one input pin
-      # hangs on the long wire (ECO_CLOCK_REACH, in um; tried in X8, set by
-      # no level now).
-      set sx 0
-      set sy 0
-      foreach iterm $sinks {
-        lassign [[$iterm getInst] getLocation] x y
-        set sx [expr { $sx + $x }]
-        set sy [expr { $sy + $y }]
-      }
-      set cx [expr { $sx / [llength $sinks] }]
-      set cy [expr { $sy / [llength $sinks] }]
-      set reach [expr { (abs($cx - $dx) + abs($cy - $dy)) / 1000.0 }]
-      if { [info exists ::env(ECO_CLOCK_REACH)] && [llength $sinks] > 1 && $reach > $::env(ECO_CLOCK_REACH) } {
-        set pins {}
-        foreach iterm $sinks {
-          lappend pins [iterm_pin $iterm]
-        }
-        set buffer_name "clksplit_[incr split]"
-        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_full_name [get_nets [$net getName]]] \
-          -load_pins $pins -location [list [expr { $cx / 1000.0 }] [expr { $cy / 1000.0 }]] \
-          -buffer_name $buffer_name -net_name ${buffer_name}_net
-        puts [format "eco: clock net %s, %.1f ps at SS, sinks within %.1f um and %.1f um from the driver: all %d behind %s" \
-          [$net getName] $worst $span $reach [llength $sinks] $buffer_name]
-        continue
-      }
       puts [format "eco: clock net %s, %.1f ps at SS, sinks within %.1f um: routed again" [$net getName] $worst $span]
       lappend clock_reroute $net
       continue
@@ -422,18 +392,8 @@ repair_design -slew_margin 30 -cap_margin 20 -max_wire_length $max_wire_length
 # -17.3 ps (E6, W9). Buffer removal stays off: on global-route parasitics
 # its unbuffering move crashed the resizer (signal 11, first ECO of the
 # slice).
-# A round may leave setup and hold alone (ECO_REPAIR_TIMING=0). A fourth
-# round on the slice used it to mend only its clock leaves and slow pins,
-# routing only those nets, and its route did not finish (X8); no level
-# sets it now.
-set repair_timing 1
-if { [info exists ::env(ECO_REPAIR_TIMING)] && $::env(ECO_REPAIR_TIMING) == 0 } {
-  set repair_timing 0
-}
-if { $repair_timing } {
-  repair_timing -setup -setup_margin 30 -skip_buffer_removal -repair_tns 100 \
-    -max_utilization $max_utilization
-}
+repair_timing -setup -setup_margin 30 -skip_buffer_removal -repair_tns 100 \
+  -max_utilization $max_utilization
 # hold in functional mode with its margin, then the shift paths, as in
 # repair_setup_and_hold, but with a margin on the shift paths too: repaired
 # to zero, one read -0.2 ps in sign-off (W9); repaired to 3 ps, 11 FIFO
@@ -464,12 +424,10 @@ if { [info exists ::env(ECO_EDGE_INPUTS)] && $::env(ECO_EDGE_INPUTS) != "" } {
   puts "eco: [llength $edge_inputs] edge inputs repaired against -$::env(ECO_EDGE_HOLD_MARGIN) ps"
   set_input_delay {*}$edge_reference -min [expr { -$::env(ECO_EDGE_HOLD_MARGIN) }] $edge_inputs
 }
-if { $repair_timing } {
-  functional_mode 1
-  repair_timing -hold -hold_margin 5 -max_utilization $max_utilization -max_buffer_percent 40
-  functional_mode 0
-  repair_timing -hold -hold_margin $shift_hold_margin -max_utilization $max_utilization -max_buffer_percent 40
-}
+functional_mode 1
+repair_timing -hold -hold_margin 5 -max_utilization $max_utilization -max_buffer_percent 40
+functional_mode 0
+repair_timing -hold -hold_margin $shift_hold_margin -max_utilization $max_utilization -max_buffer_percent 40
 if { [llength $edge_inputs] > 0 } {
   set_input_delay {*}$edge_reference -min 0 $edge_inputs
 }

@@ -35,16 +35,16 @@ ECO_REROUTE_amu_slice := fresh
 # where they stand (X7, flow/eco.tcl), and it is not chained: its edge
 # margin cost the torus inputs' setup (E25: -52.4 ps, TNS -9.2 ns, on the
 # rx pin_flit registers, against -27.2 ps after its second round), so the
-# exchange ends with its second round. The top ends with its second round.
+# exchange ends with its second round. A fourth round on the slice, which
+# changed only its slow clock leaves and slow pins and routed only those
+# nets, stopped on pins without access (DRT-1231) four times and ended at
+# 3,374 violations (X8), so the slice ends with its third round. The top
+# ends with its second round.
 ECO_LAST_amu_slice := eco_round3
 ECO_LAST_amu_exchange := eco_round2
 ECO_LAST_amu := eco_round2
 ECO_ROUND3_COMMON := ECO_CLOCK_SLEW=70 ECO_CLOCK_SPAN=50 ECO_MAX_WIRE_LENGTH=80 ECO_EDGE_HOLD_MARGIN=40
 ECO_ROUND3_amu_slice := $(ECO_ROUND3_COMMON) ECO_EDGE_INPUTS="sc_req_valid sc_req_op* sc_req_addr* sc_req_data* sc_rsp_ready"
-# A fourth round on the slice, which changed only its slow clock leaves
-# and slow pins and routed only those nets, stopped on pins without access
-# (DRT-1231) four times and ended at 3,374 violations (X8), so the slice
-# ends with its third round.
 ECO_ROUND3_amu_exchange := $(ECO_ROUND3_COMMON) ECO_LOCK_UNCHANGED=1 ECO_EDGE_INPUTS="rx*_valid rx*_data* tx*_credit"
 CLOCK_PERIOD_PS ?= 1000
 

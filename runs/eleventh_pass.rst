@@ -141,7 +141,9 @@ on a pin without access four times (DRT-1231, each on an unchanged
 flip-flop beside a changed net), and its fifth try ended at 3,374
 violations and then failed to write its marker file: the retry passed the
 report's path to the router unsubstituted (fixed in 3d1a196). The slice
-ends with its third round.
+ends with its third round, and the fourth round's two options (the buffer
+beside far sinks, and a round without setup and hold repair) were taken
+out of the stage again, since no level set them.
 
 Exchange, E25 (third round on E21, unchanged cells locked, 218d47a)
 ===================================================================
