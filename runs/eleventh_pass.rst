@@ -222,3 +222,7 @@ was stopped while it ran, so its figures and the cause of the late clock
 (the routed clock nets of the top's own tree, against the trunk stage's
 estimate) were not read further. The top's last finished layout stays
 E19.
+
+``amu_placed_p30.png`` is P30's placement, drawn from its database by the
+flow's picture script after the run was stopped; the top was not routed
+in this pass.

@@ -78,7 +78,8 @@ partitions); the list register files stand level with the slices they serve,
 and the exchange fills the east edge. The routed layouts are
 [runs/amu_slice_routed.png](runs/amu_slice_routed.png) (E24),
 [runs/amu_exchange_routed.png](runs/amu_exchange_routed.png) (E21),
-[runs/amu_routed.png](runs/amu_routed.png) (E19, the partitions drawn as
+[runs/amu_placed_p30.png](runs/amu_placed_p30.png) (the top's latest
+placement, P30), [runs/amu_routed.png](runs/amu_routed.png) (E19, the partitions drawn as
 their abstracts) and [runs/amu_b_routed.png](runs/amu_b_routed.png)
 (revision B on E19).
 
@@ -176,7 +177,7 @@ Icarus Verilog, and the stream-out needs KLayout's Python module
 | `LEVEL=... openroad -no_init -exit scripts/cell_growth.tcl` | the standard cells that the flow added to the scan netlist, by kind, with the hold buffers by what they end on |
 
 A clean `.ci/run` (which installs make and runs `make ci`) passed all nine of its steps on this project's 15-core machine at commit
-0b460db, with an empty HOME, in 10 minutes. `build/` holds every product and
+78f7cc4, with an empty HOME, in 10 minutes. `build/` holds every product and
 is not committed. The runs that decided
 something are recorded in [runs/](runs/index.rst).
 
