@@ -426,8 +426,14 @@ repair_design -slew_margin 30 -cap_margin 20 -max_wire_length $max_wire_length
 # -17.3 ps (E6, W9). Buffer removal stays off: on global-route parasitics
 # its unbuffering move crashed the resizer (signal 11, first ECO of the
 # slice).
+# It runs in functional mode, as the other stages' setup repairs do. Left
+# with scan_en free, the top's repair began on the scan-enable pins of the
+# register port's flip-flops (-597.7 ps into reg_rdata[21]_reg/SE, a path
+# that neither mode times at sign-off) and ended on them at -97.6 ps (E31).
+functional_mode 1
 repair_timing -setup -setup_margin 30 -skip_buffer_removal -repair_tns 100 \
   -max_utilization $max_utilization
+functional_mode 0
 # hold in functional mode with its margin, then the shift paths, as in
 # repair_setup_and_hold, but with a margin on the shift paths too: repaired
 # to zero, one read -0.2 ps in sign-off (W9); repaired to 3 ps, 11 FIFO
