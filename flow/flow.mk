@@ -23,6 +23,12 @@ FLOW_THREADS_amu := 8
 ECO_MAX_FANOUT_amu_exchange := 0
 ECO_REROUTE_amu_exchange := fresh
 ECO_REROUTE_amu_slice := fresh
+# The top's first round added about 2,000 cells in its column, and its
+# route along the kept guides of 12,325 changed nets stood at 11,058
+# violations after eight iterations of 8 to 15 minutes each (E32,
+# stopped), where its fresh detailed route had ended clean in 16 minutes
+# (D17).
+ECO_REROUTE_amu := fresh
 # The partitions take a third ECO round on their second round's routes
 # (flow/eco.tcl): it splits or reroutes slow clock leaves, bounds signal
 # wires at 80 um, and repairs the inputs that the top feeds from its own
