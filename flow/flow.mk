@@ -32,10 +32,12 @@ ECO_REROUTE_amu_slice := fresh
 # (373 shorts on M4), and the exchange's route stopped twice on pins
 # without access (DRT-1231) and stood at 14,660 violations in its second
 # iteration (X5, X6). The exchange's round keeps its unchanged cells
-# where they stand (X7, flow/eco.tcl), and it is not chained: its edge
-# margin cost the torus inputs' setup (E25: -52.4 ps, TNS -9.2 ns, on the
-# rx pin_flit registers, against -27.2 ps after its second round), so the
-# exchange ends with its second round. A fourth round on the slice, which
+# where they stand (X7, flow/eco.tcl). It has neither the edge margin,
+# which cost the torus inputs' setup (E25: -52.4 ps, TNS -9.2 ns, on the
+# rx pin_flit registers, against -27.2 ps after its second round), nor the
+# leaf split, whose split skid registers then missed hold by 40.1 ps at FF
+# (X13). Ahead of it, the exchange's delay cells on paths that miss setup
+# are made faster where hold allows (flow/eco_trim.tcl). A fourth round on the slice, which
 # changed only its slow clock leaves and slow pins and routed only those
 # nets, stopped on pins without access (DRT-1231) four times and ended at
 # 3,374 violations (X8), so the slice ends with its third round, which now
@@ -44,11 +46,15 @@ ECO_REROUTE_amu_slice := fresh
 # round that routes along the kept guides). The top ends with its second
 # round.
 ECO_LAST_amu_slice := eco_round3
-ECO_LAST_amu_exchange := eco_round2
+ECO_LAST_amu_exchange := eco_round3
 ECO_LAST_amu := eco_round2
 ECO_ROUND3_COMMON := ECO_CLOCK_SLEW=70 ECO_CLOCK_SPAN=50 ECO_MAX_WIRE_LENGTH=80 ECO_EDGE_HOLD_MARGIN=40
 ECO_ROUND3_amu_slice := $(ECO_ROUND3_COMMON) ECO_CLOCK_REACH=10 ECO_EDGE_INPUTS="sc_req_valid sc_req_op* sc_req_addr* sc_req_data* sc_rsp_ready"
-ECO_ROUND3_amu_exchange := $(ECO_ROUND3_COMMON) ECO_LOCK_UNCHANGED=1 ECO_EDGE_INPUTS="rx*_valid rx*_data* tx*_credit"
+ECO_ROUND3_amu_exchange := ECO_MAX_WIRE_LENGTH=80 ECO_LOCK_UNCHANGED=1
+ECO_ROUND3_FROM_amu_slice := eco_round2
+ECO_ROUND3_FROM_amu_exchange := eco_trim
+ECO_ROUND3_FROM_amu := eco_round2
+ECO_TRIM_HOLD_MARGIN_amu_exchange := 20
 CLOCK_PERIOD_PS ?= 1000
 
 RTL_FILES ?= rtl/amu_pkg.sv $(sort $(filter-out rtl/amu_pkg.sv,$(wildcard rtl/*.sv)))
@@ -154,10 +160,15 @@ build/$(1)/keys/eco_round2.key: build/$(1)/keys/eco.key FORCE
 build/$(1)/10_eco_round2.odb: build/$(1)/keys/eco_round2.key | build/$(1)/10_eco.odb
 	$$(call flow_run,eco_round2,$(1),build/$(1)/10_eco.odb,ECO_STAGE=eco_round2 ECO_PREVIOUS_DRC=build/$(1)/reports/eco_route_drc.rpt ECO_REROUTE=incremental ECO_MAX_FANOUT=$(ECO_MAX_FANOUT_$(1)) $$(call openroad_run,eco))
 
-build/$(1)/keys/eco_round3.key: build/$(1)/keys/eco_round2.key FORCE
+build/$(1)/keys/eco_trim.key: build/$(1)/keys/eco_round2.key FORCE
+	$$(call flow_key,flow/eco_trim.tcl flow/repair.tcl flow/setup.tcl $$(call flow_sdc,$(1)) $$<,$(ECO_TRIM_HOLD_MARGIN_$(1)))
+build/$(1)/10_eco_trim.odb: build/$(1)/keys/eco_trim.key | build/$(1)/10_eco_round2.odb
+	$$(call flow_run,eco_trim,$(1),build/$(1)/10_eco_round2.odb,SPEF_INPUT=build/$(1)/eco_round2_after.spef ECO_TRIM_HOLD_MARGIN=$(ECO_TRIM_HOLD_MARGIN_$(1)) $$(call openroad_run,eco_trim))
+
+build/$(1)/keys/eco_round3.key: build/$(1)/keys/$(ECO_ROUND3_FROM_$(1)).key FORCE
 	$$(call flow_key,flow/eco.tcl flow/extract.tcl flow/route_check.tcl flow/repair.tcl flow/setup.tcl flow/levels/$(1).tcl $$(call flow_sdc,$(1)) $$<,incremental$(ECO_MAX_FANOUT_$(1))$(ECO_ROUND3_$(1)))
-build/$(1)/10_eco_round3.odb: build/$(1)/keys/eco_round3.key | build/$(1)/10_eco_round2.odb
-	$$(call flow_run,eco_round3,$(1),build/$(1)/10_eco_round2.odb,ECO_STAGE=eco_round3 ECO_PREVIOUS_DRC=build/$(1)/reports/eco_round2_route_drc.rpt ECO_REROUTE=incremental ECO_MAX_FANOUT=$(ECO_MAX_FANOUT_$(1)) $(ECO_ROUND3_$(1)) $$(call openroad_run,eco))
+build/$(1)/10_eco_round3.odb: build/$(1)/keys/eco_round3.key | build/$(1)/10_$(ECO_ROUND3_FROM_$(1)).odb
+	$$(call flow_run,eco_round3,$(1),build/$(1)/10_$(ECO_ROUND3_FROM_$(1)).odb,ECO_STAGE=eco_round3 ECO_PREVIOUS_DRC=build/$(1)/reports/eco_round2_route_drc.rpt ECO_REROUTE=incremental ECO_MAX_FANOUT=$(ECO_MAX_FANOUT_$(1)) $(ECO_ROUND3_$(1)) $$(call openroad_run,eco))
 
 build/$(1)/keys/finish.key: build/$(1)/keys/$(ECO_LAST_$(1)).key FORCE
 	$$(call flow_key,flow/finish.tcl flow/repair.tcl flow/setup.tcl $$(call flow_sdc,$(1)) $$<)
@@ -180,7 +191,7 @@ build/$(1)/placed.png: build/$(1)/keys/picture.key | build/$(1)/7_place.odb
 	$$(call flow_run,picture,$(1),build/$(1)/7_place.odb,QT_QPA_PLATFORM=offscreen $$(call openroad_run,picture))
 
 .PHONY: synth-$(1) scan_swap-$(1) floorplan-$(1) pdn-$(1) global_place-$(1) scan_stitch-$(1) place-$(1) picture-$(1) \
-  cts-$(1) global_route-$(1) detail_route-$(1) eco-$(1) eco_round2-$(1) eco_round3-$(1) route-$(1) gds-$(1)
+  cts-$(1) global_route-$(1) detail_route-$(1) eco-$(1) eco_round2-$(1) eco_trim-$(1) eco_round3-$(1) route-$(1) gds-$(1)
 synth-$(1): build/$(1)/1_synth.v
 scan_swap-$(1): build/$(1)/2_scan_swap.odb
 floorplan-$(1): build/$(1)/3_floorplan.odb
@@ -194,6 +205,7 @@ global_route-$(1): build/$(1)/9_global_route.odb
 detail_route-$(1): build/$(1)/10_detail_route.odb
 eco-$(1): build/$(1)/10_eco.odb
 eco_round2-$(1): build/$(1)/10_eco_round2.odb
+eco_trim-$(1): build/$(1)/10_eco_trim.odb
 eco_round3-$(1): build/$(1)/10_eco_round3.odb
 route-$(1): build/$(1)/11_finish.txt
 gds-$(1): build/$(1)/final.gds build/$(1)/routed.png
