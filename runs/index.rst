@@ -215,6 +215,10 @@ R35    5ce66bd     amu             global route     -114.8    -0.65      +3.4 / 
 D17    5ce66bd     amu             detailed route   -         -          -              -         0       107,495 die     twelfth_pass.rst
 E31    5ce66bd     amu             ECO, stopped     -125.9    -          -23.2 / -19.6  -         69,135  107,495 die     twelfth_pass.rst
 X13    9da83c5     amu_exchange    ECO, round 3     -58.9     -2.89      -17.1 / -40.1  -         1       31,899 core     twelfth_pass.rst
+E32    673d294     amu             ECO, stopped     -125.9    -1.64      -23.2 / -19.6  -         11,058  107,495 die     thirteenth_pass.rst
+E33    4badc44     amu_exchange    ECO, delay cells -59.8     -0.13      +16.5 / +4.8   -         -       31,899 core     thirteenth_pass.rst
+E34    4badc44     amu_exchange    ECO, round 3     -44.9     -0.10      +9.0 / +3.9    -         0       31,899 core     thirteenth_pass.rst
+W23    4badc44     amu_exchange    whole sign-off   -46.0     -0.17      +4.7           -         0       31,899 core     thirteenth_pass.rst
 =====  ==========  ==============  ===============  ========  =========  =============  ========  ======  ==============  ======================
 
 C1 and the placements of P6 are the clock-tree and placement stages of the
@@ -359,3 +363,11 @@ by make at 5ce66bd on E28's and E30's views; E31 was stopped in its
 route, and its figures are from before its repair, its DRC column the
 router's count when stopped. X13 is the exchange's third
 round without the edge margin, by make in a worktree on E30's database.
+
+E32 is the top's first ECO round by make at 673d294 on D17, with the
+partitions' ECO keys held by ``make -o``; it was stopped in its route,
+its figures are from before its repair and its DRC column is the router's
+count after eight iterations. E33 and E34 are the exchange's delay-cell
+stage and third round by make at 4badc44 in a worktree on E30's database,
+and W23 is E34's whole sign-off with ``--record`` in that worktree, whose
+DRC column is sign-off's router check.
