@@ -20,8 +20,6 @@ suppress_message STA 1111
 read_timing_libraries {ss ff}
 set_flow_dont_use
 set_flow_rc
-set ::clock_tree_built 1
-read_constraints
 set reports $level_dir/reports
 file mkdir $reports
 set stage eco
@@ -52,6 +50,15 @@ set ::env(SPEF) $level_dir/${stage}_before.spef
 exec openroad -no_init -exit $::env(FLOW_DIR)/extract.tcl >& $level_dir/logs/${stage}_extract.log
 estimate_parasitics -placement
 read_spef $level_dir/${stage}_before.spef
+# The constraints come after the parasitics, as in every routed stage:
+# they refer the ports to the register whose clock arrives nearest the
+# mean (at_mean_arrival), and read before the parasitics the top's round
+# took a register 63 ps early at SS and 42 ps early at FF on D17's routes.
+# Its hold repair then added 1,339 buffers for misses that sign-off, which
+# reads the parasitics first, did not see (-19.6 ps at FF on 1,216
+# endpoints, against -4.0 ps on 3 in W24).
+set ::clock_tree_built 1
+read_constraints
 report_stage ${stage}_before_repair
 
 # Clock leaf nets that are slow at their far pins (a third round names the

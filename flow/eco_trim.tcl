@@ -17,10 +17,10 @@ read_checkpoint $::env(INPUT)
 suppress_message STA 1111
 read_timing_libraries {ss ff}
 set_flow_rc
-set ::clock_tree_built 1
-read_constraints
 estimate_parasitics -placement
 read_spef $::env(SPEF_INPUT)
+set ::clock_tree_built 1
+read_constraints
 set margin $::env(ECO_TRIM_HOLD_MARGIN)
 set block [ord::get_db_block]
 set db [ord::get_db]

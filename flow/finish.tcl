@@ -7,8 +7,6 @@ read_checkpoint $::env(INPUT)
 suppress_message STA 1111
 read_timing_libraries {ss ff}
 set_flow_rc
-set ::clock_tree_built 1
-read_constraints
 
 # The database and DEF are written before extraction, which drops the
 # router's patches.
@@ -21,6 +19,8 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final.spef.tmp
 # The timing engine reads the extracted parasitics back from the file.
 read_spef $final.spef.tmp
+set ::clock_tree_built 1
+read_constraints
 report_stage final
 
 foreach suffix {def v spef odb} {

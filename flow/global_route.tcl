@@ -9,7 +9,6 @@ read_timing_libraries {ss ff}
 set_flow_dont_use
 set_flow_rc
 set ::clock_tree_built 1
-read_constraints
 set reports $level_dir/reports
 file mkdir $reports
 
@@ -59,6 +58,7 @@ proc route_all { report } {
 pin_access
 route_all $reports/congestion.rpt
 estimate_parasitics -global_routing
+read_constraints
 report_stage global_route_before_repair
 
 # Legalization and a new route after each repair: incremental by default,
