@@ -49,11 +49,13 @@ ECO_REROUTE_amu := fresh
 # 3,374 violations (X8), so the slice ends with its third round, which now
 # also gives a slow leaf whose sinks stand together more than 10 um from
 # their driver a buffer at their centre (ECO_CLOCK_REACH, X8's change in a
-# round that routes along the kept guides). The top ends with its second
-# round.
+# round that routes along the kept guides). The top ends with its first
+# round: a second one routes every signal net along the kept guides, which
+# in the top's column stood at 11,058 violations after eight iterations
+# (E32), while its fresh first round routed to a handful (E36).
 ECO_LAST_amu_slice := eco_round3
 ECO_LAST_amu_exchange := eco_round3
-ECO_LAST_amu := eco_round2
+ECO_LAST_amu := eco
 ECO_ROUND3_COMMON := ECO_CLOCK_SLEW=70 ECO_CLOCK_SPAN=50 ECO_MAX_WIRE_LENGTH=80 ECO_EDGE_HOLD_MARGIN=40
 ECO_ROUND3_amu_slice := $(ECO_ROUND3_COMMON) ECO_CLOCK_REACH=10 ECO_EDGE_INPUTS="sc_req_valid sc_req_op* sc_req_addr* sc_req_data* sc_rsp_ready"
 ECO_ROUND3_amu_exchange := ECO_MAX_WIRE_LENGTH=80 ECO_LOCK_UNCHANGED=1
