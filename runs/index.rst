@@ -205,8 +205,8 @@ E29    9da83c5     amu_exchange    ECO, round 1     -70.5     -0.30      +12.4 /
 E30    9da83c5     amu_exchange    ECO, round 2     -59.8     -0.28      +16.5 / +4.8   -         0       31,899 core     twelfth_pass.rst
 W22    9da83c5     amu_exchange    whole sign-off   -77.1     -1.39      +6.9           -         0       31,899 core     twelfth_pass.rst
 X9     a5ec7d2     amu             global route     -270.5    -69.2      -              0         -       107,495 die     twelfth_pass.rst
-X10    a5ec7d2     amu             global route     -492.5    -         -              -         -       107,495 die     twelfth_pass.rst
-X11    a5ec7d2     amu             global route     -296.5    -         -              -         -       107,495 die     twelfth_pass.rst
+X10    a5ec7d2     amu             global route     -492.5    -          -              -         -       107,495 die     twelfth_pass.rst
+X11    a5ec7d2     amu             global route     -296.5    -          -              -         -       107,495 die     twelfth_pass.rst
 X12    5ce66bd     amu             global route     -137.6    -13.6      -3.5 / -60.7   0         -       107,495 die     twelfth_pass.rst
 P31    5ce66bd     amu             placement        -6.6      -0.01      -              -         -       107,495 die     twelfth_pass.rst
 C29    5ce66bd     amu             clock tree       -2.6      -0.01      +12.6 / -2.9   -         -       107,495 die     twelfth_pass.rst
@@ -216,9 +216,17 @@ D17    5ce66bd     amu             detailed route   -         -          -      
 E31    5ce66bd     amu             ECO, stopped     -125.9    -          -23.2 / -19.6  -         69,135  107,495 die     twelfth_pass.rst
 X13    9da83c5     amu_exchange    ECO, round 3     -58.9     -2.89      -17.1 / -40.1  -         1       31,899 core     twelfth_pass.rst
 E32    673d294     amu             ECO, stopped     -125.9    -1.64      -23.2 / -19.6  -         11,058  107,495 die     thirteenth_pass.rst
-E33    4badc44     amu_exchange    ECO, delay cells -59.8     -0.13      +16.5 / +4.8   -         -       31,899 core     thirteenth_pass.rst
+E33    4badc44     amu_exchange    ECO, trim stage  -59.8     -0.13      +16.5 / +4.8   -         -       31,899 core     thirteenth_pass.rst
 E34    4badc44     amu_exchange    ECO, round 3     -44.9     -0.10      +9.0 / +3.9    -         0       31,899 core     thirteenth_pass.rst
 W23    4badc44     amu_exchange    whole sign-off   -46.0     -0.17      +4.7           -         0       31,899 core     thirteenth_pass.rst
+E35    2b7720b     amu             ECO, stopped     -125.9    -1.64      -23.2 / -19.6  -         -       107,495 die     thirteenth_pass.rst
+X14    7cf4725     amu             finish, no ECO   -125.9    -1.64      -23.2 / -19.6  -         0       107,495 die     thirteenth_pass.rst
+W24    7cf4725     amu             whole sign-off   -125.9    -8.06      -4.3           -         1,470   107,495 die     thirteenth_pass.rst
+F2     7cf4725     all             flat timing      -125.9    -64.46     -27.4 / -33.8  -         -       107,495 die     thirteenth_pass.rst
+E36    3393f66     amu             ECO, round 1     -196.1    -4.53      +4.0 / +5.2    -         0       107,495 die     thirteenth_pass.rst
+W25    1bc3175     amu             whole sign-off   -196.2    -4.53      +1.9           -         1,482   107,495 die     thirteenth_pass.rst
+F3     1bc3175     all             flat timing      -196.1    -37.98     -26.6 / -3.7   -         -       107,495 die     thirteenth_pass.rst
+B5     1bc3175     amu_b           ECO B, stopped   -         -          -              -         6,085   107,495 die     thirteenth_pass.rst
 =====  ==========  ==============  ===============  ========  =========  =============  ========  ======  ==============  ======================
 
 C1 and the placements of P6 are the clock-tree and placement stages of the
@@ -371,3 +379,17 @@ count after eight iterations. E33 and E34 are the exchange's delay-cell
 stage and third round by make at 4badc44 in a worktree on E30's database,
 and W23 is E34's whole sign-off with ``--record`` in that worktree, whose
 DRC column is sign-off's router check.
+
+E35 is the top's first ECO round, fresh, at 2b7720b, stopped in its
+global route; its figures are from before its repair. X14 is D17 given
+fillers and finished by hand with the flow's finishing and GDS scripts,
+its figures the finishing stage's own (constraints read before the
+parasitics, as the flow then did), and W24 its whole sign-off in a
+worktree. E36 is the top's first ECO round, fresh, with the constraints
+read after the parasitics, run by hand with the make target's commands at
+3393f66 and finished the same way; W25 is its whole sign-off with
+``--record``. The DRC column of W24 and W25 is sign-off's M4.W.3 count on
+its sampled windows. F2 and F3 are ``scripts/flat_timing.tcl`` on the
+sign-off netlists and parasitics of W21, W22 and W24 or W25; their hold
+column is SS / FF. B5 is revision B's two scripts by hand on E36, stopped
+in its route; its DRC column is the router's count then.

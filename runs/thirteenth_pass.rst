@@ -1,6 +1,6 @@
-=====================================================================
+======================================================================
 Thirteenth pass: the exchange's surplus delay cells, and the top's ECO
-=====================================================================
+======================================================================
 
 This pass took the exchange's setup misses on its torus inputs to their
 cause, gave the exchange a third ECO round that it keeps, and finished the
@@ -90,3 +90,148 @@ endpoints, starting at -301.7 ps on ``arr_data[351]_reg/D`` after the
 slew repair, and ended at -62.4 ps on ``arr_data[358]_reg/D``. The
 partitions' rounds named no scan-enable endpoint in their repair tables;
 they were not run again.
+
+The constraints' reference register (3393f66)
+=============================================
+
+Every level's SDC refers its ports to the register whose clock arrives
+nearest the mean (``at_mean_arrival``), which it finds when it is read.
+The routed stages read the constraints before their parasitics, so the
+flow picked that register on a tree timed without wires, while sign-off
+reads the parasitics first. On the top's D17 routes, read in a probe with
+the flow's two corners::
+
+  flow's pick    celllist.g_list[0].cursor_q[320]_reg  SS 616.5 ps  FF 356.3 ps
+  means                                                SS 679.3 ps  FF 398.6 ps
+  nearest at SS  steer.stage_data_q[915]_reg           SS 679.0 ps  FF 408.8 ps
+
+The flow's ports were thus referred 63 ps early at SS and 42 ps early at
+FF. The ECO round read hold -19.6 ps at FF on 1,216 endpoints, all at
+ports and partition pins, and added 1,339 hold buffers to the crowded
+column; sign-off on the same layout (W24, below) found -4.0 ps on 3.
+Read after the parasitics, the same database gives the flow hold -4.3 /
+-5.9 ps on 4 endpoints and setup -125.9 ps (TNS -9.39 ns), against
+sign-off's -4.3 / -4.0 ps and -125.9 ps (TNS -8.06 ns). The global route,
+ECO, delay-cell and finishing stages now read the constraints after their
+parasitics. The exchange's reference was off by 17 ps at SS the same way
+(arr2_data[108]_reg at 485 ps in the flow against 502 ps in W22), which
+is most of the gap between E30's -59.8 ps and W22's -77.1 ps.
+
+This changes the key of every level's routed stages. The partitions'
+databases (E28, E30, E34) and the top's global route (R35, with its 2,768
+hold buffers) were made before it, and were not built again in this pass.
+
+The top on E28's and E30's views (X14, W24, E36)
+================================================
+
+The top's first ECO round with the kept guides (E32) stalled, and a fresh
+one on the old order of the constraints (E35) spent over 45 minutes in
+its global route's overflow iterations (29 of 50) with the 2,000 or so
+cells that its repair had added, before it was stopped. To read the whole
+top on the new views meanwhile, D17 was given fillers and finished by
+hand with the flow's finishing and GDS scripts (X14), and W24 is its whole
+sign-off in a worktree (no lock folder there, so its lock check reads
+N/A)::
+
+  W24 (X14, no ECO)  setup -125.9 ps on 349 of 16,226 endpoints (TNS -8.06 ns),
+                     steer.held_q[1]_reg to arr_data[352]_reg
+                     hold -4.3 ps at SS, -4.0 ps at FF on 3 scan inputs
+                     197 slew pins at SS (worst place11769/A, 1,019 ps)
+                     clock slew 63.4 ps at TT on 2 pins (csr.tx_credits_q[12]_reg)
+                     port skew, LVS, IR, placement, routing, mutants pass
+                     crossings: two stale entries (mended in 82c41ce)
+                     DRC: 1,470 markers of M4.W.3 (an M4 wire whose width
+                     is an even multiple of the minimum) about (169, 370) um
+
+The top's first DRC at sign-off found M4.W.3, which no stock block
+breaks; its cause was not read in this pass.
+
+E36 is the top's first ECO round again, fresh, with the constraints read
+after the parasitics (3393f66), run by hand with the commands of the make
+target, since make would have rebuilt the partitions' routed stages whose
+keys that commit changed. Its repair saw hold -4.3 / -5.9 ps and added 105
+hold buffers instead of 1,339, its global route ended its overflow in 14
+iterations, and its detailed route ended with no violation::
+
+  E36  -196.1 ps, TNS -4.53 ns, hold +4.0 / +5.2 ps, 0 router violations
+
+Its worst paths end on the arrival data registers and the cell list's
+queue heads. The worst, ``steer.held_q[1]_reg`` to ``arr_data[338]_reg``,
+ends in a BUFx12f that drives 59.6 fF of wire to the register's D pin
+(574 ps of slew, 191 ps of wire delay), and its capture clock comes 97 ps
+before its launch clock (657 against 754 ps). R35 had the same class at
+53 fF; the registers stand beside the slices' pins, far from the steering.
+The top now ends with this round
+(flow.mk): a second round routes every signal net along the kept guides,
+which is what stalled in E32.
+
+W25 is E36's whole sign-off with ``--record``, finished by hand with the
+flow's finishing and GDS scripts from ``10_eco.odb``::
+
+  setup   -196.2 ps on 85 of 16,226 endpoints, TNS -4.53 ns
+  hold    met in both modes (+1.9 ps)
+  slew    140 pins at SS (worst place11790/A, 1,360 ps: a two-pin net of
+          about 118 um up the column at x = 132 um on a BUFx2)
+  clocks  port skew passes; clock slew 62.9 ps at TT on 2 pins
+  drc     1,482 markers of M4.W.3 on the deck's 219 sampled windows,
+          first at (83.59, 197.62) um, inside slice 1's outline
+  pass    LVS, IR drop (1.76% on VDD, 1.70% on VSS), crossings, routing,
+          placement, equivalence, bench, coverage, mutants
+  levels  the partitions' runs W21 and W22 are open
+
+The M4.W.3 markers stand inside the partitions' outlines in both top runs
+(W24: inside the exchange's), while each partition's own run drew other
+windows and found none. Which level's wires make them was not read in
+this pass; a slice run of the deck on another draw of windows
+(``--seed 7``) was started to see.
+
+Flat timing and clock (F2, F3)
+==============================
+
+``scripts/flat_timing.tcl`` read the sign-off netlists and parasitics of
+W21 (slice), W22 (exchange, E30) and the top's run::
+
+  F2 (W24, X14)  setup -125.9 ps on 1,526 endpoints; hold -27.4 ps SS, -33.8 ps FF
+                 insertion 871.9 ps SS; skew 255.2 ps SS
+  F3 (W25, E36)  setup -196.1 ps on 1,265 endpoints (TNS -37.98 ns)
+                 hold -26.6 ps at SS on 139 endpoints, -3.7 ps at FF on 2
+                 insertion 875.8 / 686.1 / 576.2 ps at SS / TT / FF
+                 skew 248.4 / 223.5 / 207.5 ps
+
+The latest sinks are the exchange's skid head registers behind their
+clock gate, and the earliest the cell lists' register files. At SS the
+trunk reaches the exchange's clock pin at about 255 ps, and the
+exchange's own tree adds about 620 ps to those registers, against its
+mean of 505 ps: the trunk balances the partitions' mean arrivals, so the
+spread inside each partition's tree comes on top of it.
+
+Utilization and cells
+=====================
+
+The utilization script on E28, E34 and E36: the slice's core 61.5% full
+(54.9% without repair buffers) and the exchange's 60.3% (52.4%), against
+54% and 52% within 3 points; the 12 plain channels are at most 8.64 um.
+``make vt-share``: SLVT 0.0% of 201,286 cells. Without taps and fillers
+the slice holds 27,027 cells (E28), the exchange 59,092 (E30) or 60,188
+(E34), and the top 34,086 (E36); the top's global route stage (R35)
+had added 2,768 hold buffers against the early reference register.
+
+Revision B on E36 (B5)
+======================
+
+``flow/eco_b/pins.tcl`` placed channel 3's 430 pins on the north edge of
+E36, and ``route.tcl``, which routes every signal net again along its
+guides, went from 148,715 violations after its first iteration to 6,085
+after its eighth, about 5% an iteration at 5 to 8 minutes each. It was
+stopped so that the pass could land, the same stall as E32's. Revision B
+has no layout on the new top, and W17 on E19 stays its last sign-off.
+
+Not run in this pass
+====================
+
+- The partitions were not rebuilt with the new order of the constraints,
+  and the top not from its global route.
+- The top on E34's views.
+- ``make handoff``, ``make scan-sim`` and ``make scan-capture`` on the new
+  layouts.
+- The slice's open items (W21).

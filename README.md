@@ -8,7 +8,7 @@ lists for the next step. It is built in ASAP7 at a 1.0 GHz flit clock as a top
 level (`amu`) with four copies of the slice partition (`amu_slice`) and one
 exchange partition (`amu_exchange`), 24 SRAM macros in all.
 
-![Top level after placement](runs/amu_placed.png)
+![Top level after routing (E36)](runs/amu_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and chip integration notes are in
@@ -16,34 +16,35 @@ in [doc/interface.rst](doc/interface.rst), and chip integration notes are in
 
 ## Status
 
-Nothing is signed off. The twelfth pass ([runs/twelfth_pass.rst](runs/twelfth_pass.rst))
-rebuilt both partitions from synthesis on a new machine. The slice's third
-ECO round now gives far clock sinks a buffer at their centre (E28), and its
-whole run W21 passes setup (+6.6 ps), hold, port skew and clock slew; it
-is open on 6 slew pins and one M3 spacing violation, with LVS and DRC
-passing. The exchange's ECO rounds did not give their old figures again:
-its whole run W22 (E30) is open on setup (-77.1 ps, departure inputs into
-the skid buffers' clock gates), port skew (64.1 ps), clock slew (11 pins)
-and 107 slew pins. The top's late register clocks after its global route
-came from detours of its non-leaf clock nets round the crowded top
-column (X9); they now route on M6 and M7 (5ce66bd), which took the latest
-register clock from 1,007.6 to 872.2 ps (X11). What remains at the top is
-its own tree's spread (634 to 896 ps after the trunk on estimated wires)
-and the column's vertical congestion. Its build on E28's and E30's views
-met setup within 6.6 ps at placement and 2.1 ps after its trunk (P31,
-T12), and its global route stage ended at -114.8 ps (TNS -0.65 ns) with
-hold +3.4 / -6.7 ps and no overflow (R35), where R34 had stopped, and its
-detailed route with no router violation (D17). The top was last finished on E17 and E18 (E19): LVS and IR drop pass
-(1.76%), setup misses by 140.9 ps and hold by 37.4 ps at FF (W17).
-Revision B's scripts (`make eco-b`) moved channel 3 to the north edge on
-E19 with no cell touched, and its frozen check passed (W17). The misses stand in
-[signoff/pending](signoff/pending) with their figures. The RTL is frozen at
-d4e16c1 ([doc/plan.rst](doc/plan.rst), RTL freeze), with six changes after
-it: b03d33e (cell list and register block), 874b361 (exchange node
-coordinates), b0b9641 (steering input stage), c81ad78 (exchange step
-register), 8ac0cc9 (exchange head requests) and 4348fe8 (slice idle).
-Each figure below names its run, and [runs/index.rst](runs/index.rst)
-gives the commit of each run.
+Nothing is signed off. In the thirteenth pass
+([runs/thirteenth_pass.rst](runs/thirteenth_pass.rst)) every level has a
+finished layout on the current partition views for the first time, and
+each has had a whole sign-off run. The routed stages now read their
+constraints after their parasitics (3393f66): read before them, the SDC
+referred the top's ports to a register 63 ps early at SS and 42 ps early
+at FF, and the top's ECO round added 1,339 hold buffers for misses that
+sign-off did not see. With that fixed, the top's first ECO round on D17
+routed to no violation and met hold (E36). Its whole run W25 is open on
+setup (-196.2 ps on 85 endpoints, the steering's arrival data registers
+at the end of 59.6 fF wires), 140 slew pins, clock slew on 2 pins and the
+partitions' own runs, and fails DRC on one rule (M4.W.3, 1,482 markers);
+LVS, IR drop, port skew, crossings and mutants pass. A new stage makes
+the exchange's surplus delay cells faster on paths that miss setup, and
+the exchange now ends with a third ECO round (E33, E34): its run W23 went
+from -77.1 ps on 102 endpoints to -46.0 ps on 9, and from 107 slew pins
+to 19, and stays open on the skid buffers' clock-gate enables, port skew
+and clock slew. The top was built on the exchange's E30 views, before
+E34. The slice is as in the twelfth pass (W21: 6 slew pins and one M3
+spacing violation). Flat timing and clock fail (F3: -196.1 ps, insertion
+875.8 ps and skew 248.4 ps at SS). Revision B's route on the new top was
+stopped unfinished, so revision B's last run is still W17 on E19. The
+misses stand in [signoff/pending](signoff/pending) with their figures.
+The RTL is frozen at d4e16c1 ([doc/plan.rst](doc/plan.rst), RTL freeze),
+with six changes after it: b03d33e (cell list and register block),
+874b361 (exchange node coordinates), b0b9641 (steering input stage),
+c81ad78 (exchange step register), 8ac0cc9 (exchange head requests) and
+4348fe8 (slice idle). Each figure below names its run, and
+[runs/index.rst](runs/index.rst) gives the commit of each run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -52,22 +53,22 @@ gives the commit of each run.
 | Hold at SS and FF, after the clock tree | 0 ps | slice +10.4 / -18.4 ps, exchange +6.8 / -7.8 ps; top +12.6 / -2.9 ps (+10.3 / -14.3 ps after its trunk) | C26, C25, C29, T12 |
 | Setup and hold after global routing and repair | 0 ps | exchange -11.9 ps, TNS -0.04 ns, hold +1.8 / -3.7 ps; slice -65.6 ps, TNS -1.04 ns, hold -24.0 / -40.4 ps; top -114.8 ps, TNS -0.65 ns, hold +3.4 / -6.7 ps (R35; the probe X12 had -137.6 ps and hold -60.7 ps) | R31, R32, R35 |
 | Global routing overflow | none (the exchange may leave 400 to the detailed router) | slice 0, exchange 0, top 0 | R32, R31, R35 |
-| Detailed routing and DRC | no violation | exchange: no router violation, DRC and LVS pass (E30, W22); slice: DRC and LVS pass, one router violation (M3 spacing to VDD) after the third ECO round (E28, W21); top: none on E19 (W16), not routed on the new views | E30, W22, E28, W21, E19, W16 |
-| Setup and hold, signed off (extracted, both modes) | 0 ps | slice met: +6.6 ps, hold +7.1 ps (W21); exchange -77.1 ps on 102 endpoints (TNS -1.39 ns), one output -9.9 ps, hold met +6.9 ps (W22; W19 on E21: -24.8 ps); top, on E17's and E18's views, -140.9 ps, hold -37.4 ps at FF (W17) | W21, W22, W17 |
+| Detailed routing and DRC | no violation | exchange: no router violation, DRC and LVS pass (E34, W23); slice: DRC and LVS pass, one router violation (M3 spacing to VDD) after the third ECO round (E28, W21); top: no router violation and LVS passes (E36, W25), DRC fails on 1,482 M4.W.3 markers (W25) | E34, W23, E28, W21, E36, W25 |
+| Setup and hold, signed off (extracted, both modes) | 0 ps | slice met: +6.6 ps, hold +7.1 ps (W21); exchange -46.0 ps on 9 endpoints (TNS -0.17 ns), one output -28.2 ps, hold met +4.7 ps (W23; W22 on E30: -77.1 ps on 102); top, on E28's and E30's views, -196.2 ps on 85 endpoints (TNS -4.53 ns), hold met (W25; W24 on D17 without an ECO: -125.9 ps, hold -4.3 ps) | W21, W23, W25 |
 | Port budgets: slot channels, register port, torus | 400 ps, 2.25 ns, 450 ps (550 ps in revision B) | written into the SDC, torus at 550 ps in both revisions; sign-off's constraint check passes at every level | W16, W21, W22 |
-| Clock insertion delay and skew, flat | 590 ps, 100 ps | not met: 779.5 ps and 229.7 ps at SS on the fifth pass's layouts (F1, not run again); the top's trunk balanced every partition's mean register arrival to 765 to 781 ps at SS (T12), and the top's own registers spread from 634 to 896 ps on the probe's estimate (X9). Port skew against 50: slice met (W21), exchange 64.1 ps at SS (W22). Clock slew at TT against 60: slice met (W21; 168.6 ps in W20), exchange 178.2 ps on 11 pins (W22), top 74 ps on one (W16) | F1, T12, X9, W21, W22, W16 |
-| SLVT share of cells | at most 28% | 0.0% in F1 (14 SLVT cells, the clock trunk); the trunk is now LVT | F1 |
-| Utilization: slices, exchange | 54%, 52% | 54.0%, 52.0% at the floorplan; on the final layouts 61.5% and 59.7% of the cores (the utilization script on E24 and E21 at 1fccc74), over the 3 points that `make utilization` allows | P6, E24, E21 |
+| Clock insertion delay and skew, flat | 590 ps, 100 ps | not met: 875.8 ps and 248.4 ps at SS, 686.1 ps and 223.5 ps at TT, 576.2 ps and 207.5 ps at FF (F3, on W21's, W22's and W25's netlists and parasitics), the latest sinks the exchange's skid head registers behind their clock gate and the earliest the cell lists' register files. Port skew against 50: slice met (W21), exchange 65.0 ps at SS on 8 registers (W23), top met (W25). Clock slew at TT against 60: slice met (W21), exchange 164.8 ps on 11 pins (W23), top 62.9 ps on 2 (W25) | F3, W21, W23, W25 |
+| SLVT share of cells | at most 28% | 0.0% of 201,286 cells (`make vt-share` on E28, E30 and E36) | E36 |
+| Utilization: slices, exchange | 54%, 52% | 54.0%, 52.0% at the floorplan; on the final layouts 61.5% and 60.3% of the cores (54.9% and 52.4% without repair buffers; the utilization script on E28 and E34), over the 3 points that `make utilization` allows | P6, E28, E34 |
 | Outline and keep-out | 1.6:1, a fifth of the width | top 259.2 x 414.72 um (107,495 um2, goal at most 110,500), slice 123.984 x 95.04 um (frozen), exchange 95.04 x 345.6 um, keep-out 51.84 um square at the south-east | W16, W21, W22 |
-| Plain channels between partitions | at most 12 um | 8.64 um, the widest of 12 on the final layout | F1 |
-| Static IR drop per rail | 3% (2% top, 1% partitions) | slice 0.44% on VSS and under 0.6% on VDD, exchange 0.30% on VSS and about 0.3% on VDD, top 1.76% on VDD and 1.71% on VSS with the bump points of the 5.4 um mesh | W21, W22, W16 |
-| Power at TT, workload run | | slice 28.26 mW, exchange 53.87 mW | W21, W22 |
+| Plain channels between partitions | at most 12 um | 8.64 um, the widest of 12 on the final layout | E36 |
+| Static IR drop per rail | 3% (2% top, 1% partitions) | slice 0.44% on VSS and under 0.6% on VDD, exchange 0.30% on VSS and about 0.3% on VDD, top 1.76% on VDD and 1.70% on VSS at the bump points of the 5.4 um mesh | W21, W22, W25 |
+| Power at TT, workload run | | slice 28.26 mW, exchange 53.89 mW, whole unit 191.63 mW | W21, W23, W25 |
 | Scan of a full box | 256 cycles | 256 | W21 |
 | Arrivals absorbed | 4 per cycle | 4.000 | W21 |
 | Slot-channel read latency, both revisions | at most 6 cycles | 4, the worst of the four channels; revision B's netlist is revision A's (frozen check, W17) | W21, W17 |
 | Arrival latency | at most 7 cycles | 5 | W21 |
 | Cell lists after the last arrival | at most 700 cycles | 614 | W21 |
-| Placed cells | about 115,000 (158,000 in the corrected plan) | 193,158 (slice 27,021 x 4, exchange 59,161, top 25,913 on E19) | E24, W19, E19 |
+| Placed cells | about 115,000 (158,000 in the corrected plan) | 201,286 without taps and fillers (slice 27,027 x 4 on E28, exchange 59,092 on E30, top 34,086 on E36; the exchange's E34 holds 60,188) | E28, E30, E36 |
 | SRAM macros | 24 | 24 | S1 |
 | Scan chains, one clock each | | 44 chains; the top's five core chains hold 1,135 to 1,136 flip-flops each on the new top placement, over the stitch's warning at 1,000 | E4, P29 |
 | No control output unknown after reset (four-state) | | none of 22 in 636 cycles, on the RTL of b0b9641 (`make xcheck` at fd2a64d) | - |
@@ -76,73 +77,79 @@ gives the commit of each run.
 | Revision B disturbance | 3% of each partition's cells, 10% of the top's | top 0 of 25,913 standard cells; the partitions are revision A's databases, untouched | B4 |
 | Revision B frozen items | clock tree, outline, placement, pins but channel 3's | frozen check passes, with channel 3's 430 pin changes allowed | W17 |
 
-The top's picture above is P16's placement (on the views of the finished
-partitions); the list register files stand level with the slices they serve,
-and the exchange fills the east edge. The routed layouts are
-[runs/amu_slice_routed.png](runs/amu_slice_routed.png) (E28),
-[runs/amu_exchange_routed.png](runs/amu_exchange_routed.png) (E30),
-[runs/amu_placed_p30.png](runs/amu_placed_p30.png) (the top's
-placement P30), [runs/amu_global_route_r35.png](runs/amu_global_route_r35.png) (the top's latest
-cells after its global route stage, R35, drawn by the flow's picture script), [runs/amu_routed.png](runs/amu_routed.png) (E19, the partitions drawn as
-their abstracts) and [runs/amu_b_routed.png](runs/amu_b_routed.png)
-(revision B on E19).
+The top's picture above is E36, its routed layout on E28's and E30's
+views, with the partitions drawn as their abstracts: the four slices in a
+column on the west edge, the exchange on the east edge, and the top's own
+cells in the column between them and the strip south of the exchange.
+The other routed layouts are
+[runs/amu_slice_routed.png](runs/amu_slice_routed.png) (E28) and
+[runs/amu_exchange_routed.png](runs/amu_exchange_routed.png) (E34), with
+[runs/amu_placed.png](runs/amu_placed.png) (the top's placement P16),
+[runs/amu_placed_p30.png](runs/amu_placed_p30.png) (P30),
+[runs/amu_global_route_r35.png](runs/amu_global_route_r35.png) (the top's
+cells after its global route stage, R35) and
+[runs/amu_b_routed.png](runs/amu_b_routed.png) (revision B on E19).
 
 ## Open items
 
-Closed in the twelfth pass: the slice's clock slew (W21),
-and the cause of the top's late register clocks after its global route
-(detours of its non-leaf clock nets, now on M6 and M7). Closed in the
-eleventh pass: the slice's setup and hold, its LVS shorts and DRC errors,
-and the cause of the partitions' clock slew misses (the tree and the
-detailed route, not the ECO rounds). Closed in the tenth pass: the ECO
-stage's route along the kept guides, the exchange's departure enables,
-the top's LVS shorts into the slices, the top's IR drop, and revision B's
-scripts, frozen check and disturbance count on the top of E19.
+Closed in the thirteenth pass: the flow's and sign-off's disagreement on
+port timing (the constraints' reference register, 3393f66), the top's
+crossing entries that matched nothing, the exchange's surplus delay cells
+on its torus inputs (94 of its 102 setup misses), and a finished top on
+the current views with a whole sign-off run (W25). Closed in the twelfth
+pass: the slice's clock slew (W21), and the cause of the top's late
+register clocks after its global route (detours of its non-leaf clock
+nets, now on M6 and M7). Closed in the eleventh pass: the slice's setup
+and hold, its LVS shorts and DRC errors, and the cause of the partitions'
+clock slew misses. Closed in the tenth pass: the ECO stage's route along
+the kept guides, the exchange's departure enables, the top's LVS shorts
+into the slices, the top's IR drop, and revision B's scripts, frozen
+check and disturbance count on the top of E19.
 
 Open:
 
 - Nothing is signed off; the misses stand in [signoff/pending](signoff/pending).
+- Every level's routed stages were built before 3393f66, which changes
+  when the constraints are read. The top's ECO round E36 used it; the
+  partitions' rounds, the top's global route (R35, with 2,768 hold
+  buffers read against the early reference) and the exchange's third
+  round did not. A rebuild from the global route stage at every level is
+  the next full build.
 - Slice (W21, E28): 6 slew pins at SS (412.0 ps), four on a 74 um BUFx3
   net south of the SRAM row and two on nets that go round the mask SRAM
   from the pocket east of it, and one router violation (M3 spacing to
   VDD).
-- Exchange (W22, E30): setup -77.1 ps on 102 endpoints, mostly departure
-  inputs into the skid buffers' clock gates, whose clock pins are reached
-  about 237 ps before the registers that the input budget counts from;
-  one `dep0_ready` output -9.9 ps; port skew 64.1 ps at SS; clock slew on
-  11 pins (leaves with one or two far sinks, there since the detailed
-  route); 107 slew pins on the flit packing's vertical nets of 72 to
-  106 um. A third round that splits those leaves and wires without the
-  edge margin (X13) lost hold on the split registers and was not kept,
-  nor was the one with the margin (E25). The exchange's rounds on this
-  machine did not give E21's figures again (W19: -24.8 ps); which change
-  to the ECO stage's shared steps moved them was not read.
-- Hold at the hierarchy's edges: two attempts so far. The top's own repair
-  (R33) crowded the 4.32 um strip east of the exchange with 1,676 buffers;
-  a 40 ps margin inside the partitions served the slice (32 buffers) but
-  not the exchange, whose torus inputs have a window of 0 to 600 ps and
-  already carry several delay cells each (E25). The exchange's torus
-  budget is the next thing to change.
-- Top: its only finished layout is on E17's and E18's views (E19). On it
-  setup misses by 140.9 ps and hold by 37.4 ps at FF (W17). On the probe's
-  views its whole global route stage ended at -137.6 ps and hold -60.7 ps
-  at FF (X12), the worst paths between its own registers clocked up to
-  378 ps apart: its own tree, one root for 2,099 free registers over the
-  380 um column and the region south of the exchange, spreads them from
-  634 to 896 ps on estimated wires, and needs a structure of its own (a
-  spine up the column with local trees) rather than the tree builder's.
-  The column also starts its global route with 7,019 vertical overflows
-  beside slice 2. On E28's and E30's views its global route stage ended
-  at -114.8 ps and hold -6.7 ps at FF (R35), the worst paths from the
-  steering's `held_q` registers into `arr_data` registers whose last wire
-  carries 53 fF (533 ps of slew at the D pin). Its detailed route ended
-  with no router violation (D17); its ECO rounds, finishing and sign-off
-  on these views have not run to the end.
-- Flat (F1, fifth pass, not run again): insertion 779.5 ps and skew
-  229.7 ps at SS against 590 and 100; the trunk alone now takes slice 3's
-  partition pin to about 320 ps at SS.
-- Utilization: 61.5% of the slice's core and 59.7% of the exchange's on the
-  final layouts, against 54% and 52%; the design holds 193,158 cells
+- Exchange (W23, E34): setup -46.0 ps on 9 endpoints. The worst are the
+  clock gates of skid buffer 0, whose clock pin is reached about 236 ps
+  before the register that the 450 ps input budget counts from, and whose
+  enable arrives at 124 ps of slew; the departure inputs' budget needs
+  sharing again, or the gates clocked nearer their registers. Also one
+  `dep0_ready` output -28.2 ps, port skew 65.0 ps at SS on 8 registers,
+  clock slew 164.8 ps at TT on 11 pins (leaves with one or two far
+  sinks), and 19 slew pins on flit-packing nets of 64 to 78 um beside the
+  queue column. The top has not been built on E34's views.
+- Hold at the hierarchy's edges: the top's ECO round, reading its
+  constraints after the parasitics, needed 105 hold buffers and met hold
+  in sign-off (W25), where the same round on the early reference (E31,
+  E35) had added 1,339.
+- Top (W25, E36): setup -196.2 ps on 85 endpoints, from the steering into
+  the `arr_data` registers, whose last wire carries 59.6 fF to a register
+  that stands beside the slices' pins, with 97 ps of clock skew against
+  the path; the cell list's queue heads next. 140 slew pins, among them
+  two-pin nets of about 118 um up the column on BUFx2. DRC fails on one
+  rule, M4.W.3 (an M4 wire drawn vertically at an even multiple of the
+  minimum width), 1,482 markers on the deck's sampled windows, found
+  inside the slices' and the exchange's outlines; which level's wires make
+  them was not read. The top's own tree still spreads its free registers
+  (634 to 896 ps on estimated wires after the trunk, X9) and needs a
+  structure of its own. The top ends with its first ECO round: a second
+  one routes along the kept guides, which stalled in the top's column
+  (E32).
+- Flat (F3): setup -196.1 ps and hold -26.6 ps at SS; insertion 875.8 ps
+  and skew 248.4 ps at SS against 590 and 100, from the cell lists'
+  register files to the exchange's skid head registers.
+- Utilization: 61.5% of the slice's core and 60.3% of the exchange's on
+  the final layouts, against 54% and 52%; the design holds 201,286 cells
   against about 115,000 (158,000 in the corrected plan).
 - Two boxes that are both full and exchange atoms can deadlock (design review
   S1 and M1). The drain timeout, off after reset, is the only recovery.
@@ -159,12 +166,12 @@ Open:
   exchange's head requests are proved equal to the old arbiters by yosys
   at all but the 24 grant points, which rest on the bench; the slice's idle
   change is proved at every point.
-- Revision B: signed off only in part (W17, on E19), and not built again on
-  the new partitions. `scripts/handoff.sh`, the body of `make handoff`,
-  wrote both revisions' views (39 files each, revision B's pin file with
-  channel 3's 430 pins on the north edge) from E17, E18, E19 and B4 at
-  fe2a2f4; `make handoff` itself, which first builds every level, was not
-  run.
+- Revision B: signed off only in part (W17, on E19). Its route on E36
+  (B5), which routes every net along its guides, was stopped unfinished.
+  `scripts/handoff.sh`, the body of `make handoff`, wrote both revisions'
+  views (39 files each, revision B's pin file with channel 3's 430 pins
+  on the north edge) from E17, E18, E19 and B4 at fe2a2f4; `make handoff`
+  itself, which first builds every level, was not run.
 
 ## Building and testing
 
@@ -180,7 +187,7 @@ Icarus Verilog, and the stream-out needs KLayout's Python module
 | `make ci` | the test command: bench, coverage and mutants through `signoff`, the slice partition from RTL through placement, the early sign-off of every level, and the floorplan check |
 | `make -f tb/tb.mk test-quick` | the twelve bench runs built directly with Verilator |
 | `make place` | every level from RTL through placement (`build/<level>/7_place.odb`) |
-| `make route-LEVEL`, `make gds-LEVEL` | a level through clock tree, global and detailed routing, the ECO rounds on the routed database (three on the slice, two on the exchange and the top) and finishing (`build/<level>/final.odb`, `.def`, `.v`, `.spef`), and its GDS and routed picture; the top's tree stands between its `clock_split` and `clock_trunk` stages |
+| `make route-LEVEL`, `make gds-LEVEL` | a level through clock tree, global and detailed routing, the ECO rounds on the routed database (three on the slice, the delay-cell stage and three on the exchange, one on the top) and finishing (`build/<level>/final.odb`, `.def`, `.v`, `.spef`), and its GDS and routed picture; the top's tree stands between its `clock_split` and `clock_trunk` stages |
 | `make abstract` | LEF and Liberty views of the partitions for the top, one corner a session |
 | `make signoff` | every level of both revisions to GDS, `signoff run` at every level, the own checks below, the disturbance count and the hand-off views; it takes hours |
 | `make scan-sim-LEVEL`, `make xcheck` | the scan shift simulation through every chain of a level, and the four-state reset simulation in Icarus |
