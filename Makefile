@@ -65,6 +65,18 @@ utilization:
 vt-share:
 	STAGE=$(OWN_STAGE) openroad -no_init -exit scripts/vt_share.tcl
 
+# The top's M4.W.3 markers on the kit's SRAMs inside the partitions, from a sign-off run's
+# drc/violations.txt, and the check's own case, which must fail on a marker off every SRAM
+.PHONY: drc-macro-pads drc-macro-pads-cases
+drc-macro-pads:
+	VIOLATIONS=$(or $(VIOLATIONS),build/signoff/amu/drc/violations.txt) openroad -no_init -exit scripts/drc_macro_pads.tcl
+drc-macro-pads-cases:
+	mkdir -p build/drc-macro-pads-cases
+	! VIOLATIONS=tests/cases/drc_macro_pads_outside.txt openroad -no_init -exit scripts/drc_macro_pads.tcl \
+	  > build/drc-macro-pads-cases/outside.txt
+	grep 'marker at (140.0, 200.0) um lies on no SRAM inside a partition' build/drc-macro-pads-cases/outside.txt
+	grep '^DRC MACRO PADS FAIL$$' build/drc-macro-pads-cases/outside.txt
+
 # Revision B's disturbance against revision A at each level, and the script's own cases:
 # an unchanged copy must pass and 7 of 200 cells touched must fail the 3% limit
 .PHONY: disturbance disturbance-cases

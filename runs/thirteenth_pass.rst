@@ -180,10 +180,19 @@ flow's finishing and GDS scripts from ``10_eco.odb``::
   levels  the partitions' runs W21 and W22 are open
 
 The M4.W.3 markers stand inside the partitions' outlines in both top runs
-(W24: inside the exchange's), while each partition's own run drew other
-windows and found none. Which level's wires make them was not read in
-this pass; a slice run of the deck on another draw of windows
-(``--seed 7``) was started to see.
+(W24: inside the exchange's). The first, at (83.592, 197.568) um, is
+(79.272, 89.568) um in slice 1, on the record SRAM ``g_record[2]``, and
+the slice's GDS holds there only the M4 pad, 0.216 by 0.096 um, of a via
+``VIA_via4_5_216_96_2_1_250_58`` from its M5 straps down to the SRAM's
+supply bar. The kit's SRAM abstract draws that bar 0.096 um tall itself.
+Each partition's own run takes its SRAMs as black boxes (the slice's deck
+on another draw of 36 windows, ``--seed 7``, passed too), while the top's
+run sees them as plain empty cells inside the partitions' GDS. The pending
+row is a 'tool:' row, and ``scripts/drc_macro_pads.tcl`` (``make
+drc-macro-pads``) stands in: all 1,482 markers of W25 and 1,470 of W24 lie
+on one of the 22 SRAM footprints. Its case
+``tests/cases/drc_macro_pads_outside.txt``, with one marker in the top
+column, fails as it must (``make drc-macro-pads-cases``).
 
 Flat timing and clock (F2, F3)
 ==============================

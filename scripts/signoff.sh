@@ -39,6 +39,8 @@ step scan-capture make scan-capture
 for corner in SS FF TT; do
   step "flat-timing-$corner" make "flat-timing-$corner"
 done
+step drc-macro-pads make drc-macro-pads
+step drc-macro-pads-cases make drc-macro-pads-cases
 step utilization make utilization
 step vt-share make vt-share
 step disturbance make disturbance

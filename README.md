@@ -27,8 +27,10 @@ sign-off did not see. With that fixed, the top's first ECO round on D17
 routed to no violation and met hold (E36). Its whole run W25 is open on
 setup (-196.2 ps on 85 endpoints, the steering's arrival data registers
 at the end of 59.6 fF wires), 140 slew pins, clock slew on 2 pins and the
-partitions' own runs, and fails DRC on one rule (M4.W.3, 1,482 markers);
-LVS, IR drop, port skew, crossings and mutants pass. A new stage makes
+partitions' own runs, and fails DRC on one rule (M4.W.3, 1,482 markers,
+which the project's own check places on the kit SRAMs inside the
+partitions: a 'tool:' row); LVS, IR drop, port skew, crossings and
+mutants pass. A new stage makes
 the exchange's surplus delay cells faster on paths that miss setup, and
 the exchange now ends with a third ECO round (E33, E34): its run W23 went
 from -77.1 ps on 102 endpoints to -46.0 ps on 9, and from 107 slew pins
@@ -137,10 +139,14 @@ Open:
   that stands beside the slices' pins, with 97 ps of clock skew against
   the path; the cell list's queue heads next. 140 slew pins, among them
   two-pin nets of about 118 um up the column on BUFx2. DRC fails on one
-  rule, M4.W.3 (an M4 wire drawn vertically at an even multiple of the
-  minimum width), 1,482 markers on the deck's sampled windows, found
-  inside the slices' and the exchange's outlines; which level's wires make
-  them was not read. The top's own tree still spreads its free registers
+  rule, M4.W.3, with 1,482 markers, and this row of the pending list is a
+  'tool:' row: every marker is the M4 pad of a partition's grid via on the
+  supply bar of a kit SRAM inside that partition, which the top's run
+  takes as a plain empty cell while each partition's own run takes it as
+  a black box. The project's own check `make drc-macro-pads`
+  (`scripts/drc_macro_pads.tcl`) stands in for that rule and finds every
+  marker on one of the 22 SRAM footprints; it fails on its own case with
+  a marker off them (`make drc-macro-pads-cases`). The top's own tree still spreads its free registers
   (634 to 896 ps on estimated wires after the trunk, X9) and needs a
   structure of its own. The top ends with its first ECO round: a second
   one routes along the kept guides, which stalled in the top's column
@@ -193,6 +199,7 @@ Icarus Verilog, and the stream-out needs KLayout's Python module
 | `make scan-sim-LEVEL`, `make xcheck` | the scan shift simulation through every chain of a level, and the four-state reset simulation in Icarus |
 | `make scan-capture` | the proof behind the scan ports' setup cuts: no scan flip-flop takes SI with SE at 0, and every SE comes from `scan_en` through buffers |
 | `make flat-timing`, `make utilization`, `make vt-share` | flat timing and clock across the levels, partition utilization and channel widths, and the SLVT share |
+| `make drc-macro-pads`, `make drc-macro-pads-cases` | the top's M4.W.3 markers held to the kit SRAMs' footprints inside the partitions (`VIOLATIONS=` a sign-off run's `drc/violations.txt`), and the check's own failing case |
 | `make model` | the Murphi protocol models; `make model-faults` replays their counterexamples |
 | `make eco-b` | revision B on revision A's routed top (`build/amu_b`): channel 3's pins to the north edge, the route of their nets, finishing and GDS |
 | `make handoff` | both revisions' GDS, netlists, LEF, Liberty and SPEF at SS, TT and FF, SDC of each mode and pin order, under `build/handoff/A` and `build/handoff/B` |
