@@ -226,7 +226,7 @@ F2     7cf4725     all             flat timing      -125.9    -64.46     -27.4 /
 E36    3393f66     amu             ECO, round 1     -196.1    -4.53      +4.0 / +5.2    -         0       107,495 die     thirteenth_pass.rst
 W25    1bc3175     amu             whole sign-off   -196.2    -4.53      +1.9           -         1,482   107,495 die     thirteenth_pass.rst
 F3     1bc3175     all             flat timing      -196.1    -37.98     -26.6 / -3.7   -         -       107,495 die     thirteenth_pass.rst
-B5     1bc3175     amu_b           ECO B, stopped   -         -          -              -         6,085   107,495 die     thirteenth_pass.rst
+B5     1bc3175     amu_b           ECO B, stopped   -         -          -              -         6,052   107,495 die     thirteenth_pass.rst
 =====  ==========  ==============  ===============  ========  =========  =============  ========  ======  ==============  ======================
 
 C1 and the placements of P6 are the clock-tree and placement stages of the
