@@ -231,7 +231,7 @@ Revision B on E36 (B5)
 ``flow/eco_b/pins.tcl`` placed channel 3's 430 pins on the north edge of
 E36, and ``route.tcl``, which routes every signal net again along its
 guides, went from 148,715 violations after its first iteration to 6,052
-after its ninth, 0.5 to 9% an iteration at 5 to 8 minutes each. It was
+after its ninth, 0.5 to 10% an iteration from the third on, at 5 to 8 minutes each. It was
 stopped so that the pass could land, the same stall as E32's. Revision B
 has no layout on the new top, and W17 on E19 stays its last sign-off.
 
