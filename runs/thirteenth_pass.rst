@@ -39,9 +39,9 @@ resized 18 cells (E33), and none had to go back for the shift paths::
 
 The exchange's third round now runs on that database with the 80 um wire
 bound and its unchanged cells locked, and without the leaf split and the
-edge margin that X13 and E25 had lost hold and setup with. It buffered
-1,082 nets for length and routed along the kept guides to no violation
-(E34), and W23 is its whole sign-off::
+edge margin that X13 and E25 had lost hold and setup with. Its slew and
+length repair put 1,044 buffers on 1,082 nets, and it routed along the
+kept guides to no violation (E34). W23 is its whole sign-off::
 
   E34  -44.9 ps, TNS -0.10 ns, hold +9.0 / +3.9 ps, 0 router violations
   W23  setup -46.0 ps on 9 endpoints (W22: -77.1 ps on 102), TNS -0.17 ns
