@@ -22,7 +22,6 @@ read_spef $::env(SPEF_INPUT)
 set ::clock_tree_built 1
 read_constraints
 set margin $::env(ECO_TRIM_HOLD_MARGIN)
-set block [ord::get_db_block]
 set db [ord::get_db]
 
 proc hold_slack_through { name } {

@@ -59,9 +59,8 @@ ECO_LAST_amu := eco
 ECO_ROUND3_COMMON := ECO_CLOCK_SLEW=70 ECO_CLOCK_SPAN=50 ECO_MAX_WIRE_LENGTH=80 ECO_EDGE_HOLD_MARGIN=40
 ECO_ROUND3_amu_slice := $(ECO_ROUND3_COMMON) ECO_CLOCK_REACH=10 ECO_EDGE_INPUTS="sc_req_valid sc_req_op* sc_req_addr* sc_req_data* sc_rsp_ready"
 ECO_ROUND3_amu_exchange := ECO_MAX_WIRE_LENGTH=80 ECO_LOCK_UNCHANGED=1
-ECO_ROUND3_FROM_amu_slice := eco_round2
+# A third round starts from the second unless a level names a stage between.
 ECO_ROUND3_FROM_amu_exchange := eco_trim
-ECO_ROUND3_FROM_amu := eco_round2
 ECO_TRIM_HOLD_MARGIN_amu_exchange := 20
 CLOCK_PERIOD_PS ?= 1000
 
@@ -173,10 +172,10 @@ build/$(1)/keys/eco_trim.key: build/$(1)/keys/eco_round2.key FORCE
 build/$(1)/10_eco_trim.odb: build/$(1)/keys/eco_trim.key | build/$(1)/10_eco_round2.odb
 	$$(call flow_run,eco_trim,$(1),build/$(1)/10_eco_round2.odb,SPEF_INPUT=build/$(1)/eco_round2_after.spef ECO_TRIM_HOLD_MARGIN=$(ECO_TRIM_HOLD_MARGIN_$(1)) $$(call openroad_run,eco_trim))
 
-build/$(1)/keys/eco_round3.key: build/$(1)/keys/$(ECO_ROUND3_FROM_$(1)).key FORCE
+build/$(1)/keys/eco_round3.key: build/$(1)/keys/$(or $(ECO_ROUND3_FROM_$(1)),eco_round2).key FORCE
 	$$(call flow_key,flow/eco.tcl flow/extract.tcl flow/route_check.tcl flow/repair.tcl flow/setup.tcl flow/levels/$(1).tcl $$(call flow_sdc,$(1)) $$<,incremental$(ECO_MAX_FANOUT_$(1))$(ECO_ROUND3_$(1)))
-build/$(1)/10_eco_round3.odb: build/$(1)/keys/eco_round3.key | build/$(1)/10_$(ECO_ROUND3_FROM_$(1)).odb
-	$$(call flow_run,eco_round3,$(1),build/$(1)/10_$(ECO_ROUND3_FROM_$(1)).odb,ECO_STAGE=eco_round3 ECO_PREVIOUS_DRC=build/$(1)/reports/eco_round2_route_drc.rpt ECO_REROUTE=incremental ECO_MAX_FANOUT=$(ECO_MAX_FANOUT_$(1)) $(ECO_ROUND3_$(1)) $$(call openroad_run,eco))
+build/$(1)/10_eco_round3.odb: build/$(1)/keys/eco_round3.key | build/$(1)/10_$(or $(ECO_ROUND3_FROM_$(1)),eco_round2).odb
+	$$(call flow_run,eco_round3,$(1),build/$(1)/10_$(or $(ECO_ROUND3_FROM_$(1)),eco_round2).odb,ECO_STAGE=eco_round3 ECO_PREVIOUS_DRC=build/$(1)/reports/eco_round2_route_drc.rpt ECO_REROUTE=incremental ECO_MAX_FANOUT=$(ECO_MAX_FANOUT_$(1)) $(ECO_ROUND3_$(1)) $$(call openroad_run,eco))
 
 build/$(1)/keys/finish.key: build/$(1)/keys/$(ECO_LAST_$(1)).key FORCE
 	$$(call flow_key,flow/finish.tcl flow/repair.tcl flow/setup.tcl $$(call flow_sdc,$(1)) $$<)

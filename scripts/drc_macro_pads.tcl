@@ -13,10 +13,8 @@ proc fail_setup { message } {
   exit 1
 }
 
-foreach name {VIOLATIONS} {
-  if { ![info exists ::env($name)] } {
-    fail_setup "$name is not set"
-  }
+if { ![info exists ::env(VIOLATIONS)] } {
+  fail_setup "VIOLATIONS is not set"
 }
 set top_file build/amu/final.odb
 if { [info exists ::env(TOP)] } {
