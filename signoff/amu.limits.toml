@@ -9,6 +9,7 @@ ir_drop_pct = 2.0
 
 [routing]
 top_layer = "M7"
+top_supply_layer = "M7"
 
 [timing]
 max_delay_ns = 1.0

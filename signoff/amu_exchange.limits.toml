@@ -9,6 +9,7 @@ ir_drop_pct = 1.0
 
 [routing]
 top_layer = "M6"
+top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram7_64x256 = 5.0 }

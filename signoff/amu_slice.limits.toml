@@ -9,6 +9,7 @@ ir_drop_pct = 1.0
 
 [routing]
 top_layer = "M5"
+top_supply_layer = "M5"
 
 [power]
 macro_mw = { fakeram_256x64 = 3.0, fakeram7_256x32 = 3.0 }
