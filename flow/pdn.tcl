@@ -17,16 +17,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # straps and the mesh at a 21.6 um pitch, the drop at the slices' pins was
 # 28.9 mV (4.13%, after W8), about 16 mV of it along the slice's strap to
 # the nearest crossing of the top's M6. At a 5.4 um pitch the mesh
-# spreads each bump's current over four times as many straps and vias
-# (2.45% on W8's layout), and straps nearly twice as wide halve most of
-# the rest.
-# M8 and M9 stay under the deck's 2 um width limit.
+# spreads each bump's current over four times as many straps and vias.
+# The top's supply stays on M7 and below, so the bumps feed its M7 straps
+# and the M6 and M7 mesh alone spreads their current: both layers carry a
+# pair of straps of the widest allowed width, 0.544 um, every 5.4 um.
 set straps {
   M5 {0.216 0.072 5.4 2.7}
-  M6 {0.288 0.096 5.4 2.7}
-  M7 {0.544 0.128 10.8 5.4}
-  M8 {1.6 1.1 5.4 2.7}
-  M9 {1.6 1.1 5.4 2.7}
+  M6 {0.544 0.128 5.4 2.7}
+  M7 {0.544 0.128 5.4 2.7}
 }
 
 # core grid
@@ -41,11 +39,9 @@ foreach layer $strap_layers {
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers [list M2 [lindex $strap_layers 0]]
 foreach lower [lrange $strap_layers 0 end-1] upper [lrange $strap_layers 1 end] {
-  # pdngen's default V6 and V8 arrays break the cut spacing rules.
+  # pdngen's default V6 arrays break the cut spacing rules.
   if { $lower == "M6" } {
     add_pdn_connect -grid core -layers [list $lower $upper] -cut_pitch {0.34 0.08}
-  } elseif { $lower == "M8" } {
-    add_pdn_connect -grid core -layers [list $lower $upper] -cut_pitch 0.114
   } else {
     add_pdn_connect -grid core -layers [list $lower $upper]
   }

@@ -1,12 +1,13 @@
 # Bump feed points for sign-off's drop analysis (prints [power] sources)
 #
 # The package puts a 16 um bump every 43.2 um each way over the block,
-# VDD and VSS in a checkerboard, with the bump columns over every second
-# pair of M9 straps. Each bump feeds the M9 straps of its net that pass
-# under it along the pad's whole length, one point every 4 um, so the drop
-# analysis sees the straps fed where the bumps stand and nowhere else. A
-# single point at the pad's centre (the first version) crowded each bump's
-# current into 1.6 um of strap: 9.3% of drop at the top (W8).
+# VDD and VSS in a checkerboard, and the chip's upper metal takes each
+# bump straight down to the top's M7 straps under it, the block's supply
+# pins. Each bump feeds the M7 straps of its net that pass under it along
+# the pad's whole length, one point every 4 um, so the drop analysis sees
+# the straps fed where the bumps stand and nowhere else. A single point
+# at the pad's centre (the first version) crowded each bump's current
+# into one strap: 9.3% of drop at the top (W8).
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -14,11 +15,13 @@ set pitch 43200
 set half_pad 8000
 set step 4000
 
-proc straps_of { net_name } {
+set layer M7
+
+proc straps_of { net_name layer } {
   set found {}
   foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
-      if { [$box getTechLayer] != "NULL" && [[$box getTechLayer] getName] == "M9" } {
+      if { [$box getTechLayer] != "NULL" && [[$box getTechLayer] getName] == $layer } {
         lappend found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
@@ -26,7 +29,7 @@ proc straps_of { net_name } {
   return $found
 }
 
-set straps [dict create VDD [straps_of VDD] VSS [straps_of VSS]]
+set straps [dict create VDD [straps_of VDD $layer] VSS [straps_of VSS $layer]]
 
 set columns {}
 foreach strap [dict get $straps VDD] {
@@ -53,7 +56,7 @@ for { set y [expr { [$die yMin] + $pitch / 2 }] } { $y < [$die yMax] } { incr y 
       if { abs($centre - $x) <= $half_pad } {
         for { set along [expr { $y - $half_pad }] } { $along <= $y + $half_pad } { incr along $step } {
           if { $along >= $y0 && $along <= $y1 } {
-            dict lappend points $net [format {["M9", %.3f, %.3f]} [expr { $centre / 1000.0 }] [expr { $along / 1000.0 }]]
+            dict lappend points $net [format {["%s", %.3f, %.3f]} $layer [expr { $centre / 1000.0 }] [expr { $along / 1000.0 }]]
           }
         }
       }

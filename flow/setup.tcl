@@ -62,10 +62,6 @@ proc set_flow_dont_use {} {
 proc set_flow_rc {} {
   global platform
   source $platform/setRC.tcl
-  # The platform leaves M8 and M9 without resistance, which stops the drop
-  # analysis; these are the extraction rules' values.
-  set_layer_rc -layer M8 -resistance 8.4e-3
-  set_layer_rc -layer M9 -resistance 8.9e-3
   # Clock nets keep the platform's estimate (51 ohm/um, from its correlation
   # with routed designs). Estimated on M5 (19 ohm/um), the slice's tree put
   # a gated register 7 ps after a free one, where its extracted routes put

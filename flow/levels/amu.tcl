@@ -4,8 +4,8 @@ source $::env(FLOW_DIR)/levels/top_outline.tcl
 set top_layer M7
 set pin_layers {M4 M6}
 set south_pin_layers {M5 M7}
-# The mesh on M8 and M9 takes the supply from the bumps above.
-set strap_layers {M5 M6 M7 M8 M9}
+# The mesh on M6 and M7 takes the supply from the bumps above.
+set strap_layers {M5 M6 M7}
 # The top's cells fill a narrow column and a strip, well under the target
 # density. The routability loop made the placer diverge there (GPL-0305).
 set place_density 0.50
