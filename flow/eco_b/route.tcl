@@ -1,4 +1,4 @@
-# Revision B: the top's route of the moved channel 3 nets, every other wire kept
+# Revision B: the top's signal nets routed again for the moved channel 3 pins
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/route_check.tcl
 source $::env(FLOW_DIR)/levels/$level.tcl
@@ -19,17 +19,24 @@ if { [llength $moved] != 430 } {
   error "expected 430 channel 3 nets, found [llength $moved]"
 }
 
-# The global router gives new guides only to nets without wires, and keeps
-# every other net's.
+# Every signal net is routed again from a fresh global route; the clock
+# nets keep their wires, so the frozen tree keeps its timing. Kept guides
+# do not serve here: the top's last route is a fresh one, and a detailed
+# route along its guides with only these nets new stood at 6,052
+# violations after nine iterations (B5), as the top's own round along kept
+# guides did (E32).
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
-global_route -start_incremental
-foreach net $moved {
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getSigType] == "CLOCK" } {
+    continue
+  }
   if { [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file $reports/congestion_eco_b.rpt
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_eco_b.rpt \
+  -verbose -allow_congestion
 
 route_detailed $reports/eco_b_route_drc.rpt
 count_router_violations $reports/eco_b_route_drc.rpt
