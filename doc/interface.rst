@@ -8,7 +8,10 @@ over ``step_start`` and ``step_done``, and software over the register port.
 Every core port is sampled or driven at the rising edge of ``clk_core`` and is
 registered in the partition that uses it, with no logic between the pin and
 the flip-flop except the reset gate on transfer outputs. The register port is
-sampled and driven at the rising edge of ``clk_reg``.
+sampled and driven at the rising edge of ``clk_reg``. A count of cycles after
+an event counts rising edges of ``clk_core``: cycle n follows the n-th edge,
+the edge that samples an input is edge 0, and after an asynchronous reset
+release the first edge is edge 1.
 
 Ports
 =====
@@ -102,12 +105,14 @@ been taken may be changed or withdrawn. A response stays valid, with its data
 stable, until it is taken. A channel answers its reads in request order, and a
 write gives no response.
 
-``scK_req_ready`` is low in close and scan, while ``rst_core_n`` is low, and
-when the channel's responses would no longer fit while ``scK_rsp_ready`` is
-low. With ``scK_rsp_ready`` held high, a channel takes a request every cycle
-outside close and scan. After ``step_start`` or ``CONTROL.START`` is taken,
-ready falls within 3 cycles. Every request taken before it falls is completed
-before the scan's snapshot, so the scan sees a write taken there.
+``scK_req_ready`` is low in close and scan and while ``rst_core_n`` is low.
+Ready is also low while 5 of the channel's reads are taken and not yet
+answered, or while two requests wait to be issued, which list and table reads
+and the scatter can cause. With ``scK_rsp_ready`` held high, slot requests
+alone are taken every cycle in idle and done. After ``step_start`` or
+``CONTROL.START`` is taken, ready falls within 3 cycles. Every request taken
+before it falls is completed before the scan's snapshot, so the scan sees a
+write taken there.
 
 With no request outstanding when ready falls, the channels stay closed for
 exactly 11 cycles more than the scan's reads. The first slot read comes in
@@ -140,16 +145,17 @@ Op  Name              Address                    Outcome
 
 A slot read also returns the slot's {mask, cell} word on ``scK_rsp_mask``,
 with the neighbor mask in bits [31:6] and the cell in bits [5:0]. The word is
-zero for a free slot and for list and table reads. The scan writes the word
-of every staying atom and the unit writes an arrival's word with its record.
-A written atom keeps the word of the slot's previous atom until the next scan
-rewrites it, and it is in the lists only after the next step. The same holds
-for a leaver that still waits in its slot during drain. A channel's slot reads
-and writes wait while its slice streams its slots for the scatter, about 256
-cycles, and list and table reads queued behind them wait too.
-Slot reads are performed in every phase except close and scan. Without
-contention a slot read answers 4 cycles after it is taken, within the
-specification's 6. List and table reads go through the top and have no bound.
+zero for a free slot and for list and table reads. The scan writes the word of
+every staying atom and the unit writes an arrival's word with its record. A
+slot written by a channel keeps the {mask, cell} word that its SRAM held,
+which is unspecified after a reset, until the next scan rewrites it, and its
+atom is in the lists only after the next step. The same holds for a leaver
+that still waits in its slot during drain. A channel's slot reads and writes
+wait while its slice streams its slots for the scatter, about 256 cycles, and
+list and table reads queued behind them wait too. Slot reads are performed in
+every phase except close and scan. Without contention a slot read answers 4
+cycles after it is taken, within the specification's 6. List and table reads
+go through the top and have no bound.
 
 Lists and cell table
 --------------------
@@ -174,8 +180,9 @@ Bits       Field
 others     0
 =========  =========================================================
 
-Here startA(c) is the sum of countA over the cells below c, and the same holds
-for list B. The lists and the table hold the last finished step's values from
+Here startA(c) is the sum of countA over the cells below c, modulo 512, so a
+cell with every entry of its list below it reads 0, and the same holds for
+list B. The lists and the table hold the last finished step's values from
 the entry to done until the next step's count (table) and scatter (lists)
 rewrite them. A read during count or scatter returns old, new or partly
 written values. After a core reset the table reads 0 and the lists are
@@ -215,11 +222,12 @@ The mask SRAM word of a slot is {mask[25:0], cell[5:0]}. The cell is
 {z[23:22], y[23:22], x[23:22]} of the coordinates, so cell = 16z + 4y + x for
 the 2-bit fields. Mask bit k belongs to the neighbor whose index is k, and it
 is set when every axis on which that neighbor's offset is nonzero has its
-coordinate at least 2^24 - ``HALO`` (offset +1) or below ``HALO`` (offset
--1). An atom kept in its slot with a coordinate outside the box has that
-coordinate clamped to [0, 2^24 - 1] first. For example, with ``HALO`` at
-2^20, an atom at (2^24 - 10, 5, 2^23) has cell 16*2 + 4*0 + 3 = 35 and the
-mask bits of (+1, 0, 0), (0, -1, 0) and (+1, -1, 0), which are 13, 10 and 11.
+coordinate at least 2^24 - ``HALO`` (offset +1) or below ``HALO`` (offset -1).
+An atom kept in its slot, or written as an arrival, with a coordinate outside
+the box has that coordinate clamped to [0, 2^24 - 1] first. For example, with
+``HALO`` at 2^20, an atom at (2^24 - 10, 5, 2^23) has cell 16*2 + 4*0 + 3 = 35
+and the mask bits of (+1, 0, 0), (0, -1, 0) and (+1, -1, 0), which are 13, 10
+and 11.
 
 Offsets and neighbor index
 --------------------------
@@ -243,8 +251,9 @@ The router sends a flit by raising ``rxN_valid`` for one cycle, only while it
 holds a credit. After a reset the unit gives 5 credits per port. Every
 received flit returns exactly one credit. An atom that passed the checks
 returns it when it leaves the receive buffer, and a marker or a dropped flit
-returns it at once. A port pulses ``rxN_credit`` at most once per cycle, and
-credits due in the same cycle go out in the following cycles. A flit that
+returns it in cycle 1 after the edge that samples it, or later behind the
+port's other due credits. A port pulses ``rxN_credit`` at most once per cycle,
+and credits due in the same cycle go out in the following cycles. A flit that
 arrives without a credit is a protocol error of the router, and its outcome is
 not specified.
 
@@ -301,7 +310,9 @@ A marker that passes sets the ``MARKERS`` bit of its source offset. A repeated
 marker changes nothing and is not counted. An atom that passes is counted in
 ``ATOMS`` and held in the receive buffer until the steering takes it, which
 happens only in scan and drain. ``STEP`` is the value held in the cycle of the
-check.
+check. A flit sampled at an edge at which ``step_done`` is high is checked
+against the advanced ``STEP``, and for one sampled in the cycle before the
+rise either value may apply.
 
 Step control
 ============
@@ -349,7 +360,7 @@ Address        Name                   Access  Reset  Fields
 0x058          ``MARKERS``            R       0      [25:0] marker mask by source index
 0x05C          ``ATOMS``              R       0      [10:0] atoms accepted at the receive ports,
                                                      [26:16] atoms written into slots or dropped as
-                                                     overflow
+                                                     overflow, both modulo 2048
 0x060          ``DEPARTED``           R       0      [10:0] atom flits sent on the torus ports
 0x400 + 8c     ``CELL_A`` c           R       0      [8:0] startA, [25:16] countA of cell c
 0x404 + 8c     ``CELL_B`` c           R       0      [8:0] startB, [25:16] countB of cell c
@@ -362,6 +373,9 @@ the same event sets.
 
 The phase codes are 0 idle, 1 close, 2 scan, 3 drain, 4 count, 5 scatter and
 6 done. ``STATUS`` is read as the core holds it when it performs the access.
+In ``TX_CREDITS``, a ``txN_credit`` pulse counts from cycle 2 after the edge
+that samples it, and a sent flit from cycle 2 after the edge at which
+``txN_valid`` rises.
 
 ``STEP`` goes up by one at each entry to done and wraps from 0xFFFF to 0.
 Writes are taken only in idle and done. ``MARKERS``, ``ATOMS`` and
@@ -407,15 +421,20 @@ Requests that meet
      - The arrival write goes first in a cycle where both wait, then pending
        retries, then the read. A read of the slot being filled returns zeros
        or the new record, and the order is free. From the arrival's visible
-       cycle on, the read returns the record.
+       cycle on, the read returns the record. Without contention, a slot read
+       taken at the 5th edge or later after the edge that samples the flit
+       returns the record, its SRAM read coming 2 cycles after it is taken, so
+       the arrival is visible in cycle 7.
    * - A channel read and a pending departure of the same slot
      - The read returns the record as stored (not rebased) until the exchange
        takes the atom, and zeros after. The order is free.
    * - Two requests of one channel to one slot
      - They are performed in request order.
    * - Two channels' list or table reads
-     - The top serves them one per cycle per list, in rotation. Each channel
-       keeps its own request order, and the order between channels is free.
+     - The top serves the list and table reads of every channel and of the
+       register port one at a time, in rotation, a list read in one cycle and
+       a table read in three. Each channel keeps its own request order, and
+       the order between channels is free.
    * - A list read and a scatter write to one word in one cycle
      - The read returns the old word.
    * - A register write of ``STEP`` during a step
