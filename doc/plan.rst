@@ -92,10 +92,10 @@ edge or corner atom on to its destination. For example, an atom at
 The cell index is the top two bits of each in-box coordinate, {z, y, x}, which
 gives 64 cells in a 4x4x4 grid. The neighbor mask has one bit per neighbor
 offset. The bit for offset d is set when the atom lies within ``HALO`` of the
-face on every axis where d is not zero. An atom kept in its slot with an
-out-of-box coordinate (a range error, or an atom kept by a drain timeout) takes
-the cell and mask of its coordinates clamped to [0, 2^24 - 1]. The mask SRAM
-word of a slot is {mask, cell}.
+face on every axis where d is not zero. An atom kept in its slot (after a range
+error or a drain timeout), or written as an arrival, with a coordinate outside
+the box takes the cell and mask of its coordinates clamped to [0, 2^24 - 1].
+The mask SRAM word of a slot is {mask, cell}.
 
 A torus flit is a 64-bit header and the record. The header holds the kind
 (atom or end marker), both offsets, the sender's coordinates and the step.
@@ -119,9 +119,11 @@ occupied slots, clears its cell counters and reads slots 0 to 255, one per
 cycle. Slots allocated during the scan are not in the snapshot and are never
 read as atoms. A staying atom gets its {mask, cell} written and its cell
 counted. A leaving atom is rebased and put in a four-entry departure buffer
-with its destination, and its slot is freed when the exchange takes it. When
-the buffer is full, the atom stays in its slot, its bit is set in a 256-bit
-pending vector and the scan goes on. A record that fails parity at the scan is
+with its destination, and its slot is freed when the exchange takes it. The
+buffer offers its atoms to the exchange in order for all ports, so an atom
+whose port queue is full holds back the slice's departures to every other
+port. When the buffer is full, the atom stays in its slot, its bit is set in a
+256-bit pending vector and the scan goes on. A record that fails parity at the scan is
 counted and treated like a range error, so it stays and is never sent.
 
 *Drain* starts when every slice has finished its 256 reads. Arrivals are
@@ -626,7 +628,7 @@ Changes since the freeze:
   after the exchange's clock pin. The stage loads while it is empty or while
   the steering takes its arrival, so each port still moves one arrival a
   cycle. This is the steering input register of the arrival stages above.
-  The bench's arrival latency goes from 4 to 5 cycles and its list latency
+  The arrival latency goes from 6 to 7 cycles and the bench's list latency
   from 613 to 614.
 
 Revision B
