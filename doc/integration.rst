@@ -52,7 +52,8 @@ The tree is frozen for revision B, so both revisions present the same clock
 arrival.
 
 ``rst_core_n`` and ``rst_reg_n`` are active low and may be asserted at any
-time. The unit synchronizes their release in its own domain, so no timing
+time. A reset pulse of any width, with or without clock edges inside it, takes
+effect. The unit synchronizes their release in its own domain, so no timing
 relation to the clocks is needed, but the clock must run for at least 5
 cycles after the release. The core is out of reset at most 5 cycles after
 ``rst_core_n`` rises. While a reset is low, the handshake outputs of its
