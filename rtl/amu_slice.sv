@@ -86,8 +86,6 @@ module amu_slice
   logic settle_go_q;
   logic settle_q;
   logic [HALO_BITS-1:0] halo_q;
-  logic [HALO_BITS-1:0] halo_high_q;
-  logic halo_on_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -96,14 +94,30 @@ module amu_slice
       settle_go_q <= 1'b0;
       settle_q <= 1'b0;
       halo_q <= '0;
-      halo_high_q <= '0;
-      halo_on_q <= 1'b0;
     end else begin
       phase_q <= phase;
       scan_go_q <= scan_go;
       settle_go_q <= settle_go;
       settle_q <= settle;
       halo_q <= halo;
+    end
+  end
+
+  // face thresholds
+  // All three load from halo_q at the same edge, so that the minus-side and plus-side tests of
+  // one atom never see two HALO values across a write. A HALO write reaches them two cycles
+  // after the pin.
+  logic [HALO_BITS-1:0] halo_low_q;
+  logic [HALO_BITS-1:0] halo_high_q;
+  logic halo_on_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      halo_low_q <= '0;
+      halo_high_q <= '0;
+      halo_on_q <= 1'b0;
+    end else begin
+      halo_low_q <= halo_q;
       halo_high_q <= HALO_BITS'((1 << BOX_BITS) - int'(halo_q));
       halo_on_q <= halo_q != '0;
     end
@@ -163,7 +177,7 @@ module amu_slice
     .arr_valid(arr_valid),
     .arr_data(arr_data),
     .arr_credit(arr_credit),
-    .halo(halo_q),
+    .halo(halo_low_q),
     .halo_high(halo_high_q),
     .halo_on(halo_on_q),
     .alloc_valid(alloc_valid),
@@ -201,7 +215,7 @@ module amu_slice
     .scan_close(phase == PHASE_CLOSE),
     .settle_go(settle_go),
     .settle(settle),
-    .halo(halo_q),
+    .halo(halo_low_q),
     .halo_high(halo_high_q),
     .halo_on(halo_on_q),
     .free_map(free_map),
