@@ -1,10 +1,11 @@
 // Boundary scanner, pending retries and the drain timeout settle
 //
 // At scan_go we snapshot the occupied slots and read slots 0 to 255, one per cycle, from all
-// three record SRAMs. A leaving atom is rebased, gets new parity and goes into the departure
-// buffer, or when the buffer is full its slot is marked pending and read again after the scan.
-// A staying atom gets its {mask, cell} written and its cell counted. In settle mode the
-// buffered atoms go back to the pending vector and every pending atom stays in its slot.
+// three record SRAMs. A leaving atom is rebased and goes into the departure buffer, or when the
+// buffer is full its slot is marked pending and read again after the scan. A record with bad
+// parity never leaves, on a scan or a retry read, and stays like a range error. A staying atom
+// gets its {mask, cell} written and its cell counted. In settle mode the buffered atoms go back
+// to the pending vector and every pending atom stays in its slot.
 module slice_scan
   import amu_pkg::*;
   import slice_pkg::*;
@@ -103,6 +104,7 @@ module slice_scan
   logic [1:0] s2_kind_q;
   logic [SLOT_BITS-1:0] s2_slot_q;
   logic [RECORD_BITS-1:0] s2_data_q;
+  logic s2_parity_good_q;
   logic s2_clk;
 
   // record processing
@@ -114,7 +116,6 @@ module slice_scan
   logic [1:0] code_z;
   logic out_of_range;
   logic leaving;
-  logic parity_good;
   logic [2:0] port;
   logic [RECORD_BITS-1:0] rebased;
   logic [CELL_BITS-1:0] cell_index;
@@ -319,8 +320,11 @@ module slice_scan
     .gated_clk(s2_clk)
   );
 
+  // The parity is checked on the SRAM read data and registered beside the record, which keeps
+  // the parity trees off the leave decision and the allocator's departure group behind it.
   always_ff @(posedge s2_clk) begin
     s2_data_q <= read_data;
+    s2_parity_good_q <= record_parity_ok(read_data);
   end
 
   // classify, rebase and place
@@ -331,8 +335,8 @@ module slice_scan
   assign code_y = pos_y[POS_BITS-1 -: 2];
   assign code_z = pos_z[POS_BITS-1 -: 2];
   assign out_of_range = (code_x == 2'b10) | (code_y == 2'b10) | (code_z == 2'b10);
-  assign leaving = !out_of_range & ((code_x != OFFSET_ZERO) | (code_y != OFFSET_ZERO) | (code_z != OFFSET_ZERO));
-  assign parity_good = record_parity_ok(s2_data_q);
+  assign leaving = s2_parity_good_q & !out_of_range
+                 & ((code_x != OFFSET_ZERO) | (code_y != OFFSET_ZERO) | (code_z != OFFSET_ZERO));
 
   always_comb begin
     if (code_x != OFFSET_ZERO) begin
@@ -344,13 +348,20 @@ module slice_scan
     end
   end
 
-  // Rebasing by 2^24 only clears the two top bits of each out-of-box coordinate.
+  // Rebasing by 2^24 only clears the two top bits of each out-of-box coordinate. Each parity
+  // bit drops the cleared bits of its own group rather than being computed afresh, so a record
+  // with bad parity would keep it.
   always_comb begin
     rebased = s2_data_q;
     rebased[25:24] = 2'b00;
     rebased[51:50] = 2'b00;
     rebased[89:88] = 2'b00;
-    rebased = record_with_parity(rebased);
+    rebased[60] = s2_data_q[60] ^ s2_data_q[24];
+    rebased[61] = s2_data_q[61] ^ s2_data_q[25];
+    rebased[62] = s2_data_q[62] ^ s2_data_q[50];
+    rebased[63] = s2_data_q[63] ^ s2_data_q[51];
+    rebased[125] = s2_data_q[125] ^ s2_data_q[88];
+    rebased[126] = s2_data_q[126] ^ s2_data_q[89];
   end
 
   slice_place place (
@@ -403,7 +414,7 @@ module slice_scan
       err_range_q <= 1'b0;
     end else begin
       mask_write_q <= stay;
-      err_parity_q <= s2_valid_q & (s2_kind_q == KIND_SCAN) & !parity_good;
+      err_parity_q <= s2_valid_q & (s2_kind_q == KIND_SCAN) & !s2_parity_good_q;
       err_range_q <= s2_valid_q & (s2_kind_q == KIND_SCAN) & out_of_range;
     end
   end
