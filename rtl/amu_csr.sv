@@ -231,15 +231,18 @@ module amu_csr
   end
 
   // departures of this step, cleared in the first cycle of done
+  logic done_first_q;
   logic [10:0] departed_q;
   logic [11:0] departed_sum;
 
-  assign departed_sum = (step_advance ? 12'd0 : {1'b0, departed_q}) + 12'(ones(10'(tx_atom_q)));
+  assign departed_sum = (done_first_q ? 12'd0 : {1'b0, departed_q}) + 12'(ones(10'(tx_atom_q)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      done_first_q <= 1'b0;
       departed_q <= '0;
     end else begin
+      done_first_q <= step_advance;
       departed_q <= departed_sum[11] ? 11'h7FF : departed_sum[10:0];
     end
   end

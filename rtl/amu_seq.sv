@@ -4,7 +4,9 @@
 // over from the previous step takes that long to clear through the slice and our registers.
 // Drain ends on the token rule: all 26 markers in, every atom accepted at rx written or dropped,
 // our own markers handed to the ports and nothing left in the slices. The timeout and FORCE_END
-// end it early and make count settle what is still in flight.
+// end it early and make count settle what is still in flight. STEP advances with the rise of
+// step_done, and the marker mask stays clear until the markers checked against the old step
+// have passed.
 module amu_seq
   import amu_pkg::*;
 (
@@ -173,6 +175,10 @@ module amu_seq
   assign entering = phase_next != phase;
   assign entering_done = entering && (phase_next == PHASE_DONE);
 
+  // STEP advances at the edge that raises step_done, so the receive ports' own copy of it is
+  // new from the next edge on, the first at which step_done is high.
+  assign step_advance = entering_done;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= PHASE_IDLE;
@@ -186,7 +192,6 @@ module amu_seq
       settle <= 1'b0;
       send_markers <= 1'b0;
       step_done <= 1'b0;
-      step_advance <= 1'b0;
       drain_timeout <= 1'b0;
       drain_forced <= 1'b0;
     end else begin
@@ -207,7 +212,6 @@ module amu_seq
       settle_go <= entering && (phase_next == PHASE_COUNT);
       scatter_go <= {half_switch, entering && (phase_next == PHASE_SCATTER),
                      half_switch, entering && (phase_next == PHASE_SCATTER)};
-      step_advance <= entering_done;
       step_done <= phase_next == PHASE_DONE;
 
       // drain exit, a timeout or FORCE_END in the last cycle flags the step even when the
@@ -261,6 +265,19 @@ module amu_seq
     end
   end
 
+  // A marker sampled up to the edge that raises step_done is checked against the old STEP and
+  // reaches marker_set_q up to three cycles later, so the mask is held clear for those cycles
+  // and no marker of the old step counts for the next one.
+  logic [2:0] done_entry_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_entry_q <= '0;
+    end else begin
+      done_entry_q <= {done_entry_q[1:0], entering_done};
+    end
+  end
+
   // Atoms accepted in the cycle of entry to done belong to the next step, so they are kept.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -272,7 +289,7 @@ module amu_seq
       atoms_accepted <= 11'(accepted_increment);
       atoms_settled <= 11'(settled_increment);
     end else begin
-      marker_mask <= marker_mask | marker_set_q;
+      marker_mask <= (done_entry_q != '0) ? '0 : marker_mask | marker_set_q;
       atoms_accepted <= atoms_accepted + 11'(accepted_increment);
       atoms_settled <= atoms_settled + 11'(settled_increment);
     end

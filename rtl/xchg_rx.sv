@@ -63,10 +63,10 @@ module xchg_rx
   logic drop_credit;
 
   // expected step
-  // The step is registered here because it comes from the top's sequencer with no
-  // register after the pin. The copy lags one cycle after the entry to done, which
-  // is safe because a neighbor cannot send a flit of the next step before it has
-  // seen this node's step_done, many cycles later.
+  // The step is registered here because it comes from the top's registers with no
+  // register after the pin. STEP advances at the edge that raises step_done and this
+  // copy one edge later, so a flit sampled while step_done is high is checked against
+  // the new step, and one sampled at the edge that raises it against the old one.
   logic [15:0] step_q;
 
   always_ff @(posedge clk) begin
