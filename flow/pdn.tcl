@@ -18,13 +18,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # 28.9 mV (4.13%, after W8), about 16 mV of it along the slice's strap to
 # the nearest crossing of the top's M6. At a 5.4 um pitch the mesh
 # spreads each bump's current over four times as many straps and vias.
-# The top's supply stays on M7 and below, so the bumps feed its M7 straps
-# and the M6 and M7 mesh alone spreads their current: both layers carry a
-# pair of straps of the widest allowed width, 0.544 um, every 5.4 um.
+# A level may widen a layer's straps (strap_widths in its settings).
 set straps {
   M5 {0.216 0.072 5.4 2.7}
-  M6 {0.544 0.128 5.4 2.7}
-  M7 {0.544 0.128 5.4 2.7}
+  M6 {0.288 0.096 5.4 2.7}
+  M7 {0.544 0.128 10.8 5.4}
+}
+if { [info exists strap_widths] } {
+  set straps [dict merge $straps $strap_widths]
 }
 
 # core grid

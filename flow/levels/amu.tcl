@@ -4,8 +4,14 @@ source $::env(FLOW_DIR)/levels/top_outline.tcl
 set top_layer M7
 set pin_layers {M4 M6}
 set south_pin_layers {M5 M7}
-# The mesh on M6 and M7 takes the supply from the bumps above.
+# The top's supply stays on M7 and below, so the bumps feed its M7 straps
+# and the M6 and M7 mesh alone spreads their current: both layers carry a
+# pair of straps of the widest allowed width, 0.544 um, every 5.4 um.
 set strap_layers {M5 M6 M7}
+set strap_widths {
+  M6 {0.544 0.128 5.4 2.7}
+  M7 {0.544 0.128 5.4 2.7}
+}
 # The top's cells fill a narrow column and a strip, well under the target
 # density. The routability loop made the placer diverge there (GPL-0305).
 set place_density 0.50
