@@ -79,8 +79,9 @@ The box spans [0, 2^24) on each axis. On one axis, a coordinate in
 2^24, and one in [2^24, 2^25) belongs to the plus side and is rebased by
 subtracting 2^24. A coordinate further out on any axis is a range error. Such
 an atom is not rebased, stays in its slot and is counted. A leaving atom is
-rebased on every axis on which it is out of the box, and its parity is
-recomputed.
+rebased on every axis on which it is out of the box, and each parity bit is
+updated for the coordinate bits that the rebase clears, so a record with bad
+parity would keep it. Such a record never leaves (see Scan).
 
 The destination offset (dx, dy, dz) has each component in {-1, 0, +1}, so a
 node has 26 neighbors. An atom leaves by the port of its first nonzero axis in
@@ -123,8 +124,9 @@ with its destination, and its slot is freed when the exchange takes it. The
 buffer offers its atoms to the exchange in order for all ports, so an atom
 whose port queue is full holds back the slice's departures to every other
 port. When the buffer is full, the atom stays in its slot, its bit is set in a
-256-bit pending vector and the scan goes on. A record that fails parity at the scan is
-counted and treated like a range error, so it stays and is never sent.
+256-bit pending vector and the scan goes on. A record that fails parity at the
+scan is counted and treated like a range error, so it stays and is never sent,
+and a pending atom that fails parity when it is read again stays too.
 
 *Drain* starts when every slice has finished its 256 reads. Arrivals are
 written first, then pending atoms are read again and offered to the exchange,
