@@ -632,6 +632,20 @@ Changes since the freeze:
   cycle. This is the steering input register of the arrival stages above.
   The arrival latency goes from 6 to 7 cycles and the bench's list latency
   from 613 to 614.
+- 0793590, for interface, Requests that meet (``HALO`` written during a
+  step): the slice loads 2^24 - ``HALO`` and its nonzero flag together with
+  the minus-side threshold from its pin register. They had loaded a cycle
+  after it, so one atom scanned or placed in that cycle mixed the two
+  values. A write now reaches the thresholds one cycle later.
+- 46d3c07, for plan, The migration step, Scan: the scanner registers each
+  record's parity check beside it, and a record with bad parity stays in its
+  slot on scan and retry reads and is never sent. Before, such a record left
+  with its parity computed afresh, so a neighbor's check passed it.
+- f72d055, for the receive check (plan, The token rule, and design review
+  S4): ``STEP`` advances at the edge that raises ``step_done``, one cycle
+  earlier, so a flit sampled while ``step_done`` is high is checked against
+  the new step. The marker mask stays clear for the three cycles in which a
+  marker checked against the old step can still arrive.
 
 Revision B
 ==========
@@ -653,9 +667,9 @@ of its own under ``flow/eco_b``:
    each, and the row starts 1.152 um east of the slice's west edge. The router
    can then take each wire down on M7 over the slice, west on M6 and down to the
    slice's M4 pin in the 4.32 um strip west of it, without crossing another.
-#. ``route.tcl`` takes the wires off those nets only, gives them new guides by
-   an incremental global route, and routes them in detail with every other
-   wire kept.
+#. ``route.tcl`` takes the wires off every signal net, keeps the clock nets'
+   wires, and routes the signal nets again from a fresh global route, so the
+   frozen tree keeps its timing.
 
 The top's finishing stage and stream-out then run as for revision A, into
 ``build/amu_b``. No cell is added, moved or resized, so the partitions are
