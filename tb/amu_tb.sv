@@ -20,6 +20,11 @@ module amu_tb;
   localparam int CLOSED_BEFORE_FIRST_READ = 5;
   localparam int CLOSED_AFTER_LAST_READ = 6;
 
+  // The arrival latency runs from the edge that samples the flit at rxN to the first slot read
+  // that returns it at the SRAMs. A slot read reaches the SRAMs two edges after the edge that
+  // takes it at the channel pins.
+  localparam int READ_TAKEN_TO_SRAM = 2;
+
   localparam int SCAN_LIMIT = 256;
   localparam logic [15:0] REG_CONTROL = 16'h000;
   localparam logic [15:0] REG_STATUS = 16'h004;
@@ -1465,7 +1470,7 @@ module amu_tb;
         wait_responses(k, 48, "the arrival probe");
         foreach (chan_done[k][i]) begin
           int latency;
-          latency = int'(chan_done[k][i].accepted) - int'(probe_edge);
+          latency = int'(chan_done[k][i].accepted) + READ_TAKEN_TO_SRAM - int'(probe_edge);
           if (chan_done[k][i].data == probe && latency < arrival_latency) arrival_latency = latency;
         end
       end
