@@ -78,7 +78,8 @@
       "+test=overflow",
       "+test=timeout",
       "+test=channel",
-      "+test=model_cases"
+      "+test=model_cases",
+      "+test=reset_short"
     ]
   },
   "spec": null,

@@ -66,7 +66,8 @@
       "+test=ordering",
       "+test=overflow",
       "+test=timeout",
-      "+test=channel"
+      "+test=channel",
+      "+test=reset_short"
     ]
   },
   "spec": null,

@@ -66,21 +66,30 @@ module amu_tb;
   localparam int WORD_PINNED = 2;
 
   // clocks
+  // A test may hold both clocks low, for resets with no clock edge inside them. A clock that is
+  // high when held still falls, so holding never makes a rising edge.
   real period_ns;
   logic clk_core;
   logic clk_reg;
+  bit clocks_held = 1'b0;
 
   initial begin
     period_ns = 1.0;
     void'($value$plusargs("period_ns=%f", period_ns));
     clk_core = 1'b0;
-    forever #(period_ns / 2.0) clk_core = ~clk_core;
+    forever begin
+      #(period_ns / 2.0);
+      if (clk_core || !clocks_held) clk_core = ~clk_core;
+    end
   end
 
   initial begin
     clk_reg = 1'b0;
     #(1.3);
-    forever #(REG_PERIOD_NS / 2.0) clk_reg = ~clk_reg;
+    forever begin
+      #(REG_PERIOD_NS / 2.0);
+      if (clk_reg || !clocks_held) clk_reg = ~clk_reg;
+    end
   end
 
   // design ports
@@ -290,6 +299,59 @@ module amu_tb;
 
   always @(posedge clk_reg) begin
     if (!rst_reg_n && reg_ack) fail("reg_ack high during register reset");
+  end
+
+  // transfer outputs in the first edges after a core reset release
+  // Each has its own bound: ready stays low while the synchronizer and the slices' own reset
+  // register hold the channel logic (edges 1 to 3), a response needs a read taken after the
+  // release, a flit needs a credit given after it, the first rx credit comes at edge 8 or
+  // later, and step_done stays low.
+  localparam int RELEASE_EDGES = 12;
+  localparam int CHANNEL_RESET_EDGES = 3;
+  bit release_watch = 1'b0;
+  string release_case;
+  int release_edge = RELEASE_EDGES;
+  bit [SLICE_COUNT-1:0] release_read_taken;
+  bit [PORT_COUNT-1:0] release_credit_seen;
+
+  always @(posedge rst_core_n) begin
+    release_edge = 0;
+    release_read_taken = '0;
+    release_credit_seen = '0;
+  end
+
+  always @(posedge clk_core) begin
+    if (release_watch && rst_core_n && release_edge < RELEASE_EDGES) begin
+      release_edge++;
+      if (release_edge <= CHANNEL_RESET_EDGES && sc_req_ready != 0) begin
+        fail($sformatf("%s: scK_req_ready %b at edge %0d after the release, with the channel logic still in reset",
+                       release_case, sc_req_ready, release_edge));
+      end
+      for (int k = 0; k < SLICE_COUNT; k++) begin
+        if (sc_rsp_valid[k] && !release_read_taken[k]) begin
+          fail($sformatf("%s: sc%0d_rsp_valid high at edge %0d after the release with no read taken since; it stays low until a new read is answered",
+                         release_case, k, release_edge));
+        end
+      end
+      for (int n = 0; n < PORT_COUNT; n++) begin
+        if (tx_valid[n] && !release_credit_seen[n]) begin
+          fail($sformatf("%s: tx%0d_valid high at edge %0d after the release, before the router gave a credit; it stays low until the router's credits arrive",
+                         release_case, n, release_edge));
+        end
+      end
+      if (release_edge < LINK_WAIT && rx_credit != 0) begin
+        fail($sformatf("%s: rxN_credit %b at edge %0d after the release; the first credit comes 8 to 12 cycles after it",
+                       release_case, rx_credit, release_edge));
+      end
+      if (step_done) begin
+        fail($sformatf("%s: step_done high at edge %0d after the release; the unit is idle after a core reset",
+                       release_case, release_edge));
+      end
+      for (int k = 0; k < SLICE_COUNT; k++) begin
+        if (sc_req_valid[k] && sc_req_ready[k] && sc_req_op[k] != OP_WRITE) release_read_taken[k] = 1'b1;
+      end
+      release_credit_seen |= tx_credit;
+    end
   end
 
   // ---------------------------------------------------------------------------------------
@@ -3170,6 +3232,236 @@ module amu_tb;
       arrivals_across_timeout();
     endtask
 
+    // ---------------------------------------------------------------------------------------
+    // resets with fewer than two clock edges inside, or none
+
+    // all transfer outputs and reg_ack, while no clock edge has come since the release
+    task automatic outputs_low_without_clocks(input string when);
+      check_core_outputs_low(when);
+      if (reg_ack) fail($sformatf("%s: reg_ack high", when));
+    endtask
+
+    // both resets pulsed and released before the clocks start
+    // The pins start low, so they are raised first to give the synchronizers a falling edge.
+    task automatic resets_before_clocks();
+      clocks_held = 1'b1;
+      reset_seen = 1'b1;
+      #(0.1);
+      -> core_reset_release;
+      -> reg_reset_release;
+      #(0.2);
+      -> core_reset_assert;
+      -> reg_reset_assert;
+      #(2.0);
+      release_case = "both resets released before the clocks start";
+      -> core_reset_release;
+      #(0.4);
+      -> reg_reset_release;
+      #(0.3);
+      outputs_low_without_clocks("both resets released, no clock edge yet");
+      #(1.2);
+      clocks_held = 1'b0;
+      expect_ack_low(4, "in the first register cycles after both resets were released before the clocks started");
+    endtask
+
+    // a drain with departures, arrivals and returning credits
+    task automatic start_drain_traffic();
+      configure(3'd3, 3'd5, 3'd6, 1 << 20);
+      write_some(64, 4);
+      send_arrivals(60, 0);
+      tx_delay[0] = 40;
+      pulse_step_start();
+      wait_channels_open(3000);
+      send_arrivals(120, 0);
+    endtask
+
+    // 0.3 of a cycle after an edge at which a flit went out and either one came in or the slot
+    // channels were open, with a slot read waiting on each channel
+    task automatic wait_traffic(bit with_arrival);
+      int waited;
+      waited = 0;
+      do begin
+        for (int k = 0; k < SLICE_COUNT; k++) begin
+          if (chan_queue[k].size() == 0) request(k, OP_READ, int'($urandom_range(SLOT_COUNT - 1)), '0);
+        end
+        @(posedge clk_core);
+        #(period_ns * 0.3);
+        waited++;
+      end while (!(tx_valid != 0 && (with_arrival ? rx_valid != 0 : sc_req_ready != 0)) && waited < 3000);
+      if (waited >= 3000) begin
+        fail($sformatf("no cycle with a departure and %s", with_arrival ? "an arrival" : "open slot channels"));
+      end
+    endtask
+
+    task automatic core_pulse(real width, input string what);
+      release_case = what;
+      -> core_reset_assert;
+      #(width);
+      -> core_reset_release;
+    endtask
+
+    // The short reset must have returned the unit to idle. A long one then brings the bench's
+    // router and channel models back in step with the unit, whatever the short one left behind.
+    task automatic recover(input string when);
+      wait_cycles(RELEASE_EDGES + 2);
+      expect_phase(PHASE_IDLE, when);
+      reg_expect(REG_STEP, 32'h0, 32'hffff_ffff, $sformatf("STEP %s", when));
+
+      tx_delay[0] = ROUTER_TURNAROUND;
+      for (int k = 0; k < SLICE_COUNT; k++) begin
+        rsp_hold[k] = 0;
+        while (chan_queue[k].size() > 1) void'(chan_queue[k].pop_back());
+      end
+      @(posedge clk_core);
+      #(period_ns * 0.4);
+      release_case = "a long core reset";
+      -> core_reset_assert;
+      wait_cycles(10);
+      #(period_ns * 0.4);
+      -> core_reset_release;
+      after_core_reset();
+      wait_links_up(when);
+      wait_requests_taken();
+      wait_cycles(10);
+      clear_responses();
+      configure(3'd3, 3'd5, 3'd6, 1 << 20);
+    endtask
+
+    // the clocks stop in a drain, both resets pulse with no edge inside, then the clocks restart
+    task automatic resets_with_clocks_stopped();
+      int waited;
+
+      start_drain_traffic();
+
+      // a register read acknowledged and still requested when the clocks stop
+      @(posedge clk_reg);
+      reg_req <= 1'b1;
+      reg_write <= 1'b0;
+      reg_addr <= REG_NODE;
+      waited = 0;
+      do begin
+        @(posedge clk_reg);
+        waited++;
+      end while (!reg_ack && waited < 100);
+      if (!reg_ack) fail("no acknowledge of the register read held into the clock stop");
+
+      wait_traffic(0);
+      clocks_held = 1'b1;
+      #(3.0);
+      -> core_reset_assert;
+      -> reg_reset_assert;
+      reg_req = 1'b0;
+      #(2.0);
+      release_case = "both resets pulsed while the clocks were stopped in a drain";
+      -> core_reset_release;
+      -> reg_reset_release;
+      #(0.3);
+      outputs_low_without_clocks("both resets released with the clocks still stopped");
+      #(1.0);
+      clocks_held = 1'b0;
+      expect_ack_low(4, "in the first register cycles after the clocks restarted");
+      recover("after both resets with the clocks stopped");
+    endtask
+
+    // rst_reg_n pulsed with no clk_reg edge inside, after an acknowledged write
+    task automatic short_register_resets();
+      real widths [3];
+      logic [31:0] value;
+      int waited;
+
+      widths = '{1.0, 2.0, 3.0};
+      for (int i = 0; i < 3; i++) begin
+        @(posedge clk_reg);
+        reg_req <= 1'b1;
+        reg_write <= 1'b1;
+        reg_addr <= REG_TIMEOUT;
+        reg_wdata <= 32'(100 + i);
+        waited = 0;
+        do begin
+          @(posedge clk_reg);
+          waited++;
+        end while (!reg_ack && waited < 100);
+        if (!reg_ack) fail("no acknowledge of the write before the short register reset");
+        #(0.8);
+        -> reg_reset_assert;
+        reg_req = 1'b0;
+        #(widths[i]);
+        -> reg_reset_release;
+
+        if (i < 2) begin
+          expect_ack_low(3, $sformatf("after a %.0f ns register reset with no clk_reg edge inside and reg_req dropped during it", widths[i]));
+        end else begin
+          // the master starts its next access right after its own reset
+          #(0.2);
+          reg_req = 1'b1;
+          reg_write = 1'b0;
+          reg_addr = REG_HALO;
+          waited = 0;
+          do begin
+            @(posedge clk_reg);
+            waited++;
+          end while (!reg_ack && waited < 4000);
+          value = reg_rdata;
+          reg_req <= 1'b0;
+          while (reg_ack && waited < 8000) begin
+            @(posedge clk_reg);
+            waited++;
+          end
+          if (value != 32'(halo)) begin
+            fail($sformatf("HALO read right after a %.0f ns register reset returned %h, expected %h; the acknowledge of the write before the reset was taken for it",
+                           widths[i], value, halo));
+          end
+        end
+        reg_expect(REG_TIMEOUT, 32'(100 + i), 32'hffff_ffff, "TIMEOUT written before a short register reset");
+      end
+      reg_write_word(REG_TIMEOUT, 32'h0);
+    endtask
+
+    task automatic test_reset_short();
+      int waited;
+
+      cycle_limit = 40000;
+      release_watch = 1'b1;
+      resets_before_clocks();
+      bring_up();
+      short_register_resets();
+
+      // in done, with step_done high and a response held
+      send_markers(0, '0);
+      pulse_step_start();
+      wait_step_done(3000, "step before the short core reset in done");
+      rsp_hold[2] = 1;
+      request(2, OP_READ, 3, '0);
+      waited = 0;
+      do begin
+        @(posedge clk_core);
+        #(period_ns * 0.3);
+        waited++;
+      end while (!sc_rsp_valid[2] && waited < 100);
+      if (!sc_rsp_valid[2] || !step_done) fail("no held response in done before the short core reset");
+      core_pulse(0.25 * period_ns, "250 ps core reset between two edges in done");
+      recover("after the short core reset in done");
+
+      // in a drain, between two edges and across one
+      start_drain_traffic();
+      wait_traffic(1);
+      core_pulse(0.25 * period_ns, "250 ps core reset between two edges in a drain, 0.3 cycle after a departure and an arrival");
+      recover("after a short core reset in a drain");
+      start_drain_traffic();
+      wait_traffic(0);
+      #(0.4 * period_ns);
+      core_pulse(0.25 * period_ns, "250 ps core reset between two edges in a drain, 0.7 cycle after a departure with the channels open");
+      recover("after a short core reset late in the cycle");
+      start_drain_traffic();
+      wait_traffic(1);
+      #(0.55 * period_ns);
+      core_pulse(0.25 * period_ns, "250 ps core reset across exactly one edge in a drain");
+      recover("after a core reset across one edge");
+
+      resets_with_clocks_stopped();
+      check_credits_settled("after the short resets");
+    endtask
+
     function void setup();
       for (int source = 0; source < NEIGHBOR_COUNT; source++) begin
         port_sources[source_port(source)].push_back(source);
@@ -3194,6 +3486,7 @@ module amu_tb;
         "timeout": test_timeout();
         "channel": test_channel();
         "model_cases": test_model_cases();
+        "reset_short": test_reset_short();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
