@@ -79,7 +79,8 @@
       "+test=timeout",
       "+test=channel",
       "+test=model_cases",
-      "+test=reset_short"
+      "+test=reset_short",
+      "+test=reset_regport"
     ]
   },
   "spec": null,

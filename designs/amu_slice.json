@@ -67,7 +67,8 @@
       "+test=overflow",
       "+test=timeout",
       "+test=channel",
-      "+test=reset_short"
+      "+test=reset_short",
+      "+test=reset_regport"
     ]
   },
   "spec": null,

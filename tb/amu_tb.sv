@@ -354,6 +354,16 @@ module amu_tb;
     end
   end
 
+  // no acknowledge rises during a core reset
+  bit ack_watch = 1'b0;
+  string ack_case;
+
+  always @(posedge reg_ack) begin
+    if (ack_watch && !rst_core_n) begin
+      fail($sformatf("%s: reg_ack rose while rst_core_n was low; a register request is not acknowledged during a core reset", ack_case));
+    end
+  end
+
   // ---------------------------------------------------------------------------------------
   // bench router, transmit side
 
@@ -3462,6 +3472,189 @@ module amu_tb;
       check_credits_settled("after the short resets");
     endtask
 
+    // ---------------------------------------------------------------------------------------
+    // register accesses across a core reset
+
+    function automatic logic [31:0] node_value(int seed);
+      return {13'b0, 3'(5 * seed + 1), 5'b0, 3'(3 * seed + 2), 5'b0, 3'(seed + 1)};
+    endfunction
+
+    // A NODE access whose reg_req rose 'offset' core cycles before rst_core_n falls for 'width'
+    // cycles. The core's outcome depends on whether reg_ack had risen before the reset.
+    task automatic access_across_core_reset(bit write, int offset, int width, int trial, inout int met);
+      logic [31:0] earlier;
+      logic [31:0] value;
+      logic [31:0] rdata;
+      logic [31:0] after;
+      bit acked_first;
+      bit acked;
+      int waited;
+      string what;
+
+      earlier = node_value(2 * trial);
+      value = node_value(2 * trial + 1);
+      what = $sformatf("of NODE, rst_core_n low from %0d to %0d cycles after reg_req rose", offset, offset + width);
+      what = write ? {"write ", what} : {"read ", what};
+      ack_case = what;
+      reg_write_word(REG_NODE, earlier);
+      @(posedge clk_reg);
+      reg_req <= 1'b1;
+      reg_write <= write;
+      reg_addr <= REG_NODE;
+      reg_wdata <= value;
+      acked_first = 0;
+      acked = 0;
+      rdata = '0;
+      fork
+        begin
+          repeat (offset) @(posedge clk_core);
+          #(period_ns * 0.3);
+          acked_first = acked || reg_ack;
+          -> core_reset_assert;
+          repeat (width) @(posedge clk_core);
+          #(period_ns * 0.4);
+          -> core_reset_release;
+        end
+        begin
+          waited = 0;
+          do begin
+            @(posedge clk_reg);
+            waited++;
+          end while (!reg_ack && waited < 400);
+          acked = reg_ack;
+          rdata = reg_rdata;
+          if (!reg_ack) fail($sformatf("%s: no acknowledge", what));
+          reg_req <= 1'b0;
+          while (reg_ack && waited < 800) begin
+            @(posedge clk_reg);
+            waited++;
+          end
+        end
+      join
+      after_core_reset();
+      reg_read_word(REG_NODE, after);
+
+      if (acked_first) begin
+        if (!write && rdata != earlier) fail($sformatf("%s: acknowledged before the reset, the read returned %h, expected %h", what, rdata, earlier));
+        if (after != 0) fail($sformatf("%s: acknowledged before the reset, NODE reads %h afterwards, expected its reset value 0", what, after));
+      end else begin
+        met++;
+        if (!write && rdata != 0) begin
+          fail($sformatf("%s: the read returned %h, NODE's value from before the reset; not acknowledged before it, the read must be performed after the release and return 0",
+                         what, rdata));
+        end
+        if (write && after != value) begin
+          fail($sformatf("%s: NODE reads %h afterwards; not acknowledged before the reset, the write must be performed again after the release (%h)",
+                         what, after, value));
+        end
+        if (!write && after != 0) fail($sformatf("%s: NODE reads %h afterwards, expected its reset value 0", what, after));
+      end
+    endtask
+
+    // a write acknowledged, then a core reset while the master still holds reg_req
+    task automatic write_held_across_core_reset(logic [15:0] address, logic [31:0] data, int delay, int width,
+                                                input string what);
+      int waited;
+
+      ack_case = what;
+      @(posedge clk_reg);
+      reg_req <= 1'b1;
+      reg_write <= 1'b1;
+      reg_addr <= address;
+      reg_wdata <= data;
+      waited = 0;
+      do begin
+        @(posedge clk_reg);
+        waited++;
+      end while (!reg_ack && waited < 400);
+      if (!reg_ack) fail($sformatf("%s: no acknowledge", what));
+
+      // the master holds reg_req for 8 register cycles after reg_ack
+      fork
+        begin
+          repeat (8) @(posedge clk_reg);
+          reg_req <= 1'b0;
+        end
+        begin
+          repeat (delay) @(posedge clk_reg);
+          #(1.2);
+          -> core_reset_assert;
+          repeat (width) @(posedge clk_core);
+          #(period_ns * 0.4);
+          -> core_reset_release;
+        end
+      join
+      waited = 0;
+      while (reg_ack && waited < 400) begin
+        @(posedge clk_reg);
+        waited++;
+      end
+      if (reg_ack) fail($sformatf("%s: acknowledge stuck high", what));
+      after_core_reset();
+    endtask
+
+    // the slot channels left idle after the START case's release
+    bit ready_fell;
+
+    task automatic test_reset_regport();
+      int offsets [4];
+      int widths [3];
+      int held_widths [3];
+      int trial;
+      int met;
+      string what;
+
+      cycle_limit = 60000;
+      bring_up();
+      ack_watch = 1'b1;
+
+      // requests not yet acknowledged when the core reset comes
+      offsets = '{14, 17, 20, 23};
+      widths = '{2, 9, 30};
+      trial = 0;
+      met = 0;
+      foreach (offsets[i]) begin
+        foreach (widths[j]) begin
+          for (int write = 0; write < 2; write++) begin
+            access_across_core_reset(bit'(write), offsets[i], widths[j], trial, met);
+            trial++;
+          end
+        end
+      end
+      $display("%0d of %0d accesses met the core reset before their acknowledge", met, trial);
+      if (met == 0) fail("no register access met the core reset before its acknowledge");
+
+      // writes acknowledged, the core reset while reg_req is still high
+      held_widths = '{2, 7, 13};
+      for (int delay = 0; delay < 6; delay += 2) begin
+        foreach (held_widths[j]) begin
+          what = $sformatf("NODE write acknowledged, then rst_core_n low for %0d cycles from %0d register cycles after reg_ack, reg_req still high",
+                           held_widths[j], delay);
+          write_held_across_core_reset(REG_NODE, node_value(delay + j), delay, held_widths[j], what);
+          reg_expect(REG_NODE, 32'h0, 32'hffff_ffff, what);
+        end
+      end
+
+      // and a START, which must leave the unit idle
+      ready_fell = 0;
+      fork
+        begin
+          @(posedge rst_core_n);
+          wait (sc_req_ready == 4'hf);
+          repeat (400) begin
+            @(posedge clk_core);
+            if (sc_req_ready != 4'hf || step_done) ready_fell = 1;
+          end
+        end
+      join_none
+      what = "START acknowledged, then rst_core_n low for 6 cycles while reg_req was still high";
+      write_held_across_core_reset(REG_CONTROL, 32'h1, 1, 6, what);
+      wait_cycles(400);
+      if (ready_fell) fail($sformatf("%s: scK_req_ready fell after the release, a step started; the write was complete before the reset and the unit must stay idle", what));
+      expect_phase(PHASE_IDLE, what);
+      wait_links_up("after the register accesses across core resets");
+    endtask
+
     function void setup();
       for (int source = 0; source < NEIGHBOR_COUNT; source++) begin
         port_sources[source_port(source)].push_back(source);
@@ -3487,6 +3680,7 @@ module amu_tb;
         "channel": test_channel();
         "model_cases": test_model_cases();
         "reset_short": test_reset_short();
+        "reset_regport": test_reset_regport();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
