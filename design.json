@@ -80,7 +80,8 @@
       "+test=channel",
       "+test=model_cases",
       "+test=reset_short",
-      "+test=reset_regport"
+      "+test=reset_regport",
+      "+test=halo_change"
     ]
   },
   "spec": null,

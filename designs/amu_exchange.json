@@ -68,7 +68,8 @@
       "+test=timeout",
       "+test=channel",
       "+test=reset_short",
-      "+test=reset_regport"
+      "+test=reset_regport",
+      "+test=halo_change"
     ]
   },
   "spec": null,

@@ -3655,6 +3655,89 @@ module amu_tb;
       wait_links_up("after the register accesses across core resets");
     endtask
 
+    // ---------------------------------------------------------------------------------------
+    // HALO written during the scan
+
+    task automatic test_halo_change();
+      localparam int HALO_OLD = 1 << 20;
+      localparam int HALO_NEW = (1 << 23) - 7;
+      int waited;
+      int old_words;
+      int new_words;
+      int first_new [SLICE_COUNT];
+
+      cycle_limit = 40000;
+      bring_up();
+      reg_expect(REG_HALO, 32'(HALO_OLD), 32'hffff_ffff, "HALO before the step");
+
+      // Every atom has x between the two halos on the minus side and y between them on the
+      // plus side, so a word that takes one side's test from each value matches neither.
+      for (int slot = 0; slot < SLOT_COUNT; slot++) begin
+        for (int k = 0; k < SLICE_COUNT; k++) begin
+          write_slot(k, slot, atom_at(HALO_OLD + int'($urandom_range(HALO_NEW - HALO_OLD - 1)),
+                                      BOX - HALO_NEW + int'($urandom_range(HALO_NEW - HALO_OLD - 1)), inside_coordinate()));
+        end
+      end
+      wait_requests_taken();
+      predict_step(0);
+      send_markers(0, '0);
+      pulse_step_start();
+      waited = 0;
+      while (sc_req_ready != 0 && waited < 20) begin
+        @(posedge clk_core);
+        waited++;
+      end
+
+      // about 100 cycles into the scan, with the register port's own latency
+      wait_cycles(85);
+      reg_write_word(REG_HALO, 32'(HALO_NEW));
+      halo = HALO_NEW;
+      wait_step_done(3000, "HALO written during the scan");
+      wait_tx_quiet();
+      verify_departures(1, "HALO written during the scan");
+
+      clear_responses();
+      for (int k = 0; k < SLICE_COUNT; k++) begin
+        for (int slot = 0; slot < SLOT_COUNT; slot++) request(k, OP_READ, slot, '0);
+      end
+      old_words = 0;
+      new_words = 0;
+      for (int k = 0; k < SLICE_COUNT; k++) begin
+        first_new[k] = -1;
+        wait_responses(k, SLOT_COUNT, "the reads after HALO was written during the scan");
+        foreach (chan_done[k][i]) begin
+          response_t entry;
+          logic [31:0] old_word;
+          logic [31:0] new_word;
+          entry = chan_done[k][i];
+          if (entry.data != box_record[k][entry.address]) begin
+            fail($sformatf("slice %0d slot %0d: read %h, expected the atom written there", k, entry.address, entry.data));
+            continue;
+          end
+          old_word = mask_word(entry.data, HALO_OLD);
+          new_word = mask_word(entry.data, HALO_NEW);
+          if (entry.mask == new_word) begin
+            new_words++;
+            if (first_new[k] < 0) first_new[k] = int'(entry.address);
+          end else if (entry.mask == old_word) begin
+            old_words++;
+            if (first_new[k] >= 0) begin
+              fail($sformatf("slice %0d slot %0d has the old HALO's word after slot %0d had the new one; the new value applies to atoms scanned after the write",
+                             k, entry.address, first_new[k]));
+            end
+          end else begin
+            fail($sformatf("slice %0d slot %0d: {mask, cell} %h is neither the old HALO's %h nor the new HALO's %h; HALO written during the scan applies whole to each atom",
+                           k, entry.address, entry.mask, old_word, new_word));
+          end
+        end
+      end
+      $display("HALO written during the scan: %0d words of the old value, %0d of the new, first new slot %0d %0d %0d %0d",
+               old_words, new_words, first_new[0], first_new[1], first_new[2], first_new[3]);
+      if (old_words == 0 || new_words == 0) fail("the HALO write did not land inside the scan");
+      reg_expect(REG_HALO, 32'(HALO_NEW), 32'hffff_ffff, "HALO after the step");
+      reg_expect(REG_ERRORS, 32'h0, 32'hffff_ffff, "ERRORS after HALO was written during the scan");
+    endtask
+
     function void setup();
       for (int source = 0; source < NEIGHBOR_COUNT; source++) begin
         port_sources[source_port(source)].push_back(source);
@@ -3681,6 +3764,7 @@ module amu_tb;
         "model_cases": test_model_cases();
         "reset_short": test_reset_short();
         "reset_regport": test_reset_regport();
+        "halo_change": test_halo_change();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
