@@ -58,6 +58,7 @@
   "bench": {
     "top": "amu_tb",
     "files": [
+      "tb/sram_upset.sv",
       "tb/amu_ref.sv",
       "tb/amu_tb.sv"
     ],
@@ -81,7 +82,8 @@
       "+test=model_cases",
       "+test=reset_short",
       "+test=reset_regport",
-      "+test=halo_change"
+      "+test=halo_change",
+      "+test=scan_parity"
     ]
   },
   "spec": null,

@@ -46,6 +46,7 @@
       "rtl/sram_256x32.sv",
       "rtl/sram_256x64.sv",
       "rtl/sync_2ff.sv",
+      "tb/sram_upset.sv",
       "tb/amu_ref.sv",
       "tb/amu_tb.sv"
     ],
@@ -69,7 +70,8 @@
       "+test=channel",
       "+test=reset_short",
       "+test=reset_regport",
-      "+test=halo_change"
+      "+test=halo_change",
+      "+test=scan_parity"
     ]
   },
   "spec": null,

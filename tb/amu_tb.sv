@@ -3738,6 +3738,71 @@ module amu_tb;
       reg_expect(REG_ERRORS, 32'h0, 32'hffff_ffff, "ERRORS after HALO was written during the scan");
     endtask
 
+    // ---------------------------------------------------------------------------------------
+    // a bit error in a slot's SRAM word before the scan
+
+    task automatic test_scan_parity();
+      record_t atom;
+      record_t spoiled;
+
+      cycle_limit = 30000;
+      bring_up();
+      atom = atom_at(1 << 23, 1 << 23, 1 << 23);
+      write_slot(0, 5, atom);
+      for (int k = 1; k < SLICE_COUNT; k++) write_slot(k, 5, stayer());
+      wait_requests_taken();
+      wait_cycles(10);
+      predict_step(0);
+
+      // bit 24 of word 0, so pos_x reads 2^24 + 2^23
+      sram_upset::address = 8'd5;
+      sram_upset::match = atom[63:0];
+      sram_upset::flip = 64'h1 << 24;
+      sram_upset::requests++;
+      wait_cycles(2);
+      spoiled = atom;
+      spoiled[24] = ~spoiled[24];
+      box_record[0][5] = spoiled;
+      clear_responses();
+      request(0, OP_READ, 5, '0);
+      wait_responses(0, 1, "the read of the slot with a bit error");
+      if (chan_done[0].size() > 0 && chan_done[0][0].data != spoiled) begin
+        fail($sformatf("slice 0 slot 5 reads %h after the bit error was placed, expected %h", chan_done[0][0].data, spoiled));
+      end
+
+      send_markers(0, '0);
+      pulse_step_start();
+      wait_step_done(3000, "scan of a record with bad parity");
+      wait_tx_quiet();
+      foreach (tx_log[i]) begin
+        if (tx_log[i].flit[1:0] == KIND_ATOM && identity(tx_log[i].flit[255:64]) == identity(atom)) begin
+          fail($sformatf("the atom with a bit error in slice 0 slot 5 was sent on tx%0d at cycle %0d as %s; a record that fails parity at the scan stays and is never sent",
+                         tx_log[i].port, tx_log[i].seen_at, describe(tx_log[i].flit)));
+        end
+      end
+      verify_departures(1, "scan of a record with bad parity");
+      expect_counter(REG_CNT_PARITY, 1, "CNT_PARITY after the scan of a record with bad parity");
+      expect_counter(REG_CNT_RANGE, 0, "CNT_RANGE after the scan of a record with bad parity");
+      reg_expect(REG_ERRORS, 32'h1 << ERR_PARITY, 32'h1ff, "ERRORS after the scan of a record with bad parity");
+
+      // the atom stays in its slot, with the word of its clamped coordinates
+      clear_responses();
+      request(0, OP_READ, 5, '0);
+      wait_responses(0, 1, "the read of the slot with bad parity after the step");
+      if (chan_done[0].size() > 0) begin
+        if (chan_done[0][0].data != spoiled) begin
+          fail($sformatf("slice 0 slot 5 reads %h after the step, expected the atom with bad parity to stay there (%h)",
+                         chan_done[0][0].data, spoiled));
+        end else begin
+          if (chan_done[0][0].mask != mask_word(spoiled, halo)) begin
+            fail($sformatf("slice 0 slot 5: {mask, cell} %h after the step, expected %h from its clamped coordinates",
+                           chan_done[0][0].mask, mask_word(spoiled, halo)));
+          end
+          check_lists("scan of a record with bad parity");
+        end
+      end
+    endtask
+
     function void setup();
       for (int source = 0; source < NEIGHBOR_COUNT; source++) begin
         port_sources[source_port(source)].push_back(source);
@@ -3765,6 +3830,7 @@ module amu_tb;
         "reset_short": test_reset_short();
         "reset_regport": test_reset_regport();
         "halo_change": test_halo_change();
+        "scan_parity": test_scan_parity();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask

@@ -10,6 +10,12 @@ module fakeram_256x64 (
 
   logic [63:0] mem [256];
 
+  // The bench's bit errors are left out of synthesis, so the conversions of this model never
+  // need the bench's package.
+`ifndef SYNTHESIS
+  int unsigned upsets_taken = 0;
+`endif
+
   // A write cycle also reads the old word. Without ce_in the output goes unknown, as in the
   // macro, so a design must not rely on read data holding.
   always_ff @(posedge clk) begin
@@ -21,6 +27,14 @@ module fakeram_256x64 (
     end else begin
       rd_out <= 'x;
     end
+`ifndef SYNTHESIS
+    if (upsets_taken != sram_upset::requests) begin
+      upsets_taken <= sram_upset::requests;
+      if (mem[sram_upset::address] == sram_upset::match) begin
+        mem[sram_upset::address] <= mem[sram_upset::address] ^ sram_upset::flip;
+      end
+    end
+`endif
   end
 
 endmodule
