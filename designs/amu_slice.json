@@ -71,7 +71,8 @@
       "+test=reset_short",
       "+test=reset_regport",
       "+test=halo_change",
-      "+test=scan_parity"
+      "+test=scan_parity",
+      "+test=late_marker"
     ]
   },
   "spec": null,

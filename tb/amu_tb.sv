@@ -566,6 +566,32 @@ module amu_tb;
     end
   end
 
+  // flits that the router sends right after the edge at which step_done rises, so that the unit
+  // samples them at the first edge at which step_done is high
+  flit_t done_flits [int];
+  int unsigned done_flits_edge;
+  bit done_flits_with_done;
+
+  always @(posedge step_done) begin
+    if (done_flits.num() > 0) begin
+      foreach (done_flits[n]) begin
+        if (rx_held[n] == 0) begin
+          fail($sformatf("rx%0d: no credit for the flit sent at the rise of step_done", n));
+        end else begin
+          rx_held[n]--;
+          rx_flit_count[n]++;
+          rx_valid[n] = 1'b1;
+          rx_data[n] = done_flits[n];
+          if (verbose) $display("cycle %0d rx%0d %s", cycle + 1, n, describe(done_flits[n]));
+        end
+      end
+      done_flits.delete();
+      @(posedge clk_core);
+      done_flits_edge = cycle;
+      done_flits_with_done = step_done;
+    end
+  end
+
   // ---------------------------------------------------------------------------------------
   // slot channels, as the integration engine drives them
 
@@ -3803,6 +3829,66 @@ module amu_tb;
       end
     endtask
 
+    // ---------------------------------------------------------------------------------------
+    // flits of the old step sampled at the first edge at which step_done is high
+
+    task automatic test_late_marker();
+      int late_source;
+      int atom_source;
+      logic [25:0] skip;
+      logic [31:0] status;
+
+      cycle_limit = 30000;
+      bring_up();
+      late_source = 19;
+      atom_source = neighbor_index(1, 0, 0);
+      skip = '0;
+      skip[late_source] = 1'b1;
+
+      // a drain that waits for neighbor 19, ended by FORCE_END
+      predict_step(0);
+      send_markers(0, skip);
+      pulse_step_start();
+      wait_channels_open(3000);
+      wait_links_idle(2000, "step without the marker of neighbor 19");
+      wait_cycles(20);
+      expect_phase(PHASE_DRAIN, "step without the marker of neighbor 19");
+      reg_expect(REG_MARKERS, {6'b0, ~skip}, 32'hffff_ffff, "MARKERS without neighbor 19");
+      done_flits[source_port(late_source)] = neighbor_flit(KIND_MARKER, late_source, '0, 0);
+      done_flits[source_port(atom_source)] = neighbor_flit(KIND_ATOM, atom_source, stayer(), 0);
+      reg_write_word(REG_CONTROL, 32'h2);
+      wait_step_done(2000, "FORCE_END");
+      wait_cycles(20);
+      if (done_flits_edge != done_edge || !done_flits_with_done) begin
+        fail("the late flits were not sampled at the first edge at which step_done is high");
+      end
+      reg_expect(REG_STEP, 32'd1, 32'hffff_ffff, "STEP after FORCE_END");
+      reg_expect(REG_MARKERS, 32'h0, 32'hffff_ffff,
+                 "MARKERS in done, after neighbor 19's marker of step 0 came at the first edge with step_done high");
+      reg_expect(REG_ATOMS, 32'h0, 32'h0000_07ff, "ATOMS in done, after an atom of step 0 came at the first edge with step_done high");
+      expect_counter(REG_CNT_WRONG_STEP, 2, "CNT_WRONG_STEP for the marker and the atom of step 0 at the first edge with step_done high");
+      reg_expect(REG_ERRORS, (32'h1 << ERR_FORCED) | (32'h1 << ERR_WRONG_STEP), 32'h1ff, "ERRORS after FORCE_END and the late flits");
+      close_step(0, "FORCE_END");
+
+      // the next step waits for neighbor 19's own marker, and the old atom is never placed
+      reg_write_word(REG_ERRORS, 32'h1ff);
+      predict_step(1);
+      send_markers(1, skip);
+      pulse_step_start();
+      wait_channels_open(3000);
+      wait_links_idle(2000, "step 1 without the marker of neighbor 19");
+      wait_cycles(100);
+      reg_read_word(REG_STATUS, status);
+      if (status[2:0] != 3'(PHASE_DRAIN)) begin
+        fail($sformatf("step 1 left drain without neighbor 19's marker (phase %0d); its marker of step 0 counted for step 1", status[2:0]));
+      end
+      send_marker(late_source, 1);
+      wait_step_done(2000, "step 1");
+      close_step(0, "step 1");
+      reg_expect(REG_ERRORS, 32'h0, 32'h1ff, "ERRORS after step 1");
+      check_credits_settled("after the late flits");
+    endtask
+
     function void setup();
       for (int source = 0; source < NEIGHBOR_COUNT; source++) begin
         port_sources[source_port(source)].push_back(source);
@@ -3831,6 +3917,7 @@ module amu_tb;
         "reset_regport": test_reset_regport();
         "halo_change": test_halo_change();
         "scan_parity": test_scan_parity();
+        "late_marker": test_late_marker();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
