@@ -58,21 +58,16 @@
     "instance": "dut.exchange",
     "plusargs": [
       "+test=workload",
-      "+test=reset_core",
-      "+test=reset_reg",
-      "+test=regs",
-      "+test=errors",
-      "+test=credits",
+      "+test=reset_short,reset_core",
+      "+test=reset_reg,reset_regport",
+      "+test=regs,halo_change",
+      "+test=errors,late_marker",
+      "+test=credits,scan_parity",
       "+test=backpressure",
       "+test=ordering",
       "+test=overflow",
       "+test=timeout",
-      "+test=channel",
-      "+test=reset_short",
-      "+test=reset_regport",
-      "+test=halo_change",
-      "+test=scan_parity",
-      "+test=late_marker"
+      "+test=channel"
     ]
   },
   "spec": null,

@@ -236,9 +236,11 @@ module amu_tb;
   endtask
 
   // cycle count and watchdog
+  int unsigned cycle_start;
+
   always @(posedge clk_core) begin
     cycle <= cycle + 1;
-    if (cycle_limit != 0 && cycle > cycle_limit) begin
+    if (cycle_limit != 0 && cycle - cycle_start > cycle_limit) begin
       fail($sformatf("watchdog after %0d cycles", cycle_limit));
       finish_run();
     end
@@ -3899,7 +3901,29 @@ module amu_tb;
       verified_tx = 0;
     endfunction
 
-    task automatic run(string name);
+    // A run may name several tests, separated by commas, which run in that
+    // order, each from a reset that its own start gives.
+    task automatic run(string names);
+      string name;
+      int first;
+      first = 0;
+      for (int i = 0; i <= names.len(); i++) begin
+        if (i == names.len() || names[i] == ",") begin
+          name = names.substr(first, i - 1);
+          first = i + 1;
+          test_name = name;
+          cycle_start = cycle;
+          lists = new();
+          step_number = 0;
+          next_identity = 0;
+          verified_tx = tx_log.size();
+          run_one(name);
+          if (verbose) $display("test %s ends at cycle %0d", name, cycle);
+        end
+      end
+    endtask
+
+    task automatic run_one(string name);
       case (name)
         "workload": test_workload();
         "reset_core": test_reset_core();
@@ -3931,6 +3955,7 @@ module amu_tb;
     reset_seen = 0;
     errors = 0;
     cycle = 0;
+    cycle_start = 0;
     cycle_limit = 400000;
     rst_core_n = 1'b0;
     rst_reg_n = 1'b0;
