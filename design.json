@@ -58,6 +58,7 @@
   "bench": {
     "top": "amu_tb",
     "files": [
+      "tb/sram_upset.sv",
       "tb/amu_ref.sv",
       "tb/amu_tb.sv"
     ],
@@ -68,11 +69,11 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=reset_core",
-      "+test=reset_reg",
-      "+test=regs",
-      "+test=errors",
-      "+test=credits",
+      "+test=reset_short,reset_core",
+      "+test=reset_reg,reset_regport",
+      "+test=regs,halo_change",
+      "+test=errors,late_marker",
+      "+test=credits,scan_parity",
       "+test=backpressure",
       "+test=ordering",
       "+test=overflow",

@@ -46,6 +46,7 @@
       "rtl/sram_256x32.sv",
       "rtl/sram_256x64.sv",
       "rtl/sync_2ff.sv",
+      "tb/sram_upset.sv",
       "tb/amu_ref.sv",
       "tb/amu_tb.sv"
     ],
@@ -57,11 +58,11 @@
     "instance": "dut.exchange",
     "plusargs": [
       "+test=workload",
-      "+test=reset_core",
-      "+test=reset_reg",
-      "+test=regs",
-      "+test=errors",
-      "+test=credits",
+      "+test=reset_short,reset_core",
+      "+test=reset_reg,reset_regport",
+      "+test=regs,halo_change",
+      "+test=errors,late_marker",
+      "+test=credits,scan_parity",
       "+test=backpressure",
       "+test=ordering",
       "+test=overflow",

@@ -20,6 +20,11 @@ module amu_tb;
   localparam int CLOSED_BEFORE_FIRST_READ = 5;
   localparam int CLOSED_AFTER_LAST_READ = 6;
 
+  // The arrival latency runs from the edge that samples the flit at rxN to the first slot read
+  // that returns it at the SRAMs. A slot read reaches the SRAMs two edges after the edge that
+  // takes it at the channel pins.
+  localparam int READ_TAKEN_TO_SRAM = 2;
+
   localparam int SCAN_LIMIT = 256;
   localparam logic [15:0] REG_CONTROL = 16'h000;
   localparam logic [15:0] REG_STATUS = 16'h004;
@@ -61,21 +66,30 @@ module amu_tb;
   localparam int WORD_PINNED = 2;
 
   // clocks
+  // A test may hold both clocks low, for resets with no clock edge inside them. A clock that is
+  // high when held still falls, so holding never makes a rising edge.
   real period_ns;
   logic clk_core;
   logic clk_reg;
+  bit clocks_held = 1'b0;
 
   initial begin
     period_ns = 1.0;
     void'($value$plusargs("period_ns=%f", period_ns));
     clk_core = 1'b0;
-    forever #(period_ns / 2.0) clk_core = ~clk_core;
+    forever begin
+      #(period_ns / 2.0);
+      if (clk_core || !clocks_held) clk_core = ~clk_core;
+    end
   end
 
   initial begin
     clk_reg = 1'b0;
     #(1.3);
-    forever #(REG_PERIOD_NS / 2.0) clk_reg = ~clk_reg;
+    forever begin
+      #(REG_PERIOD_NS / 2.0);
+      if (clk_reg || !clocks_held) clk_reg = ~clk_reg;
+    end
   end
 
   // design ports
@@ -222,9 +236,11 @@ module amu_tb;
   endtask
 
   // cycle count and watchdog
+  int unsigned cycle_start;
+
   always @(posedge clk_core) begin
     cycle <= cycle + 1;
-    if (cycle_limit != 0 && cycle > cycle_limit) begin
+    if (cycle_limit != 0 && cycle - cycle_start > cycle_limit) begin
       fail($sformatf("watchdog after %0d cycles", cycle_limit));
       finish_run();
     end
@@ -285,6 +301,69 @@ module amu_tb;
 
   always @(posedge clk_reg) begin
     if (!rst_reg_n && reg_ack) fail("reg_ack high during register reset");
+  end
+
+  // transfer outputs in the first edges after a core reset release
+  // Each has its own bound: ready stays low while the synchronizer and the slices' own reset
+  // register hold the channel logic (edges 1 to 3), a response needs a read taken after the
+  // release, a flit needs a credit given after it, the first rx credit comes at edge 8 or
+  // later, and step_done stays low.
+  localparam int RELEASE_EDGES = 12;
+  localparam int CHANNEL_RESET_EDGES = 3;
+  bit release_watch = 1'b0;
+  string release_case;
+  int release_edge = RELEASE_EDGES;
+  bit [SLICE_COUNT-1:0] release_read_taken;
+  bit [PORT_COUNT-1:0] release_credit_seen;
+
+  always @(posedge rst_core_n) begin
+    release_edge = 0;
+    release_read_taken = '0;
+    release_credit_seen = '0;
+  end
+
+  always @(posedge clk_core) begin
+    if (release_watch && rst_core_n && release_edge < RELEASE_EDGES) begin
+      release_edge++;
+      if (release_edge <= CHANNEL_RESET_EDGES && sc_req_ready != 0) begin
+        fail($sformatf("%s: scK_req_ready %b at edge %0d after the release, with the channel logic still in reset",
+                       release_case, sc_req_ready, release_edge));
+      end
+      for (int k = 0; k < SLICE_COUNT; k++) begin
+        if (sc_rsp_valid[k] && !release_read_taken[k]) begin
+          fail($sformatf("%s: sc%0d_rsp_valid high at edge %0d after the release with no read taken since; it stays low until a new read is answered",
+                         release_case, k, release_edge));
+        end
+      end
+      for (int n = 0; n < PORT_COUNT; n++) begin
+        if (tx_valid[n] && !release_credit_seen[n]) begin
+          fail($sformatf("%s: tx%0d_valid high at edge %0d after the release, before the router gave a credit; it stays low until the router's credits arrive",
+                         release_case, n, release_edge));
+        end
+      end
+      if (release_edge < LINK_WAIT && rx_credit != 0) begin
+        fail($sformatf("%s: rxN_credit %b at edge %0d after the release; the first credit comes 8 to 12 cycles after it",
+                       release_case, rx_credit, release_edge));
+      end
+      if (step_done) begin
+        fail($sformatf("%s: step_done high at edge %0d after the release; the unit is idle after a core reset",
+                       release_case, release_edge));
+      end
+      for (int k = 0; k < SLICE_COUNT; k++) begin
+        if (sc_req_valid[k] && sc_req_ready[k] && sc_req_op[k] != OP_WRITE) release_read_taken[k] = 1'b1;
+      end
+      release_credit_seen |= tx_credit;
+    end
+  end
+
+  // no acknowledge rises during a core reset
+  bit ack_watch = 1'b0;
+  string ack_case;
+
+  always @(posedge reg_ack) begin
+    if (ack_watch && !rst_core_n) begin
+      fail($sformatf("%s: reg_ack rose while rst_core_n was low; a register request is not acknowledged during a core reset", ack_case));
+    end
   end
 
   // ---------------------------------------------------------------------------------------
@@ -486,6 +565,32 @@ module amu_tb;
           for (int n = 0; n < PORT_COUNT; n++) rate_arrivals += int'(rx_credit[n]);
         end
       end
+    end
+  end
+
+  // flits that the router sends right after the edge at which step_done rises, so that the unit
+  // samples them at the first edge at which step_done is high
+  flit_t done_flits [int];
+  int unsigned done_flits_edge;
+  bit done_flits_with_done;
+
+  always @(posedge step_done) begin
+    if (done_flits.num() > 0) begin
+      foreach (done_flits[n]) begin
+        if (rx_held[n] == 0) begin
+          fail($sformatf("rx%0d: no credit for the flit sent at the rise of step_done", n));
+        end else begin
+          rx_held[n]--;
+          rx_flit_count[n]++;
+          rx_valid[n] = 1'b1;
+          rx_data[n] = done_flits[n];
+          if (verbose) $display("cycle %0d rx%0d %s", cycle + 1, n, describe(done_flits[n]));
+        end
+      end
+      done_flits.delete();
+      @(posedge clk_core);
+      done_flits_edge = cycle;
+      done_flits_with_done = step_done;
     end
   end
 
@@ -1465,7 +1570,7 @@ module amu_tb;
         wait_responses(k, 48, "the arrival probe");
         foreach (chan_done[k][i]) begin
           int latency;
-          latency = int'(chan_done[k][i].accepted) - int'(probe_edge);
+          latency = int'(chan_done[k][i].accepted) + READ_TAKEN_TO_SRAM - int'(probe_edge);
           if (chan_done[k][i].data == probe && latency < arrival_latency) arrival_latency = latency;
         end
       end
@@ -3165,6 +3270,627 @@ module amu_tb;
       arrivals_across_timeout();
     endtask
 
+    // ---------------------------------------------------------------------------------------
+    // resets with fewer than two clock edges inside, or none
+
+    // all transfer outputs and reg_ack, while no clock edge has come since the release
+    task automatic outputs_low_without_clocks(input string when);
+      check_core_outputs_low(when);
+      if (reg_ack) fail($sformatf("%s: reg_ack high", when));
+    endtask
+
+    // both resets pulsed and released before the clocks start
+    // The pins start low, so they are raised first to give the synchronizers a falling edge.
+    task automatic resets_before_clocks();
+      clocks_held = 1'b1;
+      reset_seen = 1'b1;
+      #(0.1);
+      -> core_reset_release;
+      -> reg_reset_release;
+      #(0.2);
+      -> core_reset_assert;
+      -> reg_reset_assert;
+      #(2.0);
+      release_case = "both resets released before the clocks start";
+      -> core_reset_release;
+      #(0.4);
+      -> reg_reset_release;
+      #(0.3);
+      outputs_low_without_clocks("both resets released, no clock edge yet");
+      #(1.2);
+      clocks_held = 1'b0;
+      expect_ack_low(4, "in the first register cycles after both resets were released before the clocks started");
+    endtask
+
+    // a drain with departures, arrivals and returning credits
+    task automatic start_drain_traffic();
+      configure(3'd3, 3'd5, 3'd6, 1 << 20);
+      write_some(64, 4);
+      send_arrivals(60, 0);
+      tx_delay[0] = 40;
+      pulse_step_start();
+      wait_channels_open(3000);
+      send_arrivals(120, 0);
+    endtask
+
+    // 0.3 of a cycle after an edge at which a flit went out and either one came in or the slot
+    // channels were open, with a slot read waiting on each channel
+    task automatic wait_traffic(bit with_arrival);
+      int waited;
+      waited = 0;
+      do begin
+        for (int k = 0; k < SLICE_COUNT; k++) begin
+          if (chan_queue[k].size() == 0) request(k, OP_READ, int'($urandom_range(SLOT_COUNT - 1)), '0);
+        end
+        @(posedge clk_core);
+        #(period_ns * 0.3);
+        waited++;
+      end while (!(tx_valid != 0 && (with_arrival ? rx_valid != 0 : sc_req_ready != 0)) && waited < 3000);
+      if (waited >= 3000) begin
+        fail($sformatf("no cycle with a departure and %s", with_arrival ? "an arrival" : "open slot channels"));
+      end
+    endtask
+
+    task automatic core_pulse(real width, input string what);
+      release_case = what;
+      -> core_reset_assert;
+      #(width);
+      -> core_reset_release;
+    endtask
+
+    // The short reset must have returned the unit to idle. A long one then brings the bench's
+    // router and channel models back in step with the unit, whatever the short one left behind.
+    task automatic recover(input string when);
+      wait_cycles(RELEASE_EDGES + 2);
+      expect_phase(PHASE_IDLE, when);
+      reg_expect(REG_STEP, 32'h0, 32'hffff_ffff, $sformatf("STEP %s", when));
+
+      tx_delay[0] = ROUTER_TURNAROUND;
+      for (int k = 0; k < SLICE_COUNT; k++) begin
+        rsp_hold[k] = 0;
+        while (chan_queue[k].size() > 1) void'(chan_queue[k].pop_back());
+      end
+      @(posedge clk_core);
+      #(period_ns * 0.4);
+      release_case = "a long core reset";
+      -> core_reset_assert;
+      wait_cycles(10);
+      #(period_ns * 0.4);
+      -> core_reset_release;
+      after_core_reset();
+      wait_links_up(when);
+      wait_requests_taken();
+      wait_cycles(10);
+      clear_responses();
+      configure(3'd3, 3'd5, 3'd6, 1 << 20);
+    endtask
+
+    // the clocks stop in a drain, both resets pulse with no edge inside, then the clocks restart
+    task automatic resets_with_clocks_stopped();
+      int waited;
+
+      start_drain_traffic();
+
+      // a register read acknowledged and still requested when the clocks stop
+      @(posedge clk_reg);
+      reg_req <= 1'b1;
+      reg_write <= 1'b0;
+      reg_addr <= REG_NODE;
+      waited = 0;
+      do begin
+        @(posedge clk_reg);
+        waited++;
+      end while (!reg_ack && waited < 100);
+      if (!reg_ack) fail("no acknowledge of the register read held into the clock stop");
+
+      wait_traffic(0);
+      clocks_held = 1'b1;
+      #(3.0);
+      -> core_reset_assert;
+      -> reg_reset_assert;
+      reg_req = 1'b0;
+      #(2.0);
+      release_case = "both resets pulsed while the clocks were stopped in a drain";
+      -> core_reset_release;
+      -> reg_reset_release;
+      #(0.3);
+      outputs_low_without_clocks("both resets released with the clocks still stopped");
+      #(1.0);
+      clocks_held = 1'b0;
+      expect_ack_low(4, "in the first register cycles after the clocks restarted");
+      recover("after both resets with the clocks stopped");
+    endtask
+
+    // rst_reg_n pulsed with no clk_reg edge inside, after an acknowledged write
+    task automatic short_register_resets();
+      real widths [3];
+      logic [31:0] value;
+      int waited;
+
+      widths = '{1.0, 2.0, 3.0};
+      for (int i = 0; i < 3; i++) begin
+        @(posedge clk_reg);
+        reg_req <= 1'b1;
+        reg_write <= 1'b1;
+        reg_addr <= REG_TIMEOUT;
+        reg_wdata <= 32'(100 + i);
+        waited = 0;
+        do begin
+          @(posedge clk_reg);
+          waited++;
+        end while (!reg_ack && waited < 100);
+        if (!reg_ack) fail("no acknowledge of the write before the short register reset");
+        #(0.8);
+        -> reg_reset_assert;
+        reg_req = 1'b0;
+        #(widths[i]);
+        -> reg_reset_release;
+
+        if (i < 2) begin
+          expect_ack_low(3, $sformatf("after a %.0f ns register reset with no clk_reg edge inside and reg_req dropped during it", widths[i]));
+        end else begin
+          // the master starts its next access right after its own reset
+          #(0.2);
+          reg_req = 1'b1;
+          reg_write = 1'b0;
+          reg_addr = REG_HALO;
+          waited = 0;
+          do begin
+            @(posedge clk_reg);
+            waited++;
+          end while (!reg_ack && waited < 4000);
+          value = reg_rdata;
+          reg_req <= 1'b0;
+          while (reg_ack && waited < 8000) begin
+            @(posedge clk_reg);
+            waited++;
+          end
+          if (value != 32'(halo)) begin
+            fail($sformatf("HALO read right after a %.0f ns register reset returned %h, expected %h; the acknowledge of the write before the reset was taken for it",
+                           widths[i], value, halo));
+          end
+        end
+        reg_expect(REG_TIMEOUT, 32'(100 + i), 32'hffff_ffff, "TIMEOUT written before a short register reset");
+      end
+      reg_write_word(REG_TIMEOUT, 32'h0);
+    endtask
+
+    task automatic test_reset_short();
+      int waited;
+
+      cycle_limit = 40000;
+      release_watch = 1'b1;
+      resets_before_clocks();
+      bring_up();
+      short_register_resets();
+
+      // in done, with step_done high and a response held
+      send_markers(0, '0);
+      pulse_step_start();
+      wait_step_done(3000, "step before the short core reset in done");
+      rsp_hold[2] = 1;
+      request(2, OP_READ, 3, '0);
+      waited = 0;
+      do begin
+        @(posedge clk_core);
+        #(period_ns * 0.3);
+        waited++;
+      end while (!sc_rsp_valid[2] && waited < 100);
+      if (!sc_rsp_valid[2] || !step_done) fail("no held response in done before the short core reset");
+      core_pulse(0.25 * period_ns, "250 ps core reset between two edges in done");
+      recover("after the short core reset in done");
+
+      // in a drain, between two edges and across one
+      start_drain_traffic();
+      wait_traffic(1);
+      core_pulse(0.25 * period_ns, "250 ps core reset between two edges in a drain, 0.3 cycle after a departure and an arrival");
+      recover("after a short core reset in a drain");
+      start_drain_traffic();
+      wait_traffic(0);
+      #(0.4 * period_ns);
+      core_pulse(0.25 * period_ns, "250 ps core reset between two edges in a drain, 0.7 cycle after a departure with the channels open");
+      recover("after a short core reset late in the cycle");
+      start_drain_traffic();
+      wait_traffic(1);
+      #(0.55 * period_ns);
+      core_pulse(0.25 * period_ns, "250 ps core reset across exactly one edge in a drain");
+      recover("after a core reset across one edge");
+
+      resets_with_clocks_stopped();
+      check_credits_settled("after the short resets");
+    endtask
+
+    // ---------------------------------------------------------------------------------------
+    // register accesses across a core reset
+
+    function automatic logic [31:0] node_value(int seed);
+      return {13'b0, 3'(5 * seed + 1), 5'b0, 3'(3 * seed + 2), 5'b0, 3'(seed + 1)};
+    endfunction
+
+    // A NODE access whose reg_req rose 'offset' core cycles before rst_core_n falls for 'width'
+    // cycles. The core's outcome depends on whether reg_ack had risen before the reset.
+    task automatic access_across_core_reset(bit write, int offset, int width, int trial, inout int met);
+      logic [31:0] earlier;
+      logic [31:0] value;
+      logic [31:0] rdata;
+      logic [31:0] after;
+      bit acked_first;
+      bit acked;
+      int waited;
+      string what;
+
+      earlier = node_value(2 * trial);
+      value = node_value(2 * trial + 1);
+      what = $sformatf("of NODE, rst_core_n low from %0d to %0d cycles after reg_req rose", offset, offset + width);
+      what = write ? {"write ", what} : {"read ", what};
+      ack_case = what;
+      reg_write_word(REG_NODE, earlier);
+      @(posedge clk_reg);
+      reg_req <= 1'b1;
+      reg_write <= write;
+      reg_addr <= REG_NODE;
+      reg_wdata <= value;
+      acked_first = 0;
+      acked = 0;
+      rdata = '0;
+      fork
+        begin
+          repeat (offset) @(posedge clk_core);
+          #(period_ns * 0.3);
+          acked_first = acked || reg_ack;
+          -> core_reset_assert;
+          repeat (width) @(posedge clk_core);
+          #(period_ns * 0.4);
+          -> core_reset_release;
+        end
+        begin
+          waited = 0;
+          do begin
+            @(posedge clk_reg);
+            waited++;
+          end while (!reg_ack && waited < 400);
+          acked = reg_ack;
+          rdata = reg_rdata;
+          if (!reg_ack) fail($sformatf("%s: no acknowledge", what));
+          reg_req <= 1'b0;
+          while (reg_ack && waited < 800) begin
+            @(posedge clk_reg);
+            waited++;
+          end
+        end
+      join
+      after_core_reset();
+      reg_read_word(REG_NODE, after);
+
+      if (acked_first) begin
+        if (!write && rdata != earlier) fail($sformatf("%s: acknowledged before the reset, the read returned %h, expected %h", what, rdata, earlier));
+        if (after != 0) fail($sformatf("%s: acknowledged before the reset, NODE reads %h afterwards, expected its reset value 0", what, after));
+      end else begin
+        met++;
+        if (!write && rdata != 0) begin
+          fail($sformatf("%s: the read returned %h, NODE's value from before the reset; not acknowledged before it, the read must be performed after the release and return 0",
+                         what, rdata));
+        end
+        if (write && after != value) begin
+          fail($sformatf("%s: NODE reads %h afterwards; not acknowledged before the reset, the write must be performed again after the release (%h)",
+                         what, after, value));
+        end
+        if (!write && after != 0) fail($sformatf("%s: NODE reads %h afterwards, expected its reset value 0", what, after));
+      end
+    endtask
+
+    // a write acknowledged, then a core reset while the master still holds reg_req
+    task automatic write_held_across_core_reset(logic [15:0] address, logic [31:0] data, int delay, int width,
+                                                input string what);
+      int waited;
+
+      ack_case = what;
+      @(posedge clk_reg);
+      reg_req <= 1'b1;
+      reg_write <= 1'b1;
+      reg_addr <= address;
+      reg_wdata <= data;
+      waited = 0;
+      do begin
+        @(posedge clk_reg);
+        waited++;
+      end while (!reg_ack && waited < 400);
+      if (!reg_ack) fail($sformatf("%s: no acknowledge", what));
+
+      // the master holds reg_req for 8 register cycles after reg_ack
+      fork
+        begin
+          repeat (8) @(posedge clk_reg);
+          reg_req <= 1'b0;
+        end
+        begin
+          repeat (delay) @(posedge clk_reg);
+          #(1.2);
+          -> core_reset_assert;
+          repeat (width) @(posedge clk_core);
+          #(period_ns * 0.4);
+          -> core_reset_release;
+        end
+      join
+      waited = 0;
+      while (reg_ack && waited < 400) begin
+        @(posedge clk_reg);
+        waited++;
+      end
+      if (reg_ack) fail($sformatf("%s: acknowledge stuck high", what));
+      after_core_reset();
+    endtask
+
+    // the slot channels left idle after the START case's release
+    bit ready_fell;
+
+    task automatic test_reset_regport();
+      int offsets [4];
+      int widths [3];
+      int held_widths [3];
+      int trial;
+      int met;
+      string what;
+
+      cycle_limit = 60000;
+      bring_up();
+      ack_watch = 1'b1;
+
+      // requests not yet acknowledged when the core reset comes
+      offsets = '{14, 17, 20, 23};
+      widths = '{2, 9, 30};
+      trial = 0;
+      met = 0;
+      foreach (offsets[i]) begin
+        foreach (widths[j]) begin
+          for (int write = 0; write < 2; write++) begin
+            access_across_core_reset(bit'(write), offsets[i], widths[j], trial, met);
+            trial++;
+          end
+        end
+      end
+      $display("%0d of %0d accesses met the core reset before their acknowledge", met, trial);
+      if (met == 0) fail("no register access met the core reset before its acknowledge");
+
+      // writes acknowledged, the core reset while reg_req is still high
+      held_widths = '{2, 7, 13};
+      for (int delay = 0; delay < 6; delay += 2) begin
+        foreach (held_widths[j]) begin
+          what = $sformatf("NODE write acknowledged, then rst_core_n low for %0d cycles from %0d register cycles after reg_ack, reg_req still high",
+                           held_widths[j], delay);
+          write_held_across_core_reset(REG_NODE, node_value(delay + j), delay, held_widths[j], what);
+          reg_expect(REG_NODE, 32'h0, 32'hffff_ffff, what);
+        end
+      end
+
+      // and a START, which must leave the unit idle
+      ready_fell = 0;
+      fork
+        begin
+          @(posedge rst_core_n);
+          wait (sc_req_ready == 4'hf);
+          repeat (400) begin
+            @(posedge clk_core);
+            if (sc_req_ready != 4'hf || step_done) ready_fell = 1;
+          end
+        end
+      join_none
+      what = "START acknowledged, then rst_core_n low for 6 cycles while reg_req was still high";
+      write_held_across_core_reset(REG_CONTROL, 32'h1, 1, 6, what);
+      wait_cycles(400);
+      if (ready_fell) fail($sformatf("%s: scK_req_ready fell after the release, a step started; the write was complete before the reset and the unit must stay idle", what));
+      expect_phase(PHASE_IDLE, what);
+      wait_links_up("after the register accesses across core resets");
+    endtask
+
+    // ---------------------------------------------------------------------------------------
+    // HALO written during the scan
+
+    task automatic test_halo_change();
+      localparam int HALO_OLD = 1 << 20;
+      localparam int HALO_NEW = (1 << 23) - 7;
+      int waited;
+      int old_words;
+      int new_words;
+      int first_new [SLICE_COUNT];
+
+      cycle_limit = 40000;
+      bring_up();
+      reg_expect(REG_HALO, 32'(HALO_OLD), 32'hffff_ffff, "HALO before the step");
+
+      // Every atom has x between the two halos on the minus side and y between them on the
+      // plus side, so a word that takes one side's test from each value matches neither.
+      for (int slot = 0; slot < SLOT_COUNT; slot++) begin
+        for (int k = 0; k < SLICE_COUNT; k++) begin
+          write_slot(k, slot, atom_at(HALO_OLD + int'($urandom_range(HALO_NEW - HALO_OLD - 1)),
+                                      BOX - HALO_NEW + int'($urandom_range(HALO_NEW - HALO_OLD - 1)), inside_coordinate()));
+        end
+      end
+      wait_requests_taken();
+      predict_step(0);
+      send_markers(0, '0);
+      pulse_step_start();
+      waited = 0;
+      while (sc_req_ready != 0 && waited < 20) begin
+        @(posedge clk_core);
+        waited++;
+      end
+
+      // about 100 cycles into the scan, with the register port's own latency
+      wait_cycles(85);
+      reg_write_word(REG_HALO, 32'(HALO_NEW));
+      halo = HALO_NEW;
+      wait_step_done(3000, "HALO written during the scan");
+      wait_tx_quiet();
+      verify_departures(1, "HALO written during the scan");
+
+      clear_responses();
+      for (int k = 0; k < SLICE_COUNT; k++) begin
+        for (int slot = 0; slot < SLOT_COUNT; slot++) request(k, OP_READ, slot, '0);
+      end
+      old_words = 0;
+      new_words = 0;
+      for (int k = 0; k < SLICE_COUNT; k++) begin
+        first_new[k] = -1;
+        wait_responses(k, SLOT_COUNT, "the reads after HALO was written during the scan");
+        foreach (chan_done[k][i]) begin
+          response_t entry;
+          logic [31:0] old_word;
+          logic [31:0] new_word;
+          entry = chan_done[k][i];
+          if (entry.data != box_record[k][entry.address]) begin
+            fail($sformatf("slice %0d slot %0d: read %h, expected the atom written there", k, entry.address, entry.data));
+            continue;
+          end
+          old_word = mask_word(entry.data, HALO_OLD);
+          new_word = mask_word(entry.data, HALO_NEW);
+          if (entry.mask == new_word) begin
+            new_words++;
+            if (first_new[k] < 0) first_new[k] = int'(entry.address);
+          end else if (entry.mask == old_word) begin
+            old_words++;
+            if (first_new[k] >= 0) begin
+              fail($sformatf("slice %0d slot %0d has the old HALO's word after slot %0d had the new one; the new value applies to atoms scanned after the write",
+                             k, entry.address, first_new[k]));
+            end
+          end else begin
+            fail($sformatf("slice %0d slot %0d: {mask, cell} %h is neither the old HALO's %h nor the new HALO's %h; HALO written during the scan applies whole to each atom",
+                           k, entry.address, entry.mask, old_word, new_word));
+          end
+        end
+      end
+      $display("HALO written during the scan: %0d words of the old value, %0d of the new, first new slot %0d %0d %0d %0d",
+               old_words, new_words, first_new[0], first_new[1], first_new[2], first_new[3]);
+      if (old_words == 0 || new_words == 0) fail("the HALO write did not land inside the scan");
+      reg_expect(REG_HALO, 32'(HALO_NEW), 32'hffff_ffff, "HALO after the step");
+      reg_expect(REG_ERRORS, 32'h0, 32'hffff_ffff, "ERRORS after HALO was written during the scan");
+    endtask
+
+    // ---------------------------------------------------------------------------------------
+    // a bit error in a slot's SRAM word before the scan
+
+    task automatic test_scan_parity();
+      record_t atom;
+      record_t spoiled;
+
+      cycle_limit = 30000;
+      bring_up();
+      atom = atom_at(1 << 23, 1 << 23, 1 << 23);
+      write_slot(0, 5, atom);
+      for (int k = 1; k < SLICE_COUNT; k++) write_slot(k, 5, stayer());
+      wait_requests_taken();
+      wait_cycles(10);
+      predict_step(0);
+
+      // bit 24 of word 0, so pos_x reads 2^24 + 2^23
+      sram_upset::address = 8'd5;
+      sram_upset::match = atom[63:0];
+      sram_upset::flip = 64'h1 << 24;
+      sram_upset::requests++;
+      wait_cycles(2);
+      spoiled = atom;
+      spoiled[24] = ~spoiled[24];
+      box_record[0][5] = spoiled;
+      clear_responses();
+      request(0, OP_READ, 5, '0);
+      wait_responses(0, 1, "the read of the slot with a bit error");
+      if (chan_done[0].size() > 0 && chan_done[0][0].data != spoiled) begin
+        fail($sformatf("slice 0 slot 5 reads %h after the bit error was placed, expected %h", chan_done[0][0].data, spoiled));
+      end
+
+      send_markers(0, '0);
+      pulse_step_start();
+      wait_step_done(3000, "scan of a record with bad parity");
+      wait_tx_quiet();
+      foreach (tx_log[i]) begin
+        if (tx_log[i].flit[1:0] == KIND_ATOM && identity(tx_log[i].flit[255:64]) == identity(atom)) begin
+          fail($sformatf("the atom with a bit error in slice 0 slot 5 was sent on tx%0d at cycle %0d as %s; a record that fails parity at the scan stays and is never sent",
+                         tx_log[i].port, tx_log[i].seen_at, describe(tx_log[i].flit)));
+        end
+      end
+      verify_departures(1, "scan of a record with bad parity");
+      expect_counter(REG_CNT_PARITY, 1, "CNT_PARITY after the scan of a record with bad parity");
+      expect_counter(REG_CNT_RANGE, 0, "CNT_RANGE after the scan of a record with bad parity");
+      reg_expect(REG_ERRORS, 32'h1 << ERR_PARITY, 32'h1ff, "ERRORS after the scan of a record with bad parity");
+
+      // the atom stays in its slot, with the word of its clamped coordinates
+      clear_responses();
+      request(0, OP_READ, 5, '0);
+      wait_responses(0, 1, "the read of the slot with bad parity after the step");
+      if (chan_done[0].size() > 0) begin
+        if (chan_done[0][0].data != spoiled) begin
+          fail($sformatf("slice 0 slot 5 reads %h after the step, expected the atom with bad parity to stay there (%h)",
+                         chan_done[0][0].data, spoiled));
+        end else begin
+          if (chan_done[0][0].mask != mask_word(spoiled, halo)) begin
+            fail($sformatf("slice 0 slot 5: {mask, cell} %h after the step, expected %h from its clamped coordinates",
+                           chan_done[0][0].mask, mask_word(spoiled, halo)));
+          end
+          check_lists("scan of a record with bad parity");
+        end
+      end
+    endtask
+
+    // ---------------------------------------------------------------------------------------
+    // flits of the old step sampled at the first edge at which step_done is high
+
+    task automatic test_late_marker();
+      int late_source;
+      int atom_source;
+      logic [25:0] skip;
+      logic [31:0] status;
+
+      cycle_limit = 30000;
+      bring_up();
+      late_source = 19;
+      atom_source = neighbor_index(1, 0, 0);
+      skip = '0;
+      skip[late_source] = 1'b1;
+
+      // a drain that waits for neighbor 19, ended by FORCE_END
+      predict_step(0);
+      send_markers(0, skip);
+      pulse_step_start();
+      wait_channels_open(3000);
+      wait_links_idle(2000, "step without the marker of neighbor 19");
+      wait_cycles(20);
+      expect_phase(PHASE_DRAIN, "step without the marker of neighbor 19");
+      reg_expect(REG_MARKERS, {6'b0, ~skip}, 32'hffff_ffff, "MARKERS without neighbor 19");
+      done_flits[source_port(late_source)] = neighbor_flit(KIND_MARKER, late_source, '0, 0);
+      done_flits[source_port(atom_source)] = neighbor_flit(KIND_ATOM, atom_source, stayer(), 0);
+      reg_write_word(REG_CONTROL, 32'h2);
+      wait_step_done(2000, "FORCE_END");
+      wait_cycles(20);
+      if (done_flits_edge != done_edge || !done_flits_with_done) begin
+        fail("the late flits were not sampled at the first edge at which step_done is high");
+      end
+      reg_expect(REG_STEP, 32'd1, 32'hffff_ffff, "STEP after FORCE_END");
+      reg_expect(REG_MARKERS, 32'h0, 32'hffff_ffff,
+                 "MARKERS in done, after neighbor 19's marker of step 0 came at the first edge with step_done high");
+      reg_expect(REG_ATOMS, 32'h0, 32'h0000_07ff, "ATOMS in done, after an atom of step 0 came at the first edge with step_done high");
+      expect_counter(REG_CNT_WRONG_STEP, 2, "CNT_WRONG_STEP for the marker and the atom of step 0 at the first edge with step_done high");
+      reg_expect(REG_ERRORS, (32'h1 << ERR_FORCED) | (32'h1 << ERR_WRONG_STEP), 32'h1ff, "ERRORS after FORCE_END and the late flits");
+      close_step(0, "FORCE_END");
+
+      // the next step waits for neighbor 19's own marker, and the old atom is never placed
+      reg_write_word(REG_ERRORS, 32'h1ff);
+      predict_step(1);
+      send_markers(1, skip);
+      pulse_step_start();
+      wait_channels_open(3000);
+      wait_links_idle(2000, "step 1 without the marker of neighbor 19");
+      wait_cycles(100);
+      reg_read_word(REG_STATUS, status);
+      if (status[2:0] != 3'(PHASE_DRAIN)) begin
+        fail($sformatf("step 1 left drain without neighbor 19's marker (phase %0d); its marker of step 0 counted for step 1", status[2:0]));
+      end
+      send_marker(late_source, 1);
+      wait_step_done(2000, "step 1");
+      close_step(0, "step 1");
+      reg_expect(REG_ERRORS, 32'h0, 32'h1ff, "ERRORS after step 1");
+      check_credits_settled("after the late flits");
+    endtask
+
     function void setup();
       for (int source = 0; source < NEIGHBOR_COUNT; source++) begin
         port_sources[source_port(source)].push_back(source);
@@ -3175,7 +3901,29 @@ module amu_tb;
       verified_tx = 0;
     endfunction
 
-    task automatic run(string name);
+    // A run may name several tests, separated by commas, which run in that
+    // order, each from a reset that its own start gives.
+    task automatic run(string names);
+      string name;
+      int first;
+      first = 0;
+      for (int i = 0; i <= names.len(); i++) begin
+        if (i == names.len() || names[i] == ",") begin
+          name = names.substr(first, i - 1);
+          first = i + 1;
+          test_name = name;
+          cycle_start = cycle;
+          lists = new();
+          step_number = 0;
+          next_identity = 0;
+          verified_tx = tx_log.size();
+          run_one(name);
+          if (verbose) $display("test %s ends at cycle %0d", name, cycle);
+        end
+      end
+    endtask
+
+    task automatic run_one(string name);
       case (name)
         "workload": test_workload();
         "reset_core": test_reset_core();
@@ -3189,6 +3937,11 @@ module amu_tb;
         "timeout": test_timeout();
         "channel": test_channel();
         "model_cases": test_model_cases();
+        "reset_short": test_reset_short();
+        "reset_regport": test_reset_regport();
+        "halo_change": test_halo_change();
+        "scan_parity": test_scan_parity();
+        "late_marker": test_late_marker();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
@@ -3202,6 +3955,7 @@ module amu_tb;
     reset_seen = 0;
     errors = 0;
     cycle = 0;
+    cycle_start = 0;
     cycle_limit = 400000;
     rst_core_n = 1'b0;
     rst_reg_n = 1'b0;
