@@ -1,6 +1,7 @@
 // Lamballe-AMU top: four slices, the exchange, steering, cell lists, sequencer and registers.
-// Slot channels and torus ports pass through as wires, and every transfer output is forced low
-// by its raw reset pin so that nothing is offered or accepted while the logic behind it is reset.
+// Slot channels and torus ports pass through as wires. Every transfer output is held low from the
+// assertion of its reset pin until that domain's synchronized reset releases, so nothing is offered
+// or accepted while the logic behind it is reset.
 module amu
   import amu_pkg::*;
 (
@@ -129,6 +130,15 @@ module amu
     .rst_sync_n(rst_reg_sync_n)
   );
 
+  // The pin forces the outputs low at once and the synchronized reset keeps them low until it
+  // releases. After a pulse that meets no clock edge, the partitions reset their output registers
+  // at the second edge after the release, the same edge that releases the synchronized reset.
+  logic core_outputs_on;
+  logic reg_outputs_on;
+
+  assign core_outputs_on = rst_core_n && rst_n;
+  assign reg_outputs_on = rst_reg_n && rst_reg_sync_n;
+
   // slot channel pins
   logic [SLICES-1:0] sc_req_valid;
   logic [SLICES-1:0] sc_req_ready;
@@ -145,8 +155,8 @@ module amu
   assign sc_req_addr[0] = sc0_req_addr;
   assign sc_req_data[0] = sc0_req_data;
   assign sc_rsp_ready[0] = sc0_rsp_ready;
-  assign sc0_req_ready = sc_req_ready[0] && rst_core_n;
-  assign sc0_rsp_valid = sc_rsp_valid[0] && rst_core_n;
+  assign sc0_req_ready = sc_req_ready[0] && core_outputs_on;
+  assign sc0_rsp_valid = sc_rsp_valid[0] && core_outputs_on;
   assign sc0_rsp_data = sc_rsp_data[0];
   assign sc0_rsp_mask = sc_rsp_mask[0];
 
@@ -155,8 +165,8 @@ module amu
   assign sc_req_addr[1] = sc1_req_addr;
   assign sc_req_data[1] = sc1_req_data;
   assign sc_rsp_ready[1] = sc1_rsp_ready;
-  assign sc1_req_ready = sc_req_ready[1] && rst_core_n;
-  assign sc1_rsp_valid = sc_rsp_valid[1] && rst_core_n;
+  assign sc1_req_ready = sc_req_ready[1] && core_outputs_on;
+  assign sc1_rsp_valid = sc_rsp_valid[1] && core_outputs_on;
   assign sc1_rsp_data = sc_rsp_data[1];
   assign sc1_rsp_mask = sc_rsp_mask[1];
 
@@ -165,8 +175,8 @@ module amu
   assign sc_req_addr[2] = sc2_req_addr;
   assign sc_req_data[2] = sc2_req_data;
   assign sc_rsp_ready[2] = sc2_rsp_ready;
-  assign sc2_req_ready = sc_req_ready[2] && rst_core_n;
-  assign sc2_rsp_valid = sc_rsp_valid[2] && rst_core_n;
+  assign sc2_req_ready = sc_req_ready[2] && core_outputs_on;
+  assign sc2_rsp_valid = sc_rsp_valid[2] && core_outputs_on;
   assign sc2_rsp_data = sc_rsp_data[2];
   assign sc2_rsp_mask = sc_rsp_mask[2];
 
@@ -175,8 +185,8 @@ module amu
   assign sc_req_addr[3] = sc3_req_addr;
   assign sc_req_data[3] = sc3_req_data;
   assign sc_rsp_ready[3] = sc3_rsp_ready;
-  assign sc3_req_ready = sc_req_ready[3] && rst_core_n;
-  assign sc3_rsp_valid = sc_rsp_valid[3] && rst_core_n;
+  assign sc3_req_ready = sc_req_ready[3] && core_outputs_on;
+  assign sc3_rsp_valid = sc_rsp_valid[3] && core_outputs_on;
   assign sc3_rsp_data = sc_rsp_data[3];
   assign sc3_rsp_mask = sc_rsp_mask[3];
 
@@ -404,18 +414,18 @@ module amu
     .tx_credits(tx_credits)
   );
 
-  assign tx0_valid = tx_valid[0] && rst_core_n;
-  assign rx0_credit = rx_credit[0] && rst_core_n;
-  assign tx1_valid = tx_valid[1] && rst_core_n;
-  assign rx1_credit = rx_credit[1] && rst_core_n;
-  assign tx2_valid = tx_valid[2] && rst_core_n;
-  assign rx2_credit = rx_credit[2] && rst_core_n;
-  assign tx3_valid = tx_valid[3] && rst_core_n;
-  assign rx3_credit = rx_credit[3] && rst_core_n;
-  assign tx4_valid = tx_valid[4] && rst_core_n;
-  assign rx4_credit = rx_credit[4] && rst_core_n;
-  assign tx5_valid = tx_valid[5] && rst_core_n;
-  assign rx5_credit = rx_credit[5] && rst_core_n;
+  assign tx0_valid = tx_valid[0] && core_outputs_on;
+  assign rx0_credit = rx_credit[0] && core_outputs_on;
+  assign tx1_valid = tx_valid[1] && core_outputs_on;
+  assign rx1_credit = rx_credit[1] && core_outputs_on;
+  assign tx2_valid = tx_valid[2] && core_outputs_on;
+  assign rx2_credit = rx_credit[2] && core_outputs_on;
+  assign tx3_valid = tx_valid[3] && core_outputs_on;
+  assign rx3_credit = rx_credit[3] && core_outputs_on;
+  assign tx4_valid = tx_valid[4] && core_outputs_on;
+  assign rx4_credit = rx_credit[4] && core_outputs_on;
+  assign tx5_valid = tx_valid[5] && core_outputs_on;
+  assign rx5_credit = rx_credit[5] && core_outputs_on;
 
   // top register chains are stitched by the flow
   /* verilator lint_off UNUSEDSIGNAL */
@@ -518,7 +528,7 @@ module amu
     .atoms_settled(atoms_settled)
   );
 
-  assign step_done = step_done_q && rst_core_n;
+  assign step_done = step_done_q && core_outputs_on;
 
   // register port
   logic access_valid;
@@ -548,7 +558,7 @@ module amu
     .access_rdata(access_rdata)
   );
 
-  assign reg_ack = reg_ack_q && rst_reg_n;
+  assign reg_ack = reg_ack_q && reg_outputs_on;
 
   amu_csr csr (
     .clk(clk_core),
