@@ -548,6 +548,7 @@ module amu
     .reg_wdata(reg_wdata),
     .reg_ack(reg_ack_q),
     .reg_rdata(reg_rdata),
+    .rst_core_pin_n(rst_core_n),
     .clk_core(clk_core),
     .rst_core_n(rst_n),
     .access_valid(access_valid),

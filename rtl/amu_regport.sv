@@ -1,9 +1,11 @@
 // Four-phase register port on clk_reg, carried into the core domain.
-// The port side raises a request toward the core once the previous acknowledge has fallen, and
-// holds the address and data in its own registers for the whole access. The core side takes them
-// when the synchronized request is seen, runs one access and answers with a level acknowledge
-// that falls after the request falls. An access that the port side dropped through its own reset
-// is completed in the core without an acknowledge.
+// The port side raises a request toward the core once the core has dropped its previous
+// acknowledge, and holds address and data in its own registers until it delivers the core's
+// acknowledge to the master, when the request falls. The core side takes them when the
+// synchronized request is seen, runs one access and holds its acknowledge and read data until the
+// request falls. A core reset voids an acknowledge not yet delivered, so the held request is
+// performed again after the release, and an access that the port side dropped through its own
+// reset is completed in the core without an acknowledge.
 module amu_regport (
   // register domain
   input  logic clk_reg,
@@ -14,6 +16,7 @@ module amu_regport (
   input  logic [31:0] reg_wdata,
   output logic reg_ack,
   output logic [31:0] reg_rdata,
+  input  logic rst_core_pin_n,
 
   // core domain
   input  logic clk_core,
@@ -36,6 +39,8 @@ module amu_regport (
   logic core_ack_q;
   logic [31:0] core_rdata_q;
   logic start;
+  logic deliver;
+  logic take_rdata;
 
   sync_2ff ack_sync (
     .clk(clk_reg),
@@ -43,8 +48,32 @@ module amu_regport (
     .q(core_ack_sync)
   );
 
-  assign start = req_q && !request_q && !reg_ack && !core_ack_sync;
+  // core reset seen on clk_reg
+  logic core_reset_reg_n;
+  logic core_up_q;
+  logic core_up;
 
+  reset_sync core_reset_sync (
+    .clk(clk_reg),
+    .rst_async_n(rst_core_pin_n),
+    .rst_sync_n(core_reset_reg_n)
+  );
+
+  // core_up falls with the pin and rises one edge after core_reset_reg_n releases, because
+  // ack_sync's first sample after the release may predate the core's own reset of core_ack_q.
+  always_ff @(posedge clk_reg) begin
+    core_up_q <= core_reset_reg_n;
+  end
+
+  assign core_up = core_reset_reg_n && core_up_q;
+
+  // handshake
+  assign start = req_q && !request_q && !reg_ack && !core_ack_sync;
+  assign deliver = request_q && !reg_ack && core_ack_sync && core_up;
+
+  // The request falls as the acknowledge is delivered, so the core side never sees an
+  // acknowledged request again. It also falls while reg_ack is high, in case the two registers
+  // resolve differently at an edge that meets the assertion of the core reset.
   always_ff @(posedge clk_reg) begin
     if (!rst_reg_n) begin
       req_q <= 1'b0;
@@ -54,10 +83,10 @@ module amu_regport (
       req_q <= reg_req;
       if (start) begin
         request_q <= 1'b1;
-      end else if (reg_ack && !req_q) begin
+      end else if (deliver || reg_ack) begin
         request_q <= 1'b0;
       end
-      if (request_q && !reg_ack && core_ack_sync) begin
+      if (deliver) begin
         reg_ack <= 1'b1;
       end else if (!req_q) begin
         reg_ack <= 1'b0;
@@ -74,10 +103,14 @@ module amu_regport (
     end
   end
 
+  // Read data is taken on the registered core_up_q alone, so these 32 registers never sample the
+  // core reset's asynchronous assertion. At the edge that meets it the data is still held.
+  assign take_rdata = request_q && !reg_ack && core_ack_sync && core_up_q;
+
   always_ff @(posedge clk_reg) begin
     if (!rst_reg_n) begin
       reg_rdata <= '0;
-    end else if (request_q && !reg_ack && core_ack_sync) begin
+    end else if (take_rdata) begin
       reg_rdata <= core_rdata_q;
     end
   end
