@@ -62,9 +62,10 @@ Port                 Dir  Width  Clock       Meaning
 Reset at the ports
 ==================
 
-While a reset pin is low, the transfer outputs of its domain are held low by
-the pin itself, so they fall with the assertion and no port accepts or offers
-a transfer while the logic behind it is in reset. The core logic is out of
+The transfer outputs of a domain are held low from the assertion of its reset
+pin until that domain's synchronized reset releases, two edges of its clock
+after the pin rises, so no port accepts or offers a transfer while the logic
+behind it is in reset. The core logic is out of
 reset at most 5 cycles after ``rst_core_n`` rises.
 
 ================================  ===========================  ============================================

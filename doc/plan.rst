@@ -249,9 +249,10 @@ which is the recovery. ``make model-faults`` shows the deadlock.
 Resets
 ======
 
-While a reset is asserted, every output that accepts or offers a transfer is
-forced low by the reset pin itself, combinationally, so no port accepts a
-transfer while the logic behind it is in reset. ``rst_core_n`` forces
+Every output that accepts or offers a transfer is forced low, combinationally,
+from the assertion of its reset pin until the domain's synchronized reset
+releases, so no port accepts a transfer while the logic behind it is in reset,
+whatever the width of the pulse and whether or not the clock runs in it. ``rst_core_n`` forces
 ``scK_req_ready``, ``scK_rsp_valid``, ``txN_valid``, ``rxN_credit`` and
 ``step_done``, and ``rst_reg_n`` forces ``reg_ack``. Every clock-gate enable
 includes the reset, so gated banks are reset too.
@@ -646,6 +647,18 @@ Changes since the freeze:
   earlier, so a flit sampled while ``step_done`` is high is checked against
   the new step. The marker mask stays clear for the three cycles in which a
   marker checked against the old step can still arrive.
+- a45f7e5, for interface, Reset at the ports: every transfer output is gated
+  by the synchronized reset as well as its pin. A pulse that met fewer than
+  two clock edges, or ended before the clocks started, let the output
+  registers' old or power-up values reach the pins until the partitions'
+  registered reset cleared them.
+- 0a58b3f, for interface, Requests that meet (the register port across a
+  core reset): the port side synchronizes the core reset on ``clk_reg`` and
+  delivers no acknowledge from its assertion until one ``clk_reg`` edge after
+  its release, so an access not yet acknowledged is performed after the
+  release and returns its new result. The request to the core falls as the
+  acknowledge is delivered, so an acknowledged access is never performed
+  again.
 
 Revision B
 ==========
