@@ -121,14 +121,13 @@ What the unit relies on
 Test
 ====
 
-The block has full scan with 44 chains, each with its own ``scan_in[i]`` and
+The block has full scan with 45 chains, each with its own ``scan_in[i]`` and
 ``scan_out[i]`` on the south edge: six per slice (bits 0 to 23), fourteen for
-the exchange (24 to 37), five for the top's core logic (38 to 42) and one for
-the register port (43). No chain mixes the two clock domains. In ``shift`` both
+the exchange (24 to 37), six for the top's core logic (38 to 43) and one for
+the register port (44). No chain mixes the two clock domains. In ``shift`` both
 clocks run at 100 MHz, ``scan_en`` and ``test_mode`` are 1, and both resets
-are held high. In ``func`` ``scan_en`` and ``test_mode`` are 0. The longest
-chains are the top's five core chains, 1,135 or 1,136 flip-flops each since
-the steering's input stage, and they set the shift time. The reset
+are held high. In ``func`` ``scan_en`` and ``test_mode`` are 0. Every chain
+holds fewer than 1,000 flip-flops, and the longest set the shift time. The reset
 synchronizers are not scanned.
 
 Power

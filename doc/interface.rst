@@ -55,8 +55,8 @@ Port                 Dir  Width  Clock       Meaning
                                              after a read
 ``scan_en``          in   1      static      scan shift enable, 0 in ``func``
 ``test_mode``        in   1      static      test mode, 0 in ``func``
-``scan_in``          in   44     shift       one chain each, see Scan
-``scan_out``         out  44     shift       one chain each
+``scan_in``          in   45     shift       one chain each, see Scan
+``scan_out``         out  45     shift       one chain each
 ===================  ===  =====  ==========  =============================================
 
 Reset at the ports
@@ -476,7 +476,7 @@ Scan
 ====
 
 Chains never mix the two clock domains. Slice K uses ``scan_in[6K+5:6K]``,
-the exchange ``scan_in[37:24]``, the top's core logic ``scan_in[42:38]`` and
-the register port ``scan_in[43]``, each with the ``scan_out`` bit of the same
+the exchange ``scan_in[37:24]``, the top's core logic ``scan_in[43:38]`` and
+the register port ``scan_in[44]``, each with the ``scan_out`` bit of the same
 index. In ``shift`` both clocks run at 100 MHz and ``scan_en`` and
 ``test_mode`` are 1, and both reset pins are held high.

@@ -552,19 +552,21 @@ Test and scan
 =============
 
 The design has full scan with ASAP7 SDFH flip-flops, swapped in after
-synthesis, and 44 chains, each with its own ``scan_in[i]`` and
+synthesis, and 45 chains, each with its own ``scan_in[i]`` and
 ``scan_out[i]``. No chain mixes the two clock domains, so no lockup latch is
 needed. The chain count follows from keeping every chain under 1,000
 flip-flops with the flip-flop counts of the first synthesis (5,952 in a slice,
-13,370 in the exchange, 4,455 and 76 in the top's two domains).
+13,370 in the exchange, 4,455 and 76 in the top's two domains). The top's
+core logic grew to about 5,700 flip-flops with the cell list's queue heads and
+the steering's input stage, so it has six chains.
 
 =======================  ====================  ================================
 Chains                   Level                 Flip-flops per chain
 =======================  ====================  ================================
 ``scan_in[6K+5:6K]``     slice K               about 990
 ``scan_in[37:24]``       exchange              about 955
-``scan_in[42:38]``       top, ``clk_core``     about 890
-``scan_in[43]``          top, ``clk_reg``      about 80
+``scan_in[43:38]``       top, ``clk_core``     about 950
+``scan_in[44]``          top, ``clk_reg``      about 80
 =======================  ====================  ================================
 
 In ``shift`` both clocks run at 100 MHz and ``scan_en`` and ``test_mode`` are

@@ -21,7 +21,7 @@ package amu_pkg;
   // scan chains per level
   localparam int SLICE_CHAINS = 6;
   localparam int EXCHANGE_CHAINS = 14;
-  localparam int TOP_CHAINS = 6;
+  localparam int TOP_CHAINS = 7;
   localparam int SCAN_CHAINS = SLICES * SLICE_CHAINS + EXCHANGE_CHAINS + TOP_CHAINS;
 
   // positions: 26-bit two's complement, box is [0, 2^24)

@@ -120,8 +120,8 @@ module amu_tb;
   wire [31:0] reg_rdata;
   logic scan_en;
   logic test_mode;
-  logic [43:0] scan_in;
-  wire [43:0] scan_out;
+  logic [44:0] scan_in;
+  wire [44:0] scan_out;
 
   amu dut (
     .clk_core(clk_core),

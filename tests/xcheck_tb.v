@@ -34,7 +34,7 @@ module xcheck_tb;
   wire rx0_credit, rx1_credit, rx2_credit, rx3_credit, rx4_credit, rx5_credit;
   wire reg_ack;
   wire [31:0] reg_rdata;
-  wire [43:0] scan_out;
+  wire [44:0] scan_out;
 
   amu dut (
     .clk_core(clk_core),
@@ -75,7 +75,7 @@ module xcheck_tb;
     .reg_rdata(reg_rdata),
     .scan_en(1'b0),
     .test_mode(1'b0),
-    .scan_in(44'b0),
+    .scan_in(45'b0),
     .scan_out(scan_out)
   );
 
