@@ -227,6 +227,17 @@ E36    3393f66     amu             ECO, round 1     -196.1    -4.53      +4.0 / 
 W25    1bc3175     amu             whole sign-off   -196.2    -4.53      +1.9           -         1,482   107,495 die     thirteenth_pass.rst
 F3     1bc3175     all             flat timing      -196.1    -37.98     -26.6 / -3.7   -         -       107,495 die     thirteenth_pass.rst
 B5     1bc3175     amu_b           ECO B, stopped   -         -          -              -         6,052   107,495 die     thirteenth_pass.rst
+B6     d713cfd     amu             bench, mutants   -         -          -              -         -       -               fourteenth_pass.rst
+P32    d713cfd     amu_slice       placement        -16.1     -0.08      -              -         -       11,315 core     fourteenth_pass.rst
+C30    d713cfd     amu_slice       clock tree       +3.8      0.0        +8.7 / -3.9    -         -       11,315 core     fourteenth_pass.rst
+R36    d713cfd     amu_slice       global route     -28.8     -0.13      +4.6 / -3.9    0         -       11,315 core     fourteenth_pass.rst
+D18    d713cfd     amu_slice       detailed route   -         -          -              -         0       11,315 core     fourteenth_pass.rst
+E37    d713cfd     amu_slice       ECO, round 3     -29.8     -0.22      +11.3 / -1.4   -         0       11,315 core     fourteenth_pass.rst
+W26    d713cfd     amu_slice       whole sign-off   -29.8     -0.22      -1.4           -         0       11,315 core     fourteenth_pass.rst
+P33    d713cfd     amu_exchange    placement        -14.2     -0.02      -              -         -       31,902 core     fourteenth_pass.rst
+C31    d713cfd     amu_exchange    clock tree       -10.8     -0.05      +6.8 / -7.8    -         -       31,902 core     fourteenth_pass.rst
+R37    d713cfd     amu_exchange    global route     -44.1     -0.14      +1.3 / -4.3    0         -       31,902 core     fourteenth_pass.rst
+D19    d713cfd     amu_exchange    detailed route   -         -          -              -         0       31,902 core     fourteenth_pass.rst
 =====  ==========  ==============  ===============  ========  =========  =============  ========  ======  ==============  ======================
 
 C1 and the placements of P6 are the clock-tree and placement stages of the
@@ -392,4 +403,8 @@ read after the parasitics, run by hand with the make target's commands at
 its sampled windows. F2 and F3 are ``scripts/flat_timing.tcl`` on the
 sign-off netlists and parasitics of W21, W22 and W24 or W25; their hold
 column is SS / FF. B5 is revision B's two scripts by hand on E36, stopped
-in its route; its DRC column is the router's count then.
+in its route; its DRC column is the router's count then. B6 is the bench, coverage and
+mutants through ``signoff run --only`` at d713cfd. P32 to E37 and P33 to
+D19 are the slice's and the exchange's builds from synthesis on the
+repaired RTL; the exchange's ECO rounds had not finished when the pass
+ended. W26 is the slice's whole sign-off with ``--record``.
