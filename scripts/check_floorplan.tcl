@@ -1,5 +1,5 @@
-# Floorplan and scan targets on a placed database and the flow's level settings
-#   LEVEL=amu_slice DATABASE=build/amu_slice/7_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
+# Floorplan and scan targets on a placed or final database and the flow's level settings
+#   LEVEL=amu_slice DATABASE=build/amu_slice/final.odb openroad -no_init -exit scripts/check_floorplan.tcl
 # Prints one line per item and exits 1 on any failure, or when the check can't run.
 
 set utilization_tolerance 3.0
@@ -7,23 +7,29 @@ set aspect_tolerance 0.02
 set chain_limit 1000
 set strip 1.0
 
-# Targets by level: utilization in percent, top routing layer, scan chains of the level's own
-# logic, and the edge that each group of pins must sit on (ports no group names go on the
-# remaining edge, given as "rest").
+# Targets by level: utilization in percent, top routing layer, top supply layer, scan chains of
+# the level's own logic, and the edge that each group of pins must sit on (the first group that
+# matches a port wins, and ports no group names go on the remaining edge, given as "rest").
+# Revision B moves slot channel 3's pins to the north edge, and the other channels stay west.
 set targets {
   amu_slice {
-    utilization 54 top_layer M5 chains 6
+    utilization 54 top_layer M5 supply_layer M5 chains 6
     sides {west {^sc_} rest east}
   }
   amu_exchange {
-    utilization 52 top_layer M6 chains 14
+    utilization 52 top_layer M6 supply_layer M6 chains 14
     sides {east {^(tx|rx)[0-9]} rest west}
   }
   amu {
-    utilization {} top_layer M7 chains 6
+    utilization {} top_layer M7 supply_layer M7 chains 6
     sides {east {^(tx|rx)[0-9]} west {^sc[0-9]} south {^(reg_|clk_|rst_|step_|scan_en|scan_in|scan_out|test_mode)}}
   }
+  amu_b {
+    utilization {} top_layer M7 supply_layer M7 chains 6
+    sides {north {^sc3_} east {^(tx|rx)[0-9]} west {^sc[0-9]} south {^(reg_|clk_|rst_|step_|scan_en|scan_in|scan_out|test_mode)}}
+  }
 }
+set top_levels {amu amu_b}
 
 set failures 0
 proc report { name ok detail } {
@@ -54,12 +60,34 @@ if { ![dict exists $targets $level] } {
 }
 set target [dict get $targets $level]
 set settings_file flow/levels/$level.tcl
-foreach file [list $::env(DATABASE) $settings_file] {
+set signoff_file signoff/$level.toml
+foreach file [list $::env(DATABASE) $settings_file $signoff_file] {
   if { ![file exists $file] } {
     puts "FAIL setup: $file does not exist"
     exit 1
   }
 }
+
+# The routing limits of the level, from the limits file that its sign-off setup includes
+set stream [open $signoff_file]
+set found [regexp {"(signoff/[^"]*\.limits\.toml)"} [read $stream] -> limits_file]
+close $stream
+if { !$found || ![file exists $limits_file] } {
+  puts "FAIL setup: $signoff_file includes no limits file"
+  exit 1
+}
+set limits {}
+set section ""
+set stream [open $limits_file]
+foreach line [split [read $stream] "\n"] {
+  if { [regexp {^\s*\[+([^\]]+)\]+} $line -> section] } {
+    continue
+  }
+  if { $section eq "routing" && [regexp {^\s*(\w+)\s*=\s*"([^"]*)"} $line -> key value] } {
+    dict set limits $key $value
+  }
+}
+close $stream
 
 # The level file sets the flow's settings and defines its procedures.
 if { ![info exists ::env(FLOW_DIR)] } {
@@ -70,22 +98,13 @@ namespace eval settings [list source $settings_file]
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-if { $block == "NULL" } {
-  puts "FAIL setup: $::env(DATABASE) holds no block"
+set design [expr { $level in $top_levels ? "amu" : $level }]
+if { $block == "NULL" || [$block getName] ne $design } {
+  puts "FAIL setup: $::env(DATABASE) does not hold $design"
   exit 1
 }
 set die [$block getDieArea]
 set core [$block getCoreArea]
-
-proc placed_cells {} {
-  set cells {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { [[$inst getMaster] getType] != "CORE_SPACER" } {
-      lappend cells $inst
-    }
-  }
-  return $cells
-}
 
 # Flow settings against the targets
 set wanted [dict get $target utilization]
@@ -97,6 +116,22 @@ if { $wanted != {} } {
 set top_layer [dict get $target top_layer]
 report settings/top_layer [expr { $settings::top_layer eq $top_layer }] \
   "the flow routes up to $settings::top_layer (target $top_layer)"
+set supply_layer [dict get $target supply_layer]
+set strap_layer [lindex $settings::strap_layers end]
+report settings/supply_layer [expr { [[$tech findLayer $strap_layer] getRoutingLevel] <= [[$tech findLayer $supply_layer] getRoutingLevel] }] \
+  "the flow's straps reach $strap_layer (target $supply_layer)"
+set given_layers {}
+set agrees 1
+foreach {key wanted_layer} [list top_layer $top_layer top_supply_layer $supply_layer] {
+  if { [dict exists $limits $key] } {
+    lappend given_layers "$key [dict get $limits $key]"
+    set agrees [expr { $agrees && [dict get $limits $key] eq $wanted_layer }]
+  } else {
+    lappend given_layers "no $key"
+  }
+}
+report settings/limits [expr { $agrees && [dict exists $limits top_layer] }] \
+  "$limits_file gives [join $given_layers {, }] (targets $top_layer, supply $supply_layer)"
 set chain_count 0
 dict for {clock chains} [settings::scan_chain_ports] {
   incr chain_count [llength $chains]
@@ -104,8 +139,9 @@ dict for {clock chains} [settings::scan_chain_ports] {
 report settings/chains [expr { $chain_count == [dict get $target chains] }] \
   "the flow stitches $chain_count chains (target [dict get $target chains])"
 
-# Utilization: standard cells, taps and macros over the core, as the floorplan sized it. Buffers that
-# timing repair added after the floorplan are shown beside it and not held to the target.
+# Utilization: standard cells, taps and macros over the core, as the floorplan sized it. Fillers and
+# decaps are left out, and the buffers that the clock tree and timing repair added later are shown
+# beside it and not held to the target.
 if { $wanted != {} } {
   set area 0.0
   set repair_area 0.0
@@ -125,19 +161,19 @@ if { $wanted != {} } {
   set measured [expr { 100.0 * $area / $core_area }]
   set with_repair [expr { 100.0 * ($area + $repair_area) / $core_area }]
   report utilization [expr { abs($measured - $wanted) <= $utilization_tolerance }] \
-    [format "%.1f%% of %.0f um2 (target %g%%, within %g points), %.1f%% with the repair buffers" \
+    [format "%.1f%% of %.0f um2 (target %g%%, within %g points), %.1f%% with the tree and repair buffers" \
       $measured $core_area $wanted $utilization_tolerance $with_repair]
 }
 
 # Outline of the top: 1.6 times as tall as wide
-if { $level eq "amu" } {
+if { $level in $top_levels } {
   set ratio [expr { double([$die dy]) / [$die dx] }]
   report outline [expr { abs($ratio / 1.6 - 1) <= $aspect_tolerance }] \
     [format "%.1f x %.1f um, height %.3f times the width (target 1.6)" [microns [$die dx]] [microns [$die dy]] $ratio]
 }
 
 # Keep-out of the top: a square of a fifth of the width at the south-east corner, on all layers
-if { $level eq "amu" } {
+if { $level in $top_levels } {
   set side [expr { [$die dx] / 5 }]
   set keep_x [expr { [$die xMax] - $side }]
   set keep_y [expr { [$die yMin] + $side }]
@@ -239,21 +275,118 @@ report pins/placed [expr { [llength $unplaced] == 0 }] "[llength $unplaced] port
 report pins/sides [expr { [llength $misplaced] == 0 }] "[llength $misplaced] pins on the wrong edge [join [lrange $misplaced 0 4] {, }]"
 report pins/layers [expr { [llength $high] == 0 }] "[llength $high] pins above $top_layer [join [lrange $high 0 4] {, }]"
 
-# Wires of a partition stay at or below its top layer, since the top routes over it
-if { $level ne "amu" } {
-  set high {}
-  foreach net [$block getNets] {
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        set layer [$box getTechLayer]
-        if { $layer != "NULL" && [$layer getType] == "ROUTING" && [$layer getRoutingLevel] > $top_level } {
-          lappend high [$net getName]
+# Wires: signal nets at or below the level's top layer, since the level above routes over it, and
+# supply nets at or below the supply layer. Nothing may enter the top's keep-out.
+proc layer_of { shape } {
+  if { ![$shape isVia] } {
+    return [$shape getTechLayer]
+  }
+  set via [$shape getTechVia]
+  if { $via == "NULL" } {
+    set via [$shape getBlockVia]
+  }
+  return [$via getTopLayer]
+}
+
+proc enters_keepout { x0 y0 x1 y1 } {
+  global keep_x keep_y
+  return [expr { max($x0, $x1) > $keep_x && min($y0, $y1) < $keep_y }]
+}
+
+set supply_level [[$tech findLayer $supply_layer] getRoutingLevel]
+set keepout [expr { $level in $top_levels }]
+set decoder [odb::dbWireDecoder]
+set supply_shapes 0
+set signal_nets 0
+set routed_nets 0
+set high_signal {}
+set high_supply {}
+set inside {}
+foreach net [$block getNets] {
+  set supply [expr { [$net getSigType] in {POWER GROUND} }]
+  set limit [expr { $supply ? $supply_level : $top_level }]
+  set layers {}
+  set entered 0
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      lappend layers [layer_of $box]
+      incr supply_shapes $supply
+      if { $keepout && [enters_keepout [$box xMin] [$box yMin] [$box xMax] [$box yMax]] } {
+        set entered 1
+      }
+    }
+  }
+  if { $supply } {
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+          lappend layers [$box getTechLayer]
+        }
+      }
+    }
+  } else {
+    incr signal_nets
+  }
+
+  # Routed wire: paths, vias and patches, with each path's segments between its points
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    incr routed_nets
+    $decoder begin $wire
+    set previous ""
+    while { [set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
+      if { $op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE] } {
+        set previous ""
+      } elseif { $op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT] } {
+        lappend layers [$decoder getLayer]
+        set point [lrange [$decoder getPoint] 0 1]
+        if { $keepout && $previous ne "" && [enters_keepout {*}$previous {*}$point] } {
+          set entered 1
+        }
+        set previous $point
+      } elseif { $op == $odb::dbWireDecoder_TECH_VIA } {
+        lappend layers [[$decoder getTechVia] getTopLayer]
+      } elseif { $op == $odb::dbWireDecoder_VIA } {
+        lappend layers [[$decoder getVia] getTopLayer]
+      } elseif { $op == $odb::dbWireDecoder_RECT } {
+        lappend layers [$decoder getLayer]
+        set rect [$decoder getRect]
+        if { $keepout && [enters_keepout {*}$rect] } {
+          set entered 1
         }
       }
     }
   }
-  set high [lsort -unique $high]
-  report wires/layers [expr { [llength $high] == 0 }] "[llength $high] nets with wires above $top_layer [join [lrange $high 0 4] {, }]"
+
+  set above {}
+  foreach layer [lsort -unique $layers] {
+    if { $layer != "NULL" && [$layer getType] == "ROUTING" && [$layer getRoutingLevel] > $limit } {
+      lappend above [$layer getName]
+    }
+  }
+  if { [llength $above] > 0 } {
+    if { $supply } {
+      lappend high_supply "[$net getName] ([join [lsort $above] {, }])"
+    } else {
+      lappend high_signal "[$net getName] ([join [lsort $above] {, }])"
+    }
+  }
+  if { $entered } {
+    lappend inside [$net getName]
+  }
+}
+report supply/layers [expr { $supply_shapes > 0 && [llength $high_supply] == 0 }] \
+  "$supply_shapes supply wire shapes, [llength $high_supply] supply nets with wires or pins above $supply_layer [join $high_supply {, }]"
+if { $routed_nets == 0 } {
+  set routing "no signal net is routed yet"
+} else {
+  set routing "$routed_nets of $signal_nets signal nets routed"
+}
+report wires/layers [expr { [llength $high_signal] == 0 }] \
+  "$routing, [llength $high_signal] with wires above $top_layer [join [lrange $high_signal 0 4] {, }]"
+if { $keepout } {
+  report keepout/wires [expr { [llength $inside] == 0 }] \
+    "[llength $inside] nets with wires inside the keep-out [join [lrange $inside 0 4] {, }]"
 }
 
 # Macros: a partition's hardened copies are R0 at the top, and every memory's pin edge faces
