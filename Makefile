@@ -16,6 +16,49 @@ ci:
 signoff:
 	bash scripts/signoff.sh
 
+# Floorplan and scan targets on every level's final database of both revisions
+# (FLOORPLAN_STAGE=7_place for the placed ones, DATABASE for one level's file), then
+# the check's own cases, each of which must fail on its own faults
+FLOORPLAN_STAGE ?= final
+FLOORPLAN_LEVELS = $(FLOW_LEVELS) amu_b
+FLOORPLAN_CASE_SLICE ?= build/amu_slice/final.odb
+FLOORPLAN_CASE_TOP ?= build/amu_b/final.odb
+.PHONY: floorplan-check floorplan-check-cases
+floorplan-check:
+	@status=0; for level in $(FLOORPLAN_LEVELS); do \
+	  $(MAKE) --no-print-directory floorplan-check-$$level DATABASE= || status=1; done; exit $$status
+floorplan-check-%:
+	@mkdir -p build/floorplan-check
+	@echo "floorplan check: $* on $(or $(DATABASE),build/$*/$(FLOORPLAN_STAGE).odb)"
+	@LEVEL=$* DATABASE=$(or $(DATABASE),build/$*/$(FLOORPLAN_STAGE).odb) openroad -no_init -exit -no_splash \
+	  scripts/check_floorplan.tcl > build/floorplan-check/$*.log 2>&1; s=$$?; \
+	  grep -E '^(FAIL|FLOORPLAN)' build/floorplan-check/$*.log || tail -n 5 build/floorplan-check/$*.log; \
+	  test $$s -eq 0 && grep -q '^FLOORPLAN PASS' build/floorplan-check/$*.log \
+	  || { echo "log: build/floorplan-check/$*.log"; exit 1; }
+floorplan-check-cases:
+	rm -rf build/floorplan-check-cases && mkdir -p build/floorplan-check-cases
+	INPUT=$(FLOORPLAN_CASE_SLICE) OUTPUT=build/floorplan-check-cases/misplaced.odb \
+	  openroad -no_init -exit tests/cases/floorplan_misplaced.tcl > build/floorplan-check-cases/misplaced.log 2>&1
+	! LEVEL=amu_slice DATABASE=build/floorplan-check-cases/misplaced.odb openroad -no_init -exit \
+	  scripts/check_floorplan.tcl > build/floorplan-check-cases/misplaced.txt
+	grep 'FAIL pins/sides: 1 pins on the wrong edge sc_req_valid (east, not west)' build/floorplan-check-cases/misplaced.txt
+	grep 'FAIL macros/pin_edges: .* facing the core edge' build/floorplan-check-cases/misplaced.txt
+	grep '^FLOORPLAN FAIL amu_slice: 2 items failed$$' build/floorplan-check-cases/misplaced.txt
+	INPUT=$(FLOORPLAN_CASE_SLICE) OUTPUT=build/floorplan-check-cases/layers_high.odb \
+	  openroad -no_init -exit tests/cases/floorplan_layers_high.tcl > build/floorplan-check-cases/layers_high.log 2>&1
+	! LEVEL=amu_slice DATABASE=build/floorplan-check-cases/layers_high.odb openroad -no_init -exit \
+	  scripts/check_floorplan.tcl > build/floorplan-check-cases/layers_high.txt
+	grep 'FAIL supply/layers: .* 1 supply nets with wires or pins above M5 VDD (M8)$$' build/floorplan-check-cases/layers_high.txt
+	grep 'FAIL wires/layers: .* 1 with wires above M5 sc_req_valid (M6)$$' build/floorplan-check-cases/layers_high.txt
+	grep '^FLOORPLAN FAIL amu_slice: 2 items failed$$' build/floorplan-check-cases/layers_high.txt
+	INPUT=$(FLOORPLAN_CASE_TOP) OUTPUT=build/floorplan-check-cases/channel_west.odb \
+	  openroad -no_init -exit tests/cases/floorplan_channel_west.tcl > build/floorplan-check-cases/channel_west.log 2>&1
+	! LEVEL=amu_b DATABASE=build/floorplan-check-cases/channel_west.odb openroad -no_init -exit \
+	  scripts/check_floorplan.tcl > build/floorplan-check-cases/channel_west.txt
+	grep 'FAIL pins/sides: 1 pins on the wrong edge sc3_req_valid (west, not north)' build/floorplan-check-cases/channel_west.txt
+	grep 'FAIL keepout/wires: 1 nets with wires inside the keep-out sc3_req_valid' build/floorplan-check-cases/channel_west.txt
+	grep '^FLOORPLAN FAIL amu_b' build/floorplan-check-cases/channel_west.txt
+
 # Own checks of the finished layout and the RTL
 SCAN_STAGE ?= final
 .PHONY: scan-sim xcheck

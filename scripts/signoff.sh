@@ -33,6 +33,8 @@ for level in amu_slice amu_exchange amu amu_b; do
 done
 
 # own checks
+step floorplan-check make floorplan-check
+step floorplan-check-cases make floorplan-check-cases
 step scan-sim make scan-sim
 step xcheck make xcheck
 step scan-capture make scan-capture
