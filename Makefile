@@ -92,8 +92,9 @@ FLAT_INPUTS ?= routed
 FLAT_STAGE ?= 8_cts
 OWN_STAGE ?= final
 OWN_CORNERS := SS FF TT
-.PHONY: own-checks flat-inputs flat-timing utilization vt-share
-own-checks: flat-timing utilization vt-share
+SHIFT_CORNERS := SS FF
+.PHONY: own-checks flat-inputs flat-timing flat-timing-shift utilization vt-share
+own-checks: flat-timing flat-timing-shift utilization vt-share
 flat-inputs: $(foreach l,$(FLOW_LEVELS),build/own-checks/placed/$(l).spef)
 build/own-checks/placed/%.spef: build/%/$(FLAT_STAGE).odb
 	$(LEVEL_ENV_$*) LEVEL=$* DATABASE=$< NETLIST=build/own-checks/placed/$*.v SPEF=$@ \
@@ -103,6 +104,26 @@ flat-timing-%:
 	@mkdir -p build/own-checks/logs
 	CORNER=$* INPUTS=$(FLAT_INPUTS) sta -no_init -exit -threads $(FLOW_THREADS) scripts/flat_timing.tcl \
 	  > build/own-checks/logs/flat_$*.log 2>&1; s=$$?; grep -E '^(FAIL|FLAT)' build/own-checks/logs/flat_$*.log; exit $$s
+# shift mode, setup and hold at SS and FF
+flat-timing-shift: $(addprefix flat-timing-shift-,$(SHIFT_CORNERS))
+flat-timing-shift-%:
+	@mkdir -p build/own-checks/logs
+	MODE=shift CORNER=$* INPUTS=$(FLAT_INPUTS) sta -no_init -exit -threads $(FLOW_THREADS) scripts/flat_timing.tcl \
+	  > build/own-checks/logs/flat_shift_$*.log 2>&1; s=$$?; grep -E '^(FAIL|FLAT)' build/own-checks/logs/flat_shift_$*.log; exit $$s
+# The shift run's own cases: a case value on a port that does not exist must stop it, and
+# hold cut through the 38 partition scan inputs must fail the crossing item
+.PHONY: flat-timing-cases
+flat-timing-cases:
+	rm -rf build/own-checks/cases && mkdir -p build/own-checks/cases
+	! MODE=shift CORNER=SS SDC=tests/cases/flat_shift_unmatched.sdc INPUTS=$(FLAT_INPUTS) REPORT_DIR=build/own-checks/cases \
+	  sta -no_init -exit -threads $(FLOW_THREADS) scripts/flat_timing.tcl > build/own-checks/cases/shift_unmatched.txt 2>&1
+	grep "FAIL setup: tests/cases/flat_shift_unmatched.sdc: 1 constraints match nothing (.*'scan_enable' not found" \
+	  build/own-checks/cases/shift_unmatched.txt
+	! MODE=shift CORNER=SS SDC=tests/cases/flat_shift_crossing_cut.sdc INPUTS=$(FLAT_INPUTS) REPORT_DIR=build/own-checks/cases \
+	  sta -no_init -exit -threads $(FLOW_THREADS) scripts/flat_timing.tcl > build/own-checks/cases/shift_crossing_cut.txt 2>&1
+	grep 'FAIL shift/crossing/hold/SS: .* over 76 partition scan pins, 38 without a timed path' build/own-checks/cases/shift_crossing_cut.txt
+	grep '^FLAT TIMING FAIL at SS in shift mode$$' build/own-checks/cases/shift_crossing_cut.txt
+
 utilization:
 	STAGE=$(OWN_STAGE) openroad -no_init -exit scripts/utilization.tcl
 vt-share:

@@ -1,19 +1,27 @@
 # Flat timing and flat clock tree of amu, every partition read as its own netlist
 #   CORNER=SS sta -no_init -exit -threads 4 scripts/flat_timing.tcl
-# Prints FLAT TIMING and FLAT CLOCK verdicts for the corner and exits 1 on a failure, or
-# when the session can't be set up.
+#   MODE=shift CORNER=SS sta -no_init -exit -threads 4 scripts/flat_timing.tcl
+# Prints FLAT TIMING and, in functional mode, FLAT CLOCK verdicts for the corner and exits 1
+# on a failure, or when the session can't be set up.
 
-set setup_corners {SS}
-set hold_corners {SS FF}
+# Corners that time setup and hold, by mode
+set setup_corners {func {SS} shift {SS FF}}
+set hold_corners {func {SS FF} shift {SS FF}}
 set insertion_limit 590.0
 set skew_limit 100.0
 set levels {amu amu_slice amu_exchange}
 
 set failures 0
+set mode func
 proc fail_setup { message } {
+  global mode
   puts "FAIL setup: $message"
-  puts "FLAT TIMING FAIL"
-  puts "FLAT CLOCK FAIL"
+  if { $mode eq "func" } {
+    puts "FLAT TIMING FAIL"
+    puts "FLAT CLOCK FAIL"
+  } else {
+    puts "FLAT TIMING FAIL in $mode mode"
+  }
   exit 1
 }
 
@@ -31,10 +39,24 @@ proc check { name ok detail } {
 # INPUTS=routed takes what each level's sign-off run wrote. INPUTS=placed takes the
 # netlists and placement estimates that scripts/flat_inputs.tcl wrote, for work
 # before routing. NETLIST_<level> and SPEF_<level> override single files.
+if { [info exists ::env(MODE)] } {
+  set mode $::env(MODE)
+}
+if { $mode ni {func shift} } {
+  set given $mode
+  set mode func
+  fail_setup "MODE must be func or shift, not $given"
+}
 if { ![info exists ::env(CORNER)] || $::env(CORNER) ni {SS TT FF} } {
   fail_setup "CORNER must be SS, TT or FF"
 }
 set corner $::env(CORNER)
+set setup_corners [dict get $setup_corners $mode]
+set hold_corners [dict get $hold_corners $mode]
+if { $mode eq "shift" && $corner ni [concat $setup_corners $hold_corners] } {
+  fail_setup "shift mode is timed at [join $hold_corners { and }], not $corner"
+}
+set run [expr { $mode eq "func" ? "flat_$corner" : "flat_shift_$corner" }]
 set inputs routed
 if { [info exists ::env(INPUTS)] } {
   set inputs $::env(INPUTS)
@@ -178,17 +200,36 @@ if { [llength $missing] > 0 || $partial > 0 } {
 puts "parasitics on every driver with a load, and on none of the $unannotated drivers that reach nothing"
 
 # constraints
-# The top's functional SDC is read as sign-off reads it, after the parasitics, with
-# the tree taken as built and scan held off. It works on the flat netlist as it is,
-# since its clocks and budgets are all on top ports, and port budgets then count from
-# the mean arrival over every register of the design. The partitions' SDCs are not
-# read, because their budgets and clock drivers stand in for what is now real logic.
-# Only their SRAM derate is needed: those SRAMs have a typical view only, and the
-# top's SDC gives the doubled derate to its own register files alone.
-set ::env(SIGNOFF_MODE) func
+# The top's SDC of the mode is read as sign-off reads it, after the parasitics, with
+# the tree taken as built: scan held off in functional mode, and scan_en, test_mode
+# and both resets held at 1 in shift mode. It works on the flat netlist as it is,
+# since its clocks, budgets and case values are all on top ports, and port budgets then
+# count from the mean arrival over every register of the design. The partitions' SDCs
+# are not read, because their budgets and clock drivers stand in for what is now real
+# logic. Only their SRAM derate is needed: those SRAMs have a typical view only, and
+# the top's SDC gives the doubled derate to its own register files alone.
+# A constraint that matches nothing stops the run, as it stops a flow stage, since the
+# paths it should have timed would be missing from the verdict without a trace.
+# SDC names another file in the mode's place, for the script's own cases.
+set sdc constraints/amu_$mode.sdc
+if { [info exists ::env(SDC)] } {
+  set sdc $::env(SDC)
+}
+set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
-if { [catch { source constraints/amu_func.sdc } message] } {
-  fail_setup "constraints/amu_func.sdc: $message"
+sta::redirect_string_begin
+set sdc_error [catch { source $sdc } message]
+set sdc_messages [sta::redirect_string_end]
+puts -nonewline $sdc_messages
+if { $sdc_error } {
+  fail_setup "$sdc: $message"
+}
+set unmatched [lsearch -all -inline -regexp [split $sdc_messages "\n"] {not found|no valid objects}]
+if { [llength $unmatched] > 0 } {
+  fail_setup "$sdc: [llength $unmatched] constraints match nothing ([lindex $unmatched 0])"
+}
+if { [llength [all_clocks]] == 0 } {
+  fail_setup "$sdc defines no clock"
 }
 set partition_srams [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32 */fakeram7_64x256}]
 if { [llength $partition_srams] != 3 } {
@@ -204,11 +245,12 @@ sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
 file mkdir $report_dir
-set report [open $report_dir/flat_$corner.rpt w]
-puts $report "Flat timing of amu at $corner (generated by scripts/flat_timing.tcl)"
+set report [open $report_dir/$run.rpt w]
+puts $report "Flat timing of amu in $mode mode at $corner (generated by scripts/flat_timing.tcl)"
 foreach level $levels {
   puts $report "  $level: $netlist($level), $spef($level)"
 }
+puts $report "  constraints: $sdc"
 if { $inputs eq "placed" } {
   puts $report "  Parasitics are estimated from placement."
 }
@@ -221,12 +263,29 @@ set problems [string trim [sta::redirect_string_end]]
 check constrained [expr { $problems eq "" }] \
   [expr { $problems eq "" ? "every endpoint is timed" : [lindex [split $problems "\n"] 0] }]
 
+# The mode's scan enable must reach every scan flop and clock gate in every copy, through
+# the top's buffers: 0 in functional mode, 1 in shift mode.
+set enable [expr { $mode eq "shift" ? 1 : 0 }]
+set enables 0
+set other {}
+foreach pin [get_pins -hierarchical -quiet */SE] {
+  if { ![regexp {^(SDFH|ICG)} [get_property [get_cells -of_objects $pin] ref_name]] } {
+    continue
+  }
+  incr enables
+  if { [sta::pin_sim_logic_value $pin] ne $enable } {
+    lappend other "[get_full_name $pin] ([sta::pin_sim_logic_value $pin])"
+  }
+}
+check scan_enable [expr { $enables > 0 && [llength $other] == 0 }] \
+  "$enables scan flop and clock gate enables, [llength $other] not at $enable [join [lrange $other 0 2] {, }]"
+
 # A fault above spoils both verdicts.
 set session_failures $failures
 
 # slack
 proc slack_check { side name } {
-  global corner report_dir
+  global corner report_dir run
   set ps [expr { [sta::unit_scale time] * 1e12 }]
   set slack [worst_slack -$side]
   set count [sta::endpoint_violation_count $side]
@@ -238,22 +297,70 @@ proc slack_check { side name } {
   check $name/$corner [expr { $slack >= 0 }] \
     [format "worst %.1f ps, total %.1f ps, %d endpoints failing" [expr { $slack * $ps }] [expr { $total * $ps }] $count]
   report_checks -path_delay $side -group_path_count 20 -format full_clock_expanded \
-    -fields {slew cap input_pins fanout} -digits 1 >> $report_dir/flat_$corner.rpt
+    -fields {slew cap input_pins fanout} -digits 1 >> $report_dir/$run.rpt
 }
-set timed 0
+set prefix [expr { $mode eq "func" ? "" : "$mode/" }]
+set sides {}
 if { $corner in $setup_corners } {
-  slack_check max setup
-  set timed 1
+  lappend sides max setup
 }
 if { $corner in $hold_corners } {
-  slack_check min hold
-  set timed 1
+  lappend sides min hold
 }
+foreach {side name} $sides {
+  slack_check $side $prefix$name
+}
+
+# Shift paths across the partition boundary: from the top's scan inputs through its buffers
+# into each copy's first scan flop, and from each copy's last one out to the top's scan
+# outputs. The partitions' slow views hide these, with their scan arcs disabled, so each
+# crossing pin must be on a timed path, and the worst crossing is reported on its own.
+if { $mode eq "shift" } {
+  set crossings {}
+  foreach level [lrange $levels 1 end] {
+    foreach copy $copies($level) {
+      lappend crossings {*}[get_pins -quiet "[get_full_name $copy]/scan_in*"]
+      lappend crossings {*}[get_pins -quiet "[get_full_name $copy]/scan_out*"]
+    }
+  }
+  foreach {side name} $sides {
+    set untimed {}
+    set worst ""
+    foreach pin $crossings {
+      set ends [find_timing_paths -through $pin -path_delay $side -group_path_count 1]
+      if { [llength $ends] == 0 } {
+        lappend untimed [get_full_name $pin]
+      }
+      foreach end $ends {
+        set slack [get_property $end slack]
+        if { $worst eq "" || $slack < [lindex $worst 0] } {
+          set worst [list $slack [get_full_name [get_property $end startpoint]] \
+            [get_full_name $pin] [get_full_name [get_property $end endpoint]]]
+        }
+      }
+    }
+    if { $worst eq "" } {
+      check ${prefix}crossing/$name/$corner 0 "none of [llength $crossings] partition scan pins is on a timed path"
+      continue
+    }
+    lassign $worst slack from through to
+    check ${prefix}crossing/$name/$corner [expr { $slack >= 0 && [llength $untimed] == 0 && [llength $crossings] > 0 }] \
+      [format "worst %.1f ps from %s through %s to %s, over %d partition scan pins, %d without a timed path %s" \
+        $slack $from $through $to [llength $crossings] [llength $untimed] [join [lrange $untimed 0 2] {, }]]
+  }
+}
+
 set timing_failures $failures
-if { $timed } {
-  puts "FLAT TIMING [expr { $timing_failures ? "FAIL" : "PASS" }] at $corner"
+if { $mode eq "func" } {
+  if { [llength $sides] > 0 } {
+    puts "FLAT TIMING [expr { $timing_failures ? "FAIL" : "PASS" }] at $corner"
+  }
+  set failures $session_failures
+} else {
+  puts "FLAT TIMING [expr { $timing_failures ? "FAIL" : "PASS" }] at $corner in $mode mode"
+  puts "report: $report_dir/$run.rpt"
+  exit [expr { $timing_failures > 0 }]
 }
-set failures $session_failures
 
 # Clock tree, flat: clk_core from its port to the clock pin of every register and
 # SRAM in the top and in every partition copy. Insertion is the latest arrival, with
@@ -335,7 +442,7 @@ foreach pin [all_registers -clock clk_core -clock_pins] {
 check clock/sinks [expr { $sinks > 0 && [llength $unclocked] == 0 }] \
   "$sinks clk_core sinks with a propagated arrival ($sram_sinks SRAMs), [llength $unclocked] without [join [lrange $unclocked 0 4] {, }]"
 if { $sinks > 0 } {
-  set report [open $report_dir/flat_$corner.rpt a]
+  set report [open $report_dir/$run.rpt a]
   puts $report "\nclk_core late arrival at the clock pins, by instance (ps)"
   set low ""
   set high ""
@@ -352,8 +459,8 @@ if { $sinks > 0 } {
   }
   puts $report "\nThe timer's own skew between launch and capture registers, for comparison"
   close $report
-  report_clock_skew -setup -digits 1 >> $report_dir/flat_$corner.rpt
-  report_clock_skew -hold -digits 1 >> $report_dir/flat_$corner.rpt
+  report_clock_skew -setup -digits 1 >> $report_dir/$run.rpt
+  report_clock_skew -hold -digits 1 >> $report_dir/$run.rpt
 
   set insertion [lindex $high 0]
   set skew [expr { [lindex $high 0] - [lindex $low 0] }]
@@ -363,5 +470,5 @@ if { $sinks > 0 } {
     [format "%.1f ps, from %s to %s (limit %.0f)" $skew [lindex $low 1] [lindex $high 1] $skew_limit]
 }
 puts "FLAT CLOCK [expr { $failures ? "FAIL" : "PASS" }] at $corner"
-puts "report: $report_dir/flat_$corner.rpt"
+puts "report: $report_dir/$run.rpt"
 exit [expr { $failures > 0 || $timing_failures > 0 }]

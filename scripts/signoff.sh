@@ -41,6 +41,10 @@ step scan-capture make scan-capture
 for corner in SS FF TT; do
   step "flat-timing-$corner" make "flat-timing-$corner"
 done
+for corner in SS FF; do
+  step "flat-timing-shift-$corner" make "flat-timing-shift-$corner"
+done
+step flat-timing-cases make flat-timing-cases
 step drc-macro-pads make drc-macro-pads
 step drc-macro-pads-cases make drc-macro-pads-cases
 step utilization make utilization
