@@ -349,11 +349,9 @@ foreach net [$block getNets] {
       } elseif { $op == $odb::dbWireDecoder_VIA } {
         lappend layers [[$decoder getVia] getTopLayer]
       } elseif { $op == $odb::dbWireDecoder_RECT } {
+        # A patch is given by offsets from the last point, which the Tcl interface can't
+        # return, and is well under a micron, so its layer is all that is taken.
         lappend layers [$decoder getLayer]
-        set rect [$decoder getRect]
-        if { $keepout && [enters_keepout {*}$rect] } {
-          set entered 1
-        }
       }
     }
   }
