@@ -217,10 +217,37 @@ if { [info exists ::env(SDC)] } {
 }
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
+
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so the shift SDC's
+# case value on test_mode would leave every gated register unclocked, its scan paths
+# untimed and the budgets' mean arrival taken over the others. test_mode drives the gates'
+# SE pins alone (checked below), so in shift mode its case value is kept out while the SDC
+# is read, each gate passes the clock as an open gate does, and test_mode's paths are cut.
+set test_mode_case ""
+if { $mode eq "shift" } {
+  rename set_case_analysis set_case_analysis_of_sdc
+  proc set_case_analysis { value objects } {
+    set kept {}
+    foreach object $objects {
+      if { [get_full_name $object] eq "test_mode" } {
+        set ::test_mode_case $value
+      } else {
+        lappend kept $object
+      }
+    }
+    if { [llength $kept] > 0 } {
+      set_case_analysis_of_sdc $value $kept
+    }
+  }
+}
 sta::redirect_string_begin
 set sdc_error [catch { source $sdc } message]
 set sdc_messages [sta::redirect_string_end]
 puts -nonewline $sdc_messages
+if { $mode eq "shift" } {
+  rename set_case_analysis {}
+  rename set_case_analysis_of_sdc set_case_analysis
+}
 if { $sdc_error } {
   fail_setup "$sdc: $message"
 }
@@ -230,6 +257,12 @@ if { [llength $unmatched] > 0 } {
 }
 if { [llength [all_clocks]] == 0 } {
   fail_setup "$sdc defines no clock"
+}
+if { $mode eq "shift" } {
+  if { $test_mode_case ne "1" } {
+    fail_setup "$sdc does not hold test_mode at 1"
+  }
+  set_false_path -from [get_ports test_mode]
 }
 set partition_srams [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32 */fakeram7_64x256}]
 if { [llength $partition_srams] != 3 } {
@@ -256,36 +289,81 @@ if { $inputs eq "placed" } {
 }
 close $report
 
-# Every endpoint must be timed, or its slack is missing from the worst figure.
-sta::redirect_string_begin
-check_setup -unconstrained_endpoints -no_clock -loops
-set problems [string trim [sta::redirect_string_end]]
-check constrained [expr { $problems eq "" }] \
-  [expr { $problems eq "" ? "every endpoint is timed" : [lindex [split $problems "\n"] 0] }]
-
-# The mode's scan enable must reach every scan flop and clock gate in every copy, through
-# the top's buffers: 0 in functional mode, 1 in shift mode.
+# The mode's scan enable must reach every scan flop in every copy, through the top's
+# buffers: 0 in functional mode, 1 in shift mode. test_mode must reach the SE pin of every
+# clock gate and nothing else, held at 0 in functional mode.
 set enable [expr { $mode eq "shift" ? 1 : 0 }]
-set enables 0
+set flops 0
+set gates {}
 set other {}
 foreach pin [get_pins -hierarchical -quiet */SE] {
-  if { ![regexp {^(SDFH|ICG)} [get_property [get_cells -of_objects $pin] ref_name]] } {
-    continue
-  }
-  incr enables
-  if { [sta::pin_sim_logic_value $pin] ne $enable } {
-    lappend other "[get_full_name $pin] ([sta::pin_sim_logic_value $pin])"
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if { [string match ICG* $cell] } {
+    lappend gates [get_full_name $pin]
+  } elseif { [string match SDFH* $cell] } {
+    incr flops
+    if { [sta::pin_sim_logic_value $pin] ne $enable } {
+      lappend other "[get_full_name $pin] ([sta::pin_sim_logic_value $pin])"
+    }
   }
 }
-check scan_enable [expr { $enables > 0 && [llength $other] == 0 }] \
-  "$enables scan flop and clock gate enables, [llength $other] not at $enable [join [lrange $other 0 2] {, }]"
+check scan_enable [expr { $flops > 0 && [llength $other] == 0 }] \
+  "$flops scan flop enables, [llength $other] not at $enable [join [lrange $other 0 2] {, }]"
+set reached {}
+foreach pin [get_fanout -from [get_ports test_mode] -endpoints_only -flat] {
+  lappend reached [get_full_name $pin]
+}
+set missed {}
+foreach pin $gates {
+  if { $mode eq "func" && [sta::pin_sim_logic_value [get_pins $pin]] ne "0" } {
+    lappend missed "$pin ([sta::pin_sim_logic_value [get_pins $pin]])"
+  } elseif { $mode eq "shift" && $pin ni $reached } {
+    lappend missed $pin
+  }
+}
+set strays {}
+foreach pin $reached {
+  if { $pin ni $gates } {
+    lappend strays $pin
+  }
+}
+if { $mode eq "func" } {
+  set reach "[llength $missed] with SE not at 0"
+} else {
+  set reach "[llength $missed] out of test_mode's reach"
+}
+check test_mode [expr { [llength $gates] > 0 && [llength $missed] == 0 && [llength $strays] == 0 }] \
+  "[llength $gates] clock gates, $reach [join [lrange $missed 0 2] {, }], [llength $strays] other loads of test_mode [join [lrange $strays 0 2] {, }]"
+
+# Every endpoint must be timed, or its slack is missing from the worst figure. In shift
+# mode the clock gates' SE pins are left out, since test_mode's paths are cut.
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints -no_clock -loops
+set problems [string trim [sta::redirect_string_end]]
+set loose {}
+set untimed_gates 0
+foreach line [lrange [split $problems "\n"] 1 end] {
+  set name [string trim $line]
+  if { $mode eq "shift" && $name in $gates } {
+    incr untimed_gates
+  } elseif { $name ne "" } {
+    lappend loose $name
+  }
+}
+if { $problems eq "" } {
+  check constrained 1 "every endpoint is timed"
+} elseif { [llength $loose] == 0 && $untimed_gates > 0 && [regexp {There are (\d+) unconstrained endpoints} $problems -> count] && $count == $untimed_gates } {
+  check constrained 1 "every endpoint is timed but the $untimed_gates clock gates' SE pins"
+} else {
+  check constrained 0 "[lindex [split $problems "\n"] 0] [join [lrange $loose 0 2] {, }]"
+}
 
 # A fault above spoils both verdicts.
 set session_failures $failures
 
 # slack
 proc slack_check { side name } {
-  global corner report_dir run
+  global corner report_dir run mode
   set ps [expr { [sta::unit_scale time] * 1e12 }]
   set slack [worst_slack -$side]
   set count [sta::endpoint_violation_count $side]
@@ -294,8 +372,20 @@ proc slack_check { side name } {
     check $name/$corner 0 "no timed path"
     return
   }
+  # In shift mode the functional D inputs keep the kit's unconditional checks, so the
+  # misses are split by the pin that they end on.
+  set split ""
+  if { $mode eq "shift" && $count > 0 } {
+    set scan 0
+    foreach end [find_timing_paths -path_delay $side -slack_max 0 -group_path_count [expr { $count + 1 }] -endpoint_path_count 1] {
+      if { [get_property [get_property $end endpoint] lib_pin_name] eq "SI" } {
+        incr scan
+      }
+    }
+    set split ", $scan of them on scan inputs"
+  }
   check $name/$corner [expr { $slack >= 0 }] \
-    [format "worst %.1f ps, total %.1f ps, %d endpoints failing" [expr { $slack * $ps }] [expr { $total * $ps }] $count]
+    [format "worst %.1f ps, total %.1f ps, %d endpoints failing%s" [expr { $slack * $ps }] [expr { $total * $ps }] $count $split]
   report_checks -path_delay $side -group_path_count 20 -format full_clock_expanded \
     -fields {slew cap input_pins fanout} -digits 1 >> $report_dir/$run.rpt
 }
