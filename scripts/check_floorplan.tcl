@@ -340,7 +340,10 @@ foreach net [$block getNets] {
       } elseif { $op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT] } {
         lappend layers [$decoder getLayer]
         set point [lrange [$decoder getPoint] 0 1]
-        if { $keepout && $previous ne "" && [enters_keepout {*}$previous {*}$point] } {
+        if { $previous eq "" } {
+          set previous $point
+        }
+        if { $keepout && [enters_keepout {*}$previous {*}$point] } {
           set entered 1
         }
         set previous $point
