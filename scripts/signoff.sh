@@ -33,12 +33,18 @@ for level in amu_slice amu_exchange amu amu_b; do
 done
 
 # own checks
+step floorplan-check make floorplan-check
+step floorplan-check-cases make floorplan-check-cases
 step scan-sim make scan-sim
 step xcheck make xcheck
 step scan-capture make scan-capture
 for corner in SS FF TT; do
   step "flat-timing-$corner" make "flat-timing-$corner"
 done
+for corner in SS FF; do
+  step "flat-timing-shift-$corner" make "flat-timing-shift-$corner"
+done
+step flat-timing-cases make flat-timing-cases
 step drc-macro-pads make drc-macro-pads
 step drc-macro-pads-cases make drc-macro-pads-cases
 step utilization make utilization
