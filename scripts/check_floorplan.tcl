@@ -21,11 +21,11 @@ set targets {
     sides {east {^(tx|rx)[0-9]} rest west}
   }
   amu {
-    utilization {} top_layer M7 supply_layer M7 chains 6
+    utilization {} top_layer M7 supply_layer M7 chains 7
     sides {east {^(tx|rx)[0-9]} west {^sc[0-9]} south {^(reg_|clk_|rst_|step_|scan_en|scan_in|scan_out|test_mode)}}
   }
   amu_b {
-    utilization {} top_layer M7 supply_layer M7 chains 6
+    utilization {} top_layer M7 supply_layer M7 chains 7
     sides {north {^sc3_} east {^(tx|rx)[0-9]} west {^sc[0-9]} south {^(reg_|clk_|rst_|step_|scan_en|scan_in|scan_out|test_mode)}}
   }
 }
