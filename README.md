@@ -16,66 +16,58 @@ in [doc/interface.rst](doc/interface.rst), and chip integration notes are in
 
 ## Status
 
-Nothing is signed off. In the thirteenth pass
-([runs/thirteenth_pass.rst](runs/thirteenth_pass.rst)) every level has a
-finished layout on the current partition views for the first time, and
-each has had a whole sign-off run. The routed stages now read their
-constraints after their parasitics (3393f66): read before them, the SDC
-referred the top's ports to a register 63 ps early at SS and 42 ps early
-at FF, and the top's ECO round added 1,339 hold buffers for misses that
-sign-off did not see. With that fixed, the top's first ECO round on D17
-routed to no violation and met hold (E36). Its whole run W25 is open on
-setup (-196.2 ps on 85 endpoints, the steering's arrival data registers
-at the end of 59.6 fF wires), 140 slew pins, clock slew on 2 pins and the
-partitions' own runs, and fails DRC on one rule (M4.W.3, 1,482 markers,
-which the project's own check places on the kit SRAMs inside the
-partitions: a 'tool:' row); LVS, IR drop, port skew, crossings and
-mutants pass. A new stage makes
-the exchange's surplus delay cells faster on paths that miss setup, and
-the exchange now ends with a third ECO round (E33, E34): its run W23 went
-from -77.1 ps on 102 endpoints to -46.0 ps on 9, and from 107 slew pins
-to 19, and stays open on the skid buffers' clock-gate enables, port skew
-and clock slew. The top was built on the exchange's E30 views, before
-E34. The slice is as in the twelfth pass (W21: 6 slew pins and one M3
-spacing violation). Flat timing and clock fail (F3: -196.1 ps, insertion
-875.8 ps and skew 248.4 ps at SS). Revision B's route on the new top was
-stopped unfinished, so revision B's last run is still W17 on E19. The
-misses stand in [signoff/pending](signoff/pending) with their figures.
-The RTL is frozen at d4e16c1 ([doc/plan.rst](doc/plan.rst), RTL freeze),
-with six changes after it: b03d33e (cell list and register block),
-874b361 (exchange node coordinates), b0b9641 (steering input stage),
-c81ad78 (exchange step register), 8ac0cc9 (exchange head requests) and
-4348fe8 (slice idle). Each figure below names its run, and
-[runs/index.rst](runs/index.rst) gives the commit of each run.
+Nothing is signed off. The fourteenth pass
+([runs/fourteenth_pass.rst](runs/fourteenth_pass.rst)) mended five faults
+of the RTL, each with a bench test that fails before its repair and passes
+after: transfer outputs after a reset pulse with fewer than two clock edges
+(a45f7e5), the register port across a core reset (0a58b3f), `HALO` written
+during a scan (0793590), a record with bad parity leaving the box (46d3c07)
+and the receive step check at the entry to done (f72d055). The top's core
+logic now has six scan chains (d713cfd), the top's supply grid stays on M7
+and below (7665515, 1a07fca), and revision B routes its signal nets afresh
+(195035d). These changes need one new layout at every level. The slice has
+it: E37 routed with no violation and its whole run W26 passes every check
+but slack (setup -29.8 ps on 15 endpoints into the record SRAMs' address,
+hold -1.4 ps on one). The exchange's new layout was routed (D19) and was in
+its ECO rounds when the pass ended, so the exchange's, the top's and
+revision B's figures below are still those of the layouts before the
+repairs (E34, E36, E19), built on the old RTL and, at the top, the old M8
+and M9 grid. The misses stand in [signoff/pending](signoff/pending) with
+their figures. The RTL is frozen at d4e16c1 ([doc/plan.rst](doc/plan.rst),
+RTL freeze), and the plan lists each change after it with its reason. Each
+figure below names its run, and [runs/index.rst](runs/index.rst) gives the
+commit of each run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS with 5% OCV, after placement | -50 ps (about 5% of the period) | slice +9.6 ps, exchange -14.2 ps (rebuilt unchanged this pass), top -6.6 ps on E28's and E30's views | P28, P27, P31 |
-| Setup at SS, after the clock tree | 0 ps | slice +2.2 ps, exchange -10.8 ps; top -2.6 ps after its tree, -2.1 ps after its trunk | C26, C25, C29, T12 |
-| Hold at SS and FF, after the clock tree | 0 ps | slice +10.4 / -18.4 ps, exchange +6.8 / -7.8 ps; top +12.6 / -2.9 ps (+10.3 / -14.3 ps after its trunk) | C26, C25, C29, T12 |
-| Setup and hold after global routing and repair | 0 ps | exchange -11.9 ps, TNS -0.04 ns, hold +1.8 / -3.7 ps; slice -65.6 ps, TNS -1.04 ns, hold -24.0 / -40.4 ps; top -114.8 ps, TNS -0.65 ns, hold +3.4 / -6.7 ps (R35; the probe X12 had -137.6 ps and hold -60.7 ps) | R31, R32, R35 |
-| Global routing overflow | none (the exchange may leave 400 to the detailed router) | slice 0, exchange 0, top 0 | R32, R31, R35 |
-| Detailed routing and DRC | no violation | exchange: no router violation, DRC and LVS pass (E34, W23); slice: DRC and LVS pass, one router violation (M3 spacing to VDD) after the third ECO round (E28, W21); top: no router violation and LVS passes (E36, W25), DRC fails on 1,482 M4.W.3 markers (W25) | E34, W23, E28, W21, E36, W25 |
-| Setup and hold, signed off (extracted, both modes) | 0 ps | slice met: +6.6 ps, hold +7.1 ps (W21); exchange -46.0 ps on 9 endpoints (TNS -0.17 ns), one output -28.2 ps, hold met +4.7 ps (W23; W22 on E30: -77.1 ps on 102); top, on E28's and E30's views, -196.2 ps on 85 endpoints (TNS -4.53 ns), hold met (W25; W24 on D17 without an ECO: -125.9 ps, hold -4.3 ps) | W21, W23, W25 |
+| Setup at SS with 5% OCV, after placement | -50 ps (about 5% of the period) | on the repaired RTL: slice -16.1 ps, exchange -14.2 ps; top -6.6 ps on the old RTL and E28's and E30's views | P32, P33, P31 |
+| Setup at SS, after the clock tree | 0 ps | slice +3.8 ps, exchange -10.8 ps; top (old RTL) -2.6 ps after its tree, -2.1 ps after its trunk | C30, C31, C29, T12 |
+| Hold at SS and FF, after the clock tree | 0 ps | slice +8.7 / -3.9 ps, exchange +6.8 / -7.8 ps; top (old RTL) +12.6 / -2.9 ps (+10.3 / -14.3 ps after its trunk) | C30, C31, C29, T12 |
+| Setup and hold after global routing and repair | 0 ps | slice -28.8 ps, TNS -0.13 ns, hold +4.6 / -3.9 ps; exchange -44.1 ps, TNS -0.14 ns, hold +1.3 / -4.3 ps; top (old RTL) -114.8 ps, TNS -0.65 ns, hold +3.4 / -6.7 ps | R36, R37, R35 |
+| Global routing overflow | none (the exchange may leave 400 to the detailed router) | slice 0, exchange 0, top 0 (old RTL) | R36, R37, R35 |
+| Detailed routing and DRC | no violation | slice: no router violation after its third ECO round, DRC and LVS pass (E37, W26); exchange: no violation after its detailed route (D19), and on the old RTL DRC and LVS pass (E34, W23); top (old RTL): no router violation and LVS passes (E36, W25), DRC fails on 1,482 M4.W.3 markers (W25) | E37, W26, D19, E34, W23, E36, W25 |
+| Setup and hold, signed off (extracted, both modes) | 0 ps | slice -29.8 ps on 15 endpoints (TNS -0.22 ns), hold -1.4 ps on one (W26); on the old RTL, exchange -46.0 ps on 9 endpoints (TNS -0.17 ns), one output -28.2 ps, hold met +4.7 ps (W23), and top, on E28's and E30's views, -196.2 ps on 85 endpoints (TNS -4.53 ns), hold met (W25) | W26, W23, W25 |
 | Port budgets: slot channels, register port, torus | 400 ps, 2.25 ns, 450 ps (550 ps in revision B) | written into the SDC, torus at 550 ps in both revisions; sign-off's constraint check passes at every level | W16, W21, W22 |
 | Clock insertion delay and skew, flat | 590 ps, 100 ps | not met: 875.8 ps and 248.4 ps at SS, 686.1 ps and 223.5 ps at TT, 576.2 ps and 207.5 ps at FF (F3, on W21's, W22's and W25's netlists and parasitics), the latest sinks the exchange's skid head registers behind their clock gate and the earliest the cell lists' register files. Port skew against 50: slice met (W21), exchange 65.0 ps at SS on 8 registers (W23), top met (W25). Clock slew at TT against 60: slice met (W21), exchange 164.8 ps on 11 pins (W23), top 62.9 ps on 2 (W25) | F3, W21, W23, W25 |
 | SLVT share of cells | at most 28% | 0.0% of 201,286 cells (`make vt-share` on E28, E30 and E36) | E36 |
 | Utilization: slices, exchange | 54%, 52% | 54.0%, 52.0% at the floorplan; on the final layouts 61.5% and 60.3% of the cores (54.9% and 52.4% without repair buffers; the utilization script on E28 and E34), over the 3 points that `make utilization` allows | P6, E28, E34 |
 | Outline and keep-out | 1.6:1, a fifth of the width | top 259.2 x 414.72 um (107,495 um2, goal at most 110,500), slice 123.984 x 95.04 um (frozen), exchange 95.04 x 345.6 um, keep-out 51.84 um square at the south-east | W16, W21, W22 |
 | Plain channels between partitions | at most 12 um | 8.64 um, the widest of 12 on the final layout | E36 |
-| Static IR drop per rail | 3% (2% top, 1% partitions) | slice 0.44% on VSS and under 0.6% on VDD, exchange 0.30% on VSS and about 0.3% on VDD, top 1.76% on VDD and 1.70% on VSS at the bump points of the 5.4 um mesh | W21, W22, W25 |
-| Power at TT, workload run | | slice 28.26 mW, exchange 53.89 mW, whole unit 191.63 mW | W21, W23, W25 |
-| Scan of a full box | 256 cycles | 256 | W21 |
-| Arrivals absorbed | 4 per cycle | 4.000 | W21 |
+| Static IR drop per rail | 3% (2% top, 1% partitions) | slice 0.39% on VSS and 0.28% on VDD (W26), exchange 0.30% on VSS and about 0.3% on VDD (W22); top 1.76% on VDD and 1.70% on VSS at bump points on the old M9 mesh (W25), not yet measured on the M7 grid that the supply-layer limit needs | W26, W22, W25 |
+| Power at TT, workload run | | slice 28.35 mW (W26); on the old RTL exchange 53.89 mW and whole unit 191.63 mW | W26, W23, W25 |
+| Scan of a full box | 256 cycles | 256 | W26 |
+| Arrivals absorbed | 4 per cycle | 4.000 | W26 |
 | Slot-channel read latency, both revisions | at most 6 cycles | 4, the worst of the four channels; revision B's netlist is revision A's (frozen check, W17) | W21, W17 |
-| Arrival latency | at most 7 cycles | 5 | W21 |
-| Cell lists after the last arrival | at most 700 cycles | 614 | W21 |
+| Arrival latency | at most 7 cycles | 7, counted to the slot read at the SRAMs as the plan defines it (the bench read 5 before, counting to the read's edge at the pins) | W26 |
+| Cell lists after the last arrival | at most 700 cycles | 614 | W26 |
 | Placed cells | about 115,000 (158,000 in the corrected plan) | 201,286 without taps and fillers (slice 27,027 x 4 on E28, exchange 59,092 on E30, top 34,086 on E36; the exchange's E34 holds 60,188) | E28, E30, E36 |
 | SRAM macros | 24 | 24 | S1 |
-| Scan chains, one clock each | | 44 chains; the top's five core chains hold 1,135 to 1,136 flip-flops each on the new top placement, over the stitch's warning at 1,000 | E4, P29 |
-| No control output unknown after reset (four-state) | | none of 22 in 636 cycles, on the RTL of b0b9641 (`make xcheck` at fd2a64d) | - |
-| Mutants caught (sign-off tool) | 26 of 30, 14 of 20 in control | slice 29 of 30 and 18 of 20, exchange 30 of 30 and 20 of 20 (W21, W22); top 28 of 30, 20 of 20 (CI at 100bf89), its two survivors with written reasons | W21, W22, CI |
-| Coverage of lines and branches | 90% | passed on both partitions (W21, W22); top 100% of lines, 99.8% of branches (B3) | W21, W22, B3 |
+| Scan chains, one clock each | | 45 chains; the top's core logic has six (d713cfd), planned at about 950 flip-flops each, under the floorplan check's limit of 1,000; not yet measured on a layout (five chains held 1,135 to 1,136 on P29) | P29 |
+| No control output unknown after reset (four-state) | | none of 22 in 636 cycles, on the repaired RTL (`make xcheck` at d713cfd) | - |
+| Mutants caught (sign-off tool) | 26 of 30, 14 of 20 in control | slice 30 of 30 and 18 of 20 (W26), exchange 30 of 30 and 20 of 20 (W22, old RTL), top 28 of 30 and 20 of 20 (B6), the survivors with written reasons | W26, W22, B6 |
+| Coverage of lines and branches | 90% | slice 100% of lines, 99.6% of branches (W26); exchange passed (W22, old RTL); top 100% of lines, 99.8% of branches (B6) | W26, W22, B6 |
+| Floorplan and scan targets on every level's final database (`make floorplan-check`) | utilization, keep-out, pin sides, macro orientation, chains, routing and supply layers | slice passes on E37 and on its placement P32; the exchange, the top and revision B have no final database on the repaired RTL, so they were not checked | E37 |
+| Hold at SS and FF in shift mode across the partition boundary (`make flat-timing-shift`) | 0 ps | not run: it needs every level's sign-off netlist and parasitics on one RTL | - |
 | Revision B disturbance | 3% of each partition's cells, 10% of the top's | top 0 of 25,913 standard cells; the partitions are revision A's databases, untouched | B4 |
 | Revision B frozen items | clock tree, outline, placement, pins but channel 3's | frozen check passes, with channel 3's 430 pin changes allowed | W17 |
 
@@ -84,7 +76,7 @@ views, with the partitions drawn as their abstracts: the four slices in a
 column on the west edge, the exchange on the east edge, and the top's own
 cells in the column between them and the strip south of the exchange.
 The other routed layouts are
-[runs/amu_slice_routed.png](runs/amu_slice_routed.png) (E28) and
+[runs/amu_slice_routed.png](runs/amu_slice_routed.png) (E37) and
 [runs/amu_exchange_routed.png](runs/amu_exchange_routed.png) (E34), with
 [runs/amu_placed.png](runs/amu_placed.png) (the top's placement P16),
 [runs/amu_placed_p30.png](runs/amu_placed_p30.png) (P30),
@@ -94,7 +86,11 @@ cells after its global route stage, R35) and
 
 ## Open items
 
-Closed in the thirteenth pass: the flow's and sign-off's disagreement on
+Closed in the fourteenth pass: five faults of the RTL, each with its bench
+test (reset pulses without two clock edges, the register port across a
+core reset, `HALO` during a scan, scan parity, the step check at done), the
+arrival-latency figure's count, the top's chain length in the RTL, and the
+slice's slew pins and router violation (W26). Closed in the thirteenth pass: the flow's and sign-off's disagreement on
 port timing (the constraints' reference register, 3393f66), the top's
 crossing entries that matched nothing, the exchange's surplus delay cells
 on its torus inputs (94 of its 102 setup misses), and a finished top on
@@ -111,16 +107,18 @@ check and disturbance count on the top of E19.
 Open:
 
 - Nothing is signed off; the misses stand in [signoff/pending](signoff/pending).
-- Every level's routed stages were built before 3393f66, which changes
-  when the constraints are read. The top's ECO round E36 used it; the
-  partitions' rounds, the top's global route (R35, with 2,768 hold
-  buffers read against the early reference) and the exchange's third
-  round did not. A rebuild from the global route stage at every level is
-  the next full build.
-- Slice (W21, E28): 6 slew pins at SS (412.0 ps), four on a 74 um BUFx3
-  net south of the SRAM row and two on nets that go round the mask SRAM
-  from the pocket east of it, and one router violation (M3 spacing to
-  VDD).
+- The new layout that the repairs need is unfinished. The slice has it
+  (E37, W26). The exchange's was routed (D19) and its ECO rounds had not
+  run. The top, on the M7 grid with its new `[power]` sources from
+  `flow/power_sources.tcl`, and revision B on it, come after the
+  partitions' views. Until then every exchange, top and revision B figure
+  is of the old RTL.
+- The top's supply limit (M7) is not yet met on a layout: W25's grid is the
+  old M8 and M9 mesh.
+- Slice (W26, E37): setup -29.8 ps on 15 endpoints, from the port's read
+  request through its slot compare into the record SRAMs' address, whose
+  clock pin is reached 98 ps before the launch register's; hold -1.4 ps on
+  one scan input.
 - Exchange (W23, E34): setup -46.0 ps on 9 endpoints. The worst are the
   clock gates of skid buffer 0, whose clock pin is reached about 236 ps
   before the register that the 450 ps input budget counts from, and whose
@@ -172,6 +170,14 @@ Open:
   exchange's head requests are proved equal to the old arbiters by yosys
   at all but the 24 grant points, which rest on the bench; the slice's idle
   change is proved at every point.
+- Weaknesses seen and not yet covered by a test: the register port's one
+  extra `clk_reg` edge after a core reset releases (`core_up_q`) matters
+  only when the core clock is slower than 1:5 against it, so the bench at
+  1 ns and 5 ns cannot see it fail; a parity error found on a pending
+  atom's retry read stays uncounted and is not tested; and the interface's
+  sentence that an arrival's slot read reaches the SRAMs 2 cycles after it
+  is taken holds for the read taken at the 5th edge, which waits a cycle
+  behind the arrival's own write, while a later read reaches them in 1.
 - Revision B: signed off only in part (W17, on E19). Its route on E36
   (B5), which routes every net along its guides, was stopped unfinished.
   `scripts/handoff.sh`, the body of `make handoff`, wrote both revisions'
@@ -199,6 +205,8 @@ Icarus Verilog, and the stream-out needs KLayout's Python module
 | `make scan-sim-LEVEL`, `make xcheck` | the scan shift simulation through every chain of a level, and the four-state reset simulation in Icarus |
 | `make scan-capture` | the proof behind the scan ports' setup cuts: no scan flip-flop takes SI with SE at 0, and every SE comes from `scan_en` through buffers |
 | `make flat-timing`, `make utilization`, `make vt-share` | flat timing and clock across the levels, partition utilization and channel widths, and the SLVT share |
+| `make floorplan-check`, `make floorplan-check-LEVEL`, `make floorplan-check-cases` | the floorplan and scan targets on the final database of every level of both revisions (`FLOORPLAN_STAGE=7_place` for the placed ones), and the check's own failing cases |
+| `make flat-timing-shift`, `make flat-timing-cases` | flat timing in shift mode at SS and FF across the partition boundary, and that run's own failing cases |
 | `make drc-macro-pads`, `make drc-macro-pads-cases` | the top's M4.W.3 markers held to the kit SRAMs' footprints inside the partitions (`VIOLATIONS=` a sign-off run's `drc/violations.txt`), and the check's own failing case |
 | `make model` | the Murphi protocol models; `make model-faults` replays their counterexamples |
 | `make eco-b` | revision B on revision A's routed top (`build/amu_b`): channel 3's pins to the north edge, the route of their nets, finishing and GDS |
