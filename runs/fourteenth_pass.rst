@@ -123,12 +123,46 @@ changed with the flow::
 
 Its first ECO round was running when the pass ended.
 
+The floorplan check and shift-mode flat timing (X15)
+====================================================
+
+``scripts/check_floorplan.tcl`` now takes final databases and revision B,
+checks the supply layers, every routed signal wire's layer and wires in the
+keep-out, and runs in ``make signoff`` on every level's final database
+(``make floorplan-check``). On E37 and on P32 it passes. Its cases fail as
+they should (``make floorplan-check-cases``: a pin on the wrong edge and an
+SRAM facing the core edge; a VDD wire on M8 and a signal wire on M6 in the
+slice; channel 3's pin back on the west edge of revision B, whose case could
+not run in this pass for want of revision B's database).
+
+``scripts/flat_timing.tcl`` now times shift mode too (``MODE=shift``, at SS
+and FF). OpenSTA passes no rising edge through an ASAP7 clock gate whose SE
+is held at 1, and the shift SDC holds ``test_mode``, which drives only the
+gates' SE, at 1: the first shift run left 32,776 registers without a clock.
+The shift run therefore drops ``test_mode``'s case value and cuts its
+paths, after checking that the SDC holds it at 1, that it reaches the 278
+gates and nothing else, and that ``scan_en`` is 1 on every scan flip-flop.
+X15 is a probe of that run on the clock-tree stage of the rehearsal
+partitions (the old RTL) and a stand-in top built from them, with
+estimated parasitics, so its figures are not a record of any layout::
+
+  shift SS  setup +753.1 ps  hold -12.2 ps (86 endpoints, none on SI)
+            partition scan inputs: hold +7.7 ps
+  shift FF  setup +867.8 ps  hold -18.2 ps (293 endpoints, 42 on SI)
+            partition scan inputs: hold +21.8 ps
+
+The hold misses repeat functional ones: the kit's scan flip-flops keep a
+check on D in shift mode, and the worst are D pins of the steering's input
+stage. The run's own cases fail as they should (``make flat-timing-cases``:
+a case value on a port that does not exist, and hold cut through the
+partitions' scan inputs).
+
 Not run in this pass
 ====================
 
 The exchange's ECO rounds and sign-off, its views and the slice's views for
 the top, the top's layout on the new grid and its sign-off, revision B,
-flat timing in both modes, the floorplan check on final databases of the
-exchange, the top and revision B, ``make scan-sim``, ``make scan-capture``
+flat timing in both modes on layouts of record, the floorplan check on
+final databases of the exchange, the top and revision B, ``make scan-sim``, ``make scan-capture``
 and ``make handoff``. Every row of ``signoff/pending`` but the slice's names
 the layout before the repairs.

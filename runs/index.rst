@@ -238,6 +238,7 @@ P33    d713cfd     amu_exchange    placement        -14.2     -0.02      -      
 C31    d713cfd     amu_exchange    clock tree       -10.8     -0.05      +6.8 / -7.8    -         -       31,902 core     fourteenth_pass.rst
 R37    d713cfd     amu_exchange    global route     -44.1     -0.14      +1.3 / -4.3    0         -       31,902 core     fourteenth_pass.rst
 D19    d713cfd     amu_exchange    detailed route   -         -          -              -         0       31,902 core     fourteenth_pass.rst
+X15    de47cca     all             shift probe      +753.1    -          -12.2 / -18.2  -         -       -               fourteenth_pass.rst
 =====  ==========  ==============  ===============  ========  =========  =============  ========  ======  ==============  ======================
 
 C1 and the placements of P6 are the clock-tree and placement stages of the
@@ -407,4 +408,6 @@ in its route; its DRC column is the router's count then. B6 is the bench, covera
 mutants through ``signoff run --only`` at d713cfd. P32 to E37 and P33 to
 D19 are the slice's and the exchange's builds from synthesis on the
 repaired RTL; the exchange's ECO rounds had not finished when the pass
-ended. W26 is the slice's whole sign-off with ``--record``.
+ended. W26 is the slice's whole sign-off with ``--record``. X15 is a probe of shift-mode flat timing on estimated
+parasitics of the rehearsal partitions' clock-tree stage (old RTL) and a
+stand-in top; its hold column is SS / FF.

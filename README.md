@@ -67,7 +67,7 @@ commit of each run.
 | Mutants caught (sign-off tool) | 26 of 30, 14 of 20 in control | slice 30 of 30 and 18 of 20 (W26), exchange 30 of 30 and 20 of 20 (W22, old RTL), top 28 of 30 and 20 of 20 (B6), the survivors with written reasons | W26, W22, B6 |
 | Coverage of lines and branches | 90% | slice 100% of lines, 99.6% of branches (W26); exchange passed (W22, old RTL); top 100% of lines, 99.8% of branches (B6) | W26, W22, B6 |
 | Floorplan and scan targets on every level's final database (`make floorplan-check`) | utilization, keep-out, pin sides, macro orientation, chains, routing and supply layers | slice passes on E37 and on its placement P32; the exchange, the top and revision B have no final database on the repaired RTL, so they were not checked | E37 |
-| Hold at SS and FF in shift mode across the partition boundary (`make flat-timing-shift`) | 0 ps | not run: it needs every level's sign-off netlist and parasitics on one RTL | - |
+| Hold at SS and FF in shift mode across the partition boundary (`make flat-timing-shift`) | 0 ps | not run on layouts of record, which need every level's sign-off netlist and parasitics on one RTL; a probe on estimated parasitics of older clock-tree stages had +7.7 ps at SS and +21.8 ps at FF into the partitions' scan inputs, and -12.2 / -18.2 ps on functional D pins, which shift mode also times | X15 |
 | Revision B disturbance | 3% of each partition's cells, 10% of the top's | top 0 of 25,913 standard cells; the partitions are revision A's databases, untouched | B4 |
 | Revision B frozen items | clock tree, outline, placement, pins but channel 3's | frozen check passes, with channel 3's 430 pin changes allowed | W17 |
 
