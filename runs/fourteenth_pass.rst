@@ -108,6 +108,12 @@ scanner gained sits on the SRAM's read side. W21 on the previous layout
 (E28) met setup everywhere, by 6.6 ps at worst; what moved on this path was
 not read, and its mend was not tried in this pass.
 
+On E37 the scan shift simulation passes (``make scan-sim-amu_slice``: 6
+chains, 5,979 flip-flops, 994 to 997 a chain), and so does the scan capture
+proof on its final netlist (``make scan-capture`` with
+``SCAN_CAPTURE_NETLISTS=build/amu_slice/final.v``, its two bad cases failing
+as they should).
+
 The exchange (P33 to D19, unfinished)
 =====================================
 
@@ -163,6 +169,7 @@ Not run in this pass
 The exchange's ECO rounds and sign-off, its views and the slice's views for
 the top, the top's layout on the new grid and its sign-off, revision B,
 flat timing in both modes on layouts of record, the floorplan check on
-final databases of the exchange, the top and revision B, ``make scan-sim``, ``make scan-capture``
-and ``make handoff``. Every row of ``signoff/pending`` but the slice's names
+final databases of the exchange, the top and revision B, ``make scan-sim``
+and ``make scan-capture`` on levels other than the slice, and ``make
+handoff``. Every row of ``signoff/pending`` but the slice's names
 the layout before the repairs.
