@@ -178,6 +178,11 @@ Open:
   sentence that an arrival's slot read reaches the SRAMs 2 cycles after it
   is taken holds for the read taken at the 5th edge, which waits a cycle
   behind the arrival's own write, while a later read reaches them in 1.
+  The register port's `reg_ack` and request registers sample the core
+  reset's asynchronous assertion through `core_up`, so at an edge that
+  meets it they can resolve differently (either outcome ends legally), and
+  the top's crossing check with the port's new entries has not run, since
+  it needs the exchange's new views.
 - Revision B: signed off only in part (W17, on E19). Its route on E36
   (B5), which routes every net along its guides, was stopped unfinished.
   `scripts/handoff.sh`, the body of `make handoff`, wrote both revisions'
