@@ -757,8 +757,9 @@ module amu_tb;
     // ---------------------------------------------------------------------------------------
     // register port master (clk_reg)
 
-    task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
-                              output logic [31:0] rdata);
+    // raises reg_req and waits up to 'limit' register cycles for reg_ack, leaving reg_req high
+    task automatic reg_request_until_ack(input bit write, input logic [15:0] address,
+                                         input logic [31:0] wdata, input int limit, input string what);
       int waited;
       @(posedge clk_reg);
       reg_req <= 1'b1;
@@ -769,9 +770,15 @@ module amu_tb;
       do begin
         @(posedge clk_reg);
         waited++;
-      end while (!reg_ack && waited < 4000);
+      end while (!reg_ack && waited < limit);
+      if (!reg_ack) fail(what);
+    endtask
+
+    task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata);
+      int waited;
+      reg_request_until_ack(write, address, wdata, 4000, $sformatf("register 0x%03h: no acknowledge", address));
       rdata = reg_rdata;
-      if (!reg_ack) fail($sformatf("register 0x%03h: no acknowledge", address));
       reg_req <= 1'b0;
       waited = 0;
       while (reg_ack && waited < 4000) begin
@@ -1866,17 +1873,7 @@ module amu_tb;
 
     // a read acknowledged, then a register reset that spans one register clock edge
     task automatic cut_acknowledged_read(logic [15:0] address);
-      int waited;
-      @(posedge clk_reg);
-      reg_req <= 1'b1;
-      reg_write <= 1'b0;
-      reg_addr <= address;
-      waited = 0;
-      do begin
-        @(posedge clk_reg);
-        waited++;
-      end while (!reg_ack && waited < 100);
-      if (!reg_ack) fail("no acknowledge before the short register reset");
+      reg_request_until_ack(1'b0, address, reg_wdata, 100, "no acknowledge before the short register reset");
       #(1.3);
       -> reg_reset_assert;
       reg_req = 1'b0;
@@ -2012,16 +2009,7 @@ module amu_tb;
       reg_expect(REG_TIMEOUT, 32'h0, 32'hffff_ffff, "TIMEOUT rewritten after the register reset");
 
       // a register reset while reg_ack is high
-      @(posedge clk_reg);
-      reg_req <= 1'b1;
-      reg_write <= 1'b0;
-      reg_addr <= REG_HALO;
-      waited = 0;
-      do begin
-        @(posedge clk_reg);
-        waited++;
-      end while (!reg_ack && waited < 100);
-      if (!reg_ack) fail("no acknowledge before the register reset with the acknowledge high");
+      reg_request_until_ack(1'b0, REG_HALO, reg_wdata, 100, "no acknowledge before the register reset with the acknowledge high");
       #(1.3);
       -> reg_reset_assert;
       #(0.5);
@@ -3367,21 +3355,11 @@ module amu_tb;
 
     // the clocks stop in a drain, both resets pulse with no edge inside, then the clocks restart
     task automatic resets_with_clocks_stopped();
-      int waited;
 
       start_drain_traffic();
 
       // a register read acknowledged and still requested when the clocks stop
-      @(posedge clk_reg);
-      reg_req <= 1'b1;
-      reg_write <= 1'b0;
-      reg_addr <= REG_NODE;
-      waited = 0;
-      do begin
-        @(posedge clk_reg);
-        waited++;
-      end while (!reg_ack && waited < 100);
-      if (!reg_ack) fail("no acknowledge of the register read held into the clock stop");
+      reg_request_until_ack(1'b0, REG_NODE, reg_wdata, 100, "no acknowledge of the register read held into the clock stop");
 
       wait_traffic(0);
       clocks_held = 1'b1;
@@ -3409,17 +3387,7 @@ module amu_tb;
 
       widths = '{1.0, 2.0, 3.0};
       for (int i = 0; i < 3; i++) begin
-        @(posedge clk_reg);
-        reg_req <= 1'b1;
-        reg_write <= 1'b1;
-        reg_addr <= REG_TIMEOUT;
-        reg_wdata <= 32'(100 + i);
-        waited = 0;
-        do begin
-          @(posedge clk_reg);
-          waited++;
-        end while (!reg_ack && waited < 100);
-        if (!reg_ack) fail("no acknowledge of the write before the short register reset");
+        reg_request_until_ack(1'b1, REG_TIMEOUT, 32'(100 + i), 100, "no acknowledge of the write before the short register reset");
         #(0.8);
         -> reg_reset_assert;
         reg_req = 1'b0;
