@@ -53,7 +53,14 @@ ECO_REROUTE_amu := fresh
 # round: a second one routes every signal net along the kept guides, which
 # in the top's column stood at 11,058 violations after eight iterations
 # (E32), while its fresh first round routed to a handful (E36).
-ECO_LAST_amu_slice := eco_round3
+# The slice ends with a round that clocks the SRAMs whose inputs miss
+# setup later and pads the endpoints still short of hold, routing only the
+# nets that it touched (flow/eco_skew.tcl): after its third round W26 read
+# -29.8 ps at SS on 15 SRAM address and write-enable pins behind the
+# port's read request, and -1.4 ps at FF on one scan input.
+ECO_LAST_amu_slice := eco_skew
+ECO_SKEW_amu_slice := ECO_SKEW_SETUP_MARGIN=15 ECO_SKEW_OUTPUT_MARGIN=100 ECO_SKEW_HOLD_MARGIN=12 \
+  ECO_SKEW_SHIFT_HOLD_MARGIN=10 ECO_SKEW_DATA_HOLD_MARGIN=3 ECO_SKEW_DATA_SETUP_MARGIN=60 ECO_SKEW_MAX_BUFFERS=3
 ECO_LAST_amu_exchange := eco_round3
 ECO_LAST_amu := eco
 ECO_ROUND3_COMMON := ECO_CLOCK_SLEW=70 ECO_CLOCK_SPAN=50 ECO_MAX_WIRE_LENGTH=80 ECO_EDGE_HOLD_MARGIN=40
@@ -177,6 +184,11 @@ build/$(1)/keys/eco_round3.key: build/$(1)/keys/$(or $(ECO_ROUND3_FROM_$(1)),eco
 build/$(1)/10_eco_round3.odb: build/$(1)/keys/eco_round3.key | build/$(1)/10_$(or $(ECO_ROUND3_FROM_$(1)),eco_round2).odb
 	$$(call flow_run,eco_round3,$(1),build/$(1)/10_$(or $(ECO_ROUND3_FROM_$(1)),eco_round2).odb,ECO_STAGE=eco_round3 ECO_PREVIOUS_DRC=build/$(1)/reports/eco_round2_route_drc.rpt ECO_REROUTE=incremental ECO_MAX_FANOUT=$(ECO_MAX_FANOUT_$(1)) $(ECO_ROUND3_$(1)) $$(call openroad_run,eco))
 
+build/$(1)/keys/eco_skew.key: build/$(1)/keys/eco_round3.key FORCE
+	$$(call flow_key,flow/eco_skew.tcl flow/extract.tcl flow/route_check.tcl flow/repair.tcl flow/setup.tcl flow/levels/$(1).tcl $$(call flow_sdc,$(1)) $$<,$(ECO_SKEW_$(1)))
+build/$(1)/10_eco_skew.odb: build/$(1)/keys/eco_skew.key | build/$(1)/10_eco_round3.odb
+	$$(call flow_run,eco_skew,$(1),build/$(1)/10_eco_round3.odb,ECO_STAGE=eco_skew $(ECO_SKEW_$(1)) $$(call openroad_run,eco_skew))
+
 build/$(1)/keys/finish.key: build/$(1)/keys/$(ECO_LAST_$(1)).key FORCE
 	$$(call flow_key,flow/finish.tcl flow/repair.tcl flow/setup.tcl $$(call flow_sdc,$(1)) $$<)
 build/$(1)/11_finish.txt: build/$(1)/keys/finish.key | build/$(1)/10_$(ECO_LAST_$(1)).odb
@@ -198,7 +210,7 @@ build/$(1)/placed.png: build/$(1)/keys/picture.key | build/$(1)/7_place.odb
 	$$(call flow_run,picture,$(1),build/$(1)/7_place.odb,QT_QPA_PLATFORM=offscreen $$(call openroad_run,picture))
 
 .PHONY: synth-$(1) scan_swap-$(1) floorplan-$(1) pdn-$(1) global_place-$(1) scan_stitch-$(1) place-$(1) picture-$(1) \
-  cts-$(1) global_route-$(1) detail_route-$(1) eco-$(1) eco_round2-$(1) eco_trim-$(1) eco_round3-$(1) route-$(1) gds-$(1)
+  cts-$(1) global_route-$(1) detail_route-$(1) eco-$(1) eco_round2-$(1) eco_trim-$(1) eco_round3-$(1) eco_skew-$(1) route-$(1) gds-$(1)
 synth-$(1): build/$(1)/1_synth.v
 scan_swap-$(1): build/$(1)/2_scan_swap.odb
 floorplan-$(1): build/$(1)/3_floorplan.odb
@@ -214,6 +226,7 @@ eco-$(1): build/$(1)/10_eco.odb
 eco_round2-$(1): build/$(1)/10_eco_round2.odb
 eco_trim-$(1): build/$(1)/10_eco_trim.odb
 eco_round3-$(1): build/$(1)/10_eco_round3.odb
+eco_skew-$(1): build/$(1)/10_eco_skew.odb
 route-$(1): build/$(1)/11_finish.txt
 gds-$(1): build/$(1)/final.gds build/$(1)/routed.png
 
