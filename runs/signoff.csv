@@ -39,15 +39,15 @@ amu_slice,bench_arrival_rate,4
 amu_slice,bench_list_latency,614
 amu_slice,bench_read_latency,4
 amu_slice,bench_scan_cycles,256
-amu_slice,cell_area_um2,4408.79
+amu_slice,cell_area_um2,4410.52
 amu_slice,core_area_um2,11315
 amu_slice,die_area_um2,11783.4
 amu_slice,excepted_endpoints,12
 amu_slice,exceptions,6
-amu_slice,hold_slack_ns,-0.001357
+amu_slice,hold_slack_ns,0.000799
 amu_slice,period_ns,1
-amu_slice,power_mw,28.3452
-amu_slice,setup_slack_ns,-0.029836
+amu_slice,power_mw,28.3868
+amu_slice,setup_slack_ns,0.011556
 amu_slice,synth_cells,22631
 amu_slice,timed_endpoints,25436
-amu_slice,wire_length_um,239309
+amu_slice,wire_length_um,239313
