@@ -21,7 +21,8 @@
 # Endpoints short of hold at FF after the last round's route (a scan input
 # at -1.4 ps in W26, from a flip-flop beside it) get a delay cell each.
 #
-# Only the nets that the stage touched get new guides and new wires.
+# Only the nets that the stage touched, and those that the route before
+# left with violations, get new guides and new wires.
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/repair.tcl
 source $::env(FLOW_DIR)/route_check.tcl
@@ -256,6 +257,22 @@ if { $moved > 0 } {
 # register-to-register hold path that no cell of the stage touched came
 # out at -0.7 ps at FF (X16). The global router routes a net again only
 # once it has lost its wires.
+# A net that the route before left with a violation is routed again too
+# (ECO_PREVIOUS_DRC, the router's report): the exchange's second round
+# left one (E40).
+if { [info exists ::env(ECO_PREVIOUS_DRC)] && $::env(ECO_PREVIOUS_DRC) != "" } {
+  set file [open $::env(ECO_PREVIOUS_DRC)]
+  set flagged 0
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
+    set net [$block findNet $name]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      lappend touched $net
+      incr flagged
+    }
+  }
+  close $file
+  puts "eco_skew: $flagged net names with violations in the route before"
+}
 set touched [lsort -unique $touched]
 foreach net $touched {
   if { [$net getWire] != "NULL" } {

@@ -61,7 +61,17 @@ ECO_REROUTE_amu := fresh
 ECO_LAST_amu_slice := eco_skew
 ECO_SKEW_amu_slice := ECO_SKEW_SETUP_MARGIN=15 ECO_SKEW_OUTPUT_MARGIN=100 ECO_SKEW_HOLD_MARGIN=12 \
   ECO_SKEW_SHIFT_HOLD_MARGIN=10 ECO_SKEW_DATA_HOLD_MARGIN=3 ECO_SKEW_DATA_SETUP_MARGIN=60 ECO_SKEW_MAX_BUFFERS=3
-ECO_LAST_amu_exchange := eco_round3
+# The exchange's third round on the repaired RTL's layout had 811
+# violations left after eleven iterations of its route along the kept
+# guides, 4 to 7 minutes each, falling 15 to 20% an iteration (E42,
+# stopped). The exchange ends with the SRAM clock and hold-pad stage on its
+# second round instead, which routes only what it touched and the one net
+# that the second round left with a violation.
+ECO_LAST_amu_exchange := eco_skew
+ECO_SKEW_FROM_amu_exchange := eco_round2
+ECO_SKEW_amu_exchange := ECO_SKEW_SETUP_MARGIN=15 ECO_SKEW_OUTPUT_MARGIN=100 ECO_SKEW_HOLD_MARGIN=12 \
+  ECO_SKEW_SHIFT_HOLD_MARGIN=10 ECO_SKEW_DATA_HOLD_MARGIN=3 ECO_SKEW_DATA_SETUP_MARGIN=60 ECO_SKEW_MAX_BUFFERS=3 \
+  ECO_PREVIOUS_DRC=build/amu_exchange/reports/eco_round2_route_drc.rpt
 ECO_LAST_amu := eco
 ECO_ROUND3_COMMON := ECO_CLOCK_SLEW=70 ECO_CLOCK_SPAN=50 ECO_MAX_WIRE_LENGTH=80 ECO_EDGE_HOLD_MARGIN=40
 ECO_ROUND3_amu_slice := $(ECO_ROUND3_COMMON) ECO_CLOCK_REACH=10 ECO_EDGE_INPUTS="sc_req_valid sc_req_op* sc_req_addr* sc_req_data* sc_rsp_ready"
@@ -184,10 +194,10 @@ build/$(1)/keys/eco_round3.key: build/$(1)/keys/$(or $(ECO_ROUND3_FROM_$(1)),eco
 build/$(1)/10_eco_round3.odb: build/$(1)/keys/eco_round3.key | build/$(1)/10_$(or $(ECO_ROUND3_FROM_$(1)),eco_round2).odb
 	$$(call flow_run,eco_round3,$(1),build/$(1)/10_$(or $(ECO_ROUND3_FROM_$(1)),eco_round2).odb,ECO_STAGE=eco_round3 ECO_PREVIOUS_DRC=build/$(1)/reports/eco_round2_route_drc.rpt ECO_REROUTE=incremental ECO_MAX_FANOUT=$(ECO_MAX_FANOUT_$(1)) $(ECO_ROUND3_$(1)) $$(call openroad_run,eco))
 
-build/$(1)/keys/eco_skew.key: build/$(1)/keys/eco_round3.key FORCE
+build/$(1)/keys/eco_skew.key: build/$(1)/keys/$(or $(ECO_SKEW_FROM_$(1)),eco_round3).key FORCE
 	$$(call flow_key,flow/eco_skew.tcl flow/extract.tcl flow/route_check.tcl flow/repair.tcl flow/setup.tcl flow/levels/$(1).tcl $$(call flow_sdc,$(1)) $$<,$(ECO_SKEW_$(1)))
-build/$(1)/10_eco_skew.odb: build/$(1)/keys/eco_skew.key | build/$(1)/10_eco_round3.odb
-	$$(call flow_run,eco_skew,$(1),build/$(1)/10_eco_round3.odb,ECO_STAGE=eco_skew $(ECO_SKEW_$(1)) $$(call openroad_run,eco_skew))
+build/$(1)/10_eco_skew.odb: build/$(1)/keys/eco_skew.key | build/$(1)/10_$(or $(ECO_SKEW_FROM_$(1)),eco_round3).odb
+	$$(call flow_run,eco_skew,$(1),build/$(1)/10_$(or $(ECO_SKEW_FROM_$(1)),eco_round3).odb,ECO_STAGE=eco_skew $(ECO_SKEW_$(1)) $$(call openroad_run,eco_skew))
 
 build/$(1)/keys/finish.key: build/$(1)/keys/$(ECO_LAST_$(1)).key FORCE
 	$$(call flow_key,flow/finish.tcl flow/repair.tcl flow/setup.tcl $$(call flow_sdc,$(1)) $$<)
