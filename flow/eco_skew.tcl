@@ -26,6 +26,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/repair.tcl
 source $::env(FLOW_DIR)/route_check.tcl
+source $::env(FLOW_DIR)/route_retry.tcl
 source $::env(FLOW_DIR)/levels/$level.tcl
 
 set stage $::env(ECO_STAGE)
@@ -281,7 +282,7 @@ foreach net $touched {
 }
 puts "eco_skew: [llength $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $reports/congestion_${stage}.rpt -allow_congestion
-route_detailed $reports/${stage}_route_drc.rpt
+route_detailed_retrying $reports/${stage}_route_drc.rpt $reports/${stage}_route_attempt.log
 
 set fillers {}
 foreach vt {L R SL} {

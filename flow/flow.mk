@@ -195,7 +195,7 @@ build/$(1)/10_eco_round3.odb: build/$(1)/keys/eco_round3.key | build/$(1)/10_$(o
 	$$(call flow_run,eco_round3,$(1),build/$(1)/10_$(or $(ECO_ROUND3_FROM_$(1)),eco_round2).odb,ECO_STAGE=eco_round3 ECO_PREVIOUS_DRC=build/$(1)/reports/eco_round2_route_drc.rpt ECO_REROUTE=incremental ECO_MAX_FANOUT=$(ECO_MAX_FANOUT_$(1)) $(ECO_ROUND3_$(1)) $$(call openroad_run,eco))
 
 build/$(1)/keys/eco_skew.key: build/$(1)/keys/$(or $(ECO_SKEW_FROM_$(1)),eco_round3).key FORCE
-	$$(call flow_key,flow/eco_skew.tcl flow/extract.tcl flow/route_check.tcl flow/repair.tcl flow/setup.tcl flow/levels/$(1).tcl $$(call flow_sdc,$(1)) $$<,$(ECO_SKEW_$(1)))
+	$$(call flow_key,flow/eco_skew.tcl flow/route_retry.tcl flow/extract.tcl flow/route_check.tcl flow/repair.tcl flow/setup.tcl flow/levels/$(1).tcl $$(call flow_sdc,$(1)) $$<,$(ECO_SKEW_$(1)))
 build/$(1)/10_eco_skew.odb: build/$(1)/keys/eco_skew.key | build/$(1)/10_$(or $(ECO_SKEW_FROM_$(1)),eco_round3).odb
 	$$(call flow_run,eco_skew,$(1),build/$(1)/10_$(or $(ECO_SKEW_FROM_$(1)),eco_round3).odb,ECO_STAGE=eco_skew $(ECO_SKEW_$(1)) $$(call openroad_run,eco_skew))
 
