@@ -17,23 +17,23 @@ amu,setup_slack_ns,-0.196149
 amu,synth_cells,21031
 amu,timed_endpoints,37478
 amu,wire_length_um,592218
-amu_exchange,bench_arrival_latency,5
+amu_exchange,bench_arrival_latency,7
 amu_exchange,bench_arrival_rate,4
 amu_exchange,bench_list_latency,614
 amu_exchange,bench_read_latency,4
 amu_exchange,bench_scan_cycles,256
-amu_exchange,cell_area_um2,9774.11
+amu_exchange,cell_area_um2,9553.49
 amu_exchange,core_area_um2,31898.7
 amu_exchange,die_area_um2,32845.8
 amu_exchange,excepted_endpoints,28
 amu_exchange,exceptions,6
-amu_exchange,hold_slack_ns,0.004748
+amu_exchange,hold_slack_ns,0.001348
 amu_exchange,period_ns,1
-amu_exchange,power_mw,53.8885
-amu_exchange,setup_slack_ns,-0.04599
+amu_exchange,power_mw,53.8636
+amu_exchange,setup_slack_ns,-0.028051
 amu_exchange,synth_cells,40603
 amu_exchange,timed_endpoints,62674
-amu_exchange,wire_length_um,850334
+amu_exchange,wire_length_um,843841
 amu_slice,bench_arrival_latency,7
 amu_slice,bench_arrival_rate,4
 amu_slice,bench_list_latency,614
