@@ -239,6 +239,22 @@ C31    d713cfd     amu_exchange    clock tree       -10.8     -0.05      +6.8 / 
 R37    d713cfd     amu_exchange    global route     -44.1     -0.14      +1.3 / -4.3    0         -       31,902 core     fourteenth_pass.rst
 D19    d713cfd     amu_exchange    detailed route   -         -          -              -         0       31,902 core     fourteenth_pass.rst
 X15    de47cca     all             shift probe      +753.1    -          -12.2 / -18.2  -         -       -               fourteenth_pass.rst
+X16    e1dc7da     amu_slice       SRAM clock, try  +11.7     0.0        +11.8 / -0.7   -         0       11,315 core     fifteenth_pass.rst
+E38    47b53be     amu_slice       SRAM clock, pad  +11.6     0.0        +14.2 / +0.1   -         0       11,315 core     fifteenth_pass.rst
+W27    47b53be     amu_slice       whole sign-off   +11.6     0.0        +0.8           -         0       11,315 core     fifteenth_pass.rst
+W28    a290d6d     amu_slice       whole sign-off   +11.6     0.0        +0.8           -         0       11,315 core     fifteenth_pass.rst
+E39    d713cfd     amu_exchange    ECO, round 1     -50.0     -0.11      -0.1 / -13.9   -         0       31,902 core     fifteenth_pass.rst
+E40    d713cfd     amu_exchange    ECO, round 2     -27.0     -0.06      +14.2 / -0.1   -         1       31,902 core     fifteenth_pass.rst
+E41    d713cfd     amu_exchange    delay-cell trim  -27.0     -0.06      +17.7 / +1.7   -         -       31,902 core     fifteenth_pass.rst
+E42    d713cfd     amu_exchange    ECO 3, stopped   -         -          -              -         811     31,902 core     fifteenth_pass.rst
+E43    eb64065     amu_exchange    SRAM clock, pad  -27.0     -0.06      +17.6 / +1.7   -         1       31,902 core     fifteenth_pass.rst
+W29    eb64065     amu_exchange    whole sign-off   -28.1     -0.05      +1.3           -         1       31,902 core     fifteenth_pass.rst
+P34    eb64065     amu             placement        -12.3     -0.05      -              -         -       107,495 die     fifteenth_pass.rst
+C32    eb64065     amu             clock tree       -17.1     -0.05      -1.8 / -2.5    -         -       107,495 die     fifteenth_pass.rst
+T13    eb64065     amu             clock trunk      -15.5     -0.05      -1.8 / -2.5    -         -       107,495 die     fifteenth_pass.rst
+R38    eb64065     amu             global route     -351.7    -11.96     +9.0 / +0.1    0         -       107,495 die     fifteenth_pass.rst
+D20    eb64065     amu             detailed route   -         -          -              -         0       107,495 die     fifteenth_pass.rst
+R39    46bfb26     amu             global route     -277.3    -          -68.8 / -56.7  0         -       107,495 die     fifteenth_pass.rst
 =====  ==========  ==============  ===============  ========  =========  =============  ========  ======  ==============  ======================
 
 C1 and the placements of P6 are the clock-tree and placement stages of the
@@ -411,3 +427,18 @@ repaired RTL; the exchange's ECO rounds had not finished when the pass
 ended. W26 is the slice's whole sign-off with ``--record``. X15 is a probe of shift-mode flat timing on estimated
 parasitics of the rehearsal partitions' clock-tree stage (old RTL) and a
 stand-in top; its hold column is SS / FF.
+
+X16 is the SRAM clock and hold-pad stage in its first form, which routed
+every signal net again along the kept guides; it ran uncommitted on
+e1dc7da's tree and was not kept. E38 is that stage as committed, by make
+(its later script changes gave the same netlist). W27 and W28 are the
+slice's whole runs with ``--record`` on E38; W27 failed only on its
+pending row. E39 to E42 are the exchange's ECO rounds and delay-cell trim
+by make on D19, E39 finished before the fourteenth pass ended; E42 was
+stopped in its route and its DRC column is the router's count then. E43
+is the SRAM clock and hold-pad stage on E40 and W29 its whole run with
+``--record``; the DRC column of W29 is sign-off's routing check. P34 to
+D20 are the top's build by make on E38's and E43's views with M7 straps
+every 5.4 um, stopped in its ECO round. R39 is the same placement with M7
+every 10.8 um, by make in a worktree; its figures are from before the
+stage's repair, which it had not finished when the pass ended.

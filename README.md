@@ -16,57 +16,66 @@ in [doc/interface.rst](doc/interface.rst), and chip integration notes are in
 
 ## Status
 
-Nothing is signed off. The fourteenth pass
-([runs/fourteenth_pass.rst](runs/fourteenth_pass.rst)) mended five faults
-of the RTL, each with a bench test that fails before its repair and passes
-after: transfer outputs after a reset pulse with fewer than two clock edges
-(a45f7e5), the register port across a core reset (0a58b3f), `HALO` written
-during a scan (0793590), a record with bad parity leaving the box (46d3c07)
-and the receive step check at the entry to done (f72d055). The top's core
-logic now has six scan chains (d713cfd), the top's supply grid stays on M7
-and below (7665515, 1a07fca), and revision B routes its signal nets afresh
-(195035d). These changes need one new layout at every level. The slice has
-it: E37 routed with no violation and its whole run W26 passes every check
-but slack (setup -29.8 ps on 15 endpoints into the record SRAMs' address,
-hold -1.4 ps on one). The exchange's new layout was routed (D19) and was in
-its ECO rounds when the pass ended, so the exchange's, the top's and
-revision B's figures below are still those of the layouts before the
-repairs (E34, E36, E19), built on the old RTL and, at the top, the old M8
-and M9 grid. The misses stand in [signoff/pending](signoff/pending) with
-their figures. The RTL is frozen at d4e16c1 ([doc/plan.rst](doc/plan.rst),
-RTL freeze), and the plan lists each change after it with its reason. Each
-figure below names its run, and [runs/index.rst](runs/index.rst) gives the
-commit of each run.
+The slice is signed off: W28, its whole `signoff run` with `--record` on
+its new layout E38, ends in SIGNOFF PASS. Nothing else is signed off. The
+fourteenth pass ([runs/fourteenth_pass.rst](runs/fourteenth_pass.rst))
+mended five faults of the RTL, each with a bench test that fails before its
+repair and passes after: transfer outputs after a reset pulse with fewer
+than two clock edges (a45f7e5), the register port across a core reset
+(0a58b3f), `HALO` written during a scan (0793590), a record with bad parity
+leaving the box (46d3c07) and the receive step check at the entry to done
+(f72d055). The top's core logic has six scan chains (d713cfd), the top's
+supply grid stays on M7 and below (1a07fca, 46bfb26), and revision B routes
+its signal nets afresh (195035d). These changes need one new layout at
+every level. The fifteenth pass
+([runs/fifteenth_pass.rst](runs/fifteenth_pass.rst)) finished two of them.
+The slice's ends with a new stage that clocks the SRAMs whose inputs miss
+setup later and pads the endpoints short of hold (`flow/eco_skew.tcl`),
+which took it from -29.8 ps to +11.6 ps. The exchange's new layout E43 has
+a whole run, W29: it fails routing on one M3 spacing marker and leaves
+slack (-28.1 ps on two clock-gate enables), clocks and electrical open.
+The top was built on both new views: its first build on the M7 grid was
+routed without a router violation (D20), but its global route had taken
+the column's nets round detours that cost -351.7 ps (R38), so the M7
+straps went to every 10.8 um (46bfb26) and that build (R39) was in its
+global route stage when the pass ended. The top's and revision B's
+figures below are therefore still those of the layouts before the repairs
+(E36, E19), built on the old RTL and the old M8 and M9 grid, unless a row
+names a newer run. The misses stand in [signoff/pending](signoff/pending)
+with their figures. The RTL is frozen at d4e16c1
+([doc/plan.rst](doc/plan.rst), RTL freeze), and the plan lists each change
+after it with its reason. Each figure below names its run, and
+[runs/index.rst](runs/index.rst) gives the commit of each run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS with 5% OCV, after placement | -50 ps (about 5% of the period) | on the repaired RTL: slice -16.1 ps, exchange -14.2 ps; top -6.6 ps on the old RTL and E28's and E30's views | P32, P33, P31 |
-| Setup at SS, after the clock tree | 0 ps | slice +3.8 ps, exchange -10.8 ps; top (old RTL) -2.6 ps after its tree, -2.1 ps after its trunk | C30, C31, C29, T12 |
-| Hold at SS and FF, after the clock tree | 0 ps | slice +8.7 / -3.9 ps, exchange +6.8 / -7.8 ps; top (old RTL) +12.6 / -2.9 ps (+10.3 / -14.3 ps after its trunk) | C30, C31, C29, T12 |
-| Setup and hold after global routing and repair | 0 ps | slice -28.8 ps, TNS -0.13 ns, hold +4.6 / -3.9 ps; exchange -44.1 ps, TNS -0.14 ns, hold +1.3 / -4.3 ps; top (old RTL) -114.8 ps, TNS -0.65 ns, hold +3.4 / -6.7 ps | R36, R37, R35 |
-| Global routing overflow | none (the exchange may leave 400 to the detailed router) | slice 0, exchange 0, top 0 (old RTL) | R36, R37, R35 |
-| Detailed routing and DRC | no violation | slice: no router violation after its third ECO round, DRC and LVS pass (E37, W26); exchange: no violation after its detailed route (D19), and on the old RTL DRC and LVS pass (E34, W23); top (old RTL): no router violation and LVS passes (E36, W25), DRC fails on 1,482 M4.W.3 markers (W25) | E37, W26, D19, E34, W23, E36, W25 |
-| Setup and hold, signed off (extracted, both modes) | 0 ps | slice -29.8 ps on 15 endpoints (TNS -0.22 ns), hold -1.4 ps on one (W26); on the old RTL, exchange -46.0 ps on 9 endpoints (TNS -0.17 ns), one output -28.2 ps, hold met +4.7 ps (W23), and top, on E28's and E30's views, -196.2 ps on 85 endpoints (TNS -4.53 ns), hold met (W25) | W26, W23, W25 |
+| Setup at SS with 5% OCV, after placement | -50 ps (about 5% of the period) | on the repaired RTL: slice -16.1 ps, exchange -14.2 ps, top -12.3 ps on their new views | P32, P33, P34 |
+| Setup at SS, after the clock tree | 0 ps | slice +3.8 ps, exchange -10.8 ps, top -17.1 ps after its tree and -15.5 ps after its trunk | C30, C31, C32, T13 |
+| Hold at SS and FF, after the clock tree | 0 ps | slice +8.7 / -3.9 ps, exchange +6.8 / -7.8 ps, top -1.8 / -2.5 ps after its trunk | C30, C31, T13 |
+| Setup and hold after global routing and repair | 0 ps | slice -28.8 ps, TNS -0.13 ns, hold +4.6 / -3.9 ps; exchange -44.1 ps, TNS -0.14 ns, hold +1.3 / -4.3 ps; top -351.7 ps, TNS -11.96 ns, hold +9.0 / +0.1 ps with M7 straps every 5.4 um, from global-route detours in its column (-704.4 ps before the repair; with M7 every 10.8 um, -277.3 ps before the repair, R39 unfinished) | R36, R37, R38, R39 |
+| Global routing overflow | none (the exchange may leave 400 to the detailed router) | slice 0, exchange 0, top 0 | R36, R37, R38 |
+| Detailed routing and DRC | no violation | slice: no router violation after its SRAM clock and hold-pad stage, DRC and LVS pass (E38, W28); exchange: one M3 spacing marker between a signal wire and a VDD via stack, left by its second ECO round, DRC and LVS pass (E43, W29); top on the repaired RTL: no router violation after its detailed route (D20, on R38); top (old RTL): LVS passes, DRC fails on 1,482 M4.W.3 markers (W25) | E38, W28, E43, W29, D20, W25 |
+| Setup and hold, signed off (extracted, both modes) | 0 ps | slice +11.6 ps, hold +0.8 ps (W28); exchange -28.1 ps on 2 endpoints (TNS -0.05 ns) into skid buffer 0's clock gates and -5.5 ps on the `dep0_ready` output, hold +1.3 ps (W29); top on the old RTL and E28's and E30's views -196.2 ps on 85 endpoints (TNS -4.53 ns), hold met (W25) | W28, W29, W25 |
 | Port budgets: slot channels, register port, torus | 400 ps, 2.25 ns, 450 ps (550 ps in revision B) | written into the SDC, torus at 550 ps in both revisions; sign-off's constraint check passes at every level | W16, W21, W22 |
-| Clock insertion delay and skew, flat | 590 ps, 100 ps | not met: 875.8 ps and 248.4 ps at SS, 686.1 ps and 223.5 ps at TT, 576.2 ps and 207.5 ps at FF (F3, on W21's, W22's and W25's netlists and parasitics), the latest sinks the exchange's skid head registers behind their clock gate and the earliest the cell lists' register files. Port skew against 50: slice met (W21), exchange 65.0 ps at SS on 8 registers (W23), top met (W25). Clock slew at TT against 60: slice met (W21), exchange 164.8 ps on 11 pins (W23), top 62.9 ps on 2 (W25) | F3, W21, W23, W25 |
+| Clock insertion delay and skew, flat | 590 ps, 100 ps | not met: 875.8 ps and 248.4 ps at SS, 686.1 ps and 223.5 ps at TT, 576.2 ps and 207.5 ps at FF (F3, on W21's, W22's and W25's netlists and parasitics), the latest sinks the exchange's skid head registers behind their clock gate and the earliest the cell lists' register files. Port skew against 50: slice met (W28), exchange 63.0 ps at SS on 259 of 6,102 port registers (W29), top met (W25, old RTL). Clock slew at TT against 60: slice met (W28), exchange 138.6 ps on 6 pins (W29), top 62.9 ps on 2 (W25, old RTL) | F3, W28, W29, W25 |
 | SLVT share of cells | at most 28% | 0.0% of 201,286 cells (`make vt-share` on E28, E30 and E36) | E36 |
 | Utilization: slices, exchange | 54%, 52% | 54.0%, 52.0% at the floorplan; on the final layouts 61.5% and 60.3% of the cores (54.9% and 52.4% without repair buffers; the utilization script on E28 and E34), over the 3 points that `make utilization` allows | P6, E28, E34 |
 | Outline and keep-out | 1.6:1, a fifth of the width | top 259.2 x 414.72 um (107,495 um2, goal at most 110,500), slice 123.984 x 95.04 um (frozen), exchange 95.04 x 345.6 um, keep-out 51.84 um square at the south-east | W16, W21, W22 |
 | Plain channels between partitions | at most 12 um | 8.64 um, the widest of 12 on the final layout | E36 |
-| Static IR drop per rail | 3% (2% top, 1% partitions) | slice 0.39% on VSS and 0.28% on VDD (W26), exchange 0.30% on VSS and about 0.3% on VDD (W22); top 1.76% on VDD and 1.70% on VSS at bump points on the old M9 mesh (W25), not yet measured on the M7 grid that the supply-layer limit needs | W26, W22, W25 |
-| Power at TT, workload run | | slice 28.35 mW (W26); on the old RTL exchange 53.89 mW and whole unit 191.63 mW | W26, W23, W25 |
-| Scan of a full box | 256 cycles | 256 | W26 |
-| Arrivals absorbed | 4 per cycle | 4.000 | W26 |
+| Static IR drop per rail | 3% (2% top, 1% partitions) | slice 0.47% on VSS and 0.41% on VDD (W28), exchange 0.30% on VSS and 0.28% on VDD (W29); top 1.76% on VDD and 1.70% on VSS at bump points on the old M9 mesh (W25), not yet measured on the M7 grid that the supply-layer limit needs | W28, W29, W25 |
+| Power at TT, workload run | | slice 28.39 mW (W28), exchange 53.86 mW (W29); on the old RTL the whole unit 191.63 mW (W25) | W28, W29, W25 |
+| Scan of a full box | 256 cycles | 256 | W28 |
+| Arrivals absorbed | 4 per cycle | 4.000 | W28 |
 | Slot-channel read latency, both revisions | at most 6 cycles | 4, the worst of the four channels; revision B's netlist is revision A's (frozen check, W17) | W21, W17 |
-| Arrival latency | at most 7 cycles | 7, counted to the slot read at the SRAMs as the plan defines it (the bench read 5 before, counting to the read's edge at the pins) | W26 |
-| Cell lists after the last arrival | at most 700 cycles | 614 | W26 |
+| Arrival latency | at most 7 cycles | 7, counted to the slot read at the SRAMs as the plan defines it (the bench read 5 before, counting to the read's edge at the pins) | W28 |
+| Cell lists after the last arrival | at most 700 cycles | 614 | W28 |
 | Placed cells | about 115,000 (158,000 in the corrected plan) | 201,286 without taps and fillers (slice 27,027 x 4 on E28, exchange 59,092 on E30, top 34,086 on E36; the exchange's E34 holds 60,188) | E28, E30, E36 |
 | SRAM macros | 24 | 24 | S1 |
 | Scan chains, one clock each | | 45 chains; the top's core logic has six (d713cfd), planned at about 950 flip-flops each, under the floorplan check's limit of 1,000; not yet measured on a layout (five chains held 1,135 to 1,136 on P29) | P29 |
 | No control output unknown after reset (four-state) | | none of 22 in 636 cycles, on the repaired RTL (`make xcheck` at d713cfd) | - |
-| Mutants caught (sign-off tool) | 26 of 30, 14 of 20 in control | slice 30 of 30 and 18 of 20 (W26), exchange 30 of 30 and 20 of 20 (W22, old RTL), top 28 of 30 and 20 of 20 (B6), the survivors with written reasons | W26, W22, B6 |
-| Coverage of lines and branches | 90% | slice 100% of lines, 99.6% of branches (W26); exchange passed (W22, old RTL); top 100% of lines, 99.8% of branches (B6) | W26, W22, B6 |
-| Floorplan and scan targets on every level's final database (`make floorplan-check`) | utilization, keep-out, pin sides, macro orientation, chains, routing and supply layers | slice passes on E37 and on its placement P32; the exchange, the top and revision B have no final database on the repaired RTL, so they were not checked | E37 |
+| Mutants caught (sign-off tool) | 26 of 30, 14 of 20 in control | slice 30 of 30 and 18 of 20 (W28), exchange 30 of 30 and 20 of 20 (W29), top 28 of 30 and 20 of 20 (B6), the survivors with written reasons | W28, W29, B6 |
+| Coverage of lines and branches | 90% | slice 100% of lines, 99.6% of branches (W28); exchange 100% of lines and of branches (W29); top 100% of lines, 99.8% of branches (B6) | W28, W29, B6 |
+| Floorplan and scan targets on every level's final database (`make floorplan-check`) | utilization, keep-out, pin sides, macro orientation, chains, routing and supply layers | slice passes on E38, exchange on E43; the top and revision B have no final database on the repaired RTL, so they were not checked | E38, E43 |
 | Hold at SS and FF in shift mode across the partition boundary (`make flat-timing-shift`) | 0 ps | not run on layouts of record, which need every level's sign-off netlist and parasitics on one RTL; a probe on estimated parasitics of older clock-tree stages had +7.7 ps at SS and +21.8 ps at FF into the partitions' scan inputs, and -12.2 / -18.2 ps on functional D pins, which shift mode also times | X15 |
 | Revision B disturbance | 3% of each partition's cells, 10% of the top's | top 0 of 25,913 standard cells; the partitions are revision A's databases, untouched | B4 |
 | Revision B frozen items | clock tree, outline, placement, pins but channel 3's | frozen check passes, with channel 3's 430 pin changes allowed | W17 |
@@ -76,8 +85,9 @@ views, with the partitions drawn as their abstracts: the four slices in a
 column on the west edge, the exchange on the east edge, and the top's own
 cells in the column between them and the strip south of the exchange.
 The other routed layouts are
-[runs/amu_slice_routed.png](runs/amu_slice_routed.png) (E37) and
-[runs/amu_exchange_routed.png](runs/amu_exchange_routed.png) (E34), with
+[runs/amu_slice_routed.png](runs/amu_slice_routed.png) (E38) and
+[runs/amu_exchange_routed.png](runs/amu_exchange_routed.png) (E43: the six
+departure queue SRAMs on the west edge, the logic to their east), with
 [runs/amu_placed.png](runs/amu_placed.png) (the top's placement P16),
 [runs/amu_placed_p30.png](runs/amu_placed_p30.png) (P30),
 [runs/amu_global_route_r35.png](runs/amu_global_route_r35.png) (the top's
@@ -86,7 +96,9 @@ cells after its global route stage, R35) and
 
 ## Open items
 
-Closed in the fourteenth pass: five faults of the RTL, each with its bench
+Closed in the fifteenth pass: the slice's setup and hold (W28, signed
+off), and the top's `[power]` sources, which come again from
+`flow/power_sources.tcl` on the M7 grid. Closed in the fourteenth pass: five faults of the RTL, each with its bench
 test (reset pulses without two clock edges, the register port across a
 core reset, `HALO` during a scan, scan parity, the step check at done), the
 arrival-latency figure's count, the top's chain length in the RTL, and the
@@ -106,33 +118,42 @@ check and disturbance count on the top of E19.
 
 Open:
 
-- Nothing is signed off; the misses stand in [signoff/pending](signoff/pending).
-- The new layout that the repairs need is unfinished. The slice has it
-  (E37, W26). The exchange's was routed (D19) and its ECO rounds had not
-  run. The top, on the M7 grid with its new `[power]` sources from
-  `flow/power_sources.tcl`, and revision B on it, come after the
-  partitions' views. Until then every exchange, top and revision B figure
-  is of the old RTL.
-- The top's supply limit (M7) is not yet met on a layout: W25's grid is the
-  old M8 and M9 mesh.
-- Slice (W26, E37): setup -29.8 ps on 15 endpoints, from the port's read
-  request through its slot compare into the record SRAMs' address, whose
-  clock pin is reached 98 ps before the launch register's; hold -1.4 ps on
-  one scan input.
-- Exchange (W23, E34): setup -46.0 ps on 9 endpoints. The worst are the
-  clock gates of skid buffer 0, whose clock pin is reached about 236 ps
-  before the register that the 450 ps input budget counts from, and whose
-  enable arrives at 124 ps of slew; the departure inputs' budget needs
-  sharing again, or the gates clocked nearer their registers. Also one
-  `dep0_ready` output -28.2 ps, port skew 65.0 ps at SS on 8 registers,
-  clock slew 164.8 ps at TT on 11 pins (leaves with one or two far
-  sinks), and 19 slew pins on flit-packing nets of 64 to 78 um beside the
-  queue column. The top has not been built on E34's views.
+- Only the slice is signed off; the misses stand in
+  [signoff/pending](signoff/pending).
+- The new layout that the repairs need is unfinished at the top and in
+  revision B. The top's first build on the new views and the M7 grid (M7
+  pairs every 5.4 um) reached its detailed route with no violation (D20),
+  but its global route had sent the column's nets round detours of up to
+  400 um for 100 um between pins, -351.7 ps after the stage's repair
+  (R38). With M7 every 10.8 um the same placement read -277.3 ps before
+  the repair (R39), but after its slew repair and incremental reroute it
+  read -874.3 ps on 520 endpoints, so the grid is not the whole cause;
+  the column's vertical capacity and where the placer puts the
+  `arr_data` and `csr` registers against their drivers come next. Until a
+  top is finished every top and revision B figure is of the old RTL, and
+  the top's drop on the M7 grid is unmeasured (the limit is 2%; the M7
+  grid at a 10.8 um pitch has fewer straps under each bump than the
+  5.4 um one that the hand estimate of 0.4% assumed).
+- The top's supply limit (M7) is kept by the flow but met on no finished
+  layout: W25's grid is the old M8 and M9 mesh.
+- Exchange (W29, E43): one M3 spacing marker between net15177 and a VDD
+  via stack, which the second ECO round left and the router kept when it
+  routed that net again. Setup -28.1 ps into the clock gates of skid
+  buffer 0, whose clock pin is reached at 273 ps against the 507 ps of the
+  register that the 450 ps input budget counts from, and whose enable
+  arrives at 122 ps of slew; the departure inputs' budget needs sharing
+  again, or the gates clocked nearer their registers. `dep0_ready` -5.5 ps.
+  Port skew 63.0 ps at SS on 259 port registers, clock slew 138.6 ps at TT
+  on 6 pins, and 102 slew pins on vertical flit-packing nets of 44 to
+  88 um. Its third ECO round, which bounds those wires at 80 um and splits
+  slow clock leaves, had 811 router violations after eleven iterations
+  and was stopped (E42), so the exchange ends with its second round and
+  the SRAM clock and hold-pad stage.
 - Hold at the hierarchy's edges: the top's ECO round, reading its
   constraints after the parasitics, needed 105 hold buffers and met hold
   in sign-off (W25), where the same round on the early reference (E31,
   E35) had added 1,339.
-- Top (W25, E36): setup -196.2 ps on 85 endpoints, from the steering into
+- Top on the old RTL (W25, E36): setup -196.2 ps on 85 endpoints, from the steering into
   the `arr_data` registers, whose last wire carries 59.6 fF to a register
   that stands beside the slices' pins, with 97 ps of clock skew against
   the path; the cell list's queue heads next. 140 slew pins, among them
@@ -153,8 +174,12 @@ Open:
   and skew 248.4 ps at SS against 590 and 100, from the cell lists'
   register files to the exchange's skid head registers.
 - Utilization: 61.5% of the slice's core and 60.3% of the exchange's on
-  the final layouts, against 54% and 52%; the design holds 201,286 cells
+  the final layouts before the repairs (E28, E34; not measured on E38 and E43), against 54% and 52%; the design holds 201,286 cells
   against about 115,000 (158,000 in the corrected plan).
+- `flow/route_retry.tcl` repeats the pin-access retry that `flow/eco.tcl`
+  holds for its changed mode. Making `flow/eco.tcl` source it changes the
+  key of every level's ECO stages, so it waits for the next layout that
+  starts at those stages.
 - Two boxes that are both full and exchange atoms can deadlock (design review
   S1 and M1). The drain timeout, off after reset, is the only recovery.
 - Five mutants stay unseen at the bench, each with a written reason
@@ -204,7 +229,7 @@ Icarus Verilog, and the stream-out needs KLayout's Python module
 | `make ci` | the test command: bench, coverage and mutants through `signoff`, the slice partition from RTL through placement, the early sign-off of every level, and the floorplan check |
 | `make -f tb/tb.mk test-quick` | the twelve bench runs built directly with Verilator |
 | `make place` | every level from RTL through placement (`build/<level>/7_place.odb`) |
-| `make route-LEVEL`, `make gds-LEVEL` | a level through clock tree, global and detailed routing, the ECO rounds on the routed database (three on the slice, the delay-cell stage and three on the exchange, one on the top) and finishing (`build/<level>/final.odb`, `.def`, `.v`, `.spef`), and its GDS and routed picture; the top's tree stands between its `clock_split` and `clock_trunk` stages |
+| `make route-LEVEL`, `make gds-LEVEL` | a level through clock tree, global and detailed routing, the ECO rounds on the routed database (on the slice three rounds and the SRAM clock and hold-pad stage, on the exchange two rounds and that stage, one round on the top) and finishing (`build/<level>/final.odb`, `.def`, `.v`, `.spef`), and its GDS and routed picture; the top's tree stands between its `clock_split` and `clock_trunk` stages |
 | `make abstract` | LEF and Liberty views of the partitions for the top, one corner a session |
 | `make signoff` | every level of both revisions to GDS, `signoff run` at every level, the own checks below, the disturbance count and the hand-off views; it takes hours |
 | `make scan-sim-LEVEL`, `make xcheck` | the scan shift simulation through every chain of a level, and the four-state reset simulation in Icarus |
