@@ -253,6 +253,7 @@ P34    eb64065     amu             placement        -12.3     -0.05      -      
 C32    eb64065     amu             clock tree       -17.1     -0.05      -1.8 / -2.5    -         -       107,495 die     fifteenth_pass.rst
 T13    eb64065     amu             clock trunk      -15.5     -0.05      -1.8 / -2.5    -         -       107,495 die     fifteenth_pass.rst
 R38    eb64065     amu             global route     -351.7    -11.96     +9.0 / +0.1    0         -       107,495 die     fifteenth_pass.rst
+X17    eb64065     amu             GR probe         -704.4    -          -              0         -       107,495 die     fifteenth_pass.rst
 D20    eb64065     amu             detailed route   -         -          -              -         0       107,495 die     fifteenth_pass.rst
 R39    46bfb26     amu             global route     -277.3    -          -68.8 / -56.7  0         -       107,495 die     fifteenth_pass.rst
 =====  ==========  ==============  ===============  ========  =========  =============  ========  ======  ==============  ======================
@@ -441,4 +442,6 @@ is the SRAM clock and hold-pad stage on E40 and W29 its whole run with
 D20 are the top's build by make on E38's and E43's views with M7 straps
 every 5.4 um, stopped in its ECO round. R39 is the same placement with M7
 every 10.8 um, by make in a worktree; its figures are from before the
-stage's repair, which it had not finished when the pass ended.
+stage's repair, which it had not finished when the pass ended. X17 is
+a probe script, not committed, that ran T13's global route again in a
+session of its own and wrote its guides; its figure is before repair.
