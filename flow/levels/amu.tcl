@@ -6,16 +6,11 @@ set pin_layers {M4 M6}
 set south_pin_layers {M5 M7}
 # The top's supply stays on M7 and below, so the bumps feed its M7 straps
 # and the M6 and M7 mesh alone spreads their current: both layers carry a
-# pair of straps of the widest allowed width, 0.544 um, M6 every 5.4 um
-# and M7 every 10.8 um. With M7's pairs every 5.4 um too, a quarter of its
-# tracks went to the supply, and the global route took the signal nets of
-# the top's column round detours of up to 400 um for 100 um between pins
-# (92 fF on the last wire to arr_data[333]_reg's D pin; -704.4 ps before
-# the stage's repair, R38).
+# pair of straps of the widest allowed width, 0.544 um, every 5.4 um.
 set strap_layers {M5 M6 M7}
 set strap_widths {
   M6 {0.544 0.128 5.4 2.7}
-  M7 {0.544 0.128 10.8 5.4}
+  M7 {0.544 0.128 5.4 2.7}
 }
 # The top's cells fill a narrow column and a strip, well under the target
 # density. The routability loop made the placer diverge there (GPL-0305).
