@@ -154,23 +154,27 @@ X17         The global route of T13 again in a session of its own, with the
 D20         R38's detailed route: 0 violations. Its ECO round was stopped
             for R39.
 R39         The same placement with M7's pairs every 10.8 um, M6 still every
-            5.4 um (46bfb26): the global route took 5.8 minutes and read
-            -277.3 ps before the stage's repair; after the slew repair and
-            its incremental reroute the setup repair began at -874.3 ps on
-            520 endpoints, against -410.9 ps on 179 in R38.
+            5.4 um (46bfb26, taken back in the next commit): the global
+            route took 5.8 minutes and read -277.3 ps before the stage's
+            repair; after the slew repair and its incremental reroute the
+            setup repair began at -874.3 ps on 520 endpoints, against
+            -410.9 ps on 179 in R38, and ended at -435.0 ps on 68, against
+            -342.5 ps. Stopped there.
 ==========  ===================================================================
 
 M7 is the top's only free vertical layer over the exchange and the layer
 that its long vertical nets take over the slices, and its supply pairs
 every 5.4 um took a quarter of its tracks; at 10.8 um they take an eighth.
-R39's first figure shows the detours shrink, and its figure after the
-slew repair shows that the repair's new buffers, routed incrementally,
-found the column no better, so the grid is not the whole cause. Where the
+R39's first figure shows the detours shrink, and its figures after the
+repairs show that the repair's new buffers, routed incrementally, found
+the column no better, so the grid is not the whole cause. The grid went
+back to M7 every 5.4 um, with its 407 and 394 bump points, and D20 went
+on to the top's ECO round. Where the
 placer puts the ``arr_data`` and ``csr`` registers against their drivers,
 and the vertical capacity of the top's column, are the next things to
-read. The M7 grid at 10.8 um has 144 VDD and 139 VSS bump points under
+read. The M7 grid at 10.8 um had 144 VDD and 139 VSS bump points under
 the 16 um bumps (``flow/power_sources.tcl``), against 407 and 394 at
-5.4 um; its drop has not been measured.
+5.4 um. The top's drop on the M7 grid has not been measured.
 
 Not done in this pass
 =====================

@@ -255,7 +255,7 @@ T13    eb64065     amu             clock trunk      -15.5     -0.05      -1.8 / 
 R38    eb64065     amu             global route     -351.7    -11.96     +9.0 / +0.1    0         -       107,495 die     fifteenth_pass.rst
 X17    eb64065     amu             GR probe         -704.4    -          -              0         -       107,495 die     fifteenth_pass.rst
 D20    eb64065     amu             detailed route   -         -          -              -         0       107,495 die     fifteenth_pass.rst
-R39    46bfb26     amu             global route     -277.3    -          -68.8 / -56.7  0         -       107,495 die     fifteenth_pass.rst
+R39    46bfb26     amu             global route     -435.0    -44.71     -68.8 / -56.7  0         -       107,495 die     fifteenth_pass.rst
 =====  ==========  ==============  ===============  ========  =========  =============  ========  ======  ==============  ======================
 
 C1 and the placements of P6 are the clock-tree and placement stages of the
@@ -441,7 +441,8 @@ is the SRAM clock and hold-pad stage on E40 and W29 its whole run with
 ``--record``; the DRC column of W29 is sign-off's routing check. P34 to
 D20 are the top's build by make on E38's and E43's views with M7 straps
 every 5.4 um, stopped in its ECO round. R39 is the same placement with M7
-every 10.8 um, by make in a worktree; its figures are from before the
-stage's repair, which it had not finished when the pass ended. X17 is
+every 10.8 um, by make in a worktree, stopped after the stage's setup
+repair; its setup figures are the resizer's at the end of that repair,
+its hold figures from before the stage's repairs. X17 is
 a probe script, not committed, that ran T13's global route again in a
 session of its own and wrote its guides; its figure is before repair.

@@ -25,7 +25,7 @@ than two clock edges (a45f7e5), the register port across a core reset
 (0a58b3f), `HALO` written during a scan (0793590), a record with bad parity
 leaving the box (46d3c07) and the receive step check at the entry to done
 (f72d055). The top's core logic has six scan chains (d713cfd), the top's
-supply grid stays on M7 and below (1a07fca, 46bfb26), and revision B routes
+supply grid stays on M7 and below (1a07fca), and revision B routes
 its signal nets afresh (195035d). These changes need one new layout at
 every level. The fifteenth pass
 ([runs/fifteenth_pass.rst](runs/fifteenth_pass.rst)) finished two of them.
@@ -34,11 +34,12 @@ setup later and pads the endpoints short of hold (`flow/eco_skew.tcl`),
 which took it from -29.8 ps to +11.6 ps. The exchange's new layout E43 has
 a whole run, W29: it fails routing on one M3 spacing marker and leaves
 slack (-28.1 ps on two clock-gate enables), clocks and electrical open.
-The top was built on both new views: its first build on the M7 grid was
-routed without a router violation (D20), but its global route had taken
-the column's nets round detours that cost -351.7 ps (R38), so the M7
-straps went to every 10.8 um (46bfb26) and that build (R39) was in its
-global route stage when the pass ended. The top's and revision B's
+The top was built on both new views and the M7 grid: its global route
+sent the column's nets round detours that cost -351.7 ps after the
+stage's repair (R38), and it was routed without a router violation (D20).
+A try with M7's straps every 10.8 um read better before the repair and
+worse after it (R39, -435.0 ps), so the grid stayed as it was, and D20 was
+in its ECO round when the pass ended. The top's and revision B's
 figures below are therefore still those of the layouts before the repairs
 (E36, E19), built on the old RTL and the old M8 and M9 grid, unless a row
 names a newer run. The misses stand in [signoff/pending](signoff/pending)
@@ -52,7 +53,7 @@ after it with its reason. Each figure below names its run, and
 | Setup at SS with 5% OCV, after placement | -50 ps (about 5% of the period) | on the repaired RTL: slice -16.1 ps, exchange -14.2 ps, top -12.3 ps on their new views | P32, P33, P34 |
 | Setup at SS, after the clock tree | 0 ps | slice +3.8 ps, exchange -10.8 ps, top -17.1 ps after its tree and -15.5 ps after its trunk | C30, C31, C32, T13 |
 | Hold at SS and FF, after the clock tree | 0 ps | slice +8.7 / -3.9 ps, exchange +6.8 / -7.8 ps, top -1.8 / -2.5 ps after its trunk | C30, C31, T13 |
-| Setup and hold after global routing and repair | 0 ps | slice -28.8 ps, TNS -0.13 ns, hold +4.6 / -3.9 ps; exchange -44.1 ps, TNS -0.14 ns, hold +1.3 / -4.3 ps; top -351.7 ps, TNS -11.96 ns, hold +9.0 / +0.1 ps with M7 straps every 5.4 um, from global-route detours in its column (-704.4 ps before the repair; with M7 every 10.8 um, -277.3 ps before the repair, R39 unfinished) | R36, R37, R38, R39 |
+| Setup and hold after global routing and repair | 0 ps | slice -28.8 ps, TNS -0.13 ns, hold +4.6 / -3.9 ps; exchange -44.1 ps, TNS -0.14 ns, hold +1.3 / -4.3 ps; top -351.7 ps, TNS -11.96 ns, hold +9.0 / +0.1 ps, from global-route detours in its column (-704.4 ps before the repair; with M7 every 10.8 um -277.3 ps before and -435.0 ps after the setup repair, R39, not kept) | R36, R37, R38, R39 |
 | Global routing overflow | none (the exchange may leave 400 to the detailed router) | slice 0, exchange 0, top 0 | R36, R37, R38 |
 | Detailed routing and DRC | no violation | slice: no router violation after its SRAM clock and hold-pad stage, DRC and LVS pass (E38, W28); exchange: one M3 spacing marker between a signal wire and a VDD via stack, left by its second ECO round, DRC and LVS pass (E43, W29); top on the repaired RTL: no router violation after its detailed route (D20, on R38); top (old RTL): LVS passes, DRC fails on 1,482 M4.W.3 markers (W25) | E38, W28, E43, W29, D20, W25 |
 | Setup and hold, signed off (extracted, both modes) | 0 ps | slice +11.6 ps, hold +0.8 ps (W28); exchange -28.1 ps on 2 endpoints (TNS -0.05 ns) into skid buffer 0's clock gates and -5.5 ps on the `dep0_ready` output, hold +1.3 ps (W29); top on the old RTL and E28's and E30's views -196.2 ps on 85 endpoints (TNS -4.53 ns), hold met (W25) | W28, W29, W25 |
@@ -121,19 +122,17 @@ Open:
 - Only the slice is signed off; the misses stand in
   [signoff/pending](signoff/pending).
 - The new layout that the repairs need is unfinished at the top and in
-  revision B. The top's first build on the new views and the M7 grid (M7
+  revision B. The top's build on the new views and the M7 grid (M6 and M7
   pairs every 5.4 um) reached its detailed route with no violation (D20),
   but its global route had sent the column's nets round detours of up to
   400 um for 100 um between pins, -351.7 ps after the stage's repair
   (R38). With M7 every 10.8 um the same placement read -277.3 ps before
-  the repair (R39), but after its slew repair and incremental reroute it
-  read -874.3 ps on 520 endpoints, so the grid is not the whole cause;
-  the column's vertical capacity and where the placer puts the
-  `arr_data` and `csr` registers against their drivers come next. Until a
-  top is finished every top and revision B figure is of the old RTL, and
-  the top's drop on the M7 grid is unmeasured (the limit is 2%; the M7
-  grid at a 10.8 um pitch has fewer straps under each bump than the
-  5.4 um one that the hand estimate of 0.4% assumed).
+  the repair but -435.0 ps after it (R39), so the grid is not the whole
+  cause and stays at 5.4 um; the column's vertical capacity and where the
+  placer puts the `arr_data` and `csr` registers against their drivers
+  come next. Until a top is finished every top and revision B figure is
+  of the old RTL, and the top's drop on the M7 grid is unmeasured (limit
+  2%).
 - The top's supply limit (M7) is kept by the flow but met on no finished
   layout: W25's grid is the old M8 and M9 mesh.
 - Exchange (W29, E43): one M3 spacing marker between net15177 and a VDD
