@@ -176,12 +176,21 @@ read. The M7 grid at 10.8 um had 144 VDD and 139 VSS bump points under
 the 16 um bumps (``flow/power_sources.tcl``), against 407 and 394 at
 5.4 um. The top's drop on the M7 grid has not been measured.
 
+Utilization
+===========
+
+``scripts/utilization.tcl`` on E38 and E43, with the top's channels read
+on D20 (U1): the slice's core is 61.2% full (54.9% without repair
+buffers) and the exchange's 59.6% (52.4%), against 54% and 52% within 3
+points; the 12 plain channels are at most 8.64 um wide. It fails as
+before.
+
 Not done in this pass
 =====================
 
 - The top's finished layout, its whole run and its flat timing in either
   mode; revision B, its run, its disturbance count and its floorplan check;
-  ``make handoff``; ``make utilization`` on the new layouts.
+  ``make handoff``.
 - ``make scan-capture`` on the new netlists (E38 changed only delay and
   clock cells, none of them on SE).
 - The exchange's routing marker, slack, clocks and electrical (W29).

@@ -255,6 +255,7 @@ T13    eb64065     amu             clock trunk      -15.5     -0.05      -1.8 / 
 R38    eb64065     amu             global route     -351.7    -11.96     +9.0 / +0.1    0         -       107,495 die     fifteenth_pass.rst
 X17    eb64065     amu             GR probe         -704.4    -          -              0         -       107,495 die     fifteenth_pass.rst
 D20    eb64065     amu             detailed route   -         -          -              -         0       107,495 die     fifteenth_pass.rst
+U1     fb06ecf     all             utilization      -         -          -              -         -       -               fifteenth_pass.rst
 R39    46bfb26     amu             global route     -435.0    -44.71     -68.8 / -56.7  0         -       107,495 die     fifteenth_pass.rst
 =====  ==========  ==============  ===============  ========  =========  =============  ========  ======  ==============  ======================
 
@@ -446,3 +447,5 @@ repair; its setup figures are the resizer's at the end of that repair,
 its hold figures from before the stage's repairs. X17 is
 a probe script, not committed, that ran T13's global route again in a
 session of its own and wrote its guides; its figure is before repair.
+U1 is ``scripts/utilization.tcl`` by hand on E38's and E43's final
+databases, with ``DATABASE_amu`` naming D20 for the top's channels.

@@ -60,7 +60,7 @@ after it with its reason. Each figure below names its run, and
 | Port budgets: slot channels, register port, torus | 400 ps, 2.25 ns, 450 ps (550 ps in revision B) | written into the SDC, torus at 550 ps in both revisions; sign-off's constraint check passes at every level | W16, W21, W22 |
 | Clock insertion delay and skew, flat | 590 ps, 100 ps | not met: 875.8 ps and 248.4 ps at SS, 686.1 ps and 223.5 ps at TT, 576.2 ps and 207.5 ps at FF (F3, on W21's, W22's and W25's netlists and parasitics), the latest sinks the exchange's skid head registers behind their clock gate and the earliest the cell lists' register files. Port skew against 50: slice met (W28), exchange 63.0 ps at SS on 259 of 6,102 port registers (W29), top met (W25, old RTL). Clock slew at TT against 60: slice met (W28), exchange 138.6 ps on 6 pins (W29), top 62.9 ps on 2 (W25, old RTL) | F3, W28, W29, W25 |
 | SLVT share of cells | at most 28% | 0.0% of 201,286 cells (`make vt-share` on E28, E30 and E36) | E36 |
-| Utilization: slices, exchange | 54%, 52% | 54.0%, 52.0% at the floorplan; on the final layouts 61.5% and 60.3% of the cores (54.9% and 52.4% without repair buffers; the utilization script on E28 and E34), over the 3 points that `make utilization` allows | P6, E28, E34 |
+| Utilization: slices, exchange | 54%, 52% | 54.0%, 52.0% at the floorplan; on the new final layouts 61.2% and 59.6% of the cores (54.9% and 52.4% without repair buffers; the utilization script on E38 and E43), over the 3 points that the check allows | P6, U1 |
 | Outline and keep-out | 1.6:1, a fifth of the width | top 259.2 x 414.72 um (107,495 um2, goal at most 110,500), slice 123.984 x 95.04 um (frozen), exchange 95.04 x 345.6 um, keep-out 51.84 um square at the south-east | W16, W21, W22 |
 | Plain channels between partitions | at most 12 um | 8.64 um, the widest of 12 on the final layout | E36 |
 | Static IR drop per rail | 3% (2% top, 1% partitions) | slice 0.47% on VSS and 0.41% on VDD (W28), exchange 0.30% on VSS and 0.28% on VDD (W29); top 1.76% on VDD and 1.70% on VSS at bump points on the old M9 mesh (W25), not yet measured on the M7 grid that the supply-layer limit needs | W28, W29, W25 |
@@ -172,8 +172,8 @@ Open:
 - Flat (F3): setup -196.1 ps and hold -26.6 ps at SS; insertion 875.8 ps
   and skew 248.4 ps at SS against 590 and 100, from the cell lists'
   register files to the exchange's skid head registers.
-- Utilization: 61.5% of the slice's core and 60.3% of the exchange's on
-  the final layouts before the repairs (E28, E34; not measured on E38 and E43), against 54% and 52%; the design holds 201,286 cells
+- Utilization: 61.2% of the slice's core and 59.6% of the exchange's on
+  their new final layouts (U1), against 54% and 52%; the design holds 201,286 cells
   against about 115,000 (158,000 in the corrected plan).
 - `flow/route_retry.tcl` repeats the pin-access retry that `flow/eco.tcl`
   holds for its changed mode. Making `flow/eco.tcl` source it changes the
