@@ -176,6 +176,14 @@ read. The M7 grid at 10.8 um had 144 VDD and 139 VSS bump points under
 the 16 um bumps (``flow/power_sources.tcl``), against 407 and 394 at
 5.4 um. The top's drop on the M7 grid has not been measured.
 
+Scan capture
+============
+
+``make scan-capture`` with ``SCAN_CAPTURE_NETLISTS`` naming E38's and
+E43's final netlists passes: no scan flip-flop takes SI with SE at 0, and
+every SE comes from ``scan_en`` through 2 to 11 buffers in the slice and 3
+to 13 in the exchange; its two bad cases fail as they should.
+
 Utilization
 ===========
 
@@ -191,6 +199,5 @@ Not done in this pass
 - The top's finished layout, its whole run and its flat timing in either
   mode; revision B, its run, its disturbance count and its floorplan check;
   ``make handoff``.
-- ``make scan-capture`` on the new netlists (E38 changed only delay and
-  clock cells, none of them on SE).
+- ``make scan-capture`` on the top's netlist.
 - The exchange's routing marker, slack, clocks and electrical (W29).
