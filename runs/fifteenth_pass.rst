@@ -5,8 +5,9 @@ Fifteenth pass: the slice signed off, the exchange finished, the top
 This pass continued the one new layout that the RTL repairs of d713cfd
 need. The slice signs off (W28). The exchange has its new layout (E43) and
 a whole sign-off run (W29) with four checks open. The top was built on
-both new views and the M7 supply grid; its figures are in the section on
-the top. Figures are at SS with the 5% derates and 30 ps setup
+both new views and the M7 supply grid and finished (E44), with a whole
+run (W30); its global routes detour in its column, and its slack is far
+off. Figures are at SS with the 5% derates and 30 ps setup
 uncertainty, hold at SS and FF, from each stage's own report unless a
 sign-off run is named. Builds ran at 8 threads, two at a time on the 15
 cores.
@@ -81,6 +82,12 @@ DRC, LVS, routing      pass
 ``make floorplan-check-amu_slice`` and ``make scan-sim-amu_slice`` pass on
 E38.
 
+The top's run W30 then found that no run of the slice's own had judged
+the slice's GDS: the stage's later script changes had rebuilt the slice
+from E38's netlist and streamed its GDS out again. W31, the slice's whole
+run again with ``--record`` on that build, gives the same verdict and
+figures as W28.
+
 The exchange
 ============
 
@@ -151,8 +158,17 @@ X17         The global route of T13 again in a session of its own, with the
             The net to ``arr_data[333]_reg`` has its driver 97 um north of
             its one load, and its guides run 226 um on M4 and 201 um on M7
             over a box of 82 x 207 um: a detour, with no overflow left.
-D20         R38's detailed route: 0 violations. Its ECO round was stopped
-            for R39.
+D20         R38's detailed route: 0 violations.
+E44         The top's ECO round on D20 (its grid as R38's again): -193.1 ps
+            and hold -20.6 / -20.1 ps on D20's extracted routes before its
+            repair; the resizer ended at -220.5 ps against its 30 ps margin
+            on 82 endpoints. Its fresh global route spent 30 of its 50
+            extra iterations on overflow, and after the detailed route (0
+            violations) the stage read -695.6 ps, TNS -31.73 ns, hold
+            +5.3 / -1.6 ps. The worst path, ``steer.held_q[5]_reg`` to
+            ``arr_data[351]_reg``, has a repair buffer whose wire takes
+            492 ps at 77.6 fF and a last wire of 94.7 fF into the D pin:
+            the same detours as R38's.
 R39         The same placement with M7's pairs every 10.8 um, M6 still every
             5.4 um (46bfb26, taken back in the next commit): the global
             route took 5.8 minutes and read -277.3 ps before the stage's
@@ -176,6 +192,43 @@ read. The M7 grid at 10.8 um had 144 VDD and 139 VSS bump points under
 the 16 um bumps (``flow/power_sources.tcl``), against 407 and 394 at
 5.4 um. The top's drop on the M7 grid has not been measured.
 
+The top's whole run W30 (``--record``, on E44) passes 22 checks, among
+them LVS, crossings (with the register port's new entries, run for the
+first time), coverage (100% of lines, 99.8% of branches), mutants (28 of
+30, 20 of 20) and the grid. Routing passes: the top's wires and supply stay
+on M7 and below, so its pending row went. Its clocks pass too (port skew
+and clock slew), and that row went as well. It fails IR: 2.31% on VSS and
+2.23% on VDD against 2%, fed at the bump points on the M7 straps, where
+the M9 mesh had 1.76% (W25). Open are slack (-695.6 ps at SS on 179
+endpoints, hold -1.2 ps at FF on one), electrical (275 slew pins, 2
+drivers over their capacitance), DRC (the 1,482 M4.W.3 markers on the
+kit SRAMs inside the partitions, the 'tool:' row, tried again with
+signoff 1.6d; ``make drc-macro-pads`` finds every one of them on an SRAM
+footprint) and levels (the exchange's W29). Power on the workload run
+reads 78.93 mW, with the exchange at its own run's 53.86 mW and the slices
+only as their Liberty views state.
+
+``make floorplan-check-amu`` passes on E44, and ``make scan-sim-amu``
+passes: the top's seven chains of its own hold 77 to 947 flip-flops.
+
+Flat timing
+===========
+
+``make flat-timing-SS``, ``-FF``, ``-TT`` and ``make flat-timing-shift-SS``
+and ``-FF`` on the netlists and parasitics of W28, W29 and W30 (F4):
+
+- setup -695.6 ps at SS on 535 endpoints (TNS -42.21 ns), the top's
+  ``arr_data`` registers first;
+- hold -24.4 ps at SS on 104 endpoints and -14.0 ps at FF on 10, in both
+  modes, none of them a scan input;
+- across the partition boundary in shift mode every one of the 76
+  partition scan pins has a timed path, and the worst hold into a
+  partition's scan input is +36.0 ps at SS and +26.3 ps at FF (``scan_in[4]``
+  to ``g_slice[0].slice/cells.streaming_q_reg/SI``);
+- insertion 885.4 ps at SS, 694.6 ps at TT and 585.0 ps at FF against 590,
+  at the exchange's skid registers behind their clock gate; skew 246.4,
+  213.7 and 195.9 ps against 100, from the cell lists' register files.
+
 Scan capture
 ============
 
@@ -196,8 +249,7 @@ before.
 Not done in this pass
 =====================
 
-- The top's finished layout, its whole run and its flat timing in either
-  mode; revision B, its run, its disturbance count and its floorplan check;
-  ``make handoff``.
+- Revision B on E44, its run, its disturbance count and its floorplan
+  check; ``make handoff``.
 - ``make scan-capture`` on the top's netlist.
 - The exchange's routing marker, slack, clocks and electrical (W29).

@@ -255,6 +255,10 @@ T13    eb64065     amu             clock trunk      -15.5     -0.05      -1.8 / 
 R38    eb64065     amu             global route     -351.7    -11.96     +9.0 / +0.1    0         -       107,495 die     fifteenth_pass.rst
 X17    eb64065     amu             GR probe         -704.4    -          -              0         -       107,495 die     fifteenth_pass.rst
 D20    eb64065     amu             detailed route   -         -          -              -         0       107,495 die     fifteenth_pass.rst
+E44    fb06ecf     amu             ECO, round 1     -695.6    -31.73     +5.3 / -1.6    -         0       107,495 die     fifteenth_pass.rst
+W30    fb06ecf     amu             whole sign-off   -695.6    -31.65     -1.2           -         1,482   107,495 die     fifteenth_pass.rst
+F4     fb931a1     all             flat timing      -695.6    -42.21     -24.4 / -14.0  -         -       107,495 die     fifteenth_pass.rst
+W31    fb931a1     amu_slice       whole sign-off   +11.6     0.0        +0.8           -         0       11,315 core     fifteenth_pass.rst
 U1     fb06ecf     all             utilization      -         -          -              -         -       -               fifteenth_pass.rst
 R39    46bfb26     amu             global route     -435.0    -44.71     -68.8 / -56.7  0         -       107,495 die     fifteenth_pass.rst
 =====  ==========  ==============  ===============  ========  =========  =============  ========  ======  ==============  ======================
@@ -447,5 +451,10 @@ repair; its setup figures are the resizer's at the end of that repair,
 its hold figures from before the stage's repairs. X17 is
 a probe script, not committed, that ran T13's global route again in a
 session of its own and wrote its guides; its figure is before repair.
-U1 is ``scripts/utilization.tcl`` by hand on E38's and E43's final
+E44 is the top's ECO round by make on D20, finished with the flow's
+finishing and GDS stages; W30 is its whole run with ``--record``, whose
+DRC column is sign-off's M4.W.3 count. F4 is the five flat-timing
+targets on the netlists and parasitics of W28, W29 and W30; its hold
+column is SS / FF. W31 is the slice's whole run again on the same
+netlist, after its GDS was streamed out again. U1 is ``scripts/utilization.tcl`` by hand on E38's and E43's final
 databases, with ``DATABASE_amu`` naming D20 for the top's channels.

@@ -1,22 +1,22 @@
 name,figure,value
-amu,bench_arrival_latency,5
+amu,bench_arrival_latency,7
 amu,bench_arrival_rate,4
 amu,bench_list_latency,614
 amu,bench_read_latency,4
 amu,bench_scan_cycles,256
-amu,cell_area_um2,5127.39
+amu,cell_area_um2,5040.6
 amu,core_area_um2,105256
 amu,die_area_um2,107495
-amu,excepted_endpoints,395
+amu,excepted_endpoints,401
 amu,exceptions,19
-amu,hold_slack_ns,0.001899
+amu,hold_slack_ns,-0.001211
 amu,max_delays_ns,1
 amu,period_ns,1
-amu,power_mw,191.634
-amu,setup_slack_ns,-0.196149
-amu,synth_cells,21031
-amu,timed_endpoints,37478
-amu,wire_length_um,592218
+amu,power_mw,78.928
+amu,setup_slack_ns,-0.695639
+amu,synth_cells,21085
+amu,timed_endpoints,37494
+amu,wire_length_um,640142
 amu_exchange,bench_arrival_latency,7
 amu_exchange,bench_arrival_rate,4
 amu_exchange,bench_list_latency,614

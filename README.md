@@ -8,7 +8,7 @@ lists for the next step. It is built in ASAP7 at a 1.0 GHz flit clock as a top
 level (`amu`) with four copies of the slice partition (`amu_slice`) and one
 exchange partition (`amu_exchange`), 24 SRAM macros in all.
 
-![Top level after routing (E36)](runs/amu_routed.png)
+![Top level after routing (E44)](runs/amu_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and chip integration notes are in
@@ -17,7 +17,8 @@ in [doc/interface.rst](doc/interface.rst), and chip integration notes are in
 ## Status
 
 The slice is signed off: W28, its whole `signoff run` with `--record` on
-its new layout E38, ends in SIGNOFF PASS. Nothing else is signed off. The
+its new layout E38, ends in SIGNOFF PASS, and so does W31 on the same
+netlist with its GDS streamed out again. Nothing else is signed off. The
 fourteenth pass ([runs/fourteenth_pass.rst](runs/fourteenth_pass.rst))
 mended five faults of the RTL, each with a bench test that fails before its
 repair and passes after: transfer outputs after a reset pulse with fewer
@@ -28,21 +29,21 @@ leaving the box (46d3c07) and the receive step check at the entry to done
 supply grid stays on M7 and below (1a07fca), and revision B routes
 its signal nets afresh (195035d). These changes need one new layout at
 every level. The fifteenth pass
-([runs/fifteenth_pass.rst](runs/fifteenth_pass.rst)) finished two of them.
+([runs/fifteenth_pass.rst](runs/fifteenth_pass.rst)) finished three of them, all but revision B's.
 The slice's ends with a new stage that clocks the SRAMs whose inputs miss
 setup later and pads the endpoints short of hold (`flow/eco_skew.tcl`),
 which took it from -29.8 ps to +11.6 ps. The exchange's new layout E43 has
 a whole run, W29: it fails routing on one M3 spacing marker and leaves
 slack (-28.1 ps on two clock-gate enables), clocks and electrical open.
-The top was built on both new views and the M7 grid: its global route
-sent the column's nets round detours that cost -351.7 ps after the
-stage's repair (R38), and it was routed without a router violation (D20).
-A try with M7's straps every 10.8 um read better before the repair and
-worse after it (R39, -435.0 ps), so the grid stayed as it was, and D20 was
-in its ECO round when the pass ended. The top's and revision B's
-figures below are therefore still those of the layouts before the repairs
-(E36, E19), built on the old RTL and the old M8 and M9 grid, unless a row
-names a newer run. The misses stand in [signoff/pending](signoff/pending)
+The top was built on both new views and the M7 grid and finished (E44):
+its whole run W30 passes LVS, crossings, routing (the supply stays on M7),
+clocks and the grid, but fails IR (2.31% against 2%), and its slack is far
+off (-695.6 ps), because its global routes take the column's nets round
+detours of up to 400 um for 100 um between pins (R38, X17, E44). A try
+with M7's straps every 10.8 um read better before the global-route repair
+and worse after it (R39), so the grid stayed. Revision B was not built on
+E44, so its figures below are still those of E19, on the old RTL.
+The misses stand in [signoff/pending](signoff/pending)
 with their figures. The RTL is frozen at d4e16c1
 ([doc/plan.rst](doc/plan.rst), RTL freeze), and the plan lists each change
 after it with its reason. Each figure below names its run, and
@@ -55,36 +56,37 @@ after it with its reason. Each figure below names its run, and
 | Hold at SS and FF, after the clock tree | 0 ps | slice +8.7 / -3.9 ps, exchange +6.8 / -7.8 ps, top -1.8 / -2.5 ps after its trunk | C30, C31, T13 |
 | Setup and hold after global routing and repair | 0 ps | slice -28.8 ps, TNS -0.13 ns, hold +4.6 / -3.9 ps; exchange -44.1 ps, TNS -0.14 ns, hold +1.3 / -4.3 ps; top -351.7 ps, TNS -11.96 ns, hold +9.0 / +0.1 ps, from global-route detours in its column (-704.4 ps before the repair; with M7 every 10.8 um -277.3 ps before and -435.0 ps after the setup repair, R39, not kept) | R36, R37, R38, R39 |
 | Global routing overflow | none (the exchange may leave 400 to the detailed router) | slice 0, exchange 0, top 0 | R36, R37, R38 |
-| Detailed routing and DRC | no violation | slice: no router violation after its SRAM clock and hold-pad stage, DRC and LVS pass (E38, W28); exchange: one M3 spacing marker between a signal wire and a VDD via stack, left by its second ECO round, DRC and LVS pass (E43, W29); top on the repaired RTL: no router violation after its detailed route (D20, on R38); top (old RTL): LVS passes, DRC fails on 1,482 M4.W.3 markers (W25) | E38, W28, E43, W29, D20, W25 |
-| Setup and hold, signed off (extracted, both modes) | 0 ps | slice +11.6 ps, hold +0.8 ps (W28); exchange -28.1 ps on 2 endpoints (TNS -0.05 ns) into skid buffer 0's clock gates and -5.5 ps on the `dep0_ready` output, hold +1.3 ps (W29); top on the old RTL and E28's and E30's views -196.2 ps on 85 endpoints (TNS -4.53 ns), hold met (W25) | W28, W29, W25 |
+| Detailed routing and DRC | no violation | slice: no router violation after its SRAM clock and hold-pad stage, DRC and LVS pass (E38, W28); exchange: one M3 spacing marker between a signal wire and a VDD via stack, left by its second ECO round, DRC and LVS pass (E43, W29); top: no router violation after its ECO round, LVS and routing pass, DRC fails on 1,482 M4.W.3 markers, all on the kit SRAMs inside the partitions (E44, W30, a 'tool:' row) | E38, W28, E43, W29, E44, W30 |
+| Setup and hold, signed off (extracted, both modes) | 0 ps | slice +11.6 ps, hold +0.8 ps (W28); exchange -28.1 ps on 2 endpoints (TNS -0.05 ns) into skid buffer 0's clock gates and -5.5 ps on the `dep0_ready` output, hold +1.3 ps (W29); top -695.6 ps on 179 endpoints (TNS -31.65 ns), hold -1.2 ps on one (W30) | W28, W29, W30 |
 | Port budgets: slot channels, register port, torus | 400 ps, 2.25 ns, 450 ps (550 ps in revision B) | written into the SDC, torus at 550 ps in both revisions; sign-off's constraint check passes at every level | W16, W21, W22 |
-| Clock insertion delay and skew, flat | 590 ps, 100 ps | not met: 875.8 ps and 248.4 ps at SS, 686.1 ps and 223.5 ps at TT, 576.2 ps and 207.5 ps at FF (F3, on W21's, W22's and W25's netlists and parasitics), the latest sinks the exchange's skid head registers behind their clock gate and the earliest the cell lists' register files. Port skew against 50: slice met (W28), exchange 63.0 ps at SS on 259 of 6,102 port registers (W29), top met (W25, old RTL). Clock slew at TT against 60: slice met (W28), exchange 138.6 ps on 6 pins (W29), top 62.9 ps on 2 (W25, old RTL) | F3, W28, W29, W25 |
-| SLVT share of cells | at most 28% | 0.0% of 201,286 cells (`make vt-share` on E28, E30 and E36) | E36 |
+| Clock insertion delay and skew, flat | 590 ps, 100 ps | not met: 885.4 ps and 246.4 ps at SS, 694.6 ps and 213.7 ps at TT, 585.0 ps and 195.9 ps at FF (F4, on W28's, W29's and W30's netlists and parasitics), the latest sinks the exchange's skid registers behind their clock gate and the earliest the cell lists' register files. Port skew against 50: slice met (W28), exchange 63.0 ps at SS on 259 of 6,102 port registers (W29), top met (W30). Clock slew at TT against 60: slice met (W28), exchange 138.6 ps on 6 pins (W29), top met (W30) | F4, W28, W29, W30 |
+| SLVT share of cells | at most 28% | 0.0% of 199,363 cells (`make vt-share` on E38, E43 and E44) | E44 |
 | Utilization: slices, exchange | 54%, 52% | 54.0%, 52.0% at the floorplan; on the new final layouts 61.2% and 59.6% of the cores (54.9% and 52.4% without repair buffers; the utilization script on E38 and E43), over the 3 points that the check allows | P6, U1 |
 | Outline and keep-out | 1.6:1, a fifth of the width | top 259.2 x 414.72 um (107,495 um2, goal at most 110,500), slice 123.984 x 95.04 um (frozen), exchange 95.04 x 345.6 um, keep-out 51.84 um square at the south-east | W16, W21, W22 |
-| Plain channels between partitions | at most 12 um | 8.64 um, the widest of 12 on the final layout | E36 |
-| Static IR drop per rail | 3% (2% top, 1% partitions) | slice 0.47% on VSS and 0.41% on VDD (W28), exchange 0.30% on VSS and 0.28% on VDD (W29); top 1.76% on VDD and 1.70% on VSS at bump points on the old M9 mesh (W25), not yet measured on the M7 grid that the supply-layer limit needs | W28, W29, W25 |
-| Power at TT, workload run | | slice 28.39 mW (W28), exchange 53.86 mW (W29); on the old RTL the whole unit 191.63 mW (W25) | W28, W29, W25 |
+| Plain channels between partitions | at most 12 um | 8.64 um, the widest of 12 (U1, on D20) | U1 |
+| Static IR drop per rail | 3% (2% top, 1% partitions) | slice 0.47% on VSS and 0.41% on VDD (W28), exchange 0.30% on VSS and 0.28% on VDD (W29); top 2.31% on VSS and 2.23% on VDD at the bump points on its M7 straps, over the 2% limit (W30; the old M9 mesh had 1.76%, W25) | W28, W29, W30 |
+| Power at TT, workload run | | slice 28.39 mW (W28), exchange 53.86 mW (W29); the top's run reads 78.93 mW with the exchange at its own run's figure and the slices only as their Liberty views state (W30); on the old RTL the whole unit 191.63 mW (W25) | W28, W29, W30, W25 |
 | Scan of a full box | 256 cycles | 256 | W28 |
 | Arrivals absorbed | 4 per cycle | 4.000 | W28 |
 | Slot-channel read latency, both revisions | at most 6 cycles | 4, the worst of the four channels; revision B's netlist is revision A's (frozen check, W17) | W21, W17 |
 | Arrival latency | at most 7 cycles | 7, counted to the slot read at the SRAMs as the plan defines it (the bench read 5 before, counting to the read's edge at the pins) | W28 |
 | Cell lists after the last arrival | at most 700 cycles | 614 | W28 |
-| Placed cells | about 115,000 (158,000 in the corrected plan) | 201,286 without taps and fillers (slice 27,027 x 4 on E28, exchange 59,092 on E30, top 34,086 on E36; the exchange's E34 holds 60,188) | E28, E30, E36 |
+| Placed cells | about 115,000 (158,000 in the corrected plan) | 199,363 without taps and fillers (slice 26,954 x 4 on E38, exchange 58,763 on E43, top 32,784 on E44; `make vt-share`) | E38, E43, E44 |
 | SRAM macros | 24 | 24 | S1 |
-| Scan chains, one clock each | | 45 chains; the top's core logic has six (d713cfd), planned at about 950 flip-flops each, under the floorplan check's limit of 1,000; not yet measured on a layout (five chains held 1,135 to 1,136 on P29) | P29 |
+| Scan chains, one clock each | | 45 chains; the top's core logic has six, and with its register-clock chain seven chains of its own of 77 to 947 flip-flops, under the floorplan check's limit of 1,000 (`make scan-sim-amu` on E44) | E44 |
 | No control output unknown after reset (four-state) | | none of 22 in 636 cycles, on the repaired RTL (`make xcheck` at d713cfd) | - |
 | Mutants caught (sign-off tool) | 26 of 30, 14 of 20 in control | slice 30 of 30 and 18 of 20 (W28), exchange 30 of 30 and 20 of 20 (W29), top 28 of 30 and 20 of 20 (B6), the survivors with written reasons | W28, W29, B6 |
 | Coverage of lines and branches | 90% | slice 100% of lines, 99.6% of branches (W28); exchange 100% of lines and of branches (W29); top 100% of lines, 99.8% of branches (B6) | W28, W29, B6 |
-| Floorplan and scan targets on every level's final database (`make floorplan-check`) | utilization, keep-out, pin sides, macro orientation, chains, routing and supply layers | slice passes on E38, exchange on E43; the top and revision B have no final database on the repaired RTL, so they were not checked | E38, E43 |
-| Hold at SS and FF in shift mode across the partition boundary (`make flat-timing-shift`) | 0 ps | not run on layouts of record, which need every level's sign-off netlist and parasitics on one RTL; a probe on estimated parasitics of older clock-tree stages had +7.7 ps at SS and +21.8 ps at FF into the partitions' scan inputs, and -12.2 / -18.2 ps on functional D pins, which shift mode also times | X15 |
+| Floorplan and scan targets on every level's final database (`make floorplan-check`) | utilization, keep-out, pin sides, macro orientation, chains, routing and supply layers | slice passes on E38, exchange on E43, top on E44; revision B has no final database on the repaired RTL, so it was not checked | E38, E43, E44 |
+| Hold at SS and FF in shift mode across the partition boundary (`make flat-timing-shift`) | 0 ps | met at the boundary: every one of the 76 partition scan pins has a timed path, worst hold +36.0 ps at SS and +26.3 ps at FF into a partition's scan input; shift mode as a whole fails on the functional D pins of flat timing (-24.4 ps at SS, -14.0 ps at FF, none a scan input) | F4 |
 | Revision B disturbance | 3% of each partition's cells, 10% of the top's | top 0 of 25,913 standard cells; the partitions are revision A's databases, untouched | B4 |
 | Revision B frozen items | clock tree, outline, placement, pins but channel 3's | frozen check passes, with channel 3's 430 pin changes allowed | W17 |
 
-The top's picture above is E36, its routed layout on E28's and E30's
+The top's picture above is E44, its routed layout on E38's and E43's
 views, with the partitions drawn as their abstracts: the four slices in a
 column on the west edge, the exchange on the east edge, and the top's own
-cells in the column between them and the strip south of the exchange.
+cells in the column between them and the strip south of the exchange; the
+pink verticals are the M7 straps and wires.
 The other routed layouts are
 [runs/amu_slice_routed.png](runs/amu_slice_routed.png) (E38) and
 [runs/amu_exchange_routed.png](runs/amu_exchange_routed.png) (E43: the six
@@ -98,8 +100,10 @@ cells after its global route stage, R35) and
 ## Open items
 
 Closed in the fifteenth pass: the slice's setup and hold (W28, signed
-off), and the top's `[power]` sources, which come again from
-`flow/power_sources.tcl` on the M7 grid. Closed in the fourteenth pass: five faults of the RTL, each with its bench
+off); the top's supply on M7 and below (routing passes, W30), its
+`[power]` sources from `flow/power_sources.tcl` on that grid, its clocks
+(W30), its chain lengths (E44), the floorplan check on every level of
+revision A, and hold across the partition boundary in shift mode (F4). Closed in the fourteenth pass: five faults of the RTL, each with its bench
 test (reset pulses without two clock edges, the register port across a
 core reset, `HALO` during a scan, scan parity, the step check at done), the
 arrival-latency figure's count, the top's chain length in the RTL, and the
@@ -121,20 +125,20 @@ Open:
 
 - Only the slice is signed off; the misses stand in
   [signoff/pending](signoff/pending).
-- The new layout that the repairs need is unfinished at the top and in
-  revision B. The top's build on the new views and the M7 grid (M6 and M7
-  pairs every 5.4 um) reached its detailed route with no violation (D20),
-  but its global route had sent the column's nets round detours of up to
-  400 um for 100 um between pins, -351.7 ps after the stage's repair
-  (R38). With M7 every 10.8 um the same placement read -277.3 ps before
-  the repair but -435.0 ps after it (R39), so the grid is not the whole
-  cause and stays at 5.4 um; the column's vertical capacity and where the
-  placer puts the `arr_data` and `csr` registers against their drivers
-  come next. Until a top is finished every top and revision B figure is
-  of the old RTL, and the top's drop on the M7 grid is unmeasured (limit
-  2%).
-- The top's supply limit (M7) is kept by the flow but met on no finished
-  layout: W25's grid is the old M8 and M9 mesh.
+- Revision B has no layout on the repaired RTL: it was not built on E44
+  in this pass, so every revision B figure is of the old RTL (E19).
+- Top (W30, E44): setup -695.6 ps at SS on 179 endpoints, hold -1.2 ps at
+  FF on one. The global routes of the top's column send its nets round
+  detours of up to 400 um for 100 um between pins, with no overflow left:
+  the worst path, `steer.held_q[5]_reg` to `arr_data[351]_reg`, has a
+  repair buffer's wire of 77.6 fF taking 492 ps and 94.7 fF on its last
+  wire (R38, X17, E44). M7 straps every 10.8 um in place of 5.4 um read
+  -277.3 ps against -704.4 ps before the global-route repair but -435.0
+  ps against -342.5 ps after it (R39), so the grid is not the whole cause;
+  the column's vertical capacity and where the placer puts the `arr_data`
+  and `csr` registers against their drivers come next. 275 slew pins on
+  the same nets. IR 2.31% on VSS and 2.23% on VDD against 2% on the M7
+  grid (the supply-layer limit itself is met: routing passes).
 - Exchange (W29, E43): one M3 spacing marker between net15177 and a VDD
   via stack, which the second ECO round left and the router kept when it
   routed that net again. Setup -28.1 ps into the clock gates of skid
@@ -152,28 +156,22 @@ Open:
   constraints after the parasitics, needed 105 hold buffers and met hold
   in sign-off (W25), where the same round on the early reference (E31,
   E35) had added 1,339.
-- Top on the old RTL (W25, E36): setup -196.2 ps on 85 endpoints, from the steering into
-  the `arr_data` registers, whose last wire carries 59.6 fF to a register
-  that stands beside the slices' pins, with 97 ps of clock skew against
-  the path; the cell list's queue heads next. 140 slew pins, among them
-  two-pin nets of about 118 um up the column on BUFx2. DRC fails on one
-  rule, M4.W.3, with 1,482 markers, and this row of the pending list is a
-  'tool:' row: every marker is the M4 pad of a partition's grid via on the
-  supply bar of a kit SRAM inside that partition, which the top's run
-  takes as a plain empty cell while each partition's own run takes it as
-  a black box. The project's own check `make drc-macro-pads`
-  (`scripts/drc_macro_pads.tcl`) stands in for that rule and finds every
-  marker on one of the 22 SRAM footprints; it fails on its own case with
-  a marker off them (`make drc-macro-pads-cases`). The top's own tree still spreads its free registers
-  (634 to 896 ps on estimated wires after the trunk, X9) and needs a
-  structure of its own. The top ends with its first ECO round: a second
+- Top DRC (W30, as in W25): one rule, M4.W.3, with 1,482 markers, and
+  this row of the pending list is a 'tool:' row: every marker is the M4
+  pad of a partition's grid via on the supply bar of a kit SRAM inside
+  that partition, which the top's run takes as a plain empty cell while
+  each partition's own run takes it as a black box. The project's own
+  check `make drc-macro-pads` (`scripts/drc_macro_pads.tcl`) stands in for
+  that rule and finds every one of W30's markers on one of the 22 SRAM
+  footprints; it fails on its own case with a marker off them (`make
+  drc-macro-pads-cases`). The top ends with its first ECO round: a second
   one routes along the kept guides, which stalled in the top's column
   (E32).
-- Flat (F3): setup -196.1 ps and hold -26.6 ps at SS; insertion 875.8 ps
-  and skew 248.4 ps at SS against 590 and 100, from the cell lists'
-  register files to the exchange's skid head registers.
+- Flat (F4): setup -695.6 ps and hold -24.4 ps at SS (-14.0 ps at FF);
+  insertion 885.4 ps and skew 246.4 ps at SS against 590 and 100, from the
+  cell lists' register files to the exchange's skid registers.
 - Utilization: 61.2% of the slice's core and 59.6% of the exchange's on
-  their new final layouts (U1), against 54% and 52%; the design holds 201,286 cells
+  their new final layouts (U1), against 54% and 52%; the design holds 199,363 cells
   against about 115,000 (158,000 in the corrected plan).
 - `flow/route_retry.tcl` repeats the pin-access retry that `flow/eco.tcl`
   holds for its changed mode. Making `flow/eco.tcl` source it changes the
@@ -204,11 +202,12 @@ Open:
   behind the arrival's own write, while a later read reaches them in 1.
   The register port's `reg_ack` and request registers sample the core
   reset's asynchronous assertion through `core_up`, so at an edge that
-  meets it they can resolve differently (either outcome ends legally), and
-  the top's crossing check with the port's new entries has not run, since
-  it needs the exchange's new views.
+  meets it they can resolve differently (either outcome ends legally); the
+  top's crossing check with the port's new entries passes (W30), which
+  checks structure, not that sampling.
 - Revision B: signed off only in part (W17, on E19). Its route on E36
-  (B5), which routes every net along its guides, was stopped unfinished.
+  (B5), which routes every net along its guides, was stopped unfinished;
+  the fresh route of 195035d has not run.
   `scripts/handoff.sh`, the body of `make handoff`, wrote both revisions'
   views (39 files each, revision B's pin file with channel 3's 430 pins
   on the north edge) from E17, E18, E19 and B4 at fe2a2f4; `make handoff`
