@@ -249,7 +249,8 @@ before.
 Not done in this pass
 =====================
 
-- Revision B on E44, its run, its disturbance count and its floorplan
-  check; ``make handoff``.
+- Revision B on E44 (B7 was stopped in its global route, at the 37th of
+  50 extra iterations against overflow), its run, its disturbance count
+  and its floorplan check; ``make handoff``.
 - ``make scan-capture`` on the top's netlist.
 - The exchange's routing marker, slack, clocks and electrical (W29).

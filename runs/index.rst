@@ -259,6 +259,7 @@ E44    fb06ecf     amu             ECO, round 1     -695.6    -31.73     +5.3 / 
 W30    fb06ecf     amu             whole sign-off   -695.6    -31.65     -1.2           -         1,482   107,495 die     fifteenth_pass.rst
 F4     fb931a1     all             flat timing      -695.6    -42.21     -24.4 / -14.0  -         -       107,495 die     fifteenth_pass.rst
 W31    fb931a1     amu_slice       whole sign-off   +11.6     0.0        +0.8           -         0       11,315 core     fifteenth_pass.rst
+B7     579ad34     amu_b           ECO B, stopped   -         -          -              -         -       107,495 die     fifteenth_pass.rst
 U1     fb06ecf     all             utilization      -         -          -              -         -       -               fifteenth_pass.rst
 R39    46bfb26     amu             global route     -435.0    -44.71     -68.8 / -56.7  0         -       107,495 die     fifteenth_pass.rst
 =====  ==========  ==============  ===============  ========  =========  =============  ========  ======  ==============  ======================
@@ -456,5 +457,6 @@ finishing and GDS stages; W30 is its whole run with ``--record``, whose
 DRC column is sign-off's M4.W.3 count. F4 is the five flat-timing
 targets on the netlists and parasitics of W28, W29 and W30; its hold
 column is SS / FF. W31 is the slice's whole run again on the same
-netlist, after its GDS was streamed out again. U1 is ``scripts/utilization.tcl`` by hand on E38's and E43's final
+netlist, after its GDS was streamed out again. B7 is ``make eco-b`` on E44, stopped in its global route at the 37th of
+50 extra iterations against overflow, for the session's end. U1 is ``scripts/utilization.tcl`` by hand on E38's and E43's final
 databases, with ``DATABASE_amu`` naming D20 for the top's channels.

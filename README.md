@@ -207,7 +207,8 @@ Open:
   checks structure, not that sampling.
 - Revision B: signed off only in part (W17, on E19). Its route on E36
   (B5), which routes every net along its guides, was stopped unfinished;
-  the fresh route of 195035d has not run.
+  the fresh route of 195035d was started on E44 and stopped in its global
+  route (B7).
   `scripts/handoff.sh`, the body of `make handoff`, wrote both revisions'
   views (39 files each, revision B's pin file with channel 3's 430 pins
   on the north edge) from E17, E18, E19 and B4 at fe2a2f4; `make handoff`
