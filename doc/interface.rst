@@ -424,8 +424,8 @@ Requests that meet
        or the new record, and the order is free. From the arrival's visible
        cycle on, the read returns the record. Without contention, a slot read
        taken at the 5th edge or later after the edge that samples the flit
-       returns the record, its SRAM read coming 2 cycles after it is taken, so
-       the arrival is visible in cycle 7.
+       returns the record. The record is written at the 6th edge, so the
+       arrival is visible in cycle 7.
    * - A channel read and a pending departure of the same slot
      - The read returns the record as stored (not rebased) until the exchange
        takes the atom, and zeros after. The order is free.

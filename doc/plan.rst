@@ -200,9 +200,9 @@ writes every arrival it gave a credit for before it reports ``count_ready``.
 
 Every received flit returns exactly one torus credit on ``rxN_credit``. An atom
 returns it when it leaves the receive buffer (including an atom dropped as
-overflow), and a marker or a dropped flit returns it at once. A port pulses
-``rxN_credit`` at most once per cycle, so credits due in the same cycle go out
-in the following cycles.
+overflow), and a marker or a dropped flit returns it in the cycle after its
+check. A port pulses ``rxN_credit`` at most once per cycle, so credits due in
+the same cycle go out in the following cycles.
 
 Overflow
 --------
@@ -296,7 +296,7 @@ Path                                                                   Planned  
 =====================================================================  =============  ===========
 Slot read, request taken at the pin to ``scK_rsp_valid`` at the pin    4 cycles       6 cycles
 Arrival, flit at ``rxN_*`` to visible                                  7 cycles       7 cycles
-Cell lists, last flit of the step at the pins to ``step_done``         about 610      700 cycles
+Cell lists, last flit of the step at the pins to ``step_done``         about 609      700 cycles
 Scan of a full box, first slot read to last                            256 cycles     256 cycles
 Arrivals absorbed after the scan, all six ports offering               4 per cycle    4 per cycle
 =====================================================================  =============  ===========
@@ -312,20 +312,21 @@ paid for elsewhere on it.
 =====  ===========================================================================
 Cycle  Arrival stage
 =====  ===========================================================================
-0      flit valid at ``rxN_valid`` and ``rxN_data``
-1      flit in the rx pin register of the exchange
-2      header, step and parity checked, record at the exchange output (``arrN_valid``)
-3      record in the steering input register
-4      slice chosen, record at the steering output (``arr_valid``)
-5      record in the slice FIFO with its slot allocated, {mask, cell} computed
-6      record and {mask, cell} written, slot occupied
+-1     flit valid at ``rxN_valid`` and ``rxN_data``, sampled at edge 0
+0      flit in the rx pin register of the exchange
+1      header, step and parity checked, record at the exchange output (``arrN_valid``)
+2      record in the steering input register
+3      slice chosen, record at the steering output (``arr_valid``)
+4      record in the slice FIFO with its slot allocated, {mask, cell} computed
+5      record and {mask, cell} at the SRAMs, written at edge 6
+6      slot occupied, and a slot read waiting behind the write reaches the SRAMs
 7      a slot read at the SRAMs returns the record
 =====  ===========================================================================
 
 ==========================================  ==========================
 Cell-list stage                             Cycles
 ==========================================  ==========================
-last flit to written (arrival path)         7
+last flit to written (arrival path)         6
 FIFO backlog in the slice                   up to ``ARRIVAL_DEPTH``
 drain end seen, count entered               4
 settle, ``count_ready``                     3
@@ -335,7 +336,7 @@ scatter of slices 0 and 2, then 1 and 3     514
 last list write, entry to done              3
 ==========================================  ==========================
 
-With ``ARRIVAL_DEPTH`` at 10 the sum is 610 cycles, which leaves 90 cycles of
+With ``ARRIVAL_DEPTH`` at 10 the sum is 609 cycles, which leaves 91 cycles of
 the 700-cycle bound. The scan count, ``scan_cycles``, counts the 256 reads from
 the first to the last, and a departure buffer keeps two slices that send to one
 queue from stretching it.

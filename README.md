@@ -69,7 +69,7 @@ after it with its reason. Each figure below names its run, and
 | Scan of a full box | 256 cycles | 256 | W28 |
 | Arrivals absorbed | 4 per cycle | 4.000 | W28 |
 | Slot-channel read latency, both revisions | at most 6 cycles | 4, the worst of the four channels; revision B's netlist is revision A's (frozen check, W17) | W21, W17 |
-| Arrival latency | at most 7 cycles | 7, counted to the slot read at the SRAMs as the plan defines it (the bench read 5 before, counting to the read's edge at the pins) | W28 |
+| Arrival latency | at most 7 cycles | 7, counted to the slot read at the SRAMs as the plan defines it | W28 |
 | Cell lists after the last arrival | at most 700 cycles | 614 | W28 |
 | Placed cells | about 115,000 (158,000 in the corrected plan) | 199,363 without taps and fillers (slice 26,954 x 4 on E38, exchange 58,763 on E43, top 32,784 on E44; `make vt-share`) | E38, E43, E44 |
 | SRAM macros | 24 | 24 | S1 |
@@ -196,10 +196,7 @@ Open:
   extra `clk_reg` edge after a core reset releases (`core_up_q`) matters
   only when the core clock is slower than 1:5 against it, so the bench at
   1 ns and 5 ns cannot see it fail; a parity error found on a pending
-  atom's retry read stays uncounted and is not tested; and the interface's
-  sentence that an arrival's slot read reaches the SRAMs 2 cycles after it
-  is taken holds for the read taken at the 5th edge, which waits a cycle
-  behind the arrival's own write, while a later read reaches them in 1.
+  atom's retry read stays uncounted and is not tested.
   The register port's `reg_ack` and request registers sample the core
   reset's asynchronous assertion through `core_up`, so at an edge that
   meets it they can resolve differently (either outcome ends legally); the
