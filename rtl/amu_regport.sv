@@ -104,7 +104,8 @@ module amu_regport (
   end
 
   // Read data is taken on the registered core_up_q alone, so these 32 registers never sample the
-  // core reset's asynchronous assertion. At the edge that meets it the data is still held.
+  // core reset's asynchronous assertion. At the first edge after the assertion they can still
+  // load the data of an acknowledge from before the reset, which goes out with no reg_ack.
   assign take_rdata = request_q && !reg_ack && core_ack_sync && core_up_q;
 
   always_ff @(posedge clk_reg) begin
@@ -126,9 +127,13 @@ module amu_regport (
   logic request_sync;
   logic access_dropped_q;
 
+  // The request is held low while the port side is in reset. request_q is reset only on a
+  // clk_reg edge, so after resets released before the clocks run it would otherwise carry its
+  // power-up value into the core. The AND cannot pulse high: the reset rises only with
+  // request_q low, and request_q rises only with the reset high.
   sync_2ff request_sync_2ff (
     .clk(clk_core),
-    .d(request_q),
+    .d(request_q && rst_reg_n),
     .q(request_sync)
   );
 

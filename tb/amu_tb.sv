@@ -72,6 +72,7 @@ module amu_tb;
   logic clk_core;
   logic clk_reg;
   bit clocks_held = 1'b0;
+  bit reg_clock_held = 1'b0;
 
   initial begin
     period_ns = 1.0;
@@ -88,7 +89,7 @@ module amu_tb;
     #(1.3);
     forever begin
       #(REG_PERIOD_NS / 2.0);
-      if (clk_reg || !clocks_held) clk_reg = ~clk_reg;
+      if (clk_reg || !(clocks_held || reg_clock_held)) clk_reg = ~clk_reg;
     end
   end
 
@@ -3379,6 +3380,40 @@ module amu_tb;
       recover("after both resets with the clocks stopped");
     endtask
 
+    // A write whose request the port side has raised when the clocks stop, before the core has
+    // seen it. Both resets pulse and release with the clocks stopped, and clk_core then runs 8
+    // cycles before clk_reg restarts, so the core is out of reset while the port's request
+    // register still holds its value from before the reset.
+    task automatic held_request_before_clocks(input logic [15:0] address, input logic [31:0] data, input string what);
+      @(posedge clk_reg);
+      #(0.1);
+      reg_req = 1'b1;
+      reg_write = 1'b1;
+      reg_addr = address;
+      reg_wdata = data;
+      repeat (2) @(posedge clk_reg);
+      #(0.1);
+      clocks_held = 1'b1;
+      reg_clock_held = 1'b1;
+      #(3.0);
+      -> core_reset_assert;
+      -> reg_reset_assert;
+      reg_req = 1'b0;
+      #(5.0);
+      release_case = $sformatf("both resets released before the clocks restart, with a write of %s requested", what);
+      -> core_reset_release;
+      -> reg_reset_release;
+      #(1.0);
+      clocks_held = 1'b0;
+      #(8 * period_ns);
+      reg_clock_held = 1'b0;
+      expect_ack_low(4, $sformatf("after both resets with a write of %s requested when the clocks stopped", what));
+      expect_phase(PHASE_IDLE, $sformatf("after both resets with a write of %s requested when the clocks stopped", what));
+      reg_expect(REG_NODE, 32'h0, 32'hffff_ffff,
+                 $sformatf("NODE after both resets with a write of %s requested when the clocks stopped", what));
+      recover($sformatf("after the write of %s held across both resets", what));
+    endtask
+
     // rst_reg_n pulsed with no clk_reg edge inside, after an acknowledged write
     task automatic short_register_resets();
       real widths [3];
@@ -3465,6 +3500,8 @@ module amu_tb;
       recover("after a core reset across one edge");
 
       resets_with_clocks_stopped();
+      held_request_before_clocks(REG_NODE, 32'h0005_0301, "NODE");
+      held_request_before_clocks(REG_CONTROL, 32'h1, "CONTROL with START");
       check_credits_settled("after the short resets");
     endtask
 
