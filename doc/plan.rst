@@ -662,6 +662,12 @@ Changes since the freeze:
   release and returns its new result. The request to the core falls as the
   acknowledge is delivered, so an acknowledged access is never performed
   again.
+- dfbf818, for integration notes, Clocks and resets (resets released before
+  the clocks start): the core's request synchronizer takes the port side's
+  request gated by the synchronized register reset. The request register is
+  reset only on a ``clk_reg`` edge, so when ``clk_core`` ran first after
+  such a reset, the core performed the register's old or power-up value,
+  with its held address and data, as an access.
 
 Revision B
 ==========
