@@ -356,3 +356,29 @@ if { [info commands set_routing_layers] != "" && [info commands set_routing_laye
     set_routing_layers_of_flow {*}$args
   }
 }
+
+# The flow derates every routing layer by a quarter for the global router.
+# In the top column that left the vertical layers short at mid-height,
+# where about 1,400 nets cross between the steering, the lists and the
+# partitions' pins, and the router's overflow iterations sent them round
+# detours over the partitions: a net with its driver 97 um from its load took
+# 427 um (X17), and the global route read -704.4 ps before its repair (R38).
+# With M3 to M7 derated by a tenth, the same placement routed without
+# detours in 45 s and read -51.4 ps (X18). M2 keeps its quarter for the cell
+# pins' access.
+set global_route_adjustments [list M2 0.25 M3-$top_layer 0.10]
+if { [info commands set_global_routing_layer_adjustment] != ""
+     && [info commands set_global_routing_layer_adjustment_of_flow] == "" } {
+  rename set_global_routing_layer_adjustment set_global_routing_layer_adjustment_of_flow
+  proc set_global_routing_layer_adjustment { args } {
+    global global_route_adjustments top_layer
+    if { $args != [list M2-$top_layer 0.25] } {
+      set_global_routing_layer_adjustment_of_flow {*}$args
+      return
+    }
+    foreach { layers adjustment } $global_route_adjustments {
+      puts "set_global_routing_layer_adjustment $layers $adjustment"
+      set_global_routing_layer_adjustment_of_flow $layers $adjustment
+    }
+  }
+}
