@@ -139,6 +139,20 @@ module amu
   assign core_outputs_on = rst_core_n && rst_n;
   assign reg_outputs_on = rst_reg_n && rst_reg_sync_n;
 
+  // The torus outputs' gates stand on the east edge, round the exchange from the core's
+  // synchronizer in the top column, so they take a synchronizer of their own beside them. Both
+  // release at the same edge, or one edge apart where the release meets an edge.
+  logic torus_rst_n;
+  logic torus_outputs_on;
+
+  reset_sync torus_reset (
+    .clk(clk_core),
+    .rst_async_n(rst_core_n),
+    .rst_sync_n(torus_rst_n)
+  );
+
+  assign torus_outputs_on = rst_core_n && torus_rst_n;
+
   // slot channel pins
   logic [SLICES-1:0] sc_req_valid;
   logic [SLICES-1:0] sc_req_ready;
@@ -414,18 +428,18 @@ module amu
     .tx_credits(tx_credits)
   );
 
-  assign tx0_valid = tx_valid[0] && core_outputs_on;
-  assign rx0_credit = rx_credit[0] && core_outputs_on;
-  assign tx1_valid = tx_valid[1] && core_outputs_on;
-  assign rx1_credit = rx_credit[1] && core_outputs_on;
-  assign tx2_valid = tx_valid[2] && core_outputs_on;
-  assign rx2_credit = rx_credit[2] && core_outputs_on;
-  assign tx3_valid = tx_valid[3] && core_outputs_on;
-  assign rx3_credit = rx_credit[3] && core_outputs_on;
-  assign tx4_valid = tx_valid[4] && core_outputs_on;
-  assign rx4_credit = rx_credit[4] && core_outputs_on;
-  assign tx5_valid = tx_valid[5] && core_outputs_on;
-  assign rx5_credit = rx_credit[5] && core_outputs_on;
+  assign tx0_valid = tx_valid[0] && torus_outputs_on;
+  assign rx0_credit = rx_credit[0] && torus_outputs_on;
+  assign tx1_valid = tx_valid[1] && torus_outputs_on;
+  assign rx1_credit = rx_credit[1] && torus_outputs_on;
+  assign tx2_valid = tx_valid[2] && torus_outputs_on;
+  assign rx2_credit = rx_credit[2] && torus_outputs_on;
+  assign tx3_valid = tx_valid[3] && torus_outputs_on;
+  assign rx3_credit = rx_credit[3] && torus_outputs_on;
+  assign tx4_valid = tx_valid[4] && torus_outputs_on;
+  assign rx4_credit = rx_credit[4] && torus_outputs_on;
+  assign tx5_valid = tx_valid[5] && torus_outputs_on;
+  assign rx5_credit = rx_credit[5] && torus_outputs_on;
 
   // top register chains are stitched by the flow
   /* verilator lint_off UNUSEDSIGNAL */

@@ -8,6 +8,8 @@ module reset_sync (
   logic stage1_q;
   logic stage2_q;
 
+  // Kept, so that synthesis does not merge two synchronizers of one domain into one.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
       stage1_q <= 1'b0;
