@@ -668,6 +668,12 @@ Changes since the freeze:
   reset only on a ``clk_reg`` edge, so when ``clk_core`` ran first after
   such a reset, the core performed the register's old or power-up value,
   with its held address and data, as an access.
+- d3539f9, for the top's global route (R40, -156.6 ps at SS into
+  ``tx0_valid``): the reset gates of the twelve torus outputs take a
+  synchronizer of their own from ``rst_core_n``. Their gates stand on the
+  east edge, and the core's synchronizer in the top column reached them
+  only round the exchange, about 500 um. The two synchronizers release at
+  the same edge, or one edge apart where the release meets an edge.
 
 Revision B
 ==========
