@@ -228,12 +228,38 @@ proc reset_gates {} {
   return $gates
 }
 
+# The torus outputs' reset synchronizer stands in the north margin at the
+# exchange's north-east corner, so that its gates on the east edge are at
+# most about 350 um away, and its clock comes along the margin on M6. The
+# placer put it at its gates' middle on the east edge, where the clock
+# could reach it only across the exchange: 167 global-route overflows on
+# the clock net, on M6 over the exchange (R41).
+proc place_torus_reset {} {
+  set block [ord::get_db_block]
+  set box [[exchange] getBBox]
+  set x [expr { [$box xMax] - 4000 }]
+  set y [expr { [$box yMax] + 1080 }]
+  set placed 0
+  foreach inst [$block getInsts] {
+    if { [string match {torus_reset.*} [$inst getName]] } {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr placed
+    }
+  }
+  if { $placed != 2 } {
+    error "expected the two registers of torus_reset, found $placed"
+  }
+  puts "torus_reset placed at [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]"
+}
+
 # Each reset gate is moved beside its pin once the rest is placed, and
 # legalization then puts it on the nearest row. The global placement stage
 # keeps its output net out of buffer_ports, so the gate gets its port
 # buffer here, between it and the pin: sign-off wants a buffer at every
 # digital port (W17).
 proc place_reset_gates {} {
+  place_torus_reset
   set block [ord::get_db_block]
   set die [$block getDieArea]
   foreach {port gate} [reset_gates] {
