@@ -228,8 +228,9 @@ proc reset_gates {} {
   return $gates
 }
 
-# The torus outputs' reset synchronizer stands in the north margin at the
-# exchange's north-east corner, so that its gates on the east edge are at
+# The torus outputs' reset synchronizer, with the buffers and inverters
+# that it drives, stands in the north margin at the exchange's north-east
+# corner, so that its gates on the east edge are at
 # most about 350 um away, and its clock comes along the margin on M6. The
 # placer put it at its gates' middle on the east edge, where the clock
 # could reach it only across the exchange: 167 global-route overflows on
@@ -239,18 +240,36 @@ proc place_torus_reset {} {
   set box [[exchange] getBBox]
   set x [expr { [$box xMax] - 4000 }]
   set y [expr { [$box yMax] + 1080 }]
-  set placed 0
+  set registers {}
   foreach inst [$block getInsts] {
     if { [string match {torus_reset.*} [$inst getName]] } {
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      incr placed
+      lappend registers $inst
     }
   }
-  if { $placed != 2 } {
-    error "expected the two registers of torus_reset, found $placed"
+  if { [llength $registers] != 2 } {
+    error "expected the two registers of torus_reset, found [llength $registers]"
   }
-  puts "torus_reset placed at [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]"
+  # the registers, and the buffers and inverters between them and the gates
+  set moved $registers
+  for { set index 0 } { $index < [llength $moved] } { incr index } {
+    foreach output [[lindex $moved $index] getITerms] {
+      if { ![$output isOutputSignal] || [$output getNet] == "NULL" } {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        set inst [$load getInst]
+        if { [$load isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+             && [lsearch -exact $moved $inst] < 0 } {
+          lappend moved $inst
+        }
+      }
+    }
+  }
+  foreach inst $moved {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  puts "torus_reset and [expr { [llength $moved] - 2 }] buffers and inverters placed at [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]"
 }
 
 # Each reset gate is moved beside its pin once the rest is placed, and
