@@ -67,7 +67,14 @@ from = ["regport.hold_write_q*", "regport.hold_addr_q*", "regport.hold_wdata_q*"
 reason = "held by the handshake. The port side loads address and data only with the request low and the core's acknowledge fallen, and the core takes them on the synchronized request. The core writes core_rdata_q as its acknowledge rises and holds it until it sees the request fall, and clk_reg delivers it with reg_ack only on a synchronized acknowledge sampled after the core's last reset, and loads it again then. At the first clk_reg edge after a core reset's assertion it can still load it on an acknowledge from before the reset, while the core may be rewriting it for the repeated access, and no acknowledge goes out with that value"
 
 # Resets
-# The register port's entry comes first, since the general one also matches rst_core_n.
+# The register port's entries come first, since the general one also matches rst_core_n.
+[[crossing]]
+scheme = "reset"
+from = ["reg_reset.rst_sync_n_reg"]
+to = ["regport.request_sync_2ff.stage1_q_reg"]
+modes = ["func"]
+reason = "the register domain's synchronized reset holds the port's request into the core low while the port side is in reset. It reaches clk_core only through the request's own sync_2ff, and the gate adds no pulse: the reset rises only with the request register low, and the request register rises only with the reset high"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
