@@ -4,19 +4,19 @@ amu,bench_arrival_rate,4
 amu,bench_list_latency,614
 amu,bench_read_latency,4
 amu,bench_scan_cycles,256
-amu,cell_area_um2,5040.6
+amu,cell_area_um2,4855.2
 amu,core_area_um2,105256
 amu,die_area_um2,107495
-amu,excepted_endpoints,401
+amu,excepted_endpoints,405
 amu,exceptions,19
-amu,hold_slack_ns,-0.001211
+amu,hold_slack_ns,-0.005298
 amu,max_delays_ns,1
 amu,period_ns,1
-amu,power_mw,78.928
-amu,setup_slack_ns,-0.695639
-amu,synth_cells,21085
-amu,timed_endpoints,37494
-amu,wire_length_um,640142
+amu,power_mw,192.465
+amu,setup_slack_ns,0.000834
+amu,synth_cells,21065
+amu,timed_endpoints,37498
+amu,wire_length_um,538304
 amu_exchange,bench_arrival_latency,7
 amu_exchange,bench_arrival_rate,4
 amu_exchange,bench_list_latency,614
