@@ -17,6 +17,24 @@ amu,setup_slack_ns,0.000834
 amu,synth_cells,21065
 amu,timed_endpoints,37498
 amu,wire_length_um,538304
+amu_b,bench_arrival_latency,7
+amu_b,bench_arrival_rate,4
+amu_b,bench_list_latency,614
+amu_b,bench_read_latency,4
+amu_b,bench_scan_cycles,256
+amu_b,cell_area_um2,4855.2
+amu_b,core_area_um2,105256
+amu_b,die_area_um2,107495
+amu_b,excepted_endpoints,405
+amu_b,exceptions,19
+amu_b,hold_slack_ns,-0.007279
+amu_b,max_delays_ns,1
+amu_b,period_ns,1
+amu_b,power_mw,192.506
+amu_b,setup_slack_ns,-0.001252
+amu_b,synth_cells,21065
+amu_b,timed_endpoints,37498
+amu_b,wire_length_um,587912
 amu_exchange,bench_arrival_latency,7
 amu_exchange,bench_arrival_rate,4
 amu_exchange,bench_list_latency,614
