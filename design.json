@@ -74,7 +74,7 @@
       "+test=regs,halo_change",
       "+test=errors,late_marker",
       "+test=credits,scan_parity",
-      "+test=backpressure",
+      "+test=backpressure,reset_departures",
       "+test=ordering",
       "+test=overflow",
       "+test=timeout",

@@ -2631,6 +2631,61 @@ module amu_tb;
     endtask
 
     // ---------------------------------------------------------------------------------------
+    // core resets between steps whose departures backed up
+
+    // Leavers to +x behind a slow router fill each slice's departure buffer, so the buffer
+    // takes entries from behind its head and its positions move round. A core reset between
+    // steps must leave every buffer empty and in order: the next step, with the same kind of
+    // back-up, is checked against the model at the transmit ports and in the box. The leaver
+    // count changes from step to step, and there are three steps with a core reset before
+    // each of the last two, so that the resets do not all find the buffers at their start.
+    task automatic test_reset_departures();
+      record_t plan [SLICE_COUNT][SLOT_COUNT];
+      bit planned [SLICE_COUNT][SLOT_COUNT];
+      string when;
+
+      cycle_limit = 60000;
+      departed_identity.delete();
+      bring_up();
+      for (int round = 0; round < 3; round++) begin
+        when = $sformatf("backed-up step %0d of 3", round + 1);
+        if (round > 0) begin
+          // the unit idle after a step, the core reset alone, which also clears NODE and HALO
+          wait_cycles(10);
+          #(period_ns * 0.3);
+          -> core_reset_assert;
+          #(period_ns * 0.2);
+          check_core_outputs_low($sformatf("just after the core reset before %s", when));
+          after_core_reset();
+          wait_cycles(6);
+          #(period_ns * 0.55);
+          -> core_reset_release;
+          wait_links_up($sformatf("after the core reset before %s", when));
+          expect_phase(PHASE_IDLE, $sformatf("after the core reset before %s", when));
+          configure(3'd3, 3'd5, 3'd6, 1 << 20);
+        end
+        for (int k = 0; k < SLICE_COUNT; k++) begin
+          for (int slot = 0; slot < SLOT_COUNT; slot++) begin
+            planned[k][slot] = slot < 40 + 7 * round + k;
+            if (planned[k][slot]) plan[k][slot] = leaver(1, int'($urandom_range(2)) - 1, int'($urandom_range(2)) - 1);
+          end
+        end
+        write_full_box(plan, planned);
+        predict_step(step_number);
+        send_markers(step_number, '0);
+        tx_delay[0] = 40;
+        pulse_step_start();
+        wait_step_done(20000, when);
+        close_step(0, when);
+        check_credits_settled(when);
+        tx_delay[0] = ROUTER_TURNAROUND;
+      end
+      foreach (departed_identity[id]) begin
+        if (departed_identity[id] > 1) fail($sformatf("atom id %0d departed %0d times", id, departed_identity[id]));
+      end
+    endtask
+
+    // ---------------------------------------------------------------------------------------
     // two free slots in every group of 16, one in each half, filled by arrivals
 
     // Slice k leaves slots 2k + j and 8 + 2k + (g + j) % 2 of group g free, with j = g / 8.
@@ -3937,6 +3992,7 @@ module amu_tb;
         "errors": test_errors();
         "credits": test_credits();
         "backpressure": test_backpressure();
+        "reset_departures": test_reset_departures();
         "ordering": test_ordering();
         "overflow": test_overflow();
         "timeout": test_timeout();

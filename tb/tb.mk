@@ -7,7 +7,7 @@ TB_PACKAGES := $(RTL_DIR)/amu_pkg.sv $(filter-out $(RTL_DIR)/amu_pkg.sv,$(sort $
 TB_RTL := $(TB_PACKAGES) $(filter-out $(TB_PACKAGES),$(sort $(wildcard $(RTL_DIR)/*.sv)))
 TB_MODELS := $(sort $(wildcard tb/models/*.sv))
 TB_SOURCES := tb/sram_upset.sv tb/amu_ref.sv tb/amu_tb.sv
-TB_TESTS := workload reset_short,reset_core reset_reg,reset_regport regs,halo_change errors,late_marker credits,scan_parity backpressure ordering overflow timeout channel model_cases
+TB_TESTS := workload reset_short,reset_core reset_reg,reset_regport regs,halo_change errors,late_marker credits,scan_parity backpressure,reset_departures ordering overflow timeout channel model_cases
 TB_BINARY := $(TB_DIR)/obj/amu_tb
 TB_VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module amu_tb -j 4
 
