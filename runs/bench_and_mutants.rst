@@ -207,3 +207,65 @@ pass), in the control draw; it had not been listed here before:
   fault, and the flag still waits for the queued and outstanding requests,
   which the fault leaves alone. Outside close the flag is read by nothing.
   This rests on the sequencer's guard in the RTL, and it was not proved.
+
+The departure buffer's read position
+====================================
+
+A one-line fault passed every bench run at commit 4631a66: the core reset
+of ``slice_depart``'s read position removed (``read_q <= '0;`` made an
+empty statement, ``rtl/slice_depart.sv``). The write position and the
+entry count still reset, so a reset that finds the read position away
+from entry 0 leaves the buffer reading an old entry while it writes entry
+0. The fault shows at the ports of ``amu`` only when both happen: a core
+reset with a read position other than 0, and then a departure that waits
+in the buffer behind its head. A scratch copy of the RTL with the fault
+in place showed why no run saw it. The buffer takes entries from behind
+its head only when departures back up (``credits``, ``backpressure``,
+``overflow``, ``timeout``), and none of those runs has a core reset
+followed by a backed-up step; the runs with core resets (``reset_core``,
+``reset_short``, ``model_cases``) never back the buffer up. Verilator
+starts every register at 0, so the first reset of a run hides it too.
+
+The run ``backpressure`` now goes on with ``reset_departures``
+(457521a): three steps of leavers to +x behind a router that returns
+credits after 40 cycles, 40 to 57 leavers per slice and step, with a
+core reset in idle before the second and the third step, each step
+checked against the model at the transmit ports and in the box, and no
+atom sent twice. With the same scratch copy instrumented, the reset
+before the second step found slices 1 and 3 at read position 1, and the
+one before the third step found the four slices at 1, 2, 1 and 2. The
+bench cannot see the read position at the pins, so what the run reaches
+rests on seed 1: another seed could leave a slice at entry 0 at both
+resets, and the fault in that slice alone would then go unseen.
+
+Results, built directly (``make -f tb/tb.mk test-quick``, Verilator
+5.046, seed 1):
+
+- Unchanged RTL: all twelve runs pass; ``reset_departures`` also passes
+  alone and after ``backpressure`` when built with ``--x-initial unique
+  --x-assign unique`` and started from all ones and from random values.
+- The fault in every slice: only ``backpressure,reset_departures`` fails.
+  After ``backpressure`` the first step already fails (the bring-up reset
+  finds the positions ``backpressure`` left); alone, the second step sends
+  atoms of the first step again and ``step_done`` never rises.
+- The fault in slice 0 alone (the scratch copy keeps the reset in the
+  other three): ``reset_departures`` alone fails in its third step.
+
+B9 is the sign-off tool's checks through ``signoff run ... --only`` at
+457521a: lock, design, bench, coverage and mutants at the top, and design,
+bench, coverage and mutants at the slice and the exchange (signoff's
+mutant draw, which does not hold this fault, is unchanged by the new run).
+
+=============  ========================  ==================  ===================
+Level          Bench                     Mutants, all        Mutants, control
+=============  ========================  ==================  ===================
+amu            12 of 12 runs pass        28 of 30            20 of 20
+amu_slice      11 of 11 runs pass        30 of 30            18 of 20
+amu_exchange   11 of 11 runs pass        30 of 30            20 of 20
+=============  ========================  ==================  ===================
+
+The survivors are those of W33 and W35 above, with their reasons.
+Coverage: top 100% of lines and 99.8% of branches, slice 100% and 99.6%,
+exchange 100% and 100%, as in W33 to W35. The tool's gate-level
+simulation of the new run was not made: it needs the levels' netlists,
+which this machine does not hold.
