@@ -2624,10 +2624,15 @@ module amu_tb;
         wait_step_done(20000, "every queue full");
         close_step(0, "every queue full");
       end
+      check_no_atom_sent_twice();
+      check_credits_settled("every queue full");
+    endtask
+
+    // every atom that the transmit ports sent in this run, counted by identity, left once
+    task automatic check_no_atom_sent_twice();
       foreach (departed_identity[id]) begin
         if (departed_identity[id] > 1) fail($sformatf("atom id %0d departed %0d times", id, departed_identity[id]));
       end
-      check_credits_settled("every queue full");
     endtask
 
     // ---------------------------------------------------------------------------------------
@@ -2680,9 +2685,7 @@ module amu_tb;
         check_credits_settled(when);
         tx_delay[0] = ROUTER_TURNAROUND;
       end
-      foreach (departed_identity[id]) begin
-        if (departed_identity[id] > 1) fail($sformatf("atom id %0d departed %0d times", id, departed_identity[id]));
-      end
+      check_no_atom_sent_twice();
     endtask
 
     // ---------------------------------------------------------------------------------------
@@ -2979,9 +2982,7 @@ module amu_tb;
                          identity(tx_log[i].flit[255:64]), tx_log[i].seen_at));
         end
       end
-      foreach (departed_identity[id]) begin
-        if (departed_identity[id] > 1) fail($sformatf("atom id %0d departed %0d times", id, departed_identity[id]));
-      end
+      check_no_atom_sent_twice();
       check_credits_settled("after the timeout");
     endtask
 
