@@ -153,9 +153,9 @@ Second round
      - high
      - The expected step is ``STEP``, which advances at the entry to done
        together with the clearing of the marker mask. Next-step atoms that
-       come in idle or done are held in the receive buffers, because the
-       steering forwards only in scan and drain, and are placed after the
-       next scan starts.
+       come in idle or done are held in the receive buffers and the
+       steering's input and skid registers, because the steering forwards
+       only in scan and drain, and are placed after the next scan starts.
      - ``channel``
    * - S3
      - A drain timeout leaves an atom both in its slot and in the departure

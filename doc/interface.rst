@@ -309,11 +309,13 @@ No.  Check                                                Counter and flag on fa
 
 A marker that passes sets the ``MARKERS`` bit of its source offset. A repeated
 marker changes nothing and is not counted. An atom that passes is counted in
-``ATOMS`` and held in the receive buffer until the steering takes it, which
-happens only in scan and drain. ``STEP`` is the value held in the cycle of the
-check. A flit sampled at an edge at which ``step_done`` is high is checked
-against the advanced ``STEP``, and for one sampled in the cycle before the
-rise either value may apply.
+``ATOMS`` and held in the receive buffer until the steering takes it. The
+steering takes up to two atoms from each port in any phase and forwards them
+to the slices only in scan and drain, so in idle and done a port holds up to 7
+atoms. ``STEP`` is the value held in the cycle of the check. A flit sampled at
+an edge at which ``step_done`` is high is checked against the advanced
+``STEP``, and for one sampled in the cycle before the rise either value may
+apply.
 
 Step control
 ============

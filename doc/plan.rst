@@ -174,9 +174,9 @@ check. Every departure carries the step in which it left its slot, even when a
 timeout has moved ``STEP`` on before it is queued. Because ``STEP`` advances
 and the marker mask clears at the entry to done, markers of the next step that
 come while the unit is done or idle are kept. Atoms of the next step that come
-then are checked against the new ``STEP`` and held in the receive buffers,
-because the steering forwards only in scan and drain. They are placed once the
-next scan has started.
+then are checked against the new ``STEP`` and held in the receive buffers and
+the steering's input and skid registers, because the steering forwards only in
+scan and drain. They are placed once the next scan has started.
 
 The unit relies on two rules of the machine:
 
