@@ -245,7 +245,7 @@ Icarus Verilog, and the stream-out needs KLayout's Python module
 | `LEVEL=... openroad -no_init -exit scripts/cell_growth.tcl` | the standard cells that the flow added to the scan netlist, by kind, with the hold buffers by what they end on |
 
 A clean `.ci/run` (which installs make and runs `make ci`) passed all nine of its steps on this project's 15-core machine at commit
-4b5b488, with an empty HOME, in about 12 minutes (and before at 1fdae96, 2c3dba3, 2830586, 51e94df, 579ad34, fb06ecf, d2eb985, 3199427, 000469d, 6a7c6c0, b66c44d and f221c72). `build/` holds every product and
+de82386, with an empty HOME, in about 12 minutes (and before at 4b5b488, 1fdae96, 2c3dba3, 2830586, 51e94df, 579ad34, fb06ecf, d2eb985, 3199427, 000469d, 6a7c6c0, b66c44d and f221c72). `build/` holds every product and
 is not committed. The runs that decided
 something are recorded in [runs/](runs/index.rst).
 
